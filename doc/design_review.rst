@@ -1,0 +1,190 @@
+=========================
+Fitzroy-CLS design review
+=========================
+
+The plan was reviewed against the requirements before design work started, by reviewers who had no part
+in it. They worked concrete cases through it and reported only faults they could show. Each fault below
+has its failing case, its severity, the fix now in Fitzroy-CLS specification and the test or run that
+covers it. Testbench runs are named by the plusarg that selects them. Runs marked not yet run belong to
+later stages of the flow.
+
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 32 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - high
+     - A bank kept one hit per column. Hits (c, r, T), (c, r + 2, T) and (c, r + 1, T + 1) arriving in that
+       order lost row r to the second hit, so the third never met it and one cluster left as two records.
+     - A replaced entry whose crossing is the newest closed one or later moves to a 32-entry eviction
+       buffer that every lookup searches. A full buffer drops the entry and counts it in ``evict_drops``
+       and ``lost_hits``, and the model does the same.
+     - testbench run dr1 (directed cluster shapes), this case and its mirror images against the model
+   * - DR-2
+     - high
+     - Entries held an 8-bit crossing and a generation bit and were never cleared. After 256 crossings,
+       two reuses of a label or a core reset, an old entry matched a new hit and merged unrelated clusters,
+       about 5,800 times a second at full rate.
+     - Entries hold a 14-bit extended crossing compared exactly. Each bank sweeps out entries older than
+       8,192 crossings in idle cycles and is cleared after every core reset. The row buffer keeps no
+       generation bit.
+     - testbench run dr2 (long run past the 8-bit and 14-bit wraps with quiet columns), testbench run
+       resets (core reset in traffic, then hits at the same places)
+   * - DR-3
+     - high
+     - A hit in a gap row read the other half of its band from the same single-port bank and cost an
+       extra slot. About 1% of hits do, which gave ``cycles_per_hit_x100`` of 404 against 400.
+     - The bottom half of band b lives in bank (b + 4) mod 8. Hits issue when the banks allow rather than
+       on a four-cycle grid, and the lookup reuses the previous lookup's words.
+     - testbench run workload (figure with gap-row hits), testbench run dr3 (burst in the gap rows)
+   * - DR-4
+     - high
+     - The close-to-record bound ended at the ``tx_data`` register. Counting the stages and the crossing
+       into the port domain gave 16 to 22 core cycles against 16.
+     - The bound ends at the core-side record register that writes the port FIFO and counts the token's
+       own way through the pipeline. The record queue is bypassed when empty. The budget is about 10
+       cycles to the cluster table and 6 from the token to the record register, and the port side is
+       given separately.
+     - RTL assertion on the bound in every run, testbench run dr4 (close to ``tx_frame`` latency)
+   * - DR-5
+     - high
+     - A neighbour hit admitted a few cycles before its window closed was still in the pipeline when
+       completion released the root. The cluster left as two records, or the hit updated a released
+       entry.
+     - Lateness is judged at admission. The close travels as a token behind the last hit admitted before
+       it, and completion starts when the token reaches the labeler.
+     - testbench run dr5 (neighbour hit admitted at each offset from 0 to 16 cycles before the close)
+   * - DR-6
+     - high
+     - ``bcr`` reset the crossing counter, which reached the core as a Gray value. A jump from 210 to 0
+       changes six bits, the core could resolve 45, and the resulting jump of +46 or -100 closed many
+       windows at once or none. A port soft reset did the same.
+     - A 2-bit Gray state steps once per crossing, backward at ``bcr``, so the core's count steps by one
+       and ``bcr`` starts a new epoch. A port soft reset leaves the crossing state alone.
+     - testbench run dr6 (``bcr`` in traffic at several phases), testbench run resets (port soft reset in
+       traffic), with ``lost_hits`` 0 for hits inside the window
+   * - DR-7
+     - medium
+     - After ``rst_n`` the SPI reset synchronizer waited for two ``spi_sclk`` edges, which only come inside
+       the first frame, so the first bits were shifted in reset and the first command was misframed.
+     - The SPI shift logic is cleared asynchronously while ``rst_n`` is low or ``spi_cs_n`` is high, and
+       the release is timed as recovery. The host keeps ``spi_cs_n`` high during ``rst_n``, and the core
+       ignores frames until its reset has ended.
+     - testbench runs resets and reset_min (SPI access in the first cycle after each reset), testbench run
+       spi
+   * - DR-8
+     - high
+     - BIST started in traffic broke the macros' rule of no access in the cycle before and after
+       ``A_BIST_EN`` changes, and left live clusters and queued records pointing at erased words.
+     - A start is accepted only while the core soft reset is held and BIST is idle. Memory enables are low
+       around each ``A_BIST_EN`` change. BIST discards pending work, the datapath stays in reset until BIST
+       is done, and a core reset with its row buffer clear follows.
+     - testbench run bist (start refused in traffic, BIST after reset, traffic after BIST)
+   * - DR-9
+     - medium
+     - The cell area was put at 500,000 um². With the flip-flops as scan flip-flops and the read
+       multiplexers it is at least 483,000 um² and realistically 620,000 um², so a 1.3 mm square core
+       does not fit a 2.0 mm die with room for pad-to-core routing.
+     - The core is about 1.3 mm wide and 1.44 mm tall and the die about 2.0 mm x 2.5 mm, derived in the
+       specification and set from the first synthesis.
+     - first synthesis and floorplan run, not yet run
+   * - DR-10
+     - medium
+     - Extent, hit count, charge sum and first and last crossing need 55 bits, but the cluster table is 48
+       bits wide.
+     - The last crossing lives only in the labeler. The 48-bit entry and the record layout, with each
+       field's saturation, are fixed in the specification.
+     - testbench run dr10 (records at every field's saturation limit, against the model)
+   * - DR-11
+     - medium
+     - The labeler pass was given 6.5 ns. With a scan flip-flop's clock-to-output and setup at the slow
+       corner, derates and uncertainty it has 6.0 ns.
+     - The budget is 6.0 ns with its derivation, and the two parent reads run in parallel.
+     - placed timing run (labeler pass), not yet run
+   * - DR-12
+     - low
+     - SRAM input hold is 0.94 to 1.02 ns at real clock slews, not 0.85 ns. A 4 mA output pad alone takes
+       8.6 ns into 10 pF and leaves the 12 ns clock-to-out without margin.
+     - The hold figure is corrected and the channels keep room for hold buffers. The output pads are
+       30 mA cells.
+     - hold after clock tree and ``tx`` clock-to-out at the slow corner, not yet run
+
+No fault was shown in the timing modes and exceptions.
+
+
+Second review
+=============
+
+A second reading of the plan found six more cases, none of them run at the time. Each held for the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 32 24
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - 1
+     - high
+     - With a long window latency and isolated hits at full rate, every label was live before any window
+       closed. The next new hit waited for a label in the labeler, and the close token that would have
+       released labels was queued behind it, so the chip hung until reset.
+     - Admission reserves a label before a hit enters the pipeline and the labeler takes it back if the
+       hit has a neighbour. A close token never waits for a label and goes ahead of a waiting hit, which
+       is then judged against the new closed crossing. The window latency is limited to 31 crossings.
+     - testbench run label_wait (labels exhausted with a close due)
+   * - 2
+     - high
+     - A 16-entry eviction buffer filled once evicted entries stayed open for 60 crossings, far below the
+       planned cluster occupancy. Drops split clusters without being counted, so the workload could pass
+       with wrong clusters.
+     - The buffer has 32 entries and the window latency is at most 31 crossings, so at full rate at most
+       25.6 entries are in use. A drop is counted in ``evict_drops`` and ``lost_hits``, which the workload
+       holds at 0.
+     - testbench run workload (``lost_hits`` and ``evict_drops`` at full rate), testbench run dr1 (full
+       buffer, drop counted)
+   * - 3
+     - medium
+     - With crossings up to 100 closed, an entry of crossing 100 was replaced by a hit of crossing 103 in
+       the same column and discarded, because its crossing was no longer open. A later hit of crossing
+       101 one row away should have joined its cluster, which was still live, but found nothing, and two
+       records were sent.
+     - The eviction buffer keeps a replaced entry whose crossing is the newest closed one or later, and
+       frees it only once the following crossing has closed.
+     - testbench run dr1 (directed cluster shapes, replacement within one crossing of the close)
+   * - 4
+     - medium
+     - The crossing toggle and the ``bcr`` event had separate synchronizers and could reach the core one
+       cycle apart. The new epoch then started one crossing off, unrelated hits merged and lateness was
+       off by one for the whole epoch.
+     - The crossing step and ``bcr`` travel as one 2-bit Gray state, forward for a crossing and backward
+       for a crossing with ``bcr``, so the two can never be seen in the wrong order.
+     - testbench run dr6 (``bcr`` at several phases), clock-domain crossing check of the sign-off
+   * - 5
+     - medium
+     - Raising ``window_latency`` in traffic reopened closed crossings. A delayed hit next to a cluster
+       already sent matched its old row buffer entry and joined the unrelated cluster that now owned the
+       reused label.
+     - The newest closed crossing is a register that only advances. After a raise, closes pause until the
+       crossing count minus the new latency catches up, and lateness is always judged against that
+       register.
+     - testbench run latency (``window_latency`` raised and lowered in traffic)
+   * - 6
+     - high
+     - A core soft reset, which every BIST run needs, cleared the core's crossing count. Until the next
+       ``bcr`` most hits were judged late or placed in the wrong window.
+     - The core side of the timebase (synchronizer, crossing count and epoch base) is reset by ``rst_n``
+       only and keeps counting through a core soft reset and through BIST.
+     - testbench run resets (core soft reset in traffic, then traffic without ``bcr``), testbench run bist
+       (traffic after BIST)
