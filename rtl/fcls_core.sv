@@ -74,7 +74,9 @@ module fcls_core
   logic core_rst_n;
   logic port_rst_n;
 
-  // one flop merges the two sources so that the asynchronous reset input cannot glitch
+  // One flop merges the two sources so that the asynchronous reset input cannot glitch. It also lags
+  // core_reset by the cycle that bist_start lags the write, so a start is judged against the bit as it was
+  // before the write that carries it.
   always_ff @(posedge clk or negedge chip_rst_n) begin
     if (!chip_rst_n) begin
       core_hold <= 1'b0;
@@ -425,7 +427,7 @@ module fcls_core
     .clk(mbist_clk),
     .chip_rst_n(chip_rst_n),
     .start_req(bist_start),
-    .core_in_reset(core_soft_reset),
+    .core_in_reset(core_hold),
     .busy(bist_busy),
     .done(bist_done),
     .refused(bist_refused),

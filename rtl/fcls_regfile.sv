@@ -64,8 +64,6 @@ module fcls_regfile
 
   assign control_write = write_pulse && write_addr == REG_CONTROL;
 
-  // the start pulse follows the write by one cycle so that the controller judges it against the
-  // core_reset bit written with it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       core_soft_reset <= 1'b0;
