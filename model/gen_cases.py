@@ -282,6 +282,23 @@ def line_across_gap(builder, slot, before, after, vertical, position):
     return slot + max(before, after)
 
 
+def zigzag_along_gap(builder, slot, steps, vertical):
+    """Pixels alternating across a gap and walking away from the corner on both sides, one crossing apart."""
+    start = fm.FRAME_BEATS * slot + 2
+    cluster = builder.new_cluster()
+    for side in (0, 1):
+        for step in range(steps):
+            across = step % 2
+            along = 399 - step if side == 0 else 400 + step
+            if vertical:
+                p, q = 399 + across, (191 - step if side == 0 else 192 + step)
+            else:
+                p, q = along, 191 + across
+            port = fm.chip_pixel(p, q)[0]
+            builder.put(slot + step // 2, port, p, q, 1, start + step, cluster)
+    return slot + (steps + 1) // 2
+
+
 # cases
 def case_workload():
     builder = CaseBuilder("workload", 16, 101, "All four ports at full rate, clusters of one to six pixels in "
@@ -372,13 +389,16 @@ def case_dr3_gap():
 
 def case_dr10_saturation():
     builder = CaseBuilder("dr10_saturation", 31, 105, "Clusters at and just beyond the limit of every record "
-                          "field: sizes of 8, 9 and 16 cells, 31 to 40 hits, charge 127, 128 and more, "
+                          "field: sizes of 8, 9, 16 and over 30 cells, 31 to 40 hits, charge 127, 128 and more, "
                           "span 6, 7 and 8.")
     slot = 2
     # sizes across the vertical and horizontal gaps
     for before, after in ((3, 3), (4, 3), (7, 7)):
         slot = line_across_gap(builder, slot, before, after, False, 100) + 2
         slot = line_across_gap(builder, slot, before, after, True, 200) + 2
+    # sizes beyond the 4-bit field of the cluster table
+    slot = zigzag_along_gap(builder, slot, 16, False) + 2
+    slot = zigzag_along_gap(builder, slot, 16, True) + 2
     # hit count
     for count in (31, 32, 33, 40):
         slot = time_chain(builder, slot, count, [1] * count) + 2
@@ -389,7 +409,7 @@ def case_dr10_saturation():
     for count in (7, 8, 9):
         slot = time_chain(builder, slot, count, [3] * count) + 2
     result = builder.settle()
-    assert result.counters["records"] == 3 * 2 + 4 + 5 + 3, result.counters
+    assert result.counters["records"] == 3 * 2 + 2 + 4 + 5 + 3, result.counters
     return builder, result
 
 
@@ -626,9 +646,9 @@ Timing
 A frame slot is five ``clk_port`` cycles (beats 0 to 4), so slot ``n`` carries crossings ``5n`` to
 ``5n + 4``. Every case starts with ``bcr`` in beat 0 of slot 0, which makes that beat crossing 0 of the
 first epoch, and the stamps count crossings from the last ``bcr`` modulo 256. The testbench writes
-``window_latency`` before the core is ready, waits ``start_delay_slots`` idle slots after the core is
-ready and then sends the slots back to back. After the last slot it waits until the records are out
-or a watchdog ends the run.
+``window_latency``, waits until the write is done and the core is ready, sends ``start_delay_slots``
+idle slots (40 crossings, more than the largest latency) and then the slots back to back. After the
+last slot it waits until the records are out or a watchdog ends the run.
 
 The model takes a hit to reach admission two crossings after the last beat of its frame. The
 generator keeps every hit at least three crossings away from the lateness boundary and every close at
