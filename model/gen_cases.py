@@ -45,7 +45,7 @@ class CaseBuilder:
         return (crossing - base) % fm.STAMP_MOD
 
     def timely_delay(self):
-        return self.latency - 6
+        return self.latency - fm.ADMISSION_ALLOWANCE - fm.MARGIN - 1
 
     @staticmethod
     def delay(slot, crossing):
@@ -651,9 +651,9 @@ idle slots (40 crossings, more than the largest latency) and then the slots back
 last slot it waits until the records are out or a watchdog ends the run.
 
 The model takes a hit to reach admission two crossings after the last beat of its frame. The
-generator keeps every hit at least three crossings away from the lateness boundary and every close at
-least two crossings away from a ``bcr``, and it checks this again with the latency writes moved three
-crossings either way. The expected results therefore do not depend on timing inside a crossing, except
+generator keeps every hit at least three crossings away from the lateness boundary and keeps every
+close out of the two crossings before a ``bcr``, and it checks this again with the latency writes moved
+three crossings either way. The expected results therefore do not depend on timing inside a crossing, except
 in ``evict_closed`` (see below).
 
 Files

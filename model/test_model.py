@@ -128,6 +128,44 @@ class Eviction(unittest.TestCase):
         self.assertEqual(len(result.records), 5)
 
 
+class Margins(unittest.TestCase):
+    def test_boundary_hit_is_ambiguous(self):
+        # frame ends at crossing 24, stamp 12: late only if admitted a crossing or two after the nominal time
+        result = run([hit(4, 0, 10, 10, 1, 12)])
+        self.assertEqual([kind for kind, _, _ in result.ambiguities], ["hit"])
+
+    def test_close_next_to_bcr_is_ambiguous(self):
+        # stamp 15 closes at crossing 32, with a bcr one crossing later
+        result = run([hit(3, 0, 10, 10, 2, 15)], bcr=(0, 33))
+        self.assertEqual([kind for kind, _, _ in result.ambiguities], ["record"])
+
+
+class Components(unittest.TestCase):
+    def test_generated_cases(self):
+        # without eviction drops the records must be the connected components of the neighbour relation
+        import gen_cases
+        for name in ("workload", "dr3_gap", "evict"):
+            _, result = gen_cases.CASES[name]()
+            taken = [h for h in result.hits if h.fate == "taken"]
+            parent = {h.index: h.index for h in taken}
+
+            def find(index):
+                while parent[index] != index:
+                    index = parent[index]
+                return index
+
+            for first in taken:
+                for second in taken:
+                    if (second.index < first.index and abs(first.p - second.p) <= 1
+                            and abs(first.q - second.q) <= 1 and abs(first.extended - second.extended) <= 1):
+                        parent[find(first.index)] = find(second.index)
+            components = {}
+            for h in taken:
+                components.setdefault(find(h.index), []).append(h.index)
+            self.assertEqual(sorted(sorted(c) for c in components.values()),
+                             sorted(record["hits"] for record in result.records), name)
+
+
 class Compare(unittest.TestCase):
     def expected(self):
         result = run([hit(0, 0, 40, 20, 5, 3), hit(1, 0, 40, 22, 6, 3), hit(2, 0, 40, 21, 7, 4),
