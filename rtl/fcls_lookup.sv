@@ -1,0 +1,732 @@
+// Row buffer lookup over eight banks and the eviction buffer
+//
+// Hits and close tokens pass in order through an issue stage, two collect sets, a compare
+// stage and an output stage. The issue stage reads the columns p-1, p and p+1 of the hit's
+// half (and of the other half in the gap rows) that the previous hit's window does not
+// already hold, one read per bank and cycle, into the hit's collect set. The compare stage
+// merges the collect set with the previous window, matches the words and the eviction buffer
+// against the hit, writes the hit back and moves a replaced open entry into the eviction
+// buffer. The output stage sends the distinct neighbour labels to the labeler in beats of
+// up to four.
+module fcls_lookup
+  import fcls_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic [EXT_W-1:0] crossing,
+  input  logic [EXT_W-1:0] closed,
+  input  logic adm_valid,
+  output logic adm_ready,
+  input  logic adm_token,
+  input  hit_t adm_hit,
+  input  logic [EXT_W-1:0] adm_close_t,
+  input  logic [7:0] adm_close_b8,
+  output logic lk_valid,
+  input  logic lk_ready,
+  output logic lk_token,
+  output hit_t lk_hit,
+  output logic [EXT_W-1:0] lk_close_t,
+  output logic [7:0] lk_close_b8,
+  output logic lk_new,
+  output logic lk_first,
+  output logic lk_last,
+  output logic [NB_SLOTS-1:0] lk_nb_valid,
+  output logic [LABEL_W-1:0] lk_nb_label [NB_SLOTS],
+  output logic clear_busy,
+  output logic ev_evict_drop,
+  input  bist_port_t bist [BANKS],
+  output logic [31:0] bist_dout [BANKS]
+);
+
+  // Window slot k = half * 3 + offset, half 1 = bottom, offset 0..2 for columns p-1..p+1.
+  localparam int SLOTS = 6;
+  localparam int CANDIDATES = SLOTS + EVICT_ENTRIES;
+  localparam int EVICT_W = 5;
+  localparam logic [1:0] SOURCE_EMPTY = 2'd0;
+  localparam logic [1:0] SOURCE_READ = 2'd1;
+  localparam logic [1:0] SOURCE_SHIFT = 2'd2;
+
+  // band and offset of a pixel column
+  function automatic logic [2:0] band_of(input logic [PCOL_W-1:0] column);
+    logic [2:0] band;
+    band = 3'd0;
+    for (int i = 1; i < BANKS; i++) begin
+      if (column >= PCOL_W'(i * BAND_COLUMNS)) begin
+        band = 3'(i);
+      end
+    end
+    return band;
+  endfunction
+
+  function automatic logic [6:0] offset_of(input logic [PCOL_W-1:0] column, input logic [2:0] band);
+    logic [PCOL_W-1:0] base;
+    base = '0;
+    for (int i = 0; i < BANKS; i++) begin
+      if (band == 3'(i)) begin
+        base = PCOL_W'(i * BAND_COLUMNS);
+      end
+    end
+    return 7'(column - base);
+  endfunction
+
+  // window slot of the hit's own column
+  function automatic logic [2:0] own_slot(input logic bottom);
+    return bottom ? 3'd4 : 3'd1;
+  endfunction
+
+  // row buffer entry fields
+  function automatic logic [31:0] entry_of(input logic [PROW_W-1:0] row, input logic [EXT_W-1:0] ext,
+                                           input logic [LABEL_W-1:0] label);
+    return {1'b1, row, ext, label, 1'b0};
+  endfunction
+
+  // bank side
+  logic [BANKS-1:0] bank_rd;
+  logic [BANKS-1:0] bank_wr;
+  logic [7:0] bank_rd_addr [BANKS];
+  logic [2:0] bank_rd_slot [BANKS];
+  logic [7:0] bank_addr [BANKS];
+  logic [31:0] bank_word [BANKS];
+  logic [BANKS-1:0] bank_claim;
+  logic [BANKS-1:0] bank_clearing;
+  logic [BANKS-1:0] bank_free;
+
+  // issue stage
+  logic iss_valid;
+  logic iss_token;
+  hit_t iss_hit;
+  logic [EXT_W-1:0] iss_close_t;
+  logic [7:0] iss_close_b8;
+  logic iss_bottom;
+  logic [SLOTS-1:0] iss_pend;
+  logic [1:0] iss_source [SLOTS];
+  logic [2:0] iss_bank [SLOTS];
+  logic [7:0] iss_addr [SLOTS];
+  logic [2:0] iss_delta;
+  logic iss_set;
+  logic [SLOTS-1:0] iss_grant;
+  logic iss_set_free;
+  logic iss_done;
+  logic iss_any_read;
+  logic adm_take;
+
+  // reuse tracking on the issue side
+  logic prev_valid;
+  logic [PCOL_W-1:0] prev_pcol;
+  logic [SLOTS-1:0] prev_present;
+
+  // decode of an arriving hit
+  logic load_bottom;
+  logic load_gap;
+  logic [PCOL_W-1:0] load_delta;
+  logic load_near;
+  logic [PCOL_W-1:0] load_column [3];
+  logic [2:0] load_inrange;
+  logic [2:0] load_band [3];
+  logic [6:0] load_offset [3];
+  logic [SLOTS-1:0] load_needed;
+  logic [SLOTS-1:0] load_reuse;
+  logic [1:0] load_source [SLOTS];
+  logic [2:0] load_bank [SLOTS];
+  logic [7:0] load_addr [SLOTS];
+
+  // read tags on their way back
+  logic [BANKS-1:0] tag1_valid;
+  logic [BANKS-1:0] tag1_set;
+  logic [2:0] tag1_slot [BANKS];
+  logic [BANKS-1:0] tag2_valid;
+  logic [BANKS-1:0] tag2_set;
+  logic [2:0] tag2_slot [BANKS];
+
+  // collect sets
+  logic [1:0] set_valid;
+  logic [1:0] set_count [2];
+  logic [1:0] set_token;
+  hit_t set_hit [2];
+  logic [EXT_W-1:0] set_close_t [2];
+  logic [7:0] set_close_b8 [2];
+  logic [1:0] set_bottom;
+  logic [1:0] set_source [2][SLOTS];
+  logic [2:0] set_delta [2];
+  logic [2:0] set_write_bank [2];
+  logic [7:0] set_write_addr [2];
+  logic [31:0] collect [2][SLOTS];
+
+  // compare stage
+  logic cmp_set;
+  logic cmp_ready;
+  logic cmp_go;
+  logic cmp_token;
+  hit_t cmp_hit;
+  logic [31:0] window [SLOTS];
+  logic [31:0] merged [SLOTS];
+  logic [SLOTS-1:0] word_live;
+  logic [CANDIDATES-1:0] cand_match;
+  logic [LABEL_W-1:0] cand_label [CANDIDATES];
+  logic [CANDIDATES-1:0] cand_other;
+  logic cmp_any;
+  logic [LABEL_W-1:0] cmp_first;
+  logic [LABEL_W-1:0] cmp_label;
+  logic [31:0] cmp_entry;
+  logic [31:0] replaced;
+  logic [EXT_W-1:0] replaced_open;
+  logic evict_need;
+  logic [EVICT_ENTRIES-1:0] evict_free;
+  logic evict_found;
+  logic [EVICT_W-1:0] evict_slot;
+  logic [EXT_W-1:0] closed_lookup;
+  logic [PROW_W-1:0] row_above;
+  logic [PROW_W-1:0] row_below;
+  logic [EXT_W-1:0] ext_after;
+  logic [EXT_W-1:0] ext_before;
+  logic [PCOL_W-1:0] column_right;
+  logic [PCOL_W-1:0] column_left;
+
+  // write register
+  logic wr_valid;
+  logic [2:0] wr_bank;
+  logic [7:0] wr_addr;
+  logic [31:0] wr_data;
+  logic wr_presented;
+  logic wr_free;
+
+  // eviction buffer
+  logic [EVICT_ENTRIES-1:0] ev_valid;
+  logic [PCOL_W-1:0] ev_pcol [EVICT_ENTRIES];
+  logic [PROW_W-1:0] ev_prow [EVICT_ENTRIES];
+  logic [EXT_W-1:0] ev_ext [EVICT_ENTRIES];
+  logic [LABEL_W-1:0] ev_label [EVICT_ENTRIES];
+  logic [EVICT_ENTRIES-1:0] ev_closed;
+
+  // output stage
+  logic out_valid;
+  logic out_token;
+  hit_t out_hit;
+  logic [EXT_W-1:0] out_close_t;
+  logic [7:0] out_close_b8;
+  logic out_new;
+  logic out_first;
+  logic [CANDIDATES-1:0] out_rest;
+  logic [LABEL_W-1:0] out_window_label [SLOTS];
+  logic [LABEL_W-1:0] out_acc [NB_SLOTS];
+  logic [2:0] out_count;
+  logic [LABEL_W-1:0] out_cand_label [CANDIDATES];
+  logic [LABEL_W-1:0] out_pick;
+  logic out_pick_valid;
+  logic [CANDIDATES-1:0] out_rest_next;
+  logic [LABEL_W-1:0] out_acc_next [NB_SLOTS];
+  logic [2:0] out_count_next;
+  logic out_send;
+  logic out_done;
+  logic out_free;
+  logic lk_free;
+
+  // banks
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    assign bank_wr[b] = wr_valid & (wr_bank == 3'(b)) & ~bank_claim[b];
+    assign bank_addr[b] = bank_wr[b] ? wr_addr : bank_rd_addr[b];
+
+    fcls_rowbuf u_rowbuf (
+      .clk(clk),
+      .rst_n(rst_n),
+      .crossing(crossing),
+      .rd_en(bank_rd[b]),
+      .wr_en(bank_wr[b]),
+      .addr(bank_addr[b]),
+      .wdata(wr_data),
+      .read_word(bank_word[b]),
+      .claim(bank_claim[b]),
+      .clearing(bank_clearing[b]),
+      .bist(bist[b]),
+      .bist_dout(bist_dout[b])
+    );
+  end
+
+  assign clear_busy = bank_clearing[0];
+
+  // decode of the admitted hit
+  always_comb begin
+    load_bottom = adm_hit.prow <= PROW_W'(GAP_ROW_LOW);
+    load_gap = (adm_hit.prow == PROW_W'(GAP_ROW_LOW)) | (adm_hit.prow == PROW_W'(GAP_ROW_HIGH));
+    load_delta = adm_hit.pcol - prev_pcol;
+    load_near = prev_valid & ((load_delta <= PCOL_W'(2)) | (load_delta >= PCOL_W'(1022)));
+    for (int o = 0; o < 3; o++) begin
+      load_column[o] = adm_hit.pcol + PCOL_W'(o) - PCOL_W'(1);
+      load_inrange[o] = load_column[o] < PCOL_W'(PIXEL_COLUMNS);
+      load_band[o] = band_of(load_column[o]);
+      load_offset[o] = offset_of(load_column[o], load_band[o]);
+    end
+    for (int h = 0; h < 2; h++) begin
+      for (int o = 0; o < 3; o++) begin
+        load_needed[h * 3 + o] = ((h == 1) == load_bottom | load_gap) & load_inrange[o];
+        load_reuse[h * 3 + o] = 1'b0;
+        for (int j = 0; j < 3; j++) begin
+          if (load_near & (load_delta[2:0] == 3'(j - o)) & prev_present[h * 3 + j]) begin
+            load_reuse[h * 3 + o] = 1'b1;
+          end
+        end
+        load_bank[h * 3 + o] = (h == 1) ? load_band[o] + 3'd4 : load_band[o];
+        load_addr[h * 3 + o] = {h == 1, load_offset[o]};
+        if (!load_needed[h * 3 + o]) begin
+          load_source[h * 3 + o] = SOURCE_EMPTY;
+        end else if (load_reuse[h * 3 + o]) begin
+          load_source[h * 3 + o] = SOURCE_SHIFT;
+        end else begin
+          load_source[h * 3 + o] = SOURCE_READ;
+        end
+      end
+    end
+  end
+
+  // read issue, one read per bank and cycle
+  always_comb begin
+    logic [BANKS-1:0] taken;
+    taken = '0;
+    bank_rd = '0;
+    iss_grant = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      bank_free[b] = ~bank_claim[b] & ~(wr_valid & (wr_bank == 3'(b))) & ~bank_clearing[b];
+      bank_rd_addr[b] = '0;
+      bank_rd_slot[b] = '0;
+    end
+    iss_set_free = ~set_valid[iss_set];
+    for (int k = 0; k < SLOTS; k++) begin
+      if (iss_valid & ~iss_token & iss_set_free & iss_pend[k] & bank_free[iss_bank[k]] & ~taken[iss_bank[k]]) begin
+        iss_grant[k] = 1'b1;
+        taken[iss_bank[k]] = 1'b1;
+        bank_rd[iss_bank[k]] = 1'b1;
+        bank_rd_addr[iss_bank[k]] = iss_addr[k];
+        bank_rd_slot[iss_bank[k]] = 3'(k);
+      end
+    end
+    iss_any_read = |iss_grant;
+    iss_done = iss_valid & iss_set_free & ((iss_pend & ~iss_grant) == '0);
+  end
+
+  assign adm_ready = ~clear_busy & (~iss_valid | iss_done);
+  assign adm_take = adm_valid & adm_ready;
+
+  // issue stage registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      iss_valid <= 1'b0;
+      iss_token <= 1'b0;
+      iss_hit <= '0;
+      iss_close_t <= '0;
+      iss_close_b8 <= '0;
+      iss_bottom <= 1'b0;
+      iss_pend <= '0;
+      iss_delta <= '0;
+      iss_set <= 1'b0;
+      prev_valid <= 1'b0;
+      prev_pcol <= '0;
+      prev_present <= '0;
+      for (int k = 0; k < SLOTS; k++) begin
+        iss_source[k] <= SOURCE_EMPTY;
+        iss_bank[k] <= '0;
+        iss_addr[k] <= '0;
+      end
+    end else begin
+      if (iss_done) begin
+        iss_set <= ~iss_set;
+      end
+      if (adm_take) begin
+        iss_valid <= 1'b1;
+        iss_token <= adm_token;
+        iss_hit <= adm_hit;
+        iss_close_t <= adm_close_t;
+        iss_close_b8 <= adm_close_b8;
+        iss_bottom <= load_bottom;
+        iss_delta <= load_delta[2:0];
+        if (adm_token) begin
+          iss_pend <= '0;
+        end else begin
+          iss_pend <= load_needed & ~load_reuse;
+          prev_valid <= 1'b1;
+          prev_pcol <= adm_hit.pcol;
+          prev_present <= load_needed;
+        end
+        for (int k = 0; k < SLOTS; k++) begin
+          iss_source[k] <= load_source[k];
+          iss_bank[k] <= load_bank[k];
+          iss_addr[k] <= load_addr[k];
+        end
+      end else if (iss_done) begin
+        iss_valid <= 1'b0;
+        iss_pend <= '0;
+      end else begin
+        iss_pend <= iss_pend & ~iss_grant;
+      end
+    end
+  end
+
+  // read tags
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag1_valid <= '0;
+      tag1_set <= '0;
+      tag2_valid <= '0;
+      tag2_set <= '0;
+      for (int b = 0; b < BANKS; b++) begin
+        tag1_slot[b] <= '0;
+        tag2_slot[b] <= '0;
+      end
+    end else begin
+      tag1_valid <= bank_rd;
+      tag2_valid <= tag1_valid;
+      tag2_set <= tag1_set;
+      for (int b = 0; b < BANKS; b++) begin
+        tag1_set[b] <= iss_set;
+        tag1_slot[b] <= bank_rd_slot[b];
+        tag2_slot[b] <= tag1_slot[b];
+      end
+    end
+  end
+
+  // collect sets; read data cross from the bank capture registers in one transport stage
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int s = 0; s < 2; s++) begin
+        for (int k = 0; k < SLOTS; k++) begin
+          collect[s][k] <= '0;
+        end
+      end
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        if (tag2_valid[b]) begin
+          collect[tag2_set[b]][tag2_slot[b]] <= bank_word[b];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      set_valid <= '0;
+      set_token <= '0;
+      set_bottom <= '0;
+      for (int s = 0; s < 2; s++) begin
+        set_count[s] <= '0;
+        set_hit[s] <= '0;
+        set_close_t[s] <= '0;
+        set_close_b8[s] <= '0;
+        set_delta[s] <= '0;
+        set_write_bank[s] <= '0;
+        set_write_addr[s] <= '0;
+        for (int k = 0; k < SLOTS; k++) begin
+          set_source[s][k] <= SOURCE_EMPTY;
+        end
+      end
+    end else begin
+      for (int s = 0; s < 2; s++) begin
+        if (set_count[s] != 2'd0) begin
+          set_count[s] <= set_count[s] - 2'd1;
+        end
+      end
+      if (cmp_go) begin
+        set_valid[cmp_set] <= 1'b0;
+      end
+      if (iss_done) begin
+        set_valid[iss_set] <= 1'b1;
+        set_count[iss_set] <= iss_any_read ? 2'd2 : 2'd0;
+        set_token[iss_set] <= iss_token;
+        set_hit[iss_set] <= iss_hit;
+        set_close_t[iss_set] <= iss_close_t;
+        set_close_b8[iss_set] <= iss_close_b8;
+        set_bottom[iss_set] <= iss_bottom;
+        set_delta[iss_set] <= iss_delta;
+        set_write_bank[iss_set] <= iss_bank[own_slot(iss_bottom)];
+        set_write_addr[iss_set] <= iss_addr[own_slot(iss_bottom)];
+        for (int k = 0; k < SLOTS; k++) begin
+          set_source[iss_set][k] <= iss_source[k];
+        end
+      end
+    end
+  end
+
+  // merge of collect set and previous window
+  assign cmp_ready = set_valid[cmp_set] & (set_count[cmp_set] == 2'd0);
+  assign cmp_token = set_token[cmp_set];
+  assign cmp_hit = set_hit[cmp_set];
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      for (int o = 0; o < 3; o++) begin
+        merged[h * 3 + o] = '0;
+        if (set_source[cmp_set][h * 3 + o] == SOURCE_READ) begin
+          merged[h * 3 + o] = collect[cmp_set][h * 3 + o];
+        end else if (set_source[cmp_set][h * 3 + o] == SOURCE_SHIFT) begin
+          for (int j = 0; j < 3; j++) begin
+            if (set_delta[cmp_set] == 3'(j - o)) begin
+              merged[h * 3 + o] = window[h * 3 + j];
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // neighbour match
+  assign row_above = cmp_hit.prow + PROW_W'(1);
+  assign row_below = cmp_hit.prow - PROW_W'(1);
+  assign ext_after = cmp_hit.ext + EXT_W'(1);
+  assign ext_before = cmp_hit.ext - EXT_W'(1);
+  assign column_right = cmp_hit.pcol + PCOL_W'(1);
+  assign column_left = cmp_hit.pcol - PCOL_W'(1);
+
+  always_comb begin
+    logic [EXT_W-1:0] age;
+    logic [PROW_W-1:0] row;
+    logic [EXT_W-1:0] ext;
+    for (int k = 0; k < SLOTS; k++) begin
+      row = merged[k][30:22];
+      ext = merged[k][21:8];
+      age = crossing - ext;
+      // a word that the sweep would clear counts as empty, so a long-held window never aliases
+      word_live[k] = merged[k][31] & ~age[EXT_W-1];
+      cand_match[k] = word_live[k]
+                    & ((row == cmp_hit.prow) | (row == row_above) | (row == row_below))
+                    & ((ext == cmp_hit.ext) | (ext == ext_after) | (ext == ext_before));
+      cand_label[k] = merged[k][7:1];
+    end
+    for (int i = 0; i < EVICT_ENTRIES; i++) begin
+      cand_match[SLOTS + i] = ev_valid[i]
+                            & ((ev_pcol[i] == cmp_hit.pcol) | (ev_pcol[i] == column_right) | (ev_pcol[i] == column_left))
+                            & ((ev_prow[i] == cmp_hit.prow) | (ev_prow[i] == row_above) | (ev_prow[i] == row_below))
+                            & ((ev_ext[i] == cmp_hit.ext) | (ev_ext[i] == ext_after) | (ev_ext[i] == ext_before));
+      cand_label[SLOTS + i] = ev_label[i];
+    end
+  end
+
+  // first neighbour label, and the matches with another label
+  always_comb begin
+    cmp_first = '0;
+    for (int i = CANDIDATES - 1; i >= 0; i--) begin
+      if (cand_match[i]) begin
+        cmp_first = cand_label[i];
+      end
+    end
+    cmp_any = |cand_match;
+    for (int i = 0; i < CANDIDATES; i++) begin
+      cand_other[i] = cand_match[i] & (cand_label[i] != cmp_first);
+    end
+    cmp_label = cmp_any ? cmp_first : cmp_hit.label;
+    cmp_entry = entry_of(cmp_hit.prow, cmp_hit.ext, cmp_label);
+  end
+
+  // eviction of the replaced word
+  assign replaced = merged[own_slot(set_bottom[cmp_set])];
+  assign replaced_open = replaced[21:8] - closed_lookup;
+  assign evict_need = word_live[own_slot(set_bottom[cmp_set])] & ~replaced_open[EXT_W-1];
+
+  always_comb begin
+    for (int i = 0; i < EVICT_ENTRIES; i++) begin
+      // slots that the output stage still reads labels from stay reserved
+      evict_free[i] = ~ev_valid[i] & ~(out_valid & out_rest[SLOTS + i]);
+    end
+    evict_found = |evict_free;
+    evict_slot = '0;
+    for (int i = EVICT_ENTRIES - 1; i >= 0; i--) begin
+      if (evict_free[i]) begin
+        evict_slot = EVICT_W'(i);
+      end
+    end
+  end
+
+  // compare advance
+  assign wr_presented = wr_valid & ~bank_claim[wr_bank];
+  assign wr_free = ~wr_valid | wr_presented;
+  assign cmp_go = cmp_ready & out_free & (cmp_token | wr_free);
+
+  // window and write register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cmp_set <= 1'b0;
+      wr_valid <= 1'b0;
+      wr_bank <= '0;
+      wr_addr <= '0;
+      wr_data <= '0;
+      for (int k = 0; k < SLOTS; k++) begin
+        window[k] <= '0;
+      end
+    end else begin
+      if (wr_presented) begin
+        wr_valid <= 1'b0;
+      end
+      if (cmp_go) begin
+        cmp_set <= ~cmp_set;
+        if (!cmp_token) begin
+          for (int k = 0; k < SLOTS; k++) begin
+            window[k] <= merged[k];
+          end
+          window[own_slot(set_bottom[cmp_set])] <= cmp_entry;
+          wr_valid <= 1'b1;
+          wr_bank <= set_write_bank[cmp_set];
+          wr_addr <= set_write_addr[cmp_set];
+          wr_data <= cmp_entry;
+        end
+      end
+    end
+  end
+
+  // newest closed crossing in stream order; it moves with the close tokens
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      closed_lookup <= '0;
+    end else if (clear_busy) begin
+      closed_lookup <= closed;
+    end else if (cmp_go & cmp_token) begin
+      closed_lookup <= set_close_t[cmp_set];
+    end
+  end
+
+  // eviction buffer
+  always_comb begin
+    logic [EXT_W-1:0] distance;
+    for (int i = 0; i < EVICT_ENTRIES; i++) begin
+      distance = ev_ext[i] - closed_lookup;
+      ev_closed[i] = distance[EXT_W-1];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ev_valid <= '0;
+      ev_evict_drop <= 1'b0;
+      for (int i = 0; i < EVICT_ENTRIES; i++) begin
+        ev_pcol[i] <= '0;
+        ev_prow[i] <= '0;
+        ev_ext[i] <= '0;
+        ev_label[i] <= '0;
+      end
+    end else begin
+      ev_valid <= ev_valid & ~ev_closed;
+      ev_evict_drop <= 1'b0;
+      if (cmp_go & ~cmp_token & evict_need) begin
+        if (evict_found) begin
+          ev_valid[evict_slot] <= 1'b1;
+          ev_pcol[evict_slot] <= cmp_hit.pcol;
+          ev_prow[evict_slot] <= replaced[30:22];
+          ev_ext[evict_slot] <= replaced[21:8];
+          ev_label[evict_slot] <= replaced[7:1];
+        end else begin
+          ev_evict_drop <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // label extraction, one further distinct label per cycle
+  assign lk_free = ~lk_valid | lk_ready;
+
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++) begin
+      out_cand_label[k] = out_window_label[k];
+    end
+    for (int i = 0; i < EVICT_ENTRIES; i++) begin
+      out_cand_label[SLOTS + i] = ev_label[i];
+    end
+    out_pick = '0;
+    for (int i = CANDIDATES - 1; i >= 0; i--) begin
+      if (out_rest[i]) begin
+        out_pick = out_cand_label[i];
+      end
+    end
+    out_pick_valid = |out_rest;
+    for (int i = 0; i < CANDIDATES; i++) begin
+      out_rest_next[i] = out_rest[i] & (out_cand_label[i] != out_pick);
+    end
+    out_acc_next = out_acc;
+    out_count_next = out_count;
+    if (out_pick_valid) begin
+      out_acc_next[out_count[1:0]] = out_pick;
+      out_count_next = out_count + 3'd1;
+    end
+    out_send = (out_rest_next == '0) | (out_count_next == 3'd4);
+    out_done = out_valid & lk_free & (out_rest_next == '0);
+  end
+
+  assign out_free = ~out_valid | out_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_token <= 1'b0;
+      out_hit <= '0;
+      out_close_t <= '0;
+      out_close_b8 <= '0;
+      out_new <= 1'b0;
+      out_first <= 1'b0;
+      out_rest <= '0;
+      out_count <= '0;
+      for (int k = 0; k < SLOTS; k++) begin
+        out_window_label[k] <= '0;
+      end
+      for (int n = 0; n < NB_SLOTS; n++) begin
+        out_acc[n] <= '0;
+      end
+    end else begin
+      if (out_valid & lk_free) begin
+        out_rest <= out_rest_next;
+        out_acc <= out_acc_next;
+        out_count <= out_count_next;
+        if (out_send) begin
+          out_count <= '0;
+          out_first <= 1'b0;
+        end
+        if (out_done) begin
+          out_valid <= 1'b0;
+        end
+      end
+      if (cmp_go) begin
+        out_valid <= 1'b1;
+        out_token <= cmp_token;
+        out_hit <= cmp_hit;
+        out_close_t <= set_close_t[cmp_set];
+        out_close_b8 <= set_close_b8[cmp_set];
+        out_new <= ~cmp_token & ~cmp_any;
+        out_first <= 1'b1;
+        out_rest <= cmp_token ? '0 : cand_other;
+        out_acc[0] <= cmp_first;
+        out_count <= (cmp_any & ~cmp_token) ? 3'd1 : 3'd0;
+        for (int k = 0; k < SLOTS; k++) begin
+          out_window_label[k] <= cand_label[k];
+        end
+      end
+    end
+  end
+
+  // beat register towards the labeler
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lk_valid <= 1'b0;
+      lk_token <= 1'b0;
+      lk_hit <= '0;
+      lk_close_t <= '0;
+      lk_close_b8 <= '0;
+      lk_new <= 1'b0;
+      lk_first <= 1'b0;
+      lk_last <= 1'b0;
+      lk_nb_valid <= '0;
+      for (int n = 0; n < NB_SLOTS; n++) begin
+        lk_nb_label[n] <= '0;
+      end
+    end else if (lk_free) begin
+      lk_valid <= out_valid & out_send;
+      if (out_valid & out_send) begin
+        lk_token <= out_token;
+        lk_hit <= out_hit;
+        lk_close_t <= out_close_t;
+        lk_close_b8 <= out_close_b8;
+        lk_new <= out_new;
+        lk_first <= out_first;
+        lk_last <= out_rest_next == '0;
+        for (int n = 0; n < NB_SLOTS; n++) begin
+          lk_nb_valid[n] <= 3'(n) < out_count_next;
+          lk_nb_label[n] <= out_acc_next[n];
+        end
+      end
+    end
+  end
+
+endmodule
