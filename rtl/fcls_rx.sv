@@ -1,0 +1,148 @@
+// Readout receiver: 5-beat deserializer, hit check and FIFO to the core clock
+//
+// Beats are counted from the last rx_frame pulse, and a frame is complete after five beats
+// (an early pulse abandons the partial frame). Idle frames (column 511) are dropped silently.
+// A frame with any other column above 399 or a row above 191, or one that finds the FIFO
+// full, is dropped and reported to the core as a toggle, which comes out as a one-cycle
+// drop_event pulse.
+module fcls_rx
+  import fcls_pkg::*;
+(
+  input  logic clk_port,
+  input  logic port_rst_n,
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  input  logic rx_frame,
+  input  logic [5:0] rx_data,
+  output logic rx_valid,
+  output logic [HIT_W-1:0] rx_hit,
+  input  logic rx_pop,
+  output logic drop_event
+);
+
+  localparam logic [8:0] IDLE = 9'(IDLE_COLUMN);
+
+  // pad registers
+  logic frame_in;
+  logic [5:0] data_in;
+
+  // deserializer
+  logic [2:0] beat_count;
+  logic [HIT_W-1:0] shift;
+  logic frame_done;
+  logic [HIT_W-1:0] frame_hit;
+  logic frame_idle;
+  logic frame_invalid;
+  logic fifo_full;
+  logic fifo_write;
+  logic fifo_empty;
+  logic drop;
+
+  // drop report
+  logic both_port_rst_n;
+  logic both_core_rst_n;
+  logic drop_toggle;
+  logic drop_toggle_synced;
+  logic drop_toggle_seen;
+
+  always_ff @(posedge clk_port or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      frame_in <= 1'b0;
+      data_in <= '0;
+    end else begin
+      frame_in <= rx_frame;
+      data_in <= rx_data;
+    end
+  end
+
+  always_ff @(posedge clk_port or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      beat_count <= '0;
+      shift <= '0;
+      frame_done <= 1'b0;
+    end else begin
+      frame_done <= 1'b0;
+      if (frame_in) begin
+        beat_count <= 3'd1;
+        shift <= {shift[HIT_W-7:0], data_in};
+      end else if (beat_count != 3'd0) begin
+        shift <= {shift[HIT_W-7:0], data_in};
+        if (beat_count == 3'd4) begin
+          beat_count <= 3'd0;
+          frame_done <= 1'b1;
+        end else begin
+          beat_count <= beat_count + 3'd1;
+        end
+      end
+    end
+  end
+
+  // hit check
+  assign frame_hit = shift;
+  assign frame_idle = frame_hit[29:21] == IDLE;
+  assign frame_invalid = (frame_hit[29:21] > 9'd399) | (frame_hit[20:12] > 9'd191);
+  assign fifo_write = frame_done & ~frame_invalid & ~fifo_full;
+  assign drop = frame_done & ~frame_idle & (frame_invalid | fifo_full);
+
+  fcls_async_fifo #(
+    .WIDTH(HIT_W),
+    .DEPTH(RX_FIFO_DEPTH)
+  ) u_fifo (
+    .wr_clk(clk_port),
+    .wr_rst_n(port_rst_n),
+    .rd_clk(clk),
+    .rd_rst_n(rst_n),
+    .test_mode(test_mode),
+    .wr_en(fifo_write),
+    .wr_data(frame_hit),
+    .wr_full(fifo_full),
+    .rd_en(rx_pop),
+    .rd_data(rx_hit),
+    .rd_empty(fifo_empty)
+  );
+
+  assign rx_valid = ~fifo_empty;
+
+  // Both ends of the drop toggle are cleared by either reset, so a reset of one domain alone
+  // never shows up as a drop on the other side.
+  fcls_reset_sync u_port_side_reset (
+    .clk(clk_port),
+    .rst_n(port_rst_n & rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(both_port_rst_n)
+  );
+
+  fcls_reset_sync u_core_side_reset (
+    .clk(clk),
+    .rst_n(port_rst_n & rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(both_core_rst_n)
+  );
+
+  always_ff @(posedge clk_port or negedge both_port_rst_n) begin
+    if (!both_port_rst_n) begin
+      drop_toggle <= 1'b0;
+    end else if (drop) begin
+      drop_toggle <= ~drop_toggle;
+    end
+  end
+
+  fcls_sync #(.WIDTH(1)) u_drop_sync (
+    .clk(clk),
+    .rst_n(both_core_rst_n),
+    .d(drop_toggle),
+    .q(drop_toggle_synced)
+  );
+
+  always_ff @(posedge clk or negedge both_core_rst_n) begin
+    if (!both_core_rst_n) begin
+      drop_toggle_seen <= 1'b0;
+      drop_event <= 1'b0;
+    end else begin
+      drop_toggle_seen <= drop_toggle_synced;
+      drop_event <= drop_toggle_synced ^ drop_toggle_seen;
+    end
+  end
+
+endmodule
