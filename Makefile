@@ -1,0 +1,100 @@
+# Implementation flow of fcls_chip
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+THREADS ?= 4
+OUT ?= build/flow
+RTL_FILES ?= rtl/fcls_pkg.sv $(filter-out rtl/fcls_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+export THREADS RTL_FILES
+export FLOW_OUT := $(OUT)
+export FLOW_SDC ?= constraints/func.sdc
+export TMPDIR := /tmp
+
+OPENROAD := openroad -no_init -exit
+FLOW_COMMON := flow/config.tcl flow/setup.tcl
+SDC_FILES := $(sort $(wildcard constraints/*.sdc) $(FLOW_SDC))
+
+# A stage is redone when the hash of its inputs or of these settings changes.
+SETTINGS := threads=$(THREADS) pdk=$(PDK_ROOT) sdc=$(FLOW_SDC) $(shell yosys -V) openroad=$(shell openroad -version 2>/dev/null)
+export STAMP_SETTINGS := $(SETTINGS)
+
+.PHONY: all synth floorplan pads macros grid place_global scan place image check-floorplan \
+  check-floorplan-fault ci-flow clean FORCE
+all: place image
+
+# stamp of a stage: $(1) stage, $(2) inputs
+define stamp
+$(OUT)/$(1).sha256: $(2) FORCE
+	@flow/stamp.sh $$@ $(2)
+endef
+
+# synthesis
+$(eval $(call stamp,1_synth,$(RTL_FILES) flow/synth.tcl flow/config.tcl))
+$(OUT)/1_synth.v: $(OUT)/1_synth.sha256
+	yosys -c flow/synth.tcl > $(OUT)/1_synth.log 2>&1 || { tail -20 $(OUT)/1_synth.log; exit 1; }
+	cat $(OUT)/1_synth_cells.txt
+synth: $(OUT)/1_synth.v
+
+# floorplan: die, core, pad ring, macros, power grid
+$(eval $(call stamp,2_1_floorplan,$(OUT)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON)))
+$(OUT)/2_1_floorplan.odb: $(OUT)/2_1_floorplan.sha256
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(OUT)/2_1_floorplan.log
+floorplan: $(OUT)/2_1_floorplan.odb
+
+$(eval $(call stamp,2_2_pads,$(OUT)/2_1_floorplan.odb flow/pads.tcl $(FLOW_COMMON)))
+$(OUT)/2_2_pads.odb: $(OUT)/2_2_pads.sha256
+	$(OPENROAD) flow/pads.tcl 2>&1 | tee $(OUT)/2_2_pads.log
+pads: $(OUT)/2_2_pads.odb
+
+$(eval $(call stamp,2_3_macros,$(OUT)/2_2_pads.odb flow/macros.tcl $(FLOW_COMMON)))
+$(OUT)/2_3_macros.odb: $(OUT)/2_3_macros.sha256
+	$(OPENROAD) flow/macros.tcl 2>&1 | tee $(OUT)/2_3_macros.log
+macros: $(OUT)/2_3_macros.odb
+
+$(eval $(call stamp,2_4_grid,$(OUT)/2_3_macros.odb flow/grid.tcl $(FLOW_COMMON)))
+$(OUT)/2_4_grid.odb: $(OUT)/2_4_grid.sha256
+	$(OPENROAD) flow/grid.tcl 2>&1 | tee $(OUT)/2_4_grid.log
+grid: $(OUT)/2_4_grid.odb
+
+# placement
+$(eval $(call stamp,3_1_place_global,$(OUT)/2_4_grid.odb flow/place_global.tcl $(SDC_FILES) $(FLOW_COMMON)))
+$(OUT)/3_1_place_global.odb: $(OUT)/3_1_place_global.sha256
+	$(OPENROAD) flow/place_global.tcl 2>&1 | tee $(OUT)/3_1_place_global.log
+place_global: $(OUT)/3_1_place_global.odb
+
+$(eval $(call stamp,3_2_scan,$(OUT)/3_1_place_global.odb flow/scan.tcl $(FLOW_COMMON)))
+$(OUT)/3_2_scan.odb: $(OUT)/3_2_scan.sha256
+	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(OUT)/3_2_scan.log
+scan: $(OUT)/3_2_scan.odb
+
+$(eval $(call stamp,4_place,$(OUT)/3_2_scan.odb flow/place.tcl $(SDC_FILES) $(FLOW_COMMON)))
+$(OUT)/4_place.odb: $(OUT)/4_place.sha256
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(OUT)/4_place.log
+place: $(OUT)/4_place.odb
+
+$(eval $(call stamp,4_place_image,$(OUT)/4_place.odb flow/image.tcl $(FLOW_COMMON)))
+$(OUT)/4_place.png: $(OUT)/4_place_image.sha256
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit -gui flow/image.tcl > $(OUT)/4_place_image.log 2>&1 \
+	  || { tail -20 $(OUT)/4_place_image.log; exit 1; }
+image: $(OUT)/4_place.png
+
+# floorplan and scan targets of the placed design
+check-floorplan: $(OUT)/4_place.odb
+	CHECK_DB=$(OUT)/4_place.odb $(OPENROAD) flow/check_floorplan.tcl
+
+# the same check on a copy with one macro turned R180 must fail
+check-floorplan-fault: $(OUT)/4_place.odb
+	$(OPENROAD) flow/rotate_macro.tcl > $(OUT)/fault_rotated.log 2>&1
+	if CHECK_DB=$(OUT)/fault_rotated.odb $(OPENROAD) flow/check_floorplan.tcl > $(OUT)/fault_check.log 2>&1; then \
+	  echo "check-floorplan passed a macro in R180"; exit 1; fi
+	grep "FAIL" $(OUT)/fault_check.log
+
+# what CI runs: the flow through global placement, with its own errors on loose constraints,
+# illegal macros and open supplies
+ci-flow: $(OUT)/3_1_place_global.odb
+
+clean:
+	rm -rf $(OUT)
+
+FORCE:

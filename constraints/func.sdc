@@ -1,0 +1,85 @@
+# fcls_chip, functional mode: three asynchronous clocks at their own periods
+source /opt/signoff/sdc.tcl
+
+# clk_core: core datapath, register file, BIST
+create_clock -name clk_core -period 7.5 [get_ports clk_core]
+set_clock_uncertainty -setup 0.225 [get_clocks clk_core]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_core]
+
+# clk_port: receivers, crossing counter, output serializer
+create_clock -name clk_port -period 25.0 [get_ports clk_port]
+set_clock_uncertainty -setup 0.75 [get_clocks clk_port]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_port]
+
+# spi_sclk: SPI shift logic
+create_clock -name spi_sclk -period 100.0 [get_ports spi_sclk]
+set_clock_uncertainty -setup 3.0 [get_clocks spi_sclk]
+set_clock_uncertainty -hold 0.05 [get_clocks spi_sclk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# test controls
+# Functional operation: the port and SPI domains run on their own clocks, resets pass their synchronizers.
+set_case_analysis 0 [get_ports test_mode]
+# Functional operation: no scan shift, clock gates follow their enables.
+set_case_analysis 0 [get_ports scan_en]
+
+# board drive, load and variation
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
+set_load 10.0 [all_outputs]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The output pads drive the board's 10 pF, above their Liberty limit of 2.6 pF but inside their delay
+# tables, so the board load and slew are held to these limits instead.
+set_max_capacitance 10.5 [get_ports {tx_data* tx_frame spi_miso}]
+set_max_transition 4.0 [get_ports {tx_data* tx_frame spi_miso}]
+
+# readout ports and bcr on clk_port: valid 11 ns after the edge at the pins, held 2 ns
+set readout [get_ports {rx_frame rx0_data* rx1_data* rx2_data* rx3_data* bcr}]
+set_input_delay -clock clk_port -max 11.0 $readout
+set_input_delay -clock clk_port -min 2.0 $readout
+
+# output port on clk_port: 12 ns clock-to-out into 10 pF
+set output_port [get_ports {tx_data* tx_frame}]
+set_output_delay -clock clk_port -max 13.0 $output_port
+set_output_delay -clock clk_port -min 0.0 $output_port
+
+# SPI on spi_sclk: 40% of the period for inputs and output. spi_cs_n clears the shift logic, so its
+# release before the first rising spi_sclk is timed as a recovery check.
+set spi_inputs [get_ports {spi_mosi spi_cs_n}]
+set_input_delay -clock spi_sclk -max 40.0 $spi_inputs
+set_input_delay -clock spi_sclk -min 0.0 $spi_inputs
+set_output_delay -clock spi_sclk -max 40.0 [get_ports spi_miso]
+set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
+
+# rst_n
+# rst_n is asynchronous: asserted at any time and released through the reset synchronizers, so its
+# release is bounded to one core period and has no removal check.
+set_max_delay 7.5 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# crossings into synchronizers
+# Every two-flop synchronizer samples a foreign clock in its first stage: FIFO Gray pointers, the
+# timebase Gray state and the SPI request toggles. The delay is bounded to one core period and the
+# first stage has no hold check.
+set synchronizer_inputs [get_pins {*.first_stage*/D}]
+set_max_delay 7.5 -ignore_clock_latency -to $synchronizer_inputs
+set_false_path -hold -to $synchronizer_inputs
+
+# A reset synchronizer's clear comes from rst_n, a soft reset register on clk_core or the reset of a
+# FIFO's other side. It is asynchronous by design, so only its release time is bounded.
+set reset_clears [get_pins {*reset*.first_stage*/RESET_B *reset*.second_stage*/RESET_B}]
+set_max_delay 7.5 -ignore_clock_latency -to $reset_clears
+set_false_path -hold -to $reset_clears
+
+# FIFO words
+# A FIFO word is written at least two reader cycles before the reader's synchronized Gray pointer
+# shows it, so the path from the storage to the reader has a bound and no hold check.
+set fifo_words [get_cells {*.storage*}]
+set_max_delay 7.5 -ignore_clock_latency -from $fifo_words
+set_false_path -hold -from $fifo_words

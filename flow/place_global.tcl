@@ -1,0 +1,15 @@
+# Global placement, timing driven, with the functional constraints
+source flow/setup.tcl
+load_stage 2_4_grid
+read_constraints
+check_macros
+check_constraints
+
+set_routing_layers -signal $min_signal_layer-$max_signal_layer
+global_placement -density $place_density -timing_driven -routability_driven
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -digits 3
+
+save_stage 3_1_place_global

@@ -1,0 +1,90 @@
+# Yosys synthesis of fcls_chip, flat, mapped at the slow corner
+yosys -import
+source flow/config.tcl
+
+set out $::env(FLOW_OUT)
+set rtl_files $::env(RTL_FILES)
+set stdcell_lib [lindex $corner_libs(slow) 0]
+
+# kit cells as black boxes: standard cells, pads, SRAMs
+foreach lib $corner_libs(slow) {
+  read_liberty -lib $lib
+}
+
+# design
+read_slang --top $top {*}$rtl_files
+hierarchy -check -top $top
+
+# every pad and SRAM stays, read or not
+setattr -set keep 1 t:sg13g2_IOPad* t:RM_IHPSG13_*
+
+# generic synthesis, flat
+synth -top $top -flatten -noabc
+opt -purge
+
+# registers are named after their outputs, so that equivalence finds them
+yosys rename -wire {t:$*DFF*}
+
+# flip-flops and latches to kit cells
+set dont_use_args {}
+foreach cell $synth_dont_use {
+  lappend dont_use_args -dont_use $cell
+}
+dfflibmap -liberty $stdcell_lib {*}$dont_use_args
+opt -purge
+
+# logic mapping: ABC's area script with buffering and sizing against the core period
+set constraints $out/1_synth_abc.constr
+set channel [open $constraints w]
+puts $channel "set_driving_cell sg13g2_buf_4"
+puts $channel "set_load 6.0"
+close $channel
+abc -liberty $stdcell_lib {*}$dont_use_args -constr $constraints -D $synth_clock_ps \
+  -script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
+opt_clean -purge
+
+# constants
+setundef -zero
+hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
+splitnets -ports
+opt_clean -purge
+check -assert
+
+# netlist and size
+write_verilog -noattr -noexpr -nohex -nodec $out/1_synth.v
+tee -q -o $out/1_synth_stat.txt stat -liberty $stdcell_lib
+
+# logic cells and area without ABC's buffers, ties, pads and macros
+set counts [dict create logic 0 buffer 0 tie 0 flop 0 pad 0 macro 0]
+set logic_area 0.0
+set channel [open $out/1_synth_stat.txt]
+foreach line [split [read $channel] "\n"] {
+  if {![regexp {^\s+(\d+)\s+(\S+)\s+(\S+)$} $line -> count area cell]} {
+    continue
+  }
+  switch -glob -- $cell {
+    sg13g2_buf_* { set kind buffer }
+    sg13g2_tie* { set kind tie }
+    sg13g2_IOPad* { set kind pad }
+    RM_IHPSG13_* { set kind macro }
+    sg13g2_* { set kind logic }
+    default { continue }
+  }
+  dict incr counts $kind $count
+  if {$kind eq "logic"} {
+    set logic_area [expr {$logic_area + $area}]
+    if {[string match sg13g2_*df* $cell]} {
+      dict incr counts flop $count
+    }
+  }
+}
+close $channel
+set channel [open $out/1_synth_cells.txt w]
+puts $channel "logic_cells [dict get $counts logic]"
+puts $channel "logic_area_um2 [format %.0f $logic_area]"
+puts $channel "flip_flops [dict get $counts flop]"
+puts $channel "abc_buffers [dict get $counts buffer]"
+puts $channel "ties [dict get $counts tie]"
+puts $channel "pads [dict get $counts pad]"
+puts $channel "macros [dict get $counts macro]"
+close $channel
