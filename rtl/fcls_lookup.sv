@@ -69,6 +69,27 @@ module fcls_lookup
     return 7'(column - base);
   endfunction
 
+  // Neighbour test y in {x - 1, x, x + 1} on 14 bits. Splitting off the two low bits needs
+  // two compares of the high part instead of three full ones; x_alt is the high part of
+  // x - 1 (low bits 0) or x + 1 (low bits 3), computed once per hit.
+  function automatic logic [11:0] high_alternative(input logic [13:0] x);
+    return (x[1:0] == 2'd0) ? x[13:2] - 12'd1 : x[13:2] + 12'd1;
+  endfunction
+
+  function automatic logic near_value(input logic [13:0] y, input logic [13:0] x, input logic [11:0] x_alt);
+    logic same_high;
+    logic alt_high;
+    logic within_block;
+    logic across_block;
+    same_high = y[13:2] == x[13:2];
+    alt_high = y[13:2] == x_alt;
+    within_block = (y[1:0] == x[1:0])
+           | ((y[1:0] == x[1:0] + 2'd1) & (x[1:0] != 2'd3))
+           | ((y[1:0] + 2'd1 == x[1:0]) & (x[1:0] != 2'd0));
+    across_block = ((x[1:0] == 2'd0) & (y[1:0] == 2'd3)) | ((x[1:0] == 2'd3) & (y[1:0] == 2'd0));
+    return (same_high & within_block) | (alt_high & across_block);
+  endfunction
+
   // window slot of the hit's own column
   function automatic logic [2:0] own_slot(input logic bottom);
     return bottom ? 3'd4 : 3'd1;
@@ -95,9 +116,8 @@ module fcls_lookup
   logic iss_valid;
   logic iss_token;
   hit_t iss_hit;
-  logic [EXT_W-1:0] iss_close_t;
-  logic [7:0] iss_close_b8;
   logic iss_bottom;
+  hit_t token_hit;
   logic [SLOTS-1:0] iss_pend;
   logic [1:0] iss_source [SLOTS];
   logic [2:0] iss_bank [SLOTS];
@@ -120,7 +140,6 @@ module fcls_lookup
   logic load_gap;
   logic [PCOL_W-1:0] load_delta;
   logic load_near;
-  logic [PCOL_W-1:0] load_column [3];
   logic [2:0] load_inrange;
   logic [2:0] load_band [3];
   logic [6:0] load_offset [3];
@@ -132,19 +151,19 @@ module fcls_lookup
 
   // read tags on their way back
   logic [BANKS-1:0] tag1_valid;
-  logic [BANKS-1:0] tag1_set;
   logic [2:0] tag1_slot [BANKS];
   logic [BANKS-1:0] tag2_valid;
-  logic [BANKS-1:0] tag2_set;
+  logic tag2_set;
   logic [2:0] tag2_slot [BANKS];
+  logic tag1_set_all;
+  logic [SLOTS-1:0] landing_valid;
+  logic [31:0] landing_word [SLOTS];
 
   // collect sets
   logic [1:0] set_valid;
   logic [1:0] set_count [2];
   logic [1:0] set_token;
   hit_t set_hit [2];
-  logic [EXT_W-1:0] set_close_t [2];
-  logic [7:0] set_close_b8 [2];
   logic [1:0] set_bottom;
   logic [1:0] set_source [2][SLOTS];
   logic [2:0] set_delta [2];
@@ -163,7 +182,6 @@ module fcls_lookup
   logic [SLOTS-1:0] word_live;
   logic [CANDIDATES-1:0] cand_match;
   logic [LABEL_W-1:0] cand_label [CANDIDATES];
-  logic [CANDIDATES-1:0] cand_other;
   logic cmp_any;
   logic [LABEL_W-1:0] cmp_first;
   logic [LABEL_W-1:0] cmp_label;
@@ -175,12 +193,9 @@ module fcls_lookup
   logic evict_found;
   logic [EVICT_W-1:0] evict_slot;
   logic [EXT_W-1:0] closed_lookup;
-  logic [PROW_W-1:0] row_above;
-  logic [PROW_W-1:0] row_below;
-  logic [EXT_W-1:0] ext_after;
-  logic [EXT_W-1:0] ext_before;
-  logic [PCOL_W-1:0] column_right;
-  logic [PCOL_W-1:0] column_left;
+  logic [11:0] column_alt;
+  logic [11:0] row_alt;
+  logic [11:0] ext_alt;
 
   // write register
   logic wr_valid;
@@ -202,8 +217,6 @@ module fcls_lookup
   logic out_valid;
   logic out_token;
   hit_t out_hit;
-  logic [EXT_W-1:0] out_close_t;
-  logic [7:0] out_close_b8;
   logic out_new;
   logic out_first;
   logic [CANDIDATES-1:0] out_rest;
@@ -244,17 +257,41 @@ module fcls_lookup
 
   assign clear_busy = bank_clearing[0];
 
+  // A close token travels in the hit fields (crossing in ext, epoch base in mcol) to save
+  // registers along the pipeline; lk_close_t and lk_close_b8 read them back.
+  always_comb begin
+    token_hit = '0;
+    token_hit.ext = adm_close_t;
+    token_hit.mcol = MCOL_W'(adm_close_b8);
+  end
+
+  assign lk_close_t = lk_hit.ext;
+  assign lk_close_b8 = lk_hit.mcol[7:0];
+
   // decode of the admitted hit
   always_comb begin
     load_bottom = adm_hit.prow <= PROW_W'(GAP_ROW_LOW);
     load_gap = (adm_hit.prow == PROW_W'(GAP_ROW_LOW)) | (adm_hit.prow == PROW_W'(GAP_ROW_HIGH));
     load_delta = adm_hit.pcol - prev_pcol;
     load_near = prev_valid & ((load_delta <= PCOL_W'(2)) | (load_delta >= PCOL_W'(1022)));
-    for (int o = 0; o < 3; o++) begin
-      load_column[o] = adm_hit.pcol + PCOL_W'(o) - PCOL_W'(1);
-      load_inrange[o] = load_column[o] < PCOL_W'(PIXEL_COLUMNS);
-      load_band[o] = band_of(load_column[o]);
-      load_offset[o] = offset_of(load_column[o], load_band[o]);
+    load_band[1] = band_of(adm_hit.pcol);
+    load_offset[1] = offset_of(adm_hit.pcol, load_band[1]);
+    load_inrange[1] = 1'b1;
+    load_inrange[0] = adm_hit.pcol != '0;
+    load_inrange[2] = adm_hit.pcol != PCOL_W'(PIXEL_COLUMNS - 1);
+    if (load_offset[1] == '0) begin
+      load_band[0] = load_band[1] - 3'd1;
+      load_offset[0] = 7'(BAND_COLUMNS - 1);
+    end else begin
+      load_band[0] = load_band[1];
+      load_offset[0] = load_offset[1] - 7'd1;
+    end
+    if (load_offset[1] == 7'(BAND_COLUMNS - 1)) begin
+      load_band[2] = load_band[1] + 3'd1;
+      load_offset[2] = '0;
+    end else begin
+      load_band[2] = load_band[1];
+      load_offset[2] = load_offset[1] + 7'd1;
     end
     for (int h = 0; h < 2; h++) begin
       for (int o = 0; o < 3; o++) begin
@@ -312,8 +349,6 @@ module fcls_lookup
       iss_valid <= 1'b0;
       iss_token <= 1'b0;
       iss_hit <= '0;
-      iss_close_t <= '0;
-      iss_close_b8 <= '0;
       iss_bottom <= 1'b0;
       iss_pend <= '0;
       iss_delta <= '0;
@@ -333,9 +368,7 @@ module fcls_lookup
       if (adm_take) begin
         iss_valid <= 1'b1;
         iss_token <= adm_token;
-        iss_hit <= adm_hit;
-        iss_close_t <= adm_close_t;
-        iss_close_b8 <= adm_close_b8;
+        iss_hit <= adm_token ? token_hit : adm_hit;
         iss_bottom <= load_bottom;
         iss_delta <= load_delta[2:0];
         if (adm_token) begin
@@ -364,9 +397,9 @@ module fcls_lookup
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tag1_valid <= '0;
-      tag1_set <= '0;
+      tag1_set_all <= 1'b0;
       tag2_valid <= '0;
-      tag2_set <= '0;
+      tag2_set <= 1'b0;
       for (int b = 0; b < BANKS; b++) begin
         tag1_slot[b] <= '0;
         tag2_slot[b] <= '0;
@@ -374,9 +407,9 @@ module fcls_lookup
     end else begin
       tag1_valid <= bank_rd;
       tag2_valid <= tag1_valid;
-      tag2_set <= tag1_set;
+      tag1_set_all <= iss_set;
+      tag2_set <= tag1_set_all;
       for (int b = 0; b < BANKS; b++) begin
-        tag1_set[b] <= iss_set;
         tag1_slot[b] <= bank_rd_slot[b];
         tag2_slot[b] <= tag1_slot[b];
       end
@@ -384,6 +417,19 @@ module fcls_lookup
   end
 
   // collect sets; read data cross from the bank capture registers in one transport stage
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++) begin
+      landing_valid[k] = 1'b0;
+      landing_word[k] = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        if (tag2_valid[b] & (tag2_slot[b] == 3'(k))) begin
+          landing_valid[k] = 1'b1;
+          landing_word[k] = bank_word[b];
+        end
+      end
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < 2; s++) begin
@@ -392,9 +438,9 @@ module fcls_lookup
         end
       end
     end else begin
-      for (int b = 0; b < BANKS; b++) begin
-        if (tag2_valid[b]) begin
-          collect[tag2_set[b]][tag2_slot[b]] <= bank_word[b];
+      for (int k = 0; k < SLOTS; k++) begin
+        if (landing_valid[k]) begin
+          collect[tag2_set][k] <= landing_word[k];
         end
       end
     end
@@ -408,8 +454,6 @@ module fcls_lookup
       for (int s = 0; s < 2; s++) begin
         set_count[s] <= '0;
         set_hit[s] <= '0;
-        set_close_t[s] <= '0;
-        set_close_b8[s] <= '0;
         set_delta[s] <= '0;
         set_write_bank[s] <= '0;
         set_write_addr[s] <= '0;
@@ -431,8 +475,6 @@ module fcls_lookup
         set_count[iss_set] <= iss_any_read ? 2'd2 : 2'd0;
         set_token[iss_set] <= iss_token;
         set_hit[iss_set] <= iss_hit;
-        set_close_t[iss_set] <= iss_close_t;
-        set_close_b8[iss_set] <= iss_close_b8;
         set_bottom[iss_set] <= iss_bottom;
         set_delta[iss_set] <= iss_delta;
         set_write_bank[iss_set] <= iss_bank[own_slot(iss_bottom)];
@@ -467,38 +509,31 @@ module fcls_lookup
   end
 
   // neighbour match
-  assign row_above = cmp_hit.prow + PROW_W'(1);
-  assign row_below = cmp_hit.prow - PROW_W'(1);
-  assign ext_after = cmp_hit.ext + EXT_W'(1);
-  assign ext_before = cmp_hit.ext - EXT_W'(1);
-  assign column_right = cmp_hit.pcol + PCOL_W'(1);
-  assign column_left = cmp_hit.pcol - PCOL_W'(1);
+  assign column_alt = high_alternative(14'(cmp_hit.pcol));
+  assign row_alt = high_alternative(14'(cmp_hit.prow));
+  assign ext_alt = high_alternative(cmp_hit.ext);
 
   always_comb begin
     logic [EXT_W-1:0] age;
-    logic [PROW_W-1:0] row;
-    logic [EXT_W-1:0] ext;
     for (int k = 0; k < SLOTS; k++) begin
-      row = merged[k][30:22];
-      ext = merged[k][21:8];
-      age = crossing - ext;
+      age = crossing - merged[k][21:8];
       // a word that the sweep would clear counts as empty, so a long-held window never aliases
       word_live[k] = merged[k][31] & ~age[EXT_W-1];
       cand_match[k] = word_live[k]
-                    & ((row == cmp_hit.prow) | (row == row_above) | (row == row_below))
-                    & ((ext == cmp_hit.ext) | (ext == ext_after) | (ext == ext_before));
+                    & near_value(14'(merged[k][30:22]), 14'(cmp_hit.prow), row_alt)
+                    & near_value(merged[k][21:8], cmp_hit.ext, ext_alt);
       cand_label[k] = merged[k][7:1];
     end
     for (int i = 0; i < EVICT_ENTRIES; i++) begin
       cand_match[SLOTS + i] = ev_valid[i]
-                            & ((ev_pcol[i] == cmp_hit.pcol) | (ev_pcol[i] == column_right) | (ev_pcol[i] == column_left))
-                            & ((ev_prow[i] == cmp_hit.prow) | (ev_prow[i] == row_above) | (ev_prow[i] == row_below))
-                            & ((ev_ext[i] == cmp_hit.ext) | (ev_ext[i] == ext_after) | (ev_ext[i] == ext_before));
+                            & near_value(14'(ev_pcol[i]), 14'(cmp_hit.pcol), column_alt)
+                            & near_value(14'(ev_prow[i]), 14'(cmp_hit.prow), row_alt)
+                            & near_value(ev_ext[i], cmp_hit.ext, ext_alt);
       cand_label[SLOTS + i] = ev_label[i];
     end
   end
 
-  // first neighbour label, and the matches with another label
+  // first neighbour label, written with the hit
   always_comb begin
     cmp_first = '0;
     for (int i = CANDIDATES - 1; i >= 0; i--) begin
@@ -507,9 +542,6 @@ module fcls_lookup
       end
     end
     cmp_any = |cand_match;
-    for (int i = 0; i < CANDIDATES; i++) begin
-      cand_other[i] = cand_match[i] & (cand_label[i] != cmp_first);
-    end
     cmp_label = cmp_any ? cmp_first : cmp_hit.label;
     cmp_entry = entry_of(cmp_hit.prow, cmp_hit.ext, cmp_label);
   end
@@ -576,7 +608,7 @@ module fcls_lookup
     end else if (clear_busy) begin
       closed_lookup <= closed;
     end else if (cmp_go & cmp_token) begin
-      closed_lookup <= set_close_t[cmp_set];
+      closed_lookup <= cmp_hit.ext;
     end
   end
 
@@ -653,8 +685,6 @@ module fcls_lookup
       out_valid <= 1'b0;
       out_token <= 1'b0;
       out_hit <= '0;
-      out_close_t <= '0;
-      out_close_b8 <= '0;
       out_new <= 1'b0;
       out_first <= 1'b0;
       out_rest <= '0;
@@ -682,13 +712,10 @@ module fcls_lookup
         out_valid <= 1'b1;
         out_token <= cmp_token;
         out_hit <= cmp_hit;
-        out_close_t <= set_close_t[cmp_set];
-        out_close_b8 <= set_close_b8[cmp_set];
         out_new <= ~cmp_token & ~cmp_any;
         out_first <= 1'b1;
-        out_rest <= cmp_token ? '0 : cand_other;
-        out_acc[0] <= cmp_first;
-        out_count <= (cmp_any & ~cmp_token) ? 3'd1 : 3'd0;
+        out_rest <= cmp_token ? '0 : cand_match;
+        out_count <= '0;
         for (int k = 0; k < SLOTS; k++) begin
           out_window_label[k] <= cand_label[k];
         end
@@ -702,8 +729,6 @@ module fcls_lookup
       lk_valid <= 1'b0;
       lk_token <= 1'b0;
       lk_hit <= '0;
-      lk_close_t <= '0;
-      lk_close_b8 <= '0;
       lk_new <= 1'b0;
       lk_first <= 1'b0;
       lk_last <= 1'b0;
@@ -716,8 +741,6 @@ module fcls_lookup
       if (out_valid & out_send) begin
         lk_token <= out_token;
         lk_hit <= out_hit;
-        lk_close_t <= out_close_t;
-        lk_close_b8 <= out_close_b8;
         lk_new <= out_new;
         lk_first <= out_first;
         lk_last <= out_rest_next == '0;

@@ -28,6 +28,8 @@ module fcls_rowbuf
   localparam logic [1:0] SWEEP_WRITE = 2'd3;
 
   logic [7:0] clear_addr;
+  logic awake;
+  logic clear_write;
   logic [1:0] sweep_state;
   logic [7:0] sweep_addr;
   logic sweep_cancel;
@@ -52,9 +54,13 @@ module fcls_rowbuf
   assign sweep_wants = (sweep_state == SWEEP_READ) | (sweep_state == SWEEP_WRITE);
   assign sweep_go = ~clearing & sweep_wants & ~lookup_access;
 
+  // The clear starts one cycle after reset so that the memory enable stays low while the
+  // datapath is held in reset, which is when the BIST controller owns the macro.
+  assign clear_write = clearing & awake;
+
   always_comb begin
-    sram_men = clearing | lookup_access | sweep_go;
-    sram_wen = clearing | wr_en | (sweep_go & (sweep_state == SWEEP_WRITE));
+    sram_men = clear_write | lookup_access | sweep_go;
+    sram_wen = clear_write | wr_en | (sweep_go & (sweep_state == SWEEP_WRITE));
     sram_ren = ~clearing & (rd_en | (sweep_go & (sweep_state == SWEEP_READ)));
     sram_addr = sweep_addr;
     sram_din = '0;
@@ -91,9 +97,17 @@ module fcls_rowbuf
   // clear after reset
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      awake <= 1'b0;
+    end else begin
+      awake <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       clearing <= 1'b1;
       clear_addr <= '0;
-    end else if (clearing) begin
+    end else if (clear_write) begin
       clear_addr <= clear_addr + 8'd1;
       if (clear_addr == 8'hFF) begin
         clearing <= 1'b0;
