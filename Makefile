@@ -63,14 +63,16 @@ $(OUT)/3_1_place_global.odb: $(OUT)/3_1_place_global.sha256
 	$(OPENROAD) flow/place_global.tcl 2>&1 | tee $(OUT)/3_1_place_global.log
 place_global: $(OUT)/3_1_place_global.odb
 
+PLACE_FROM := 3_2_scan
+
 $(eval $(call stamp,3_2_scan,$(OUT)/3_1_place_global.odb flow/scan.tcl $(FLOW_COMMON)))
 $(OUT)/3_2_scan.odb: $(OUT)/3_2_scan.sha256
 	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(OUT)/3_2_scan.log
 scan: $(OUT)/3_2_scan.odb
 
-$(eval $(call stamp,4_place,$(OUT)/3_2_scan.odb flow/place.tcl $(SDC_FILES) $(FLOW_COMMON)))
+$(eval $(call stamp,4_place,$(OUT)/$(PLACE_FROM).odb flow/place.tcl $(SDC_FILES) $(FLOW_COMMON)))
 $(OUT)/4_place.odb: $(OUT)/4_place.sha256
-	$(OPENROAD) flow/place.tcl 2>&1 | tee $(OUT)/4_place.log
+	PLACE_FROM=$(PLACE_FROM) $(OPENROAD) flow/place.tcl 2>&1 | tee $(OUT)/4_place.log
 place: $(OUT)/4_place.odb
 
 $(eval $(call stamp,4_place_image,$(OUT)/4_place.odb flow/image.tcl $(FLOW_COMMON)))
@@ -88,7 +90,7 @@ check-floorplan-fault: $(OUT)/4_place.odb
 	$(OPENROAD) flow/rotate_macro.tcl > $(OUT)/fault_rotated.log 2>&1
 	if CHECK_DB=$(OUT)/fault_rotated.odb $(OPENROAD) flow/check_floorplan.tcl > $(OUT)/fault_check.log 2>&1; then \
 	  echo "check-floorplan passed a macro in R180"; exit 1; fi
-	grep "FAIL" $(OUT)/fault_check.log
+	grep "FAIL macro_orientation_channels.*R180" $(OUT)/fault_check.log
 
 # what CI runs: the flow through global placement, with its own errors on loose constraints,
 # illegal macros and open supplies

@@ -63,6 +63,20 @@ proc read_constraints {} {
   set_input_delay -clock clk_core 0.0 [get_ports scan_en]
   # scan moves the port and SPI domains onto clk_core, so scan_en never meets their functional clocks
   set_false_path -from [get_ports scan_en] -to [get_clocks {clk_port spi_sclk}]
+
+  # Shift paths that change domain through a lockup latch, or start at a scan input pad, are timed in
+  # the scan mode alone: here they would read as functional crossings.
+  set shift_inputs [get_pins -quiet */SCD]
+  if {[llength $shift_inputs]} {
+    foreach from [all_clocks] {
+      foreach to [all_clocks] {
+        if {$from ne $to} {
+          set_false_path -from $from -to $to -through $shift_inputs
+        }
+      }
+    }
+    set_max_delay 7.5 -ignore_clock_latency -from [get_ports rx0_data*] -through $shift_inputs
+  }
   set_wire_rc -signal -layer Metal3
   set_wire_rc -clock -layer Metal4
 }

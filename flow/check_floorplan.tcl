@@ -1,0 +1,310 @@
+# The placed chip against the floorplan and scan targets: utilization, keep-out, pad sides and order,
+# macro orientation and channels, scan chains and routing layers. Exits 1 on any miss.
+source flow/setup.tcl
+read_views
+read_db $::env(CHECK_DB)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+proc result {name ok detail} {
+  global failures
+  if {$ok} {
+    puts "PASS $name: $detail"
+  } else {
+    puts "FAIL $name: $detail"
+    incr failures
+  }
+}
+proc um {value} {
+  return [format %.2f [ord::dbu_to_microns $value]]
+}
+proc overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
+}
+
+set core [$block getCoreArea]
+set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+set die [$block getDieArea]
+set keepout [expr {round($keepout_size * $dbu)}]
+set keepout_box [list [expr {[$core xMax] - $keepout}] [expr {[$core yMax] - $keepout}] [$core xMax] [$core yMax]]
+
+# sort the instances
+set macros {}
+set pads {}
+set corners {}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  } elseif {[regexp {^u_pad_([nesw])_(\d+)_(.+)$} [$inst getName] -> side index signal]} {
+    lappend pads [list $side [scan $index %d] $signal $inst]
+  } elseif {[$master getName] eq "sg13g2_Corner"} {
+    lappend corners $inst
+  } elseif {[$master isCore]} {
+    set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
+  }
+}
+
+# utilization: at the floorplan as sized, and after placement and repair
+set macro_area 0.0
+foreach inst $macros {
+  set box [$inst getBBox]
+  set macro_area [expr {$macro_area + double([$box getDX]) * [$box getDY]}]
+}
+set free_area [expr {double([$core dx]) * [$core dy] - $macro_area - double($keepout) * $keepout}]
+set placed_utilization [expr {$cell_area / $free_area}]
+set channel [open [file dirname $::env(CHECK_DB)]/2_1_floorplan_size.txt]
+set sizes [read $channel]
+close $channel
+regexp {utilization (\S+)} $sizes -> floorplan_utilization
+result utilization_floorplan [expr {abs($floorplan_utilization - $core_utilization) <= 0.01}] \
+  "[format %.3f $floorplan_utilization] of the area left by the macros and the keep-out, target $core_utilization"
+result utilization_placed [expr {$placed_utilization <= 0.70}] \
+  "[format %.3f $placed_utilization] after placement and repair, at most 0.70"
+
+# keep-out: northeast corner of the core, blocked for cells and every routing layer, and empty
+set blocked 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $keepout_box} {
+    set blocked 1
+  }
+}
+set obstructed {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $keepout_box} {
+    lappend obstructed [[$box getTechLayer] getName]
+  }
+}
+set routing_layers {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    lappend routing_layers [$layer getName]
+  }
+}
+set unobstructed {}
+foreach layer $routing_layers {
+  if {$layer ni $obstructed} {
+    lappend unobstructed $layer
+  }
+}
+result keepout_blocked [expr {$blocked && ![llength $unobstructed]}] \
+  "placement blockage [expr {$blocked ? {present} : {missing}}], layers without obstruction: [expr {[llength $unobstructed] ? $unobstructed : {none}}]"
+set intruders {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[overlaps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $keepout_box]} {
+    lappend intruders [$inst getName]
+  }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {[overlaps [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] $keepout_box]} {
+        lappend intruders "[$net getName] wire"
+        break
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set box [$wire getBBox]
+    if {$box ne "NULL" && [overlaps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $keepout_box]} {
+      lappend intruders "[$net getName] route"
+    }
+  }
+}
+result keepout_empty [expr {![llength $intruders]}] \
+  "[llength $intruders] cells or wires in the keep-out [lrange $intruders 0 4]"
+
+# pads: the side of the plan's Pads table, in index order along the side, 140 um inside the die edge
+set plan_sides {
+  n {clk_core clk_port bcr rst_n test_mode scan_en vdd vdd vss vss iovdd iovss}
+  w {rx_frame rx0_data_0 rx0_data_1 rx0_data_2 rx0_data_3 rx0_data_4 rx0_data_5 rx1_data_0 rx1_data_1
+     rx1_data_2 rx1_data_3 rx1_data_4 rx1_data_5 vdd vdd vss vss iovdd iovss}
+  s {rx2_data_0 rx2_data_1 rx2_data_2 rx2_data_3 rx2_data_4 rx2_data_5 rx3_data_0 rx3_data_1 rx3_data_2
+     rx3_data_3 rx3_data_4 rx3_data_5 vdd vss}
+  e {tx_data_0 tx_data_1 tx_data_2 tx_data_3 tx_data_4 tx_data_5 tx_data_6 tx_data_7 tx_data_8 tx_data_9
+     tx_data_10 tx_data_11 tx_data_12 tx_data_13 tx_data_14 tx_data_15 tx_frame spi_sclk spi_cs_n spi_mosi
+     spi_miso iovdd iovss}
+}
+set offset [expr {round($pad_offset * $dbu)}]
+foreach {side expected} $plan_sides {
+  set found [lsort -index 1 -integer [lsearch -all -inline -index 0 $pads $side]]
+  set signals [lsort [lmap pad $found {lindex $pad 2}]]
+  set misses {}
+  if {$signals ne [lsort $expected]} {
+    lappend misses "signals [join $signals ,]"
+  }
+  set previous ""
+  foreach pad $found {
+    lassign $pad - index signal inst
+    set box [$inst getBBox]
+    switch $side {
+      n { set edge_ok [expr {[$die yMax] - [$box yMax] == $offset}]; set along [$box xMin] }
+      s { set edge_ok [expr {[$box yMin] - [$die yMin] == $offset}]; set along [$box xMin] }
+      w { set edge_ok [expr {[$box xMin] - [$die xMin] == $offset}]; set along [expr {-[$box yMin]}] }
+      e { set edge_ok [expr {[$die xMax] - [$box xMax] == $offset}]; set along [expr {-[$box yMin]}] }
+    }
+    if {!$edge_ok} {
+      lappend misses "[$inst getName] off the side"
+    }
+    if {$previous ne "" && $along <= $previous} {
+      lappend misses "[$inst getName] out of order"
+    }
+    set previous $along
+  }
+  result pads_$side [expr {![llength $misses]}] \
+    "[llength $found] pads[expr {[llength $misses] ? ": [join [lrange $misses 0 4] {; }]" : ""}]"
+}
+result pad_corners [expr {[llength $corners] == 4}] "[llength $corners] corner cells"
+
+# macros: R0 or MX only, pins facing at least a channel of logic, backs only against backs
+set channel_dbu [expr {round($macro_channel * $dbu)}]
+set misses {}
+set narrowest 1e9
+foreach inst $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MX}} {
+    lappend misses "$name in $orient"
+    continue
+  }
+  # the pins lie on the bottom edge of the master, so R0 faces south and MX north
+  set facing [expr {$orient eq "R0" ? "south" : "north"}]
+  set gap [expr {$facing eq "south" ? [$box yMin] - [$core yMin] : [$core yMax] - [$box yMax]}]
+  foreach other $macros {
+    if {$other eq $inst} {
+      continue
+    }
+    set b [$other getBBox]
+    if {[$b xMin] >= [$box xMax] || [$b xMax] <= [$box xMin]} {
+      continue
+    }
+    if {$facing eq "south" && [$b yMax] <= [$box yMin]} {
+      set gap [expr {min($gap, [$box yMin] - [$b yMax])}]
+    } elseif {$facing eq "north" && [$b yMin] >= [$box yMax]} {
+      set gap [expr {min($gap, [$b yMin] - [$box yMax])}]
+    }
+  }
+  set narrowest [expr {min($narrowest, $gap)}]
+  if {$gap < $channel_dbu} {
+    lappend misses "$name faces [um $gap] um"
+  }
+}
+result macro_orientation_channels [expr {![llength $misses] && [llength $macros] == 10}] \
+  "[llength $macros] macros, narrowest space in front of pins [um $narrowest] um[expr {[llength $misses] ? ": [join $misses {; }]" : ""}]"
+
+# scan: six chains from rx0_data to the scan output muxes, balanced, none ending on a synchronizer
+set scan_cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+    lappend scan_cells $inst
+  }
+}
+set self_loops 0
+foreach inst $scan_cells {
+  if {[[$inst findITerm SCD] getNet] eq [[$inst findITerm Q] getNet]} {
+    incr self_loops
+  }
+}
+if {$self_loops} {
+  result scan_chains 0 "chains not stitched: $self_loops of [llength $scan_cells] scan flip-flops shift from their own output"
+} else {
+  set lengths {}
+  set misses {}
+  set reached 0
+  for {set chain 0} {$chain < 6} {incr chain} {
+    set pad [lsearch -inline -regexp [lmap pad $pads {[lindex $pad 3] getName}] "^u_pad_._\\d+_rx0_data_$chain\$"]
+    set net [[[$block findInst $pad] findITerm p2c] getNet]
+    set length 0
+    set last ""
+    set guard 0
+    while 1 {
+      set next ""
+      foreach iterm [$net getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set inst [$iterm getInst]
+        if {$pin eq "SCD" || ($pin eq "D" && [string match sg13g2_dll* [[$inst getMaster] getName]])} {
+          set next $inst
+        }
+      }
+      if {$next eq ""} {
+        break
+      }
+      if {[$next findITerm SCD] ne "NULL"} {
+        incr length
+        set last $next
+      }
+      set net [[$next findITerm Q] getNet]
+      if {[incr guard] > 100000} {
+        break
+      }
+    }
+    set ends_at_mux 0
+    foreach iterm [$net getITerms] {
+      if {[string match {*g_scan_out*} [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "A1"} {
+        set ends_at_mux 1
+      }
+    }
+    if {!$ends_at_mux} {
+      lappend misses "chain $chain does not reach its scan output"
+    }
+    if {$last ne "" && [string match *first_stage* [$last getName]]} {
+      lappend misses "chain $chain ends on [$last getName]"
+    }
+    lappend lengths $length
+    incr reached $length
+  }
+  set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+  if {$spread > 1} {
+    lappend misses "lengths differ by $spread"
+  }
+  if {$reached != [llength $scan_cells]} {
+    lappend misses "[expr {[llength $scan_cells] - $reached}] scan flip-flops on no chain"
+  }
+  result scan_chains [expr {![llength $misses]}] "lengths $lengths[expr {[llength $misses] ? ": [join $misses {; }]" : ""}]"
+}
+
+# routing layers: signals on Metal1 to Metal5, grid on Metal1, Metal5, TopMetal1 and TopMetal2
+set top_signal [[ord::get_db_tech] findRoutingLayer [$block getMaxRoutingLayer]]
+set top_name [expr {$top_signal eq "NULL" ? "unset" : [$top_signal getName]}]
+set high_wires 0
+set allowed_level [[[ord::get_db_tech] findLayer Metal5] getRoutingLevel]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    foreach shape [$wire getShapes] {
+      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $allowed_level} {
+        incr high_wires
+      }
+    }
+  }
+}
+result signal_layers [expr {$top_name eq "Metal5" && $max_signal_layer eq "Metal5" && !$high_wires}] \
+  "top signal layer $top_name, $high_wires signal wires above Metal5"
+set grid_layers_found {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia]} {
+        lappend grid_layers_found [[$shape getTechLayer] getName]
+      }
+    }
+  }
+}
+set grid_layers_found [lsort -unique $grid_layers_found]
+result grid_layers [expr {$grid_layers_found eq [lsort {Metal1 Metal5 TopMetal1 TopMetal2}]}] \
+  "supply wires on [join $grid_layers_found {, }]"
+
+puts "[expr {$failures ? "FAIL" : "PASS"}]: $failures misses"
+exit [expr {$failures ? 1 : 0}]
