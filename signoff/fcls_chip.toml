@@ -1,0 +1,116 @@
+include = "signoff/fcls_chip.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "scan"
+sdc = ["constraints/scan.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/func.sdc", "constraints/bist.sdc"]
+
+# corners, with the pads' Liberty beside the cells'
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# SRAMs of the kit
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+# output pads into the board's load
+[[timing.macro_pin]]
+name = ["u_pad_e_*_tx_data_*/pad", "u_pad_e_*_tx_frame/pad", "u_pad_e_*_spi_miso/pad"]
+reason = "the 10 pF board load is above the output pad's Liberty limit of 2.6 pF but inside its delay tables; held to the SDC's 10.5 pF and 4 ns"
+
+# scan, stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["rx0_data*", "tx_data*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement, from rx0_data to the scan output muxes on tx_data[5:0], with lockup latches between domains"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between the clock domains of a scan chain"
+
+# crossings: two-flop synchronizers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.*.wr_gray", "u_core.*.rd_gray"]
+reason = "FIFO pointers in Gray code, one bit changing per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_timebase.port_state"]
+reason = "timebase crossing state in two-bit Gray code, stepping once per clk_port edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi.write_toggle", "u_core.u_spi.read_toggle"]
+reason = "SPI requests as toggles, one change per request"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.g_rx*.u_rx.drop_toggle"]
+reason = "receiver drop events as a toggle, one change per dropped hit"
+
+# crossings: held words behind a synchronized qualifier
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.*.storage"]
+reason = "FIFO words, written at least two reader cycles before the reader's synchronized Gray pointer shows them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi.write_addr", "u_core.u_spi.write_data", "u_core.u_spi.read_addr"]
+reason = "SPI request words, held until the next request and read by the core after the request toggle passed its synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_spi.u_regfile.read_data"]
+reason = "the read word is loaded by the core a few core cycles after the command byte and sampled on the falling spi_sclk eight SPI periods later"
+
+# crossings: resets
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["scan"]
+reason = "scan drives every reset from rst_n directly through the synchronizer bypass, timed as a clocked input"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "chip reset, asserted asynchronously and released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_spi.u_regfile.port_soft_reset", "u_core.core_hold"]
+modes = ["func", "bist"]
+reason = "soft resets from clk_core registers into the reset synchronizers of their domains"
