@@ -351,6 +351,7 @@ module fcls_core
   // scan outputs on tx_data[5:0]
   // scan_out stays tied low here; scan insertion connects each bit to the end of its chain, so the
   // muxes are kit cells that synthesis keeps in place
+  (* keep *)
   logic [5:0] scan_out;
 
   assign scan_out = '0;
