@@ -75,10 +75,11 @@ $(OUT)/4_place.odb: $(OUT)/4_place.sha256
 	PLACE_FROM=$(PLACE_FROM) $(OPENROAD) flow/place.tcl 2>&1 | tee $(OUT)/4_place.log
 place: $(OUT)/4_place.odb
 
-$(eval $(call stamp,4_place_image,$(OUT)/4_place.odb flow/image.tcl $(FLOW_COMMON)))
+$(eval $(call stamp,4_place_image,$(OUT)/4_place.odb flow/image.tcl flow/image.py $(FLOW_COMMON)))
 $(OUT)/4_place.png: $(OUT)/4_place_image.sha256
-	QT_QPA_PLATFORM=offscreen openroad -no_init -exit -gui flow/image.tcl > $(OUT)/4_place_image.log 2>&1 \
-	  || { tail -20 $(OUT)/4_place_image.log; exit 1; }
+	$(OPENROAD) flow/image.tcl > $(OUT)/4_place_image.log 2>&1 || { tail -20 $(OUT)/4_place_image.log; exit 1; }
+	klayout -zz -rd def_file=$(OUT)/4_place.def -rd png_file=$@ -r flow/image.py >> $(OUT)/4_place_image.log 2>&1
+	@test $$(stat -c %s $@) -lt 200000 || { echo "$@ is over 200 kB"; exit 1; }
 image: $(OUT)/4_place.png
 
 # floorplan and scan targets of the placed design

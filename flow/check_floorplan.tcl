@@ -208,6 +208,43 @@ foreach inst [$block getInsts] {
     lappend scan_cells $inst
   }
 }
+# the next flip-flop or lockup latch of a chain, through repair buffers
+proc next_in_chain {net} {
+  foreach iterm [$net getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {$pin eq "SCD" || ($pin eq "D" && [string match sg13g2_dll* $master])} {
+      return $inst
+    }
+    if {$pin eq "A" && [string match sg13g2_buf_* $master]} {
+      set found [next_in_chain [[$inst findITerm X] getNet]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+# the net that reaches the scan output mux, through repair buffers
+proc buffered_end {net} {
+  foreach iterm [$net getITerms] {
+    if {[string match {*g_scan_out*} [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "A1"} {
+      return $net
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "A" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set found [buffered_end [[$inst findITerm X] getNet]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+
 set self_loops 0
 foreach inst $scan_cells {
   if {[[$inst findITerm SCD] getNet] eq [[$inst findITerm Q] getNet]} {
@@ -227,14 +264,7 @@ if {$self_loops} {
     set last ""
     set guard 0
     while 1 {
-      set next ""
-      foreach iterm [$net getITerms] {
-        set pin [[$iterm getMTerm] getName]
-        set inst [$iterm getInst]
-        if {$pin eq "SCD" || ($pin eq "D" && [string match sg13g2_dll* [[$inst getMaster] getName]])} {
-          set next $inst
-        }
-      }
+      set next [next_in_chain $net]
       if {$next eq ""} {
         break
       }
@@ -247,13 +277,8 @@ if {$self_loops} {
         break
       }
     }
-    set ends_at_mux 0
-    foreach iterm [$net getITerms] {
-      if {[string match {*g_scan_out*} [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "A1"} {
-        set ends_at_mux 1
-      }
-    }
-    if {!$ends_at_mux} {
+    set net [buffered_end $net]
+    if {$net eq ""} {
       lappend misses "chain $chain does not reach its scan output"
     }
     if {$last ne "" && [string match *first_stage* [$last getName]]} {
@@ -305,6 +330,32 @@ foreach net {VDD VSS} {
 set grid_layers_found [lsort -unique $grid_layers_found]
 result grid_layers [expr {$grid_layers_found eq [lsort {Metal1 Metal5 TopMetal1 TopMetal2}]}] \
   "supply wires on [join $grid_layers_found {, }]"
+
+# the core grid is fed from the core supply pads: a supply wire of the pad's net on each of them
+set fed 0
+set supply_pads 0
+foreach pad $pads {
+  set inst [lindex $pad 3]
+  set supplies {sg13g2_IOPadVdd VDD sg13g2_IOPadVss VSS}
+  if {![dict exists $supplies [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [dict get $supplies [[$inst getMaster] getName]]
+  incr supply_pads
+  set box [$inst getBBox]
+  set pad_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  set joined 0
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach shape [$swire getWires] {
+      if {[overlaps [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] $pad_box]} {
+        set joined 1
+      }
+    }
+  }
+  incr fed $joined
+}
+result grid_from_pads [expr {$supply_pads == 10 && $fed == $supply_pads}] \
+  "$fed of $supply_pads core supply pads joined to the grid"
 
 puts "[expr {$failures ? "FAIL" : "PASS"}]: $failures misses"
 exit [expr {$failures ? 1 : 0}]

@@ -1,4 +1,4 @@
-# Power grid: core ring fed from the core supply pads, TopMetal1 and TopMetal2 straps, Metal1 follow-pins,
+# Power grid: ring just inside the pads, fed from the core supply pads over the pads' own rails, TopMetal1 and TopMetal2 straps, Metal1 follow-pins,
 # and Metal5 stripes across the SRAMs' Metal4 supply pins
 source flow/setup.tcl
 load_stage 2_3_macros
@@ -15,9 +15,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid. Metal5 runs along the Metal1 rails here, so it would only block their via stacks: the cells
 # take TopMetal1 straps, and Metal5 serves the SRAMs.
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
-add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths 10.0 -spacings 4.0 -core_offsets 20.0 \
+add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths 10.0 -spacings 4.0 -pad_offsets 6.0 \
   -connect_to_pads
-add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 75.0 -offset 20.0 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 4.0 -pitch 75.0 -offset 20.0 -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}

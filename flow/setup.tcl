@@ -75,7 +75,7 @@ proc read_constraints {} {
         }
       }
     }
-    set_max_delay 7.5 -ignore_clock_latency -from [get_ports rx0_data*] -through $shift_inputs
+    set_max_delay 25.0 -from [get_ports rx0_data*] -through $shift_inputs
   }
   set_wire_rc -signal -layer Metal3
   set_wire_rc -clock -layer Metal4
