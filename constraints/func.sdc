@@ -59,27 +59,47 @@ set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 
 # rst_n
 # rst_n is asynchronous: asserted at any time and released through the reset synchronizers, so its
-# release is bounded to one core period and has no removal check.
+# release is bounded to one core period.
 set_max_delay 7.5 -ignore_clock_latency -from [get_ports rst_n]
+# rst_n has no removal check, for the same reason.
 set_false_path -hold -from [get_ports rst_n]
 
 # crossings into synchronizers
-# Every two-flop synchronizer samples a foreign clock in its first stage: FIFO Gray pointers, the
-# timebase Gray state and the SPI request toggles. The delay is bounded to one core period and the
-# first stage has no hold check.
 set synchronizer_inputs [get_pins {*.first_stage*/D}]
+# Every two-flop synchronizer samples a foreign clock in its first stage (FIFO Gray pointers, the
+# timebase Gray state, SPI request and receiver drop toggles), so the delay is bounded to one core period.
 set_max_delay 7.5 -ignore_clock_latency -to $synchronizer_inputs
+# A synchronizer's first stage may go metastable by design, so it has no hold check.
 set_false_path -hold -to $synchronizer_inputs
 
-# A reset synchronizer's clear comes from rst_n, a soft reset register on clk_core or the reset of a
-# FIFO's other side. It is asynchronous by design, so only its release time is bounded.
+# reset synchronizers
 set reset_clears [get_pins {*reset*.first_stage*/RESET_B *reset*.second_stage*/RESET_B}]
+# A reset synchronizer's clear comes from rst_n, a soft reset register on clk_core or the reset of a
+# FIFO's other side, asynchronous by design, so only its release time is bounded.
 set_max_delay 7.5 -ignore_clock_latency -to $reset_clears
+# The clear's release is resolved by the synchronizer itself, so it has no removal check.
 set_false_path -hold -to $reset_clears
 
 # FIFO words
-# A FIFO word is written at least two reader cycles before the reader's synchronized Gray pointer
-# shows it, so the path from the storage to the reader has a bound and no hold check.
 set fifo_words [get_cells {*.storage*}]
+# A FIFO word is written at least two reader cycles before the reader's synchronized Gray pointer
+# shows it, so the path from the storage to the reader has a one core period bound.
 set_max_delay 7.5 -ignore_clock_latency -from $fifo_words
+# The word is stable when the reader takes it, so there is no hold check across the clocks.
 set_false_path -hold -from $fifo_words
+
+# SPI request words
+set spi_requests [get_cells {u_core.u_spi.write_addr* u_core.u_spi.write_data* u_core.u_spi.read_addr*}]
+# Address and data of a request are held on spi_sclk until the next request, and the core reads them
+# only after the request toggle has passed its synchronizer, so the path has a one core period bound.
+set_max_delay 7.5 -ignore_clock_latency -from $spi_requests
+# The words are stable when the core reads them, so there is no hold check across the clocks.
+set_false_path -hold -from $spi_requests
+
+# SPI read word
+set spi_read_word [get_cells {u_core.u_spi.u_regfile.read_data*}]
+# The core loads the read word a few core cycles after the command byte, eight SPI periods before the
+# falling spi_sclk edge that takes it, so the path has a one core period bound.
+set_max_delay 7.5 -ignore_clock_latency -from $spi_read_word -to [get_clocks spi_sclk]
+# The word is stable when the SPI side takes it, so there is no hold check across the clocks.
+set_false_path -hold -from $spi_read_word -to [get_clocks spi_sclk]
