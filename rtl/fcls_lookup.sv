@@ -1,13 +1,12 @@
 // Row buffer lookup over eight banks and the eviction buffer
 //
 // Hits and close tokens pass in order through an issue stage, two collect sets, a compare
-// stage and an output stage. The issue stage reads the columns p-1, p and p+1 of the hit's
-// half (and of the other half in the gap rows) that the previous hit's window does not
-// already hold, one read per bank and cycle, into the hit's collect set. The compare stage
-// merges the collect set with the previous window, matches the words and the eviction buffer
-// against the hit, writes the hit back and moves a replaced open entry into the eviction
-// buffer. The output stage sends the distinct neighbour labels to the labeler in beats of
-// up to four.
+// stage and an output stage. The issue stage reads the words of columns p-1, p and p+1 (in
+// both halves for the gap rows) that the previous hit's window does not already hold, one
+// read per bank and cycle. The compare stage merges them with that window, matches the words
+// and the eviction buffer against the hit, writes the hit back and moves a replaced open
+// entry into the eviction buffer. The output stage sends the distinct neighbour labels to
+// the labeler in beats of up to four.
 module fcls_lookup
   import fcls_pkg::*;
 (
@@ -88,6 +87,44 @@ module fcls_lookup
            | ((y[1:0] + 2'd1 == x[1:0]) & (x[1:0] != 2'd0));
     across_block = ((x[1:0] == 2'd0) & (y[1:0] == 2'd3)) | ((x[1:0] == 2'd3) & (y[1:0] == 2'd0));
     return (same_high & within_block) | (alt_high & across_block);
+  endfunction
+
+  // first set entry of a candidate vector, as a tree of two-way picks
+  function automatic logic [LABEL_W-1:0] first_label(input logic [CANDIDATES-1:0] valid,
+                                                     input logic [LABEL_W-1:0] label [CANDIDATES]);
+    logic [63:0] level_valid;
+    logic [LABEL_W-1:0] level_label [64];
+    for (int i = 0; i < 64; i++) begin
+      level_valid[i] = (i < CANDIDATES) ? valid[i] : 1'b0;
+      level_label[i] = (i < CANDIDATES) ? label[i] : '0;
+    end
+    for (int width = 32; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        level_label[i] = level_valid[2 * i] ? level_label[2 * i] : level_label[2 * i + 1];
+        level_valid[i] = level_valid[2 * i] | level_valid[2 * i + 1];
+      end
+    end
+    return level_label[0];
+  endfunction
+
+  function automatic logic [EVICT_W-1:0] first_index(input logic [EVICT_ENTRIES-1:0] valid);
+    logic [EVICT_ENTRIES-1:0] level_valid;
+    logic [EVICT_W-1:0] level_index [EVICT_ENTRIES];
+    for (int i = 0; i < EVICT_ENTRIES; i++) begin
+      level_valid[i] = valid[i];
+      level_index[i] = EVICT_W'(i);
+    end
+    for (int width = EVICT_ENTRIES / 2; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        level_index[i] = level_valid[2 * i] ? level_index[2 * i] : level_index[2 * i + 1];
+        level_valid[i] = level_valid[2 * i] | level_valid[2 * i + 1];
+      end
+    end
+    return level_index[0];
+  endfunction
+
+  function automatic logic at_most_one(input logic [CANDIDATES-1:0] value);
+    return (value & (value - CANDIDATES'(1))) == '0;
   endfunction
 
   // window slot of the hit's own column
@@ -171,14 +208,28 @@ module fcls_lookup
   logic [7:0] set_write_addr [2];
   logic [31:0] collect [2][SLOTS];
 
-  // compare stage
-  logic cmp_set;
-  logic cmp_ready;
-  logic cmp_go;
+  // merge register, which is also the compare stage
+  logic merge_set;
+  logic merge_ready;
+  logic merge_load;
+  logic [31:0] shift_source [SLOTS];
+  logic [31:0] merged [SLOTS];
+  logic [SLOTS-1:0] merge_takes_entry;
+  logic cmp_valid;
   logic cmp_token;
   hit_t cmp_hit;
+  logic cmp_bottom;
+  logic [2:0] cmp_write_bank;
+  logic [7:0] cmp_write_addr;
+  logic [31:0] cmp_word [SLOTS];
+  logic cmp_go;
+  logic [31:0] final_word [SLOTS];
   logic [31:0] window [SLOTS];
-  logic [31:0] merged [SLOTS];
+  logic [1:0] history_valid;
+  logic [PCOL_W-1:0] history_pcol [2];
+  logic [1:0] history_bottom;
+  logic [31:0] history_word [2];
+  logic [SLOTS-1:0] history_hit [2];
   logic [SLOTS-1:0] word_live;
   logic [CANDIDATES-1:0] cand_match;
   logic [LABEL_W-1:0] cand_label [CANDIDATES];
@@ -219,6 +270,7 @@ module fcls_lookup
   hit_t out_hit;
   logic out_new;
   logic out_first;
+  logic out_single;
   logic [CANDIDATES-1:0] out_rest;
   logic [LABEL_W-1:0] out_window_label [SLOTS];
   logic [LABEL_W-1:0] out_acc [NB_SLOTS];
@@ -467,8 +519,8 @@ module fcls_lookup
           set_count[s] <= set_count[s] - 2'd1;
         end
       end
-      if (cmp_go) begin
-        set_valid[cmp_set] <= 1'b0;
+      if (merge_load) begin
+        set_valid[merge_set] <= 1'b0;
       end
       if (iss_done) begin
         set_valid[iss_set] <= 1'b1;
@@ -486,23 +538,88 @@ module fcls_lookup
     end
   end
 
-  // merge of collect set and previous window
-  assign cmp_ready = set_valid[cmp_set] & (set_count[cmp_set] == 2'd0);
-  assign cmp_token = set_token[cmp_set];
-  assign cmp_hit = set_hit[cmp_set];
+  // merge of a collect set with the words of the hit before it
+  assign merge_ready = set_valid[merge_set] & (set_count[merge_set] == 2'd0);
+  assign merge_load = merge_ready & (~cmp_valid | cmp_go);
+
+  // The hit before is either committing in the compare stage now or already in the window.
+  // Its new entry comes late in the cycle, so it enters through the last multiplexer.
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++) begin
+      final_word[k] = cmp_word[k];
+    end
+    final_word[own_slot(cmp_bottom)] = cmp_entry;
+    for (int k = 0; k < SLOTS; k++) begin
+      shift_source[k] = (cmp_valid & ~cmp_token) ? cmp_word[k] : window[k];
+    end
+  end
+
+  // A set is reused as soon as its hit moves on, so a read may have gone out before the
+  // write of the hit two places ahead. Such a word is replaced from the last two writes,
+  // the newer one winning.
+  always_comb begin
+    logic [PCOL_W-1:0] distance;
+    for (int e = 0; e < 2; e++) begin
+      distance = history_pcol[e] - set_hit[merge_set].pcol + PCOL_W'(1);
+      for (int h = 0; h < 2; h++) begin
+        for (int o = 0; o < 3; o++) begin
+          history_hit[e][h * 3 + o] = history_valid[e] & (history_bottom[e] == (h == 1)) & (distance == PCOL_W'(o));
+        end
+      end
+    end
+  end
 
   always_comb begin
     for (int h = 0; h < 2; h++) begin
       for (int o = 0; o < 3; o++) begin
         merged[h * 3 + o] = '0;
-        if (set_source[cmp_set][h * 3 + o] == SOURCE_READ) begin
-          merged[h * 3 + o] = collect[cmp_set][h * 3 + o];
-        end else if (set_source[cmp_set][h * 3 + o] == SOURCE_SHIFT) begin
+        merge_takes_entry[h * 3 + o] = 1'b0;
+        if (set_source[merge_set][h * 3 + o] == SOURCE_READ) begin
+          if (history_hit[0][h * 3 + o]) begin
+            merged[h * 3 + o] = history_word[0];
+          end else if (history_hit[1][h * 3 + o]) begin
+            merged[h * 3 + o] = history_word[1];
+          end else begin
+            merged[h * 3 + o] = collect[merge_set][h * 3 + o];
+          end
+        end else if (set_source[merge_set][h * 3 + o] == SOURCE_SHIFT) begin
           for (int j = 0; j < 3; j++) begin
-            if (set_delta[cmp_set] == 3'(j - o)) begin
-              merged[h * 3 + o] = window[h * 3 + j];
+            if (set_delta[merge_set] == 3'(j - o)) begin
+              merged[h * 3 + o] = shift_source[h * 3 + j];
+              merge_takes_entry[h * 3 + o] = cmp_valid & ~cmp_token & (3'(h * 3 + j) == own_slot(cmp_bottom));
             end
           end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      merge_set <= 1'b0;
+      cmp_valid <= 1'b0;
+      cmp_token <= 1'b0;
+      cmp_hit <= '0;
+      cmp_bottom <= 1'b0;
+      cmp_write_bank <= '0;
+      cmp_write_addr <= '0;
+      for (int k = 0; k < SLOTS; k++) begin
+        cmp_word[k] <= '0;
+      end
+    end else begin
+      if (cmp_go) begin
+        cmp_valid <= 1'b0;
+      end
+      if (merge_load) begin
+        merge_set <= ~merge_set;
+        cmp_valid <= 1'b1;
+        cmp_token <= set_token[merge_set];
+        cmp_hit <= set_hit[merge_set];
+        cmp_bottom <= set_bottom[merge_set];
+        cmp_write_bank <= set_write_bank[merge_set];
+        cmp_write_addr <= set_write_addr[merge_set];
+        for (int k = 0; k < SLOTS; k++) begin
+          cmp_word[k] <= merge_takes_entry[k] ? cmp_entry : merged[k];
         end
       end
     end
@@ -516,13 +633,13 @@ module fcls_lookup
   always_comb begin
     logic [EXT_W-1:0] age;
     for (int k = 0; k < SLOTS; k++) begin
-      age = crossing - merged[k][21:8];
+      age = crossing - cmp_word[k][21:8];
       // a word that the sweep would clear counts as empty, so a long-held window never aliases
-      word_live[k] = merged[k][31] & ~age[EXT_W-1];
+      word_live[k] = cmp_word[k][31] & ~age[EXT_W-1];
       cand_match[k] = word_live[k]
-                    & near_value(14'(merged[k][30:22]), 14'(cmp_hit.prow), row_alt)
-                    & near_value(merged[k][21:8], cmp_hit.ext, ext_alt);
-      cand_label[k] = merged[k][7:1];
+                    & near_value(14'(cmp_word[k][30:22]), 14'(cmp_hit.prow), row_alt)
+                    & near_value(cmp_word[k][21:8], cmp_hit.ext, ext_alt);
+      cand_label[k] = cmp_word[k][7:1];
     end
     for (int i = 0; i < EVICT_ENTRIES; i++) begin
       cand_match[SLOTS + i] = ev_valid[i]
@@ -535,21 +652,16 @@ module fcls_lookup
 
   // first neighbour label, written with the hit
   always_comb begin
-    cmp_first = '0;
-    for (int i = CANDIDATES - 1; i >= 0; i--) begin
-      if (cand_match[i]) begin
-        cmp_first = cand_label[i];
-      end
-    end
+    cmp_first = first_label(cand_match, cand_label);
     cmp_any = |cand_match;
     cmp_label = cmp_any ? cmp_first : cmp_hit.label;
     cmp_entry = entry_of(cmp_hit.prow, cmp_hit.ext, cmp_label);
   end
 
   // eviction of the replaced word
-  assign replaced = merged[own_slot(set_bottom[cmp_set])];
+  assign replaced = cmp_word[own_slot(cmp_bottom)];
   assign replaced_open = replaced[21:8] - closed_lookup;
-  assign evict_need = word_live[own_slot(set_bottom[cmp_set])] & ~replaced_open[EXT_W-1];
+  assign evict_need = word_live[own_slot(cmp_bottom)] & ~replaced_open[EXT_W-1];
 
   always_comb begin
     for (int i = 0; i < EVICT_ENTRIES; i++) begin
@@ -557,27 +669,27 @@ module fcls_lookup
       evict_free[i] = ~ev_valid[i] & ~(out_valid & out_rest[SLOTS + i]);
     end
     evict_found = |evict_free;
-    evict_slot = '0;
-    for (int i = EVICT_ENTRIES - 1; i >= 0; i--) begin
-      if (evict_free[i]) begin
-        evict_slot = EVICT_W'(i);
-      end
-    end
+    evict_slot = first_index(evict_free);
   end
 
   // compare advance
   assign wr_presented = wr_valid & ~bank_claim[wr_bank];
   assign wr_free = ~wr_valid | wr_presented;
-  assign cmp_go = cmp_ready & out_free & (cmp_token | wr_free);
+  assign cmp_go = cmp_valid & out_free & (cmp_token | wr_free);
 
   // window and write register
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cmp_set <= 1'b0;
       wr_valid <= 1'b0;
       wr_bank <= '0;
       wr_addr <= '0;
       wr_data <= '0;
+      history_valid <= '0;
+      history_bottom <= '0;
+      for (int e = 0; e < 2; e++) begin
+        history_pcol[e] <= '0;
+        history_word[e] <= '0;
+      end
       for (int k = 0; k < SLOTS; k++) begin
         window[k] <= '0;
       end
@@ -586,15 +698,19 @@ module fcls_lookup
         wr_valid <= 1'b0;
       end
       if (cmp_go) begin
-        cmp_set <= ~cmp_set;
         if (!cmp_token) begin
           for (int k = 0; k < SLOTS; k++) begin
-            window[k] <= merged[k];
+            window[k] <= final_word[k];
           end
-          window[own_slot(set_bottom[cmp_set])] <= cmp_entry;
+          history_valid <= {history_valid[0], 1'b1};
+          history_pcol[0] <= cmp_hit.pcol;
+          history_pcol[1] <= history_pcol[0];
+          history_bottom <= {history_bottom[0], cmp_bottom};
+          history_word[0] <= cmp_entry;
+          history_word[1] <= history_word[0];
           wr_valid <= 1'b1;
-          wr_bank <= set_write_bank[cmp_set];
-          wr_addr <= set_write_addr[cmp_set];
+          wr_bank <= cmp_write_bank;
+          wr_addr <= cmp_write_addr;
           wr_data <= cmp_entry;
         end
       end
@@ -658,12 +774,7 @@ module fcls_lookup
     for (int i = 0; i < EVICT_ENTRIES; i++) begin
       out_cand_label[SLOTS + i] = ev_label[i];
     end
-    out_pick = '0;
-    for (int i = CANDIDATES - 1; i >= 0; i--) begin
-      if (out_rest[i]) begin
-        out_pick = out_cand_label[i];
-      end
-    end
+    out_pick = first_label(out_rest, out_cand_label);
     out_pick_valid = |out_rest;
     for (int i = 0; i < CANDIDATES; i++) begin
       out_rest_next[i] = out_rest[i] & (out_cand_label[i] != out_pick);
@@ -678,7 +789,9 @@ module fcls_lookup
     out_done = out_valid & lk_free & (out_rest_next == '0);
   end
 
-  assign out_free = ~out_valid | out_done;
+  // Compare hands over only when the output stage is empty or surely done this cycle, so the
+  // extraction chain stays out of the compare enables.
+  assign out_free = ~out_valid | (out_single & lk_free);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -687,6 +800,7 @@ module fcls_lookup
       out_hit <= '0;
       out_new <= 1'b0;
       out_first <= 1'b0;
+      out_single <= 1'b0;
       out_rest <= '0;
       out_count <= '0;
       for (int k = 0; k < SLOTS; k++) begin
@@ -698,6 +812,7 @@ module fcls_lookup
     end else begin
       if (out_valid & lk_free) begin
         out_rest <= out_rest_next;
+        out_single <= at_most_one(out_rest_next);
         out_acc <= out_acc_next;
         out_count <= out_count_next;
         if (out_send) begin
@@ -715,6 +830,7 @@ module fcls_lookup
         out_new <= ~cmp_token & ~cmp_any;
         out_first <= 1'b1;
         out_rest <= cmp_token ? '0 : cand_match;
+        out_single <= cmp_token | at_most_one(cand_match);
         out_count <= '0;
         for (int k = 0; k < SLOTS; k++) begin
           out_window_label[k] <= cand_label[k];
