@@ -163,9 +163,7 @@ module fcls_remap
 
   // stamp to extended crossing, and lateness against the newest closed crossing
   always_comb begin
-    logic [EXT_W-1:0] relative;
-    relative = crossing - epoch_base;
-    stamp_distance = relative[7:0] - stamp;
+    stamp_distance = crossing[7:0] - epoch_base[7:0] - stamp;
     map_ext = crossing - EXT_W'(stamp_distance);
     open_span = crossing - closed;
     map_late = EXT_W'(stamp_distance) >= open_span;
