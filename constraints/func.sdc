@@ -89,7 +89,7 @@ set_max_delay 7.5 -ignore_clock_latency -from $fifo_words
 set_false_path -hold -from $fifo_words
 
 # SPI request words
-set spi_requests [get_cells {u_core.u_spi.write_addr* u_core.u_spi.write_data* u_core.u_spi.read_addr*}]
+set spi_requests [get_cells {u_core.u_spi.*write_addr* u_core.u_spi.*write_data* u_core.u_spi.*read_addr*}]
 # Address and data of a request are held on spi_sclk until the next request, and the core reads them
 # only after the request toggle has passed its synchronizer, so the path has a one core period bound.
 set_max_delay 7.5 -ignore_clock_latency -from $spi_requests
@@ -97,7 +97,7 @@ set_max_delay 7.5 -ignore_clock_latency -from $spi_requests
 set_false_path -hold -from $spi_requests
 
 # SPI read word
-set spi_read_word [get_cells {u_core.u_spi.u_regfile.read_data*}]
+set spi_read_word [get_cells {u_core.u_spi.*read_data*}]
 # The core loads the read word a few core cycles after the command byte, eight SPI periods before the
 # falling spi_sclk edge that takes it, so the path has a one core period bound.
 set_max_delay 7.5 -ignore_clock_latency -from $spi_read_word -to [get_clocks spi_sclk]
