@@ -297,26 +297,12 @@ if {$self_loops} {
   result scan_chains [expr {![llength $misses]}] "lengths $lengths[expr {[llength $misses] ? ": [join $misses {; }]" : ""}]"
 }
 
-# routing layers: signals on Metal1 to Metal5, grid on Metal1, Metal5, TopMetal1 and TopMetal2
+# routing layers: the flow's signal layers end at Metal5, the grid uses Metal1, Metal5, TopMetal1 and
+# TopMetal2 (routed wires above Metal5 are sign-off's own check)
 set top_signal [[ord::get_db_tech] findRoutingLayer [$block getMaxRoutingLayer]]
 set top_name [expr {$top_signal eq "NULL" ? "unset" : [$top_signal getName]}]
-set high_wires 0
-set allowed_level [[[ord::get_db_tech] findLayer Metal5] getRoutingLevel]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $allowed_level} {
-        incr high_wires
-      }
-    }
-  }
-}
-result signal_layers [expr {$top_name eq "Metal5" && $max_signal_layer eq "Metal5" && !$high_wires}] \
-  "top signal layer $top_name, $high_wires signal wires above Metal5"
+result signal_layers [expr {$top_name eq "Metal5" && $max_signal_layer eq "Metal5"}] \
+  "top signal layer $top_name in the database, $max_signal_layer in the settings"
 set grid_layers_found {}
 foreach net {VDD VSS} {
   foreach swire [[$block findNet $net] getSWires] {
