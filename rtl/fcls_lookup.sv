@@ -45,27 +45,26 @@ module fcls_lookup
   localparam logic [1:0] SOURCE_READ = 2'd1;
   localparam logic [1:0] SOURCE_SHIFT = 2'd2;
 
-  // band and offset of a pixel column
-  function automatic logic [2:0] band_of(input logic [PCOL_W-1:0] column);
+  // band and offset of a pixel column: all eight subtractions run in parallel and the
+  // comparisons pick one, which keeps the admission-to-issue path short
+  function automatic logic [9:0] band_offset_of(input logic [PCOL_W-1:0] column);
+    logic [BANKS-1:0] above;
+    logic [PCOL_W-1:0] difference [BANKS];
     logic [2:0] band;
-    band = 3'd0;
-    for (int i = 1; i < BANKS; i++) begin
-      if (column >= PCOL_W'(i * BAND_COLUMNS)) begin
-        band = 3'(i);
-      end
-    end
-    return band;
-  endfunction
-
-  function automatic logic [6:0] offset_of(input logic [PCOL_W-1:0] column, input logic [2:0] band);
-    logic [PCOL_W-1:0] base;
-    base = '0;
+    logic [6:0] offset;
     for (int i = 0; i < BANKS; i++) begin
-      if (band == 3'(i)) begin
-        base = PCOL_W'(i * BAND_COLUMNS);
+      above[i] = column >= PCOL_W'(i * BAND_COLUMNS);
+      difference[i] = column - PCOL_W'(i * BAND_COLUMNS);
+    end
+    band = '0;
+    offset = '0;
+    for (int i = 0; i < BANKS; i++) begin
+      if (above[i] & ((i == BANKS - 1) | ~above[(i + 1) % BANKS])) begin
+        band = band | 3'(i);
+        offset = offset | difference[i][6:0];
       end
     end
-    return 7'(column - base);
+    return {band, offset};
   endfunction
 
   // Neighbour test y in {x - 1, x, x + 1} on 14 bits. Splitting off the two low bits needs
@@ -158,6 +157,8 @@ module fcls_lookup
   logic [SLOTS-1:0] iss_pend;
   logic [1:0] iss_source [SLOTS];
   logic [2:0] iss_bank [SLOTS];
+  logic [BANKS-1:0] iss_bank_select [SLOTS];
+  logic [SLOTS-1:0] iss_same_before [SLOTS];
   logic [7:0] iss_addr [SLOTS];
   logic [2:0] iss_delta;
   logic iss_set;
@@ -185,6 +186,8 @@ module fcls_lookup
   logic [1:0] load_source [SLOTS];
   logic [2:0] load_bank [SLOTS];
   logic [7:0] load_addr [SLOTS];
+  logic [BANKS-1:0] load_bank_select [SLOTS];
+  logic [SLOTS-1:0] load_same_before [SLOTS];
 
   // read tags on their way back
   logic [BANKS-1:0] tag1_valid;
@@ -250,7 +253,7 @@ module fcls_lookup
 
   // write register
   logic wr_valid;
-  logic [2:0] wr_bank;
+  logic [BANKS-1:0] wr_select;
   logic [7:0] wr_addr;
   logic [31:0] wr_data;
   logic wr_presented;
@@ -288,7 +291,7 @@ module fcls_lookup
 
   // banks
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    assign bank_wr[b] = wr_valid & (wr_bank == 3'(b)) & ~bank_claim[b];
+    assign bank_wr[b] = wr_select[b] & ~bank_claim[b];
     assign bank_addr[b] = bank_wr[b] ? wr_addr : bank_rd_addr[b];
 
     fcls_rowbuf u_rowbuf (
@@ -326,8 +329,7 @@ module fcls_lookup
     load_gap = (adm_hit.prow == PROW_W'(GAP_ROW_LOW)) | (adm_hit.prow == PROW_W'(GAP_ROW_HIGH));
     load_delta = adm_hit.pcol - prev_pcol;
     load_near = prev_valid & ((load_delta <= PCOL_W'(2)) | (load_delta >= PCOL_W'(1022)));
-    load_band[1] = band_of(adm_hit.pcol);
-    load_offset[1] = offset_of(adm_hit.pcol, load_band[1]);
+    {load_band[1], load_offset[1]} = band_offset_of(adm_hit.pcol);
     load_inrange[1] = 1'b1;
     load_inrange[0] = adm_hit.pcol != '0;
     load_inrange[2] = adm_hit.pcol != PCOL_W'(PIXEL_COLUMNS - 1);
@@ -355,6 +357,13 @@ module fcls_lookup
           end
         end
         load_bank[h * 3 + o] = (h == 1) ? load_band[o] + 3'd4 : load_band[o];
+        load_bank_select[h * 3 + o] = BANKS'(1) << load_bank[h * 3 + o];
+        // slots of one half share a bank unless a band edge lies between their columns
+        load_same_before[h * 3 + o] = '0;
+        for (int j = 0; j < o; j++) begin
+          load_same_before[h * 3 + o][h * 3 + j] = ((j == 0) ? (load_offset[1] != '0) : 1'b1)
+                                                 & ((o == 2) ? (load_offset[1] != 7'(BAND_COLUMNS - 1)) : 1'b1);
+        end
         load_addr[h * 3 + o] = {h == 1, load_offset[o]};
         if (!load_needed[h * 3 + o]) begin
           load_source[h * 3 + o] = SOURCE_EMPTY;
@@ -367,25 +376,27 @@ module fcls_lookup
     end
   end
 
-  // read issue, one read per bank and cycle
+  // read issue, one read per bank and cycle, the lowest pending slot of a bank first
   always_comb begin
-    logic [BANKS-1:0] taken;
-    taken = '0;
-    bank_rd = '0;
-    iss_grant = '0;
+    logic slot_free;
     for (int b = 0; b < BANKS; b++) begin
-      bank_free[b] = ~bank_claim[b] & ~(wr_valid & (wr_bank == 3'(b))) & ~bank_clearing[b];
-      bank_rd_addr[b] = '0;
-      bank_rd_slot[b] = '0;
+      bank_free[b] = ~bank_claim[b] & ~wr_select[b] & ~bank_clearing[b];
     end
     iss_set_free = ~set_valid[iss_set];
     for (int k = 0; k < SLOTS; k++) begin
-      if (iss_valid & ~iss_token & iss_set_free & iss_pend[k] & bank_free[iss_bank[k]] & ~taken[iss_bank[k]]) begin
-        iss_grant[k] = 1'b1;
-        taken[iss_bank[k]] = 1'b1;
-        bank_rd[iss_bank[k]] = 1'b1;
-        bank_rd_addr[iss_bank[k]] = iss_addr[k];
-        bank_rd_slot[iss_bank[k]] = 3'(k);
+      slot_free = |(iss_bank_select[k] & bank_free);
+      iss_grant[k] = iss_valid & ~iss_token & iss_set_free & iss_pend[k] & slot_free & ~|(iss_pend & iss_same_before[k]);
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      bank_rd[b] = 1'b0;
+      bank_rd_addr[b] = '0;
+      bank_rd_slot[b] = '0;
+      for (int k = 0; k < SLOTS; k++) begin
+        if (iss_grant[k] & iss_bank_select[k][b]) begin
+          bank_rd[b] = 1'b1;
+          bank_rd_addr[b] = bank_rd_addr[b] | iss_addr[k];
+          bank_rd_slot[b] = bank_rd_slot[b] | 3'(k);
+        end
       end
     end
     iss_any_read = |iss_grant;
@@ -411,6 +422,8 @@ module fcls_lookup
       for (int k = 0; k < SLOTS; k++) begin
         iss_source[k] <= SOURCE_EMPTY;
         iss_bank[k] <= '0;
+        iss_bank_select[k] <= '0;
+        iss_same_before[k] <= '0;
         iss_addr[k] <= '0;
       end
     end else begin
@@ -434,6 +447,8 @@ module fcls_lookup
         for (int k = 0; k < SLOTS; k++) begin
           iss_source[k] <= load_source[k];
           iss_bank[k] <= load_bank[k];
+          iss_bank_select[k] <= load_bank_select[k];
+          iss_same_before[k] <= load_same_before[k];
           iss_addr[k] <= load_addr[k];
         end
       end else if (iss_done) begin
@@ -673,7 +688,7 @@ module fcls_lookup
   end
 
   // compare advance
-  assign wr_presented = wr_valid & ~bank_claim[wr_bank];
+  assign wr_presented = |(wr_select & ~bank_claim);
   assign wr_free = ~wr_valid | wr_presented;
   assign cmp_go = cmp_valid & out_free & (cmp_token | wr_free);
 
@@ -681,7 +696,7 @@ module fcls_lookup
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_valid <= 1'b0;
-      wr_bank <= '0;
+      wr_select <= '0;
       wr_addr <= '0;
       wr_data <= '0;
       history_valid <= '0;
@@ -696,6 +711,7 @@ module fcls_lookup
     end else begin
       if (wr_presented) begin
         wr_valid <= 1'b0;
+        wr_select <= '0;
       end
       if (cmp_go) begin
         if (!cmp_token) begin
@@ -709,7 +725,7 @@ module fcls_lookup
           history_word[0] <= cmp_entry;
           history_word[1] <= history_word[0];
           wr_valid <= 1'b1;
-          wr_bank <= cmp_write_bank;
+          wr_select <= BANKS'(1) << cmp_write_bank;
           wr_addr <= cmp_write_addr;
           wr_data <= cmp_entry;
         end
