@@ -1,0 +1,515 @@
+// Union-find labeler over the live-label file
+//
+// The label file keeps a flat forest in flip-flops: every live label points straight at its root, and the
+// root is the smaller label. A pass reads two parents in parallel, compares the roots and rewrites every
+// parent equal to the larger root in one decoded write, so a hit with k neighbour labels takes
+// max(1, k - 1) passes. A close token waits until every earlier pass has landed, snapshots the complete
+// roots and releases them one per cycle, lowest label first. Cluster table operations leave in order through
+// a root stage, which reads generation and last crossing of the roots, and a one-slot output stage.
+module fcls_labeler
+  import fcls_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst_n,
+  output logic                 free_valid,
+  output logic [LABEL_W-1:0]   free_label,
+  input  logic                 reserve,
+  input  logic [LABEL_W-1:0]   reserve_label,
+  input  logic [7:0]           reserve_e8,
+  input  logic                 lk_valid,
+  output logic                 lk_ready,
+  input  logic                 lk_token,
+  input  hit_t                 lk_hit,
+  input  logic [EXT_W-1:0]     lk_close_t,
+  input  logic [7:0]           lk_close_b8,
+  input  logic                 lk_new,
+  input  logic                 lk_first,
+  input  logic                 lk_last,
+  input  logic [NB_SLOTS-1:0]  lk_nb_valid,
+  input  logic [LABEL_W-1:0]   lk_nb_label [NB_SLOTS],
+  output logic                 ct_valid,
+  input  logic                 ct_ready,
+  output ct_op_t               ct_op,
+  output logic [LABEL_W-1:0]   ct_dst,
+  output logic                 ct_dst_gen,
+  output logic [LABEL_W-1:0]   ct_src,
+  output logic                 ct_src_gen,
+  output logic                 ct_new,
+  output hit_t                 ct_hit,
+  output logic [7:0]           ct_last8,
+  output logic [7:0]           ct_b8
+);
+
+  localparam int SLOTS = 2 ** LABEL_W;
+
+  // lowest member of a label set, as a balanced tree of constant selects
+  function automatic logic [LABEL_W:0] lowest_label(input logic [SLOTS-1:0] set);
+    logic [SLOTS-1:0] found;
+    logic [LABEL_W-1:0] index [SLOTS];
+    for (int i = 0; i < SLOTS; i++) begin
+      found[i] = set[i];
+      index[i] = LABEL_W'(i);
+    end
+    for (int width = SLOTS / 2; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        index[i] = found[2 * i] ? index[2 * i] : index[2 * i + 1];
+        found[i] = found[2 * i] | found[2 * i + 1];
+      end
+    end
+    return {found[0], index[0]};
+  endfunction
+
+  // newer of two crossing stamps
+  function automatic logic [7:0] newer(input logic [7:0] a, input logic [7:0] b);
+    logic [7:0] difference;
+    difference = a - b;
+    return difference[7] ? b : a;
+  endfunction
+
+  function automatic logic [SLOTS-1:0] label_bit(input logic [LABEL_W-1:0] label);
+    logic [SLOTS-1:0] decoded;
+    decoded = '0;
+    decoded[label] = 1'b1;
+    return decoded;
+  endfunction
+
+  // label file
+  logic [LABEL_W-1:0] parent [LIVE_LABELS];
+  logic [7:0]         last [LIVE_LABELS];
+  logic [LIVE_LABELS-1:0] live;
+  logic [LIVE_LABELS-1:0] gen;
+
+  // beat register
+  logic                 beat_valid;
+  logic                 beat_token;
+  logic [7:0]           beat_t8;
+  logic [7:0]           beat_b8;
+  logic                 beat_last;
+  logic                 beat_new;
+  hit_t                 beat_hit;
+  logic [NB_SLOTS-1:0]  beat_mask;
+  logic [LABEL_W-1:0]   beat_label [NB_SLOTS];
+  logic                 started;
+
+  // completion scan
+  logic [SLOTS-1:0]     pending;
+  logic [7:0]           scan_b8;
+
+  // pass register
+  logic                 pass_valid;
+  logic                 pass_release;
+  logic [LABEL_W-1:0]   pass_a;
+  logic [LABEL_W-1:0]   pass_b;
+  logic                 pass_final;
+  logic                 pass_new;
+  hit_t                 pass_hit;
+  logic [7:0]           pass_b8;
+  logic [LABEL_W-1:0]   chain_root;
+
+  // root stage
+  logic                 root_valid;
+  logic                 root_fresh;
+  logic [LABEL_W-1:0]   root_small;
+  logic [LABEL_W-1:0]   root_big;
+  logic                 root_merge;
+  logic                 root_final;
+  logic                 root_new;
+  hit_t                 root_hit;
+
+  // output stage
+  logic                 out_merge;
+  logic                 out_hit;
+  logic                 out_complete;
+  logic [LABEL_W-1:0]   out_dst;
+  logic                 out_dst_gen;
+  logic [LABEL_W-1:0]   out_src;
+  logic                 out_src_gen;
+  logic                 out_new;
+  hit_t                 out_hit_data;
+  logic [7:0]           out_last8;
+  logic [7:0]           out_b8;
+
+  // handshakes between the stages
+  logic out_drain;
+  logic out_free;
+  logic root_move;
+  logic pass_fire;
+  logic pass_load_ok;
+
+  assign ct_valid = out_merge | out_hit | out_complete;
+  assign out_drain = ct_valid & ct_ready & ~(out_merge & out_hit);
+  assign out_free = ~ct_valid | out_drain;
+  assign root_move = root_valid & out_free;
+  assign pass_fire = pass_valid & (pass_release ? (~root_valid & out_free) : (~root_valid | root_move));
+  assign pass_load_ok = ~pass_valid | pass_fire;
+
+  // pass: two parallel reads, root compare, decoded rewrite of the larger root
+  logic [LABEL_W-1:0] root_a;
+  logic [LABEL_W-1:0] root_b;
+  logic [LABEL_W-1:0] smaller_root;
+  logic [LABEL_W-1:0] larger_root;
+  logic [LIVE_LABELS-1:0] joins;
+
+  assign root_a = parent[pass_a];
+  assign root_b = parent[pass_b];
+  assign smaller_root = (root_a < root_b) ? root_a : root_b;
+  assign larger_root = (root_a < root_b) ? root_b : root_a;
+
+  always_comb begin
+    for (int i = 0; i < LIVE_LABELS; i++) begin
+      joins[i] = live[i] & (parent[i] == larger_root);
+    end
+  end
+
+  // root stage reads, off the pass path
+  logic [7:0] root_last_new;
+
+  assign root_last_new = newer(newer(last[root_small], last[root_big]), root_hit.ext[7:0]);
+
+  // beat decode
+  logic [NB_SLOTS-1:0] first_bit;
+  logic [NB_SLOTS-1:0] second_bit;
+  logic [LABEL_W-1:0]  first_label;
+  logic [LABEL_W-1:0]  second_label;
+  logic                has_first;
+  logic                has_second;
+
+  always_comb begin
+    first_bit = '0;
+    second_bit = '0;
+    first_label = beat_label[0];
+    second_label = beat_label[0];
+    for (int slot = NB_SLOTS - 1; slot >= 0; slot--) begin
+      if (beat_mask[slot]) begin
+        second_bit = first_bit;
+        second_label = first_label;
+        first_bit = '0;
+        first_bit[slot] = 1'b1;
+        first_label = beat_label[slot];
+      end
+    end
+  end
+
+  assign has_first = |first_bit;
+  assign has_second = |second_bit;
+
+  // next pass from the beat
+  logic [LABEL_W-1:0]  chain_next;
+  logic [LABEL_W-1:0]  beat_a;
+  logic [LABEL_W-1:0]  beat_b;
+  logic [NB_SLOTS-1:0] beat_mask_next;
+  logic                beat_final;
+
+  // a chained pass loaded behind a firing pass takes that pass's root straight from the compare
+  assign chain_next = (pass_valid & ~pass_release) ? smaller_root : chain_root;
+
+  always_comb begin
+    beat_a = first_label;
+    beat_b = first_label;
+    beat_mask_next = '0;
+    if (!started) begin
+      if (beat_new || !has_first) begin
+        beat_a = beat_hit.label;
+        beat_b = beat_hit.label;
+      end else if (has_second) begin
+        beat_b = second_label;
+        beat_mask_next = beat_mask & ~first_bit & ~second_bit;
+      end
+    end else begin
+      beat_b = chain_next;
+      if (has_first) begin
+        beat_mask_next = beat_mask & ~first_bit;
+      end else begin
+        beat_a = chain_next;
+      end
+    end
+  end
+
+  assign beat_final = beat_last & (beat_mask_next == '0);
+
+  // completion snapshot: live roots whose last crossing is T - 1 or older
+  logic                 pipeline_idle;
+  logic                 token_in;
+  logic                 token_at_head;
+  logic                 snapshot;
+  logic [7:0]           snapshot_t8;
+  logic [SLOTS-1:0]     complete;
+  logic [SLOTS-1:0]     pick_set;
+  logic [LABEL_W:0]     pick;
+  logic [SLOTS-1:0]     pick_bit;
+  logic                 scanning;
+  logic                 beat_pass;
+
+  assign lk_ready = ~beat_valid;
+  assign token_in = lk_valid & ~beat_valid & lk_token;
+  assign scanning = |pending;
+  assign pipeline_idle = ~started & ~pass_valid & ~root_valid & ~scanning;
+  assign token_at_head = beat_valid & beat_token;
+  assign snapshot = pipeline_idle & (token_at_head | (token_in & ~beat_valid));
+  assign snapshot_t8 = beat_valid ? beat_t8 : lk_close_t[7:0];
+
+  always_comb begin
+    complete = '0;
+    for (int i = 0; i < LIVE_LABELS; i++) begin
+      logic [7:0] age;
+      age = snapshot_t8 - 8'd1 - last[i];
+      complete[i] = live[i] & (parent[i] == LABEL_W'(i)) & ~age[7];
+    end
+  end
+
+  assign pick_set = scanning ? pending : complete;
+  assign pick = lowest_label(pick_set);
+  assign pick_bit = label_bit(pick[LABEL_W-1:0]);
+  assign beat_pass = beat_valid & ~beat_token & ~scanning & pass_load_ok;
+
+  // the token waits in the beat register until earlier passes have landed
+  logic beat_take;
+  logic beat_done;
+
+  assign beat_take = lk_valid & lk_ready & ~(lk_token & snapshot);
+  assign beat_done = (beat_pass & (beat_mask_next == '0)) | (snapshot & token_at_head);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beat_valid <= 1'b0;
+      beat_token <= 1'b0;
+      beat_t8 <= '0;
+      beat_b8 <= '0;
+      beat_last <= 1'b0;
+      beat_new <= 1'b0;
+      beat_hit <= '0;
+      beat_mask <= '0;
+      beat_label <= '{default: '0};
+      started <= 1'b0;
+    end else begin
+      if (beat_take) begin
+        beat_valid <= 1'b1;
+        beat_token <= lk_token;
+        beat_t8 <= lk_close_t[7:0];
+        beat_b8 <= lk_close_b8;
+        beat_last <= lk_last;
+        beat_mask <= lk_nb_valid;
+        beat_label <= lk_nb_label;
+        if (lk_first) begin
+          beat_new <= lk_new;
+          beat_hit <= lk_hit;
+        end
+      end else if (beat_done) begin
+        beat_valid <= 1'b0;
+      end else if (beat_pass) begin
+        beat_mask <= beat_mask_next;
+      end
+      if (beat_pass) begin
+        started <= ~beat_final;
+      end
+    end
+  end
+
+  // scan state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending <= '0;
+      scan_b8 <= '0;
+    end else begin
+      if (snapshot) begin
+        pending <= complete & ~pick_bit;
+        scan_b8 <= beat_valid ? beat_b8 : lk_close_b8;
+      end else if (scanning && pass_load_ok) begin
+        pending <= pending & ~pick_bit;
+      end
+    end
+  end
+
+  // pass register
+  logic release_load;
+
+  assign release_load = (snapshot & pick[LABEL_W]) | (scanning & pass_load_ok);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_valid <= 1'b0;
+      pass_release <= 1'b0;
+      pass_a <= '0;
+      pass_b <= '0;
+      pass_final <= 1'b0;
+      pass_new <= 1'b0;
+      pass_hit <= '0;
+      pass_b8 <= '0;
+      chain_root <= '0;
+    end else begin
+      if (pass_fire && !pass_release) begin
+        chain_root <= smaller_root;
+      end
+      if (release_load) begin
+        pass_valid <= 1'b1;
+        pass_release <= 1'b1;
+        pass_a <= pick[LABEL_W-1:0];
+        pass_b <= pick[LABEL_W-1:0];
+        pass_final <= 1'b0;
+        pass_b8 <= snapshot ? (beat_valid ? beat_b8 : lk_close_b8) : scan_b8;
+      end else if (beat_pass) begin
+        pass_valid <= 1'b1;
+        pass_release <= 1'b0;
+        pass_a <= beat_a;
+        pass_b <= beat_b;
+        pass_final <= beat_final;
+        pass_new <= beat_new & ~started;
+        pass_hit <= beat_hit;
+      end else if (pass_fire) begin
+        pass_valid <= 1'b0;
+      end
+    end
+  end
+
+  // root stage
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      root_valid <= 1'b0;
+      root_fresh <= 1'b0;
+      root_small <= '0;
+      root_big <= '0;
+      root_merge <= 1'b0;
+      root_final <= 1'b0;
+      root_new <= 1'b0;
+      root_hit <= '0;
+    end else begin
+      root_fresh <= 1'b0;
+      if (pass_fire && !pass_release) begin
+        root_valid <= 1'b1;
+        root_fresh <= 1'b1;
+        root_small <= smaller_root;
+        root_big <= larger_root;
+        root_merge <= (root_a != root_b);
+        root_final <= pass_final;
+        root_new <= pass_new;
+        root_hit <= pass_hit;
+      end else if (root_move) begin
+        root_valid <= 1'b0;
+      end
+    end
+  end
+
+  // output stage
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_merge <= 1'b0;
+      out_hit <= 1'b0;
+      out_complete <= 1'b0;
+      out_dst <= '0;
+      out_dst_gen <= 1'b0;
+      out_src <= '0;
+      out_src_gen <= 1'b0;
+      out_new <= 1'b0;
+      out_hit_data <= '0;
+      out_last8 <= '0;
+      out_b8 <= '0;
+    end else begin
+      if (root_move) begin
+        out_merge <= root_merge;
+        out_hit <= root_final;
+        out_complete <= 1'b0;
+        out_dst <= root_small;
+        out_dst_gen <= gen[root_small];
+        out_src <= root_big;
+        out_src_gen <= gen[root_big];
+        out_new <= root_new;
+        out_hit_data <= root_hit;
+        out_last8 <= root_last_new;
+      end else if (pass_fire && pass_release) begin
+        out_merge <= 1'b0;
+        out_hit <= 1'b0;
+        out_complete <= 1'b1;
+        out_dst <= pass_a;
+        out_dst_gen <= gen[pass_a];
+        out_last8 <= last[pass_a];
+        out_b8 <= pass_b8;
+      end else if (out_drain) begin
+        out_merge <= 1'b0;
+        out_hit <= 1'b0;
+        out_complete <= 1'b0;
+      end else if (ct_valid && ct_ready) begin
+        out_merge <= 1'b0;
+      end
+    end
+  end
+
+  assign ct_op = out_merge ? OP_MERGE : (out_hit ? OP_HIT : OP_COMPLETE);
+  assign ct_dst = out_dst;
+  assign ct_dst_gen = out_dst_gen;
+  assign ct_src = out_src;
+  assign ct_src_gen = out_src_gen;
+  assign ct_new = out_new;
+  assign ct_hit = out_hit_data;
+  assign ct_last8 = out_last8;
+  assign ct_b8 = out_b8;
+
+  // label file writes
+  logic                   release_unused;
+  logic [LIVE_LABELS-1:0] reserve_bit;
+  logic [LIVE_LABELS-1:0] unused_bit;
+
+  assign release_unused = lk_valid & lk_ready & ~lk_token & lk_first & ~lk_new;
+
+  always_comb begin
+    for (int i = 0; i < LIVE_LABELS; i++) begin
+      reserve_bit[i] = reserve & (reserve_label == LABEL_W'(i));
+      unused_bit[i] = release_unused & (lk_hit.label == LABEL_W'(i));
+    end
+  end
+
+  // Reserve wins over every other write. The offered label is never live, so a join or release cannot
+  // reach it, and a label released in this cycle is offered no earlier than two cycles later.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      parent <= '{default: '0};
+      last <= '{default: '0};
+      live <= '0;
+      gen <= '0;
+    end else begin
+      for (int i = 0; i < LIVE_LABELS; i++) begin
+        if (reserve_bit[i]) begin
+          parent[i] <= LABEL_W'(i);
+          live[i] <= 1'b1;
+          last[i] <= reserve_e8;
+        end else begin
+          if (pass_fire && !pass_release && joins[i]) begin
+            parent[i] <= smaller_root;
+          end
+          if ((pass_fire && pass_release && joins[i]) || unused_bit[i]) begin
+            live[i] <= 1'b0;
+          end
+          if (root_valid && root_fresh && root_small == LABEL_W'(i)) begin
+            last[i] <= root_last_new;
+          end
+        end
+        if (pass_fire && pass_release && joins[i]) begin
+          gen[i] <= ~gen[i];
+        end
+      end
+    end
+  end
+
+  // lowest free label offer, excluding the one taken in this cycle
+  logic [SLOTS-1:0] free_set;
+  logic [LABEL_W:0] free_pick;
+
+  always_comb begin
+    free_set = '0;
+    for (int i = 0; i < LIVE_LABELS; i++) begin
+      free_set[i] = ~live[i] & ~reserve_bit[i];
+    end
+  end
+
+  assign free_pick = lowest_label(free_set);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_valid <= 1'b0;
+      free_label <= '0;
+    end else begin
+      free_valid <= free_pick[LABEL_W];
+      free_label <= free_pick[LABEL_W-1:0];
+    end
+  end
+
+endmodule
