@@ -1,8 +1,8 @@
-// Memory BIST controller. It runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0) on all
+// The memory BIST controller runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0) on all
 // ten macros in parallel through their BIST ports, with all-zero and all-one words. A start is taken only
-// while the core datapath is held in reset and the controller is idle. The macros forbid any access in the
-// cycle before and after A_BIST_EN changes, so the enable is raised and dropped between cycles in which
-// every memory enable is low. Each macro's read word is captured in a flip-flop and compared a cycle later.
+// while the core datapath is held in reset and the controller is idle. A_BIST_EN is raised and dropped
+// between cycles in which every memory enable is low, because the macros forbid any access in the cycle
+// before and after it changes.
 module fcls_mbist
   import fcls_pkg::*;
 (
