@@ -97,7 +97,9 @@ module fcls_async_fifo #(
 
   always_ff @(posedge wr_clk or negedge wr_clear_n) begin
     if (!wr_clear_n) begin
-      storage <= '{default: '0};
+      for (int i = 0; i < DEPTH; i++) begin
+        storage[i] <= '0;
+      end
     end else if (wr_take) begin
       storage[wr_bin[ADDR_W-1:0]] <= wr_data;
     end
