@@ -122,8 +122,26 @@ module fcls_lookup
     return level_index[0];
   endfunction
 
+  // at most one bit set, as a tree beside the label pick
   function automatic logic at_most_one(input logic [CANDIDATES-1:0] value);
-    return (value & (value - CANDIDATES'(1))) == '0;
+    logic [63:0] level_any;
+    logic [63:0] level_many;
+    for (int i = 0; i < 64; i++) begin
+      level_any[i] = (i < CANDIDATES) ? value[i] : 1'b0;
+      level_many[i] = 1'b0;
+    end
+    for (int width = 32; width >= 1; width = width / 2) begin
+      for (int i = 0; i < width; i++) begin
+        level_many[i] = level_many[2 * i] | level_many[2 * i + 1] | (level_any[2 * i] & level_any[2 * i + 1]);
+        level_any[i] = level_any[2 * i] | level_any[2 * i + 1];
+      end
+    end
+    return ~level_many[0];
+  endfunction
+
+  // Two bits or fewer now leaves at most one after the next pick, which clears at least one.
+  function automatic logic at_most_two(input logic [CANDIDATES-1:0] value);
+    return at_most_one(value & (value - CANDIDATES'(1)));
   endfunction
 
   // window slot of the hit's own column
@@ -828,7 +846,7 @@ module fcls_lookup
     end else begin
       if (out_valid & lk_free) begin
         out_rest <= out_rest_next;
-        out_single <= at_most_one(out_rest_next);
+        out_single <= at_most_two(out_rest);
         out_acc <= out_acc_next;
         out_count <= out_count_next;
         if (out_send) begin
@@ -869,8 +887,10 @@ module fcls_lookup
         lk_nb_label[n] <= '0;
       end
     end else if (lk_free) begin
+      // the beat fields load in every active cycle, so only lk_valid and lk_last wait for
+      // the end of the label extraction
       lk_valid <= out_valid & out_send;
-      if (out_valid & out_send) begin
+      if (out_valid) begin
         lk_token <= out_token;
         lk_hit <= out_hit;
         lk_new <= out_new;
