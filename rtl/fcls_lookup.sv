@@ -1,12 +1,13 @@
 // Row buffer lookup over eight banks and the eviction buffer
 //
-// Hits and close tokens pass in order through an issue stage, two collect sets, a compare
-// stage and an output stage. The issue stage reads the words of columns p-1, p and p+1 (in
-// both halves for the gap rows) that the previous hit's window does not already hold, one
-// read per bank and cycle. The compare stage merges them with that window, matches the words
-// and the eviction buffer against the hit, writes the hit back and moves a replaced open
-// entry into the eviction buffer. The output stage sends the distinct neighbour labels to
-// the labeler in beats of up to four.
+// Hits and close tokens pass in order through an issue stage, two collect sets, a merge
+// stage, a compare stage and an output stage. The issue stage reads the words of columns
+// p-1, p and p+1 (in both halves for the gap rows) that the previous hit's window does not
+// already hold, one read per bank and cycle. The merge stage completes the window from the
+// hit before and matches it and the eviction buffer against the hit, and the compare stage
+// picks the label, writes the hit back and moves a replaced open entry into the eviction
+// buffer. The output stage sends the distinct neighbour labels to the labeler in beats of
+// up to four.
 module fcls_lookup
   import fcls_pkg::*;
 (
@@ -229,7 +230,7 @@ module fcls_lookup
   logic [7:0] set_write_addr [2];
   logic [31:0] collect [2][SLOTS];
 
-  // merge register, which is also the compare stage
+  // merge and compare stages
   logic merge_set;
   logic merge_ready;
   logic merge_load;
@@ -251,7 +252,11 @@ module fcls_lookup
   logic [1:0] history_bottom;
   logic [31:0] history_word [2];
   logic [SLOTS-1:0] history_hit [2];
-  logic [SLOTS-1:0] word_live;
+  logic own_live;
+  hit_t merge_hit;
+  logic insert_now;
+  logic [CANDIDATES-1:0] merge_match;
+  logic [CANDIDATES-1:0] cmp_match;
   logic [CANDIDATES-1:0] cand_match;
   logic [LABEL_W-1:0] cand_label [CANDIDATES];
   logic cmp_any;
@@ -636,6 +641,7 @@ module fcls_lookup
       cmp_bottom <= 1'b0;
       cmp_write_bank <= '0;
       cmp_write_addr <= '0;
+      cmp_match <= '0;
       for (int k = 0; k < SLOTS; k++) begin
         cmp_word[k] <= '0;
       end
@@ -651,6 +657,7 @@ module fcls_lookup
         cmp_bottom <= set_bottom[merge_set];
         cmp_write_bank <= set_write_bank[merge_set];
         cmp_write_addr <= set_write_addr[merge_set];
+        cmp_match <= merge_match;
         for (int k = 0; k < SLOTS; k++) begin
           cmp_word[k] <= merge_takes_entry[k] ? cmp_entry : merged[k];
         end
@@ -658,27 +665,49 @@ module fcls_lookup
     end
   end
 
-  // neighbour match
-  assign column_alt = high_alternative(14'(cmp_hit.pcol));
-  assign row_alt = high_alternative(14'(cmp_hit.prow));
-  assign ext_alt = high_alternative(cmp_hit.ext);
+  // Neighbour match, done while merging so that the compare cycle starts from the match
+  // bits. The entry that the hit before moves into the eviction buffer in this same cycle is
+  // matched on its way in.
+  assign merge_hit = set_hit[merge_set];
+  assign column_alt = high_alternative(14'(merge_hit.pcol));
+  assign row_alt = high_alternative(14'(merge_hit.prow));
+  assign ext_alt = high_alternative(merge_hit.ext);
+  assign insert_now = cmp_go & ~cmp_token & evict_need & evict_found;
 
   always_comb begin
     logic [EXT_W-1:0] age;
+    logic [31:0] word;
+    logic inserted_near;
     for (int k = 0; k < SLOTS; k++) begin
-      age = crossing - cmp_word[k][21:8];
+      word = merge_takes_entry[k] ? {1'b1, cmp_hit.prow, cmp_hit.ext, 8'd0} : merged[k];
+      age = crossing - word[21:8];
       // a word that the sweep would clear counts as empty, so a long-held window never aliases
-      word_live[k] = cmp_word[k][31] & ~age[EXT_W-1];
-      cand_match[k] = word_live[k]
-                    & near_value(14'(cmp_word[k][30:22]), 14'(cmp_hit.prow), row_alt)
-                    & near_value(cmp_word[k][21:8], cmp_hit.ext, ext_alt);
+      merge_match[k] = word[31] & ~age[EXT_W-1]
+                     & near_value(14'(word[30:22]), 14'(merge_hit.prow), row_alt)
+                     & near_value(word[21:8], merge_hit.ext, ext_alt);
+    end
+    inserted_near = near_value(14'(cmp_hit.pcol), 14'(merge_hit.pcol), column_alt)
+                  & near_value(14'(replaced[30:22]), 14'(merge_hit.prow), row_alt)
+                  & near_value(replaced[21:8], merge_hit.ext, ext_alt);
+    for (int i = 0; i < EVICT_ENTRIES; i++) begin
+      merge_match[SLOTS + i] = (ev_valid[i]
+                              & near_value(14'(ev_pcol[i]), 14'(merge_hit.pcol), column_alt)
+                              & near_value(14'(ev_prow[i]), 14'(merge_hit.prow), row_alt)
+                              & near_value(ev_ext[i], merge_hit.ext, ext_alt))
+                             | (insert_now & (evict_slot == EVICT_W'(i)) & inserted_near);
+    end
+  end
+
+  // candidates of the compare stage
+  always_comb begin
+    logic [EXT_W-1:0] age;
+    age = crossing - cmp_word[own_slot(cmp_bottom)][21:8];
+    own_live = cmp_word[own_slot(cmp_bottom)][31] & ~age[EXT_W-1];
+    cand_match = cmp_match;
+    for (int k = 0; k < SLOTS; k++) begin
       cand_label[k] = cmp_word[k][7:1];
     end
     for (int i = 0; i < EVICT_ENTRIES; i++) begin
-      cand_match[SLOTS + i] = ev_valid[i]
-                            & near_value(14'(ev_pcol[i]), 14'(cmp_hit.pcol), column_alt)
-                            & near_value(14'(ev_prow[i]), 14'(cmp_hit.prow), row_alt)
-                            & near_value(ev_ext[i], cmp_hit.ext, ext_alt);
       cand_label[SLOTS + i] = ev_label[i];
     end
   end
@@ -694,7 +723,7 @@ module fcls_lookup
   // eviction of the replaced word
   assign replaced = cmp_word[own_slot(cmp_bottom)];
   assign replaced_open = replaced[21:8] - closed_lookup;
-  assign evict_need = word_live[own_slot(cmp_bottom)] & ~replaced_open[EXT_W-1];
+  assign evict_need = own_live & ~replaced_open[EXT_W-1];
 
   always_comb begin
     for (int i = 0; i < EVICT_ENTRIES; i++) begin
