@@ -228,6 +228,9 @@ module fcls_lookup
   logic [2:0] set_delta [2];
   logic [2:0] set_write_bank [2];
   logic [7:0] set_write_addr [2];
+  logic [11:0] set_column_alt [2];
+  logic [11:0] set_row_alt [2];
+  logic [11:0] set_ext_alt [2];
   logic [31:0] collect [2][SLOTS];
 
   // merge and compare stages
@@ -547,6 +550,9 @@ module fcls_lookup
         set_delta[s] <= '0;
         set_write_bank[s] <= '0;
         set_write_addr[s] <= '0;
+        set_column_alt[s] <= '0;
+        set_row_alt[s] <= '0;
+        set_ext_alt[s] <= '0;
         for (int k = 0; k < SLOTS; k++) begin
           set_source[s][k] <= SOURCE_EMPTY;
         end
@@ -569,6 +575,9 @@ module fcls_lookup
         set_delta[iss_set] <= iss_delta;
         set_write_bank[iss_set] <= iss_bank[own_slot(iss_bottom)];
         set_write_addr[iss_set] <= iss_addr[own_slot(iss_bottom)];
+        set_column_alt[iss_set] <= high_alternative(14'(iss_hit.pcol));
+        set_row_alt[iss_set] <= high_alternative(14'(iss_hit.prow));
+        set_ext_alt[iss_set] <= high_alternative(iss_hit.ext);
         for (int k = 0; k < SLOTS; k++) begin
           set_source[iss_set][k] <= iss_source[k];
         end
@@ -669,9 +678,9 @@ module fcls_lookup
   // bits. The entry that the hit before moves into the eviction buffer in this same cycle is
   // matched on its way in.
   assign merge_hit = set_hit[merge_set];
-  assign column_alt = high_alternative(14'(merge_hit.pcol));
-  assign row_alt = high_alternative(14'(merge_hit.prow));
-  assign ext_alt = high_alternative(merge_hit.ext);
+  assign column_alt = set_column_alt[merge_set];
+  assign row_alt = set_row_alt[merge_set];
+  assign ext_alt = set_ext_alt[merge_set];
   assign insert_now = cmp_go & ~cmp_token & evict_need & evict_found;
 
   always_comb begin
