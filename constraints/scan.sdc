@@ -29,12 +29,12 @@ set_timing_derate -late 1.05 -net_delay
 set_max_capacitance 10.5 [get_ports {tx_data* tx_frame spi_miso}]
 set_max_transition 4.0 [get_ports {tx_data* tx_frame spi_miso}]
 
-# tester: every data pin on clk_core with 40% of the period, scan inputs on rx0_data, scan outputs on
-# tx_data[5:0], and rst_n as a clocked input that reaches every reset
-set tester [at_mean_arrival clk_core]
+# Tester: every data pin on clk_core with 40% of the period at the pins, scan inputs on rx0_data, scan
+# outputs on tx_data[5:0], and rst_n as a clocked input that reaches every reset. Pads are timed at the
+# pins, so the budgets count from the clock pin and not from the mean register arrival.
 set tester_inputs [get_ports {rx_frame rx0_data* rx1_data* rx2_data* rx3_data* bcr rst_n scan_en spi_cs_n spi_mosi}]
-set_input_delay {*}$tester -max 16.0 $tester_inputs
-set_input_delay {*}$tester -min 0.0 $tester_inputs
+set_input_delay -clock clk_core -max 16.0 $tester_inputs
+set_input_delay -clock clk_core -min 0.0 $tester_inputs
 set tester_outputs [get_ports {tx_data* tx_frame spi_miso}]
-set_output_delay {*}$tester -max 16.0 $tester_outputs
-set_output_delay {*}$tester -min 0.0 $tester_outputs
+set_output_delay -clock clk_core -max 16.0 $tester_outputs
+set_output_delay -clock clk_core -min 0.0 $tester_outputs

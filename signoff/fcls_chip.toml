@@ -42,6 +42,13 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
+# tester budget in scan: 40% of the 40 ns period on every data pin, at the pins
+[[timing.port]]
+name = "*"
+modes = ["scan"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
 # output pads into the board's load
 [[timing.macro_pin]]
 name = ["u_pad_e_*_tx_data_*/pad", "u_pad_e_*_tx_frame/pad", "u_pad_e_*_spi_miso/pad"]
