@@ -15,8 +15,9 @@ OPENROAD := openroad -no_init -exit
 FLOW_COMMON := flow/config.tcl flow/setup.tcl
 SDC_FILES := $(sort $(wildcard constraints/*.sdc) $(FLOW_SDC))
 
-# A stage is redone when the hash of its inputs or of these settings changes.
-SETTINGS := threads=$(THREADS) pdk=$(PDK_ROOT) sdc=$(FLOW_SDC) $(shell yosys -V) openroad=$(shell openroad -version 2>/dev/null)
+# A stage is redone when the hash of its inputs or of these settings changes (the thread count is left
+# out, so that it can change without a rebuild).
+SETTINGS := pdk=$(PDK_ROOT) sdc=$(FLOW_SDC) $(shell yosys -V) openroad=$(shell openroad -version 2>/dev/null)
 export STAMP_SETTINGS := $(SETTINGS)
 
 .PHONY: all synth floorplan pads macros grid place_global scan place image check-floorplan \
