@@ -1,9 +1,10 @@
 // Union-find labeler over the live-label file
 //
 // The label file keeps a flat forest in flip-flops: every live label points straight at its root, and the
-// root is the smaller label. A pass reads two parents in parallel, compares the roots and rewrites every
-// parent equal to the larger root in one decoded write, so a hit with k neighbour labels takes
-// max(1, k - 1) passes. A close token waits until every earlier pass has landed, snapshots the complete
+// root is the smaller label. A pass compares two roots and rewrites every parent equal to the larger root
+// in one decoded write, so a hit with k neighbour labels takes max(1, k - 1) passes. The two parents are
+// read in parallel one cycle ahead and corrected for the pass that fires in between, which keeps the
+// 128-to-1 reads out of the pass itself. A close token waits until every earlier pass has landed, snapshots the complete
 // roots and releases them one per cycle, lowest label first. Cluster table operations leave in order through
 // a root stage, which reads generation and last crossing of the roots, and a one-slot output stage.
 module fcls_labeler
@@ -82,7 +83,7 @@ module fcls_labeler
   // beat register
   logic                 beat_valid;
   logic                 beat_token;
-  logic [7:0]           beat_t8;
+  logic [7:0]           beat_before;
   logic [7:0]           beat_b8;
   logic                 beat_last;
   logic                 beat_new;
@@ -93,6 +94,9 @@ module fcls_labeler
 
   // completion scan
   logic [SLOTS-1:0]     pending;
+  logic                 scanning;
+  logic                 complete_ready;
+  logic [LABEL_W-1:0]   release_label;
   logic [7:0]           scan_b8;
 
   // pass register
@@ -100,6 +104,13 @@ module fcls_labeler
   logic                 pass_release;
   logic [LABEL_W-1:0]   pass_a;
   logic [LABEL_W-1:0]   pass_b;
+  logic                 pass_a_root;
+  logic                 pass_b_root;
+  logic [LABEL_W-1:0]   read_root_a;
+  logic [LABEL_W-1:0]   read_root_b;
+  logic                 joined;
+  logic [LABEL_W-1:0]   joined_small;
+  logic [LABEL_W-1:0]   joined_big;
   logic                 pass_final;
   logic                 pass_new;
   hit_t                 pass_hit;
@@ -143,15 +154,20 @@ module fcls_labeler
   assign pass_fire = pass_valid & (pass_release ? (~root_valid & out_free) : (~root_valid | root_move));
   assign pass_load_ok = ~pass_valid | pass_fire;
 
-  // pass: two parallel reads, root compare, decoded rewrite of the larger root
+  // Pass: root compare and decoded rewrite of the larger root. A parent read one cycle ahead misses only
+  // the join of the pass that fired in that cycle, so a read equal to its larger root becomes its smaller.
+  logic [LABEL_W-1:0] fixed_a;
+  logic [LABEL_W-1:0] fixed_b;
   logic [LABEL_W-1:0] root_a;
   logic [LABEL_W-1:0] root_b;
   logic [LABEL_W-1:0] smaller_root;
   logic [LABEL_W-1:0] larger_root;
   logic [LIVE_LABELS-1:0] joins;
 
-  assign root_a = parent[pass_a];
-  assign root_b = parent[pass_b];
+  assign fixed_a = (joined && read_root_a == joined_big) ? joined_small : read_root_a;
+  assign fixed_b = (joined && read_root_b == joined_big) ? joined_small : read_root_b;
+  assign root_a = pass_a_root ? pass_a : fixed_a;
+  assign root_b = pass_b_root ? pass_b : fixed_b;
   assign smaller_root = (root_a < root_b) ? root_a : root_b;
   assign larger_root = (root_a < root_b) ? root_b : root_a;
 
@@ -161,10 +177,28 @@ module fcls_labeler
     end
   end
 
-  // root stage reads, off the pass path
+  // Root stage: newest of the two root crossings and the hit's own. The three compares run in parallel
+  // so that only a select follows the 128-to-1 reads.
+  logic [7:0] last_small;
+  logic [7:0] last_big;
   logic [7:0] root_last_new;
+  logic       small_over_big;
+  logic       small_over_hit;
+  logic       big_over_hit;
 
-  assign root_last_new = newer(newer(last[root_small], last[root_big]), root_hit.ext[7:0]);
+  assign last_small = last[root_small];
+  assign last_big = last[root_big];
+  assign small_over_big = newer(last_small, last_big) == last_small;
+  assign small_over_hit = newer(last_small, root_hit.ext[7:0]) == last_small;
+  assign big_over_hit = newer(last_big, root_hit.ext[7:0]) == last_big;
+
+  always_comb begin
+    if (small_over_big) begin
+      root_last_new = small_over_hit ? last_small : root_hit.ext[7:0];
+    end else begin
+      root_last_new = big_over_hit ? last_big : root_hit.ext[7:0];
+    end
+  end
 
   // beat decode
   logic [NB_SLOTS-1:0] first_bit;
@@ -197,83 +231,92 @@ module fcls_labeler
   logic [LABEL_W-1:0]  chain_next;
   logic [LABEL_W-1:0]  beat_a;
   logic [LABEL_W-1:0]  beat_b;
+  logic                beat_a_root;
+  logic                beat_b_root;
   logic [NB_SLOTS-1:0] beat_mask_next;
   logic                beat_final;
 
   // a chained pass loaded behind a firing pass takes that pass's root straight from the compare
   assign chain_next = (pass_valid & ~pass_release) ? smaller_root : chain_root;
 
+  // the reserved label of a new hit and the running root of a chain are roots already
   always_comb begin
     beat_a = first_label;
     beat_b = first_label;
+    beat_a_root = 1'b0;
+    beat_b_root = 1'b0;
     beat_mask_next = '0;
     if (!started) begin
       if (beat_new || !has_first) begin
         beat_a = beat_hit.label;
         beat_b = beat_hit.label;
+        beat_a_root = 1'b1;
+        beat_b_root = 1'b1;
       end else if (has_second) begin
         beat_b = second_label;
         beat_mask_next = beat_mask & ~first_bit & ~second_bit;
       end
     end else begin
       beat_b = chain_next;
+      beat_b_root = 1'b1;
       if (has_first) begin
         beat_mask_next = beat_mask & ~first_bit;
       end else begin
         beat_a = chain_next;
+        beat_a_root = 1'b1;
       end
     end
   end
 
   assign beat_final = beat_last & (beat_mask_next == '0);
 
-  // completion snapshot: live roots whose last crossing is T - 1 or older
+  // Completion: live roots whose last crossing is T - 1 or older. The set is registered one cycle before
+  // the scan starts, so it counts only when the label file stood still in that cycle. Reserved labels
+  // carry a crossing newer than T - 1 and never join the set.
   logic                 pipeline_idle;
-  logic                 token_in;
+  logic                 token_taken;
   logic                 token_at_head;
   logic                 snapshot;
-  logic [7:0]           snapshot_t8;
+  logic [7:0]           closing_before;
   logic [SLOTS-1:0]     complete;
-  logic [SLOTS-1:0]     pick_set;
   logic [LABEL_W:0]     pick;
   logic [SLOTS-1:0]     pick_bit;
-  logic                 scanning;
+  logic [SLOTS-1:0]     pending_next;
   logic                 beat_pass;
 
   assign lk_ready = ~beat_valid;
-  assign token_in = lk_valid & ~beat_valid & lk_token;
-  assign scanning = |pending;
   assign pipeline_idle = ~started & ~pass_valid & ~root_valid & ~scanning;
+  assign token_taken = lk_valid & lk_ready & lk_token;
   assign token_at_head = beat_valid & beat_token;
-  assign snapshot = pipeline_idle & (token_at_head | (token_in & ~beat_valid));
-  assign snapshot_t8 = beat_valid ? beat_t8 : lk_close_t[7:0];
+  assign snapshot = pipeline_idle & token_at_head & complete_ready;
+  assign closing_before = beat_valid ? beat_before : lk_close_t[7:0] - 8'd1;
 
   always_comb begin
     complete = '0;
     for (int i = 0; i < LIVE_LABELS; i++) begin
       logic [7:0] age;
-      age = snapshot_t8 - 8'd1 - last[i];
+      age = closing_before - last[i];
       complete[i] = live[i] & (parent[i] == LABEL_W'(i)) & ~age[7];
     end
   end
 
-  assign pick_set = scanning ? pending : complete;
-  assign pick = lowest_label(pick_set);
+  assign pick = lowest_label(pending);
   assign pick_bit = label_bit(pick[LABEL_W-1:0]);
+  assign pending_next = pending & ~pick_bit;
   assign beat_pass = beat_valid & ~beat_token & ~scanning & pass_load_ok;
 
   // the token waits in the beat register until earlier passes have landed
   logic beat_take;
   logic beat_done;
 
-  assign beat_take = lk_valid & lk_ready & ~(lk_token & snapshot);
-  assign beat_done = (beat_pass & (beat_mask_next == '0)) | (snapshot & token_at_head);
+  assign beat_take = lk_valid & lk_ready;
+  assign beat_done = (beat_pass & (beat_mask_next == '0)) | snapshot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
       beat_token <= 1'b0;
-      beat_t8 <= '0;
+      beat_before <= '0;
       beat_b8 <= '0;
       beat_last <= 1'b0;
       beat_new <= 1'b0;
@@ -285,7 +328,7 @@ module fcls_labeler
       if (beat_take) begin
         beat_valid <= 1'b1;
         beat_token <= lk_token;
-        beat_t8 <= lk_close_t[7:0];
+        beat_before <= lk_close_t[7:0] - 8'd1;
         beat_b8 <= lk_close_b8;
         beat_last <= lk_last;
         beat_mask <= lk_nb_valid;
@@ -305,17 +348,26 @@ module fcls_labeler
     end
   end
 
-  // scan state
+  // scan state: outside a scan, pending holds the complete set of the waiting token
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= '0;
+      scanning <= 1'b0;
+      complete_ready <= 1'b0;
       scan_b8 <= '0;
     end else begin
+      complete_ready <= pipeline_idle & (token_at_head | token_taken) & ~snapshot;
       if (snapshot) begin
-        pending <= complete & ~pick_bit;
-        scan_b8 <= beat_valid ? beat_b8 : lk_close_b8;
-      end else if (scanning && pass_load_ok) begin
-        pending <= pending & ~pick_bit;
+        pending <= pending_next;
+        scanning <= pending_next != '0;
+        scan_b8 <= beat_b8;
+      end else if (scanning) begin
+        if (pass_load_ok) begin
+          pending <= pending_next;
+          scanning <= pending_next != '0;
+        end
+      end else if (token_at_head || token_taken) begin
+        pending <= complete;
       end
     end
   end
@@ -331,6 +383,14 @@ module fcls_labeler
       pass_release <= 1'b0;
       pass_a <= '0;
       pass_b <= '0;
+      release_label <= '0;
+      pass_a_root <= 1'b0;
+      pass_b_root <= 1'b0;
+      read_root_a <= '0;
+      read_root_b <= '0;
+      joined <= 1'b0;
+      joined_small <= '0;
+      joined_big <= '0;
       pass_final <= 1'b0;
       pass_new <= 1'b0;
       pass_hit <= '0;
@@ -340,18 +400,33 @@ module fcls_labeler
       if (pass_fire && !pass_release) begin
         chain_root <= smaller_root;
       end
+      joined <= pass_fire & ~pass_release;
+      joined_small <= smaller_root;
+      joined_big <= larger_root;
+      if (beat_pass && !release_load) begin
+        read_root_a <= parent[beat_a];
+        read_root_b <= parent[beat_b];
+      end else begin
+        read_root_a <= fixed_a;
+        read_root_b <= fixed_b;
+      end
       if (release_load) begin
         pass_valid <= 1'b1;
         pass_release <= 1'b1;
         pass_a <= pick[LABEL_W-1:0];
         pass_b <= pick[LABEL_W-1:0];
+        release_label <= pick[LABEL_W-1:0];
+        pass_a_root <= 1'b1;
+        pass_b_root <= 1'b1;
         pass_final <= 1'b0;
-        pass_b8 <= snapshot ? (beat_valid ? beat_b8 : lk_close_b8) : scan_b8;
+        pass_b8 <= snapshot ? beat_b8 : scan_b8;
       end else if (beat_pass) begin
         pass_valid <= 1'b1;
         pass_release <= 1'b0;
         pass_a <= beat_a;
         pass_b <= beat_b;
+        pass_a_root <= beat_a_root;
+        pass_b_root <= beat_b_root;
         pass_final <= beat_final;
         pass_new <= beat_new & ~started;
         pass_hit <= beat_hit;
@@ -419,9 +494,9 @@ module fcls_labeler
         out_merge <= 1'b0;
         out_hit <= 1'b0;
         out_complete <= 1'b1;
-        out_dst <= pass_a;
-        out_dst_gen <= gen[pass_a];
-        out_last8 <= last[pass_a];
+        out_dst <= release_label;
+        out_dst_gen <= gen[release_label];
+        out_last8 <= last[release_label];
         out_b8 <= pass_b8;
       end else if (out_drain) begin
         out_merge <= 1'b0;
