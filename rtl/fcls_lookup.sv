@@ -229,6 +229,7 @@ module fcls_lookup
   logic [2:0] set_write_bank [2];
   logic [7:0] set_write_addr [2];
   logic [11:0] set_column_alt [2];
+  logic [PCOL_W-1:0] set_column [2][3];
   logic [11:0] set_row_alt [2];
   logic [11:0] set_ext_alt [2];
   logic [31:0] collect [2][SLOTS];
@@ -509,7 +510,15 @@ module fcls_lookup
     end
   end
 
-  // collect sets; read data cross from the bank capture registers in one transport stage
+  // Collect sets; read data cross from the bank capture registers in one transport stage.
+  // A word that the sweep would clear lands as empty, and the window drops such words too, so
+  // a word held for a long time can never alias into a new crossing.
+  function automatic logic stale(input logic [31:0] word, input logic [EXT_W-1:0] count);
+    logic [EXT_W-1:0] age;
+    age = count - word[21:8];
+    return age[EXT_W-1];
+  endfunction
+
   always_comb begin
     for (int k = 0; k < SLOTS; k++) begin
       landing_valid[k] = 1'b0;
@@ -520,6 +529,7 @@ module fcls_lookup
           landing_word[k] = bank_word[b];
         end
       end
+      landing_word[k][31] = landing_word[k][31] & ~stale(landing_word[k], crossing);
     end
   end
 
@@ -551,6 +561,9 @@ module fcls_lookup
         set_write_bank[s] <= '0;
         set_write_addr[s] <= '0;
         set_column_alt[s] <= '0;
+        for (int o = 0; o < 3; o++) begin
+          set_column[s][o] <= '0;
+        end
         set_row_alt[s] <= '0;
         set_ext_alt[s] <= '0;
         for (int k = 0; k < SLOTS; k++) begin
@@ -576,6 +589,9 @@ module fcls_lookup
         set_write_bank[iss_set] <= iss_bank[own_slot(iss_bottom)];
         set_write_addr[iss_set] <= iss_addr[own_slot(iss_bottom)];
         set_column_alt[iss_set] <= high_alternative(14'(iss_hit.pcol));
+        for (int o = 0; o < 3; o++) begin
+          set_column[iss_set][o] <= iss_hit.pcol + PCOL_W'(o) - PCOL_W'(1);
+        end
         set_row_alt[iss_set] <= high_alternative(14'(iss_hit.prow));
         set_ext_alt[iss_set] <= high_alternative(iss_hit.ext);
         for (int k = 0; k < SLOTS; k++) begin
@@ -605,12 +621,10 @@ module fcls_lookup
   // write of the hit two places ahead. Such a word is replaced from the last two writes,
   // the newer one winning.
   always_comb begin
-    logic [PCOL_W-1:0] distance;
     for (int e = 0; e < 2; e++) begin
-      distance = history_pcol[e] - set_hit[merge_set].pcol + PCOL_W'(1);
       for (int h = 0; h < 2; h++) begin
         for (int o = 0; o < 3; o++) begin
-          history_hit[e][h * 3 + o] = history_valid[e] & (history_bottom[e] == (h == 1)) & (distance == PCOL_W'(o));
+          history_hit[e][h * 3 + o] = history_valid[e] & (history_bottom[e] == (h == 1)) & (history_pcol[e] == set_column[merge_set][o]);
         end
       end
     end
@@ -684,14 +698,11 @@ module fcls_lookup
   assign insert_now = cmp_go & ~cmp_token & evict_need & evict_found;
 
   always_comb begin
-    logic [EXT_W-1:0] age;
     logic [31:0] word;
     logic inserted_near;
     for (int k = 0; k < SLOTS; k++) begin
       word = merge_takes_entry[k] ? {1'b1, cmp_hit.prow, cmp_hit.ext, 8'd0} : merged[k];
-      age = crossing - word[21:8];
-      // a word that the sweep would clear counts as empty, so a long-held window never aliases
-      merge_match[k] = word[31] & ~age[EXT_W-1]
+      merge_match[k] = word[31]
                      & near_value(14'(word[30:22]), 14'(merge_hit.prow), row_alt)
                      & near_value(word[21:8], merge_hit.ext, ext_alt);
     end
@@ -709,9 +720,7 @@ module fcls_lookup
 
   // candidates of the compare stage
   always_comb begin
-    logic [EXT_W-1:0] age;
-    age = crossing - cmp_word[own_slot(cmp_bottom)][21:8];
-    own_live = cmp_word[own_slot(cmp_bottom)][31] & ~age[EXT_W-1];
+    own_live = cmp_word[own_slot(cmp_bottom)][31] & ~stale(cmp_word[own_slot(cmp_bottom)], crossing);
     cand_match = cmp_match;
     for (int k = 0; k < SLOTS; k++) begin
       cand_label[k] = cmp_word[k][7:1];
@@ -768,6 +777,11 @@ module fcls_lookup
       if (wr_presented) begin
         wr_valid <= 1'b0;
         wr_select <= '0;
+      end
+      for (int k = 0; k < SLOTS; k++) begin
+        if (stale(window[k], crossing)) begin
+          window[k][31] <= 1'b0;
+        end
       end
       if (cmp_go) begin
         if (!cmp_token) begin
