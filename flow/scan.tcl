@@ -10,13 +10,19 @@ set chains 6
 # Clock domain of a flip-flop: the clock pad at the root of its clock net and the number of inversions on
 # the way. Gated clocks count with their root, and clock muxes are followed on their functional input.
 proc clock_domain {inst} {
+  global domain_of_net
   set net [[$inst findITerm CLK] getNet]
+  if {[info exists domain_of_net($net)]} {
+    return $domain_of_net($net)
+  }
+  set leaf $net
   set inversions 0
   for {set depth 0} {$depth < 50} {incr depth} {
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
+        break
       }
     }
     if {$driver eq ""} {
@@ -25,7 +31,8 @@ proc clock_domain {inst} {
     set cell [$driver getInst]
     set master [[$cell getMaster] getName]
     if {[regexp {^u_pad_._\d+_(.+)$} [$cell getName] -> pad]} {
-      return "$pad [expr {$inversions % 2}]"
+      set domain_of_net($leaf) "$pad [expr {$inversions % 2}]"
+      return $domain_of_net($leaf)
     }
     switch -glob $master {
       sg13g2_inv_* { incr inversions; set input A }
