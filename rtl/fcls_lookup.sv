@@ -123,28 +123,6 @@ module fcls_lookup
     return level_index[0];
   endfunction
 
-  // at most one bit set, as a tree beside the label pick
-  function automatic logic at_most_one(input logic [CANDIDATES-1:0] value);
-    logic [63:0] level_any;
-    logic [63:0] level_many;
-    for (int i = 0; i < 64; i++) begin
-      level_any[i] = (i < CANDIDATES) ? value[i] : 1'b0;
-      level_many[i] = 1'b0;
-    end
-    for (int width = 32; width >= 1; width = width / 2) begin
-      for (int i = 0; i < width; i++) begin
-        level_many[i] = level_many[2 * i] | level_many[2 * i + 1] | (level_any[2 * i] & level_any[2 * i + 1]);
-        level_any[i] = level_any[2 * i] | level_any[2 * i + 1];
-      end
-    end
-    return ~level_many[0];
-  endfunction
-
-  // Two bits or fewer now leaves at most one after the next pick, which clears at least one.
-  function automatic logic at_most_two(input logic [CANDIDATES-1:0] value);
-    return at_most_one(value & (value - CANDIDATES'(1)));
-  endfunction
-
   // window slot of the hit's own column
   function automatic logic [2:0] own_slot(input logic bottom);
     return bottom ? 3'd4 : 3'd1;
@@ -261,6 +239,7 @@ module fcls_lookup
   logic insert_now;
   logic [CANDIDATES-1:0] merge_match;
   logic [CANDIDATES-1:0] cmp_match;
+  logic [CANDIDATES-1:0] cand_other;
   logic [CANDIDATES-1:0] cand_match;
   logic [LABEL_W-1:0] cand_label [CANDIDATES];
   logic cmp_any;
@@ -300,18 +279,15 @@ module fcls_lookup
   hit_t out_hit;
   logic out_new;
   logic out_first;
-  logic out_single;
   logic [CANDIDATES-1:0] out_rest;
   logic [LABEL_W-1:0] out_window_label [SLOTS];
   logic [LABEL_W-1:0] out_acc [NB_SLOTS];
   logic [2:0] out_count;
   logic [LABEL_W-1:0] out_cand_label [CANDIDATES];
   logic [LABEL_W-1:0] out_pick;
-  logic out_pick_valid;
   logic [CANDIDATES-1:0] out_rest_next;
-  logic [LABEL_W-1:0] out_acc_next [NB_SLOTS];
-  logic [2:0] out_count_next;
   logic out_send;
+  logic out_rest_empty;
   logic out_done;
   logic out_free;
   logic lk_free;
@@ -734,6 +710,9 @@ module fcls_lookup
   always_comb begin
     cmp_first = first_label(cand_match, cand_label);
     cmp_any = |cand_match;
+    for (int i = 0; i < CANDIDATES; i++) begin
+      cand_other[i] = cand_match[i] & (cand_label[i] != cmp_first);
+    end
     cmp_label = cmp_any ? cmp_first : cmp_hit.label;
     cmp_entry = entry_of(cmp_hit.prow, cmp_hit.ext, cmp_label);
   end
@@ -850,7 +829,10 @@ module fcls_lookup
     end
   end
 
-  // label extraction, one further distinct label per cycle
+  // Label extraction. The compare stage hands over the first label and the matches with any
+  // other label. Each cycle either sends the beat, when nothing is left or four labels are
+  // gathered, or picks one more label and clears its duplicates, so the send decision only
+  // looks at registers.
   assign lk_free = ~lk_valid | lk_ready;
 
   always_comb begin
@@ -860,24 +842,16 @@ module fcls_lookup
     for (int i = 0; i < EVICT_ENTRIES; i++) begin
       out_cand_label[SLOTS + i] = ev_label[i];
     end
+    out_rest_empty = out_rest == '0;
+    out_send = out_rest_empty | (out_count == 3'd4);
     out_pick = first_label(out_rest, out_cand_label);
-    out_pick_valid = |out_rest;
     for (int i = 0; i < CANDIDATES; i++) begin
       out_rest_next[i] = out_rest[i] & (out_cand_label[i] != out_pick);
     end
-    out_acc_next = out_acc;
-    out_count_next = out_count;
-    if (out_pick_valid) begin
-      out_acc_next[out_count[1:0]] = out_pick;
-      out_count_next = out_count + 3'd1;
-    end
-    out_send = (out_rest_next == '0) | (out_count_next == 3'd4);
-    out_done = out_valid & lk_free & (out_rest_next == '0);
+    out_done = out_valid & lk_free & out_rest_empty;
   end
 
-  // Compare hands over only when the output stage is empty or surely done this cycle, so the
-  // extraction chain stays out of the compare enables.
-  assign out_free = ~out_valid | (out_single & lk_free);
+  assign out_free = ~out_valid | out_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -886,7 +860,6 @@ module fcls_lookup
       out_hit <= '0;
       out_new <= 1'b0;
       out_first <= 1'b0;
-      out_single <= 1'b0;
       out_rest <= '0;
       out_count <= '0;
       for (int k = 0; k < SLOTS; k++) begin
@@ -896,18 +869,17 @@ module fcls_lookup
         out_acc[n] <= '0;
       end
     end else begin
-      if (out_valid & lk_free) begin
-        out_rest <= out_rest_next;
-        out_single <= at_most_two(out_rest);
-        out_acc <= out_acc_next;
-        out_count <= out_count_next;
-        if (out_send) begin
-          out_count <= '0;
-          out_first <= 1'b0;
-        end
-        if (out_done) begin
+      if (out_valid & out_send & lk_free) begin
+        out_count <= '0;
+        out_first <= 1'b0;
+        if (out_rest_empty) begin
           out_valid <= 1'b0;
         end
+      end
+      if (out_valid & ~out_send) begin
+        out_rest <= out_rest_next;
+        out_acc[out_count[1:0]] <= out_pick;
+        out_count <= out_count + 3'd1;
       end
       if (cmp_go) begin
         out_valid <= 1'b1;
@@ -915,9 +887,9 @@ module fcls_lookup
         out_hit <= cmp_hit;
         out_new <= ~cmp_token & ~cmp_any;
         out_first <= 1'b1;
-        out_rest <= cmp_token ? '0 : cand_match;
-        out_single <= cmp_token | at_most_one(cand_match);
-        out_count <= '0;
+        out_rest <= cmp_token ? '0 : cand_other;
+        out_acc[0] <= cmp_first;
+        out_count <= (cmp_token | ~cmp_any) ? 3'd0 : 3'd1;
         for (int k = 0; k < SLOTS; k++) begin
           out_window_label[k] <= cand_label[k];
         end
@@ -939,18 +911,16 @@ module fcls_lookup
         lk_nb_label[n] <= '0;
       end
     end else if (lk_free) begin
-      // the beat fields load in every active cycle, so only lk_valid and lk_last wait for
-      // the end of the label extraction
       lk_valid <= out_valid & out_send;
-      if (out_valid) begin
+      if (out_valid & out_send) begin
         lk_token <= out_token;
         lk_hit <= out_hit;
         lk_new <= out_new;
         lk_first <= out_first;
-        lk_last <= out_rest_next == '0;
+        lk_last <= out_rest_empty;
         for (int n = 0; n < NB_SLOTS; n++) begin
-          lk_nb_valid[n] <= 3'(n) < out_count_next;
-          lk_nb_label[n] <= out_acc_next[n];
+          lk_nb_valid[n] <= 3'(n) < out_count;
+          lk_nb_label[n] <= out_acc[n];
         end
       end
     end
