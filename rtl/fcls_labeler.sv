@@ -1,12 +1,11 @@
 // Union-find labeler over the live-label file
 //
-// The label file keeps a flat forest in flip-flops: every live label points straight at its root, and the
-// root is the smaller label. A pass compares two roots and rewrites every parent equal to the larger root
-// in one decoded write, so a hit with k neighbour labels takes max(1, k - 1) passes. The two parents are
-// read in parallel one cycle ahead and corrected for the pass that fires in between, which keeps the
-// 128-to-1 reads out of the pass itself. A close token waits until every earlier pass has landed, snapshots the complete
-// roots and releases them one per cycle, lowest label first. Cluster table operations leave in order through
-// a root stage, which reads generation and last crossing of the roots, and a one-slot output stage.
+// The label file keeps a flat forest in flip-flops: every live label points straight at its root, the smaller
+// label. A pass compares two roots, read one cycle ahead and corrected for the join in between, and rewrites
+// every parent equal to the larger root, so a hit with k neighbour labels takes max(1, k - 1) passes. A close
+// token waits until earlier passes have landed and then releases the complete roots one per cycle, lowest
+// label first. Table operations leave in order through a root stage, an update stage for the last crossing
+// and a one-slot output stage.
 module fcls_labeler
   import fcls_pkg::*;
 (
@@ -119,13 +118,26 @@ module fcls_labeler
 
   // root stage
   logic                 root_valid;
-  logic                 root_fresh;
   logic [LABEL_W-1:0]   root_small;
   logic [LABEL_W-1:0]   root_big;
   logic                 root_merge;
   logic                 root_final;
   logic                 root_new;
   hit_t                 root_hit;
+
+  // update stage
+  logic                 update_valid;
+  logic                 update_fresh;
+  logic [LABEL_W-1:0]   update_small;
+  logic [LABEL_W-1:0]   update_big;
+  logic                 update_merge;
+  logic                 update_final;
+  logic                 update_new;
+  hit_t                 update_hit;
+  logic [7:0]           update_last_small;
+  logic [7:0]           update_last_big;
+  logic                 update_gen_small;
+  logic                 update_gen_big;
 
   // output stage
   logic                 out_merge;
@@ -144,14 +156,16 @@ module fcls_labeler
   logic out_drain;
   logic out_free;
   logic root_move;
+  logic update_move;
   logic pass_fire;
   logic pass_load_ok;
 
   assign ct_valid = out_merge | out_hit | out_complete;
   assign out_drain = ct_valid & ct_ready & ~(out_merge & out_hit);
   assign out_free = ~ct_valid | out_drain;
-  assign root_move = root_valid & out_free;
-  assign pass_fire = pass_valid & (pass_release ? (~root_valid & out_free) : (~root_valid | root_move));
+  assign update_move = update_valid & out_free;
+  assign root_move = root_valid & (~update_valid | update_move);
+  assign pass_fire = pass_valid & (pass_release ? (~root_valid & ~update_valid & out_free) : (~root_valid | root_move));
   assign pass_load_ok = ~pass_valid | pass_fire;
 
   // Pass: root compare and decoded rewrite of the larger root. A parent read one cycle ahead misses only
@@ -177,26 +191,30 @@ module fcls_labeler
     end
   end
 
-  // Root stage: newest of the two root crossings and the hit's own. The three compares run in parallel
-  // so that only a select follows the 128-to-1 reads.
+  // The root stage reads the last crossings of both roots, and the update stage writes the newest of them
+  // and the hit's own into the smaller root. A read of the root written in the same cycle takes the new
+  // value directly.
+  logic [7:0] root_last_new;
   logic [7:0] last_small;
   logic [7:0] last_big;
-  logic [7:0] root_last_new;
   logic       small_over_big;
   logic       small_over_hit;
   logic       big_over_hit;
+  logic       update_writes;
 
-  assign last_small = last[root_small];
-  assign last_big = last[root_big];
-  assign small_over_big = newer(last_small, last_big) == last_small;
-  assign small_over_hit = newer(last_small, root_hit.ext[7:0]) == last_small;
-  assign big_over_hit = newer(last_big, root_hit.ext[7:0]) == last_big;
+  assign update_writes = update_valid & update_fresh;
+  assign last_small = (update_writes && update_small == root_small) ? root_last_new : last[root_small];
+  assign last_big = (update_writes && update_small == root_big) ? root_last_new : last[root_big];
+
+  assign small_over_big = newer(update_last_small, update_last_big) == update_last_small;
+  assign small_over_hit = newer(update_last_small, update_hit.ext[7:0]) == update_last_small;
+  assign big_over_hit = newer(update_last_big, update_hit.ext[7:0]) == update_last_big;
 
   always_comb begin
     if (small_over_big) begin
-      root_last_new = small_over_hit ? last_small : root_hit.ext[7:0];
+      root_last_new = small_over_hit ? update_last_small : update_hit.ext[7:0];
     end else begin
-      root_last_new = big_over_hit ? last_big : root_hit.ext[7:0];
+      root_last_new = big_over_hit ? update_last_big : update_hit.ext[7:0];
     end
   end
 
@@ -285,7 +303,7 @@ module fcls_labeler
   logic                 beat_pass;
 
   assign lk_ready = ~beat_valid;
-  assign pipeline_idle = ~started & ~pass_valid & ~root_valid & ~scanning;
+  assign pipeline_idle = ~started & ~pass_valid & ~root_valid & ~update_valid & ~scanning;
   assign token_taken = lk_valid & lk_ready & lk_token;
   assign token_at_head = beat_valid & beat_token;
   assign snapshot = pipeline_idle & token_at_head & complete_ready;
@@ -440,7 +458,6 @@ module fcls_labeler
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       root_valid <= 1'b0;
-      root_fresh <= 1'b0;
       root_small <= '0;
       root_big <= '0;
       root_merge <= 1'b0;
@@ -448,10 +465,8 @@ module fcls_labeler
       root_new <= 1'b0;
       root_hit <= '0;
     end else begin
-      root_fresh <= 1'b0;
       if (pass_fire && !pass_release) begin
         root_valid <= 1'b1;
-        root_fresh <= 1'b1;
         root_small <= smaller_root;
         root_big <= larger_root;
         root_merge <= (root_a != root_b);
@@ -460,6 +475,42 @@ module fcls_labeler
         root_hit <= pass_hit;
       end else if (root_move) begin
         root_valid <= 1'b0;
+      end
+    end
+  end
+
+  // update stage
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_valid <= 1'b0;
+      update_fresh <= 1'b0;
+      update_small <= '0;
+      update_big <= '0;
+      update_merge <= 1'b0;
+      update_final <= 1'b0;
+      update_new <= 1'b0;
+      update_hit <= '0;
+      update_last_small <= '0;
+      update_last_big <= '0;
+      update_gen_small <= 1'b0;
+      update_gen_big <= 1'b0;
+    end else begin
+      update_fresh <= 1'b0;
+      if (root_move) begin
+        update_valid <= 1'b1;
+        update_fresh <= 1'b1;
+        update_small <= root_small;
+        update_big <= root_big;
+        update_merge <= root_merge;
+        update_final <= root_final;
+        update_new <= root_new;
+        update_hit <= root_hit;
+        update_last_small <= last_small;
+        update_last_big <= last_big;
+        update_gen_small <= gen[root_small];
+        update_gen_big <= gen[root_big];
+      end else if (update_move) begin
+        update_valid <= 1'b0;
       end
     end
   end
@@ -479,16 +530,16 @@ module fcls_labeler
       out_last8 <= '0;
       out_b8 <= '0;
     end else begin
-      if (root_move) begin
-        out_merge <= root_merge;
-        out_hit <= root_final;
+      if (update_move) begin
+        out_merge <= update_merge;
+        out_hit <= update_final;
         out_complete <= 1'b0;
-        out_dst <= root_small;
-        out_dst_gen <= gen[root_small];
-        out_src <= root_big;
-        out_src_gen <= gen[root_big];
-        out_new <= root_new;
-        out_hit_data <= root_hit;
+        out_dst <= update_small;
+        out_dst_gen <= update_gen_small;
+        out_src <= update_big;
+        out_src_gen <= update_gen_big;
+        out_new <= update_new;
+        out_hit_data <= update_hit;
         out_last8 <= root_last_new;
       end else if (pass_fire && pass_release) begin
         out_merge <= 1'b0;
@@ -553,7 +604,7 @@ module fcls_labeler
           if ((pass_fire && pass_release && joins[i]) || unused_bit[i]) begin
             live[i] <= 1'b0;
           end
-          if (root_valid && root_fresh && root_small == LABEL_W'(i)) begin
+          if (update_writes && update_small == LABEL_W'(i)) begin
             last[i] <= root_last_new;
           end
         end
