@@ -83,8 +83,8 @@ module fcls_lookup
     same_high = y[13:2] == x[13:2];
     alt_high = y[13:2] == x_alt;
     within_block = (y[1:0] == x[1:0])
-           | ((y[1:0] == x[1:0] + 2'd1) & (x[1:0] != 2'd3))
-           | ((y[1:0] + 2'd1 == x[1:0]) & (x[1:0] != 2'd0));
+                 | ((y[1:0] == x[1:0] + 2'd1) & (x[1:0] != 2'd3))
+                 | ((y[1:0] + 2'd1 == x[1:0]) & (x[1:0] != 2'd0));
     across_block = ((x[1:0] == 2'd0) & (y[1:0] == 2'd3)) | ((x[1:0] == 2'd3) & (y[1:0] == 2'd0));
     return (same_high & within_block) | (alt_high & across_block);
   endfunction
