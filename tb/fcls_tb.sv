@@ -1,0 +1,914 @@
+// Self-checking chip testbench of Fitzroy-CLS, driving and reading the pins only
+`timescale 1ns / 1ps
+
+// Chip inputs as the bench class sets them
+interface fcls_pins;
+  logic spi_sclk;
+  logic rst_n;
+  logic test_mode;
+  logic scan_en;
+  logic bcr;
+  logic rx_frame;
+  logic [5:0] rx0_data;
+  logic [5:0] rx1_data;
+  logic [5:0] rx2_data;
+  logic [5:0] rx3_data;
+  logic spi_cs_n;
+  logic spi_mosi;
+endinterface
+
+
+module fcls_tb;
+  import fcls_tb_pkg::*;
+
+  // Stimulus, monitors and checks. The bench lives in a class so that its tasks stay separate functions.
+  class fcls_bench;
+    virtual fcls_pins pins;
+
+    localparam real PORT_PERIOD = 25.0;
+    localparam real SPI_HALF = 50.0;
+    // inputs change 3 ns after the clk_port edge, inside the 2 ns hold and 11 ns valid window
+    localparam real INPUT_DELAY = 3.0;
+    localparam int MAX_SLOTS = 65536;
+    localparam int MAX_RECORDS = 32768;
+
+    // run control
+    string test_name = "";
+    real core_period = 7.5;
+    int errors = 0;
+    int unsigned seed = 1;
+    bit monitors_on = 1'b0;
+
+    // failures and the end of a run
+    function void fail(string reason);
+      errors++;
+      $display("BENCH FAIL %s (at %0.1f ns)", reason, $realtime);
+    endfunction
+
+    task finish_run();
+      if (errors == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $error("%0d checks failed", errors);
+      end
+      $finish;
+    endtask
+
+    function void check(bit condition, string reason);
+      if (!condition) fail(reason);
+    endfunction
+
+    function void check_value(string what, longint actual, longint expected);
+      if (actual != expected) fail($sformatf("%s is %0d (0x%0h), expected %0d (0x%0h)", what, actual, actual,
+                                             expected, expected));
+    endfunction
+
+    // watchdog
+    real watchdog_us = 3000.0;
+
+    task watchdog();
+      void'($value$plusargs("watchdog_us=%f", watchdog_us));
+      #(watchdog_us * 1000.0);
+      fail($sformatf("watchdog: run %s still going after %0.0f us", test_name, watchdog_us));
+      finish_run();
+    endtask
+
+    // crossing count on the bench's own scale
+    int crossing = 0;
+    int epoch_base = 0;
+    bit epoch_valid = 1'b0;
+    int bcr_edges[$];
+    realtime last_port_edge = 0;
+
+    // called at every rising clk_port edge
+
+    function void on_port_rise();
+      crossing = crossing + 1;
+      last_port_edge = $realtime;
+      if (pins.bcr === 1'b1) begin
+        epoch_base = crossing;
+        epoch_valid = 1'b1;
+        bcr_edges.push_back(crossing);
+      end
+    endfunction
+
+    function int epoch_at(int at_edge);
+      int base;
+      base = 0;
+      foreach (bcr_edges[i]) begin
+        if (bcr_edges[i] <= at_edge) base = bcr_edges[i];
+      end
+      return base;
+    endfunction
+
+    function realtime edge_time(int at_edge);
+      return last_port_edge + PORT_PERIOD * (at_edge - crossing);
+    endfunction
+
+    function int stamp_of(int at_edge);
+      return (at_edge - epoch_base) & 255;
+    endfunction
+
+    // bench processes wait by time only: the clocks are exactly periodic, and waits on signals or events would
+    // make the simulator re-run the design's combinational logic in every scheduling loop
+    localparam real POLL = 0.5;
+
+    task wait_crossings(int count);
+      int target;
+      target = crossing + count;
+      while (crossing < target) #(POLL);
+    endtask
+
+    task wait_frame();
+      int seen;
+      seen = frames_started;
+      while (frames_started == seen) #(POLL);
+    endtask
+
+    task wait_until_crossing(int at_edge);
+      while (crossing < at_edge) #(POLL);
+    endtask
+
+    // port driver: plays 128-bit slots, one frame of five beats per slot
+    logic [127:0] slot_queue[$];
+    bit driver_hold = 1'b0;
+    bit driver_held = 1'b0;
+    int frame_crossing = 0;
+    int frames_started = 0;
+    logic [127:0] frame_slot = IDLE_SLOT;
+
+    task drive_idle();
+      pins.rx_frame = 1'b0;
+      pins.bcr = 1'b0;
+      pins.rx0_data = 6'd0;
+      pins.rx1_data = 6'd0;
+      pins.rx2_data = 6'd0;
+      pins.rx3_data = 6'd0;
+    endtask
+
+    task drive_beat(logic [127:0] slot, int beat);
+      pins.rx_frame = (beat == 0);
+      pins.bcr = slot[120+beat];
+      pins.rx0_data = slot[0*30+24-6*beat+:6];
+      pins.rx1_data = slot[1*30+24-6*beat+:6];
+      pins.rx2_data = slot[2*30+24-6*beat+:6];
+      pins.rx3_data = slot[3*30+24-6*beat+:6];
+    endtask
+
+    task wait_drive_point();
+      realtime next;
+      next = last_port_edge + INPUT_DELAY;
+      if (next <= $realtime) next += PORT_PERIOD;
+      #(next - $realtime);
+    endtask
+
+    task port_driver();
+      logic [127:0] slot;
+      int gap;
+      drive_idle();
+      forever begin
+        if (driver_hold) begin
+          driver_held = 1'b1;
+          drive_idle();
+          while (driver_hold) #(0.1);
+          driver_held = 1'b0;
+        end else begin
+          wait_drive_point();
+        end
+        slot = (slot_queue.size() != 0) ? slot_queue.pop_front() : IDLE_SLOT;
+        gap = int'(slot[127:125]);
+        for (int i = 0; i < gap; i++) begin
+          drive_idle();
+          wait_drive_point();
+        end
+        for (int beat = 0; beat < 5; beat++) begin
+          if (beat > 0) wait_drive_point();
+          drive_beat(slot, beat);
+          if (beat == 0) begin
+            frame_crossing = crossing + 1;
+            frame_slot = slot;
+            frames_started++;
+          end
+        end
+      end
+    endtask
+
+    // holds the driver after its current frame, for resets
+    task hold_driver();
+      driver_hold = 1'b1;
+      while (!(driver_held)) #(POLL);
+    endtask
+
+    // starts a frame at once, so that its beat 0 is taken at the next clk_port edge
+    task release_driver();
+      driver_hold = 1'b0;
+    endtask
+
+    task wait_slots_sent();
+      while (!(slot_queue.size() == 0)) #(POLL);
+      wait_frame();
+      wait_crossings(5);
+    endtask
+
+    // record receiver
+    logic [47:0] records[$];
+    realtime record_times[$];
+    realtime tx_frame_rise = 0;
+    realtime last_record_time = 0;
+    int receive_beat = 0;
+    logic [47:0] assembling = '0;
+    realtime assembling_time = 0;
+    bit truncation_allowed = 1'b0;
+    int truncated_records = 0;
+
+    function void on_tx_frame_rise();
+      tx_frame_rise = $realtime;
+    endfunction
+
+    // called at every falling clk_port edge, half a period after the outputs change
+    logic [15:0] tx_data_now = '0;
+    logic tx_frame_now = 1'b0;
+    logic spi_miso_now = 1'b0;
+
+    function void on_port_fall(logic frame, logic [15:0] data);
+      tx_frame_now = frame;
+      tx_data_now = data;
+      if (!monitors_on) begin
+        receive_beat = 0;
+      end else if (receive_beat == 0) begin
+        if (tx_frame_now === 1'b1) begin
+          assembling[47:32] = tx_data_now;
+          assembling_time = tx_frame_rise;
+          receive_beat = 1;
+        end else if (tx_data_now !== 16'd0 || tx_frame_now !== 1'b0) begin
+          fail($sformatf("tx_data is %h with tx_frame %b between records", tx_data_now, tx_frame_now));
+        end
+      end else begin
+        if (tx_frame_now !== 1'b0) begin
+          if (truncation_allowed) begin
+            truncated_records++;
+            assembling[47:32] = tx_data_now;
+            assembling_time = tx_frame_rise;
+            receive_beat = 1;
+          end else begin
+            fail($sformatf("tx_frame high in beat %0d of a record", receive_beat));
+            receive_beat = 0;
+          end
+        end else begin
+          if (receive_beat == 1) assembling[31:16] = tx_data_now;
+          else assembling[15:0] = tx_data_now;
+          receive_beat++;
+          if (receive_beat == 3) begin
+            receive_beat = 0;
+            last_record_time = $realtime;
+            if (record_count(assembling) == 0) begin
+              if (truncation_allowed) truncated_records++;
+              else fail($sformatf("record %s has no hits", record_text(assembling)));
+            end else begin
+              records.push_back(assembling);
+              record_times.push_back(assembling_time);
+            end
+          end
+        end
+      end
+    endfunction
+
+    task wait_quiet(int crossings);
+      realtime quiet_from;
+      forever begin
+        quiet_from = $realtime;
+        wait_crossings(crossings);
+        if (last_record_time < quiet_from && receive_beat == 0) break;
+      end
+    endtask
+
+    task wait_records(int count, int timeout_crossings, string what);
+      int waited;
+      waited = 0;
+      while (records.size() < count && waited < timeout_crossings) begin
+        wait_crossings(1);
+        waited++;
+      end
+      if (records.size() < count)
+        fail($sformatf("%s: %0d records after %0d crossings, expected %0d", what, records.size(), waited, count));
+    endtask
+
+    // SPI master, mode 0
+    bit spi_busy = 1'b0;
+
+    task spi_lock_get();
+      while (spi_busy) #(POLL);
+      spi_busy = 1'b1;
+    endtask
+    int spi_frames = 0;
+
+    function void on_miso_change(logic miso);
+      spi_miso_now = miso;
+      if (monitors_on && pins.spi_cs_n === 1'b1 && miso !== 1'b0) fail("spi_miso not 0 while spi_cs_n is high");
+    endfunction
+
+    // rising edge i of a frame comes 95 + 100 i ns after spi_cs_n falls
+    task spi_frame(input logic [47:0] out_bits, input int bit_count, output logic [47:0] in_bits);
+      spi_lock_get();
+      in_bits = '0;
+      pins.spi_cs_n = 1'b0;
+      pins.spi_mosi = out_bits[47];
+      #(SPI_HALF);
+      for (int i = 0; i < bit_count; i++) begin
+        pins.spi_mosi = (i < 48) ? out_bits[47-i] : 1'b0;
+        #(SPI_HALF - 5.0);
+        if (i < 48) in_bits[47-i] = spi_miso_now;
+        pins.spi_sclk = 1'b1;
+        #(SPI_HALF);
+        pins.spi_sclk = 1'b0;
+        #5.0;
+      end
+      #(SPI_HALF);
+      pins.spi_cs_n = 1'b1;
+      pins.spi_mosi = 1'b0;
+      #(SPI_HALF);
+      spi_frames++;
+      spi_busy = 1'b0;
+    endtask
+
+    task reg_write(logic [6:0] address, logic [31:0] data);
+      logic [47:0] in_bits;
+      spi_frame({1'b1, address, 8'h00, data}, 48, in_bits);
+      if (in_bits !== 48'd0) fail($sformatf("spi_miso not 0 during a write to 0x%02h", address));
+    endtask
+
+    task reg_read(logic [6:0] address, output logic [31:0] data);
+      logic [47:0] in_bits;
+      spi_frame({1'b0, address, 8'h00, 32'h0}, 48, in_bits);
+      if (in_bits[47:32] !== 16'd0) fail($sformatf("spi_miso not 0 before the data of a read of 0x%02h", address));
+      data = in_bits[31:0];
+    endtask
+
+    task expect_register(logic [6:0] address, logic [31:0] expected, string what);
+      logic [31:0] value;
+      reg_read(address, value);
+      if (value !== expected) fail($sformatf("%s: register 0x%02h reads 0x%08h, expected 0x%08h", what, address,
+                                             value, expected));
+    endtask
+
+    task wait_core_ready(string what);
+      logic [31:0] status;
+      for (int i = 0; i < 20; i++) begin
+        reg_read(ADDR_STATUS, status);
+        if (status[STATUS_CORE_READY]) return;
+      end
+      fail($sformatf("%s: core_ready not set after 20 STATUS reads", what));
+    endtask
+
+    // counters, read together
+    typedef struct packed {
+      logic [31:0] hits_taken;
+      logic [31:0] busy_cycles;
+      logic [31:0] lost_hits;
+      logic [31:0] late_hits;
+      logic [31:0] records;
+      logic [31:0] evict_drops;
+      logic [31:0] label_waits;
+    } counters_t;
+
+    task read_counters(output counters_t counters);
+      reg_read(ADDR_HITS_TAKEN, counters.hits_taken);
+      reg_read(ADDR_BUSY_CYCLES, counters.busy_cycles);
+      reg_read(ADDR_LOST_HITS, counters.lost_hits);
+      reg_read(ADDR_LATE_HITS, counters.late_hits);
+      reg_read(ADDR_RECORDS, counters.records);
+      reg_read(ADDR_EVICT_DROPS, counters.evict_drops);
+      reg_read(ADDR_LABEL_WAITS, counters.label_waits);
+    endtask
+
+    // resets
+    int window_latency = 16;
+
+    task pulse_rst_n(real low_ns);
+      spi_lock_get();
+      pins.rst_n = 1'b0;
+      epoch_valid = 1'b0;
+      window_latency = 16;
+      #(low_ns);
+      pins.rst_n = 1'b1;
+      spi_busy = 1'b0;
+    endtask
+
+    task set_latency(int latency);
+      reg_write(ADDR_WINDOW_LATENCY, 32'(latency));
+      window_latency = (latency == 0) ? 1 : latency;
+    endtask
+
+    task clear_counters();
+      reg_write(ADDR_CONTROL, CONTROL_COUNTER_CLEAR);
+    endtask
+
+    // a pins.bcr in beat 0 of an idle frame starts a new epoch there
+    task start_epoch();
+      logic [127:0] slot;
+      slot = IDLE_SLOT;
+      slot[120] = 1'b1;
+      while (!(slot_queue.size() == 0)) #(POLL);
+      slot_queue.push_back(slot);
+      while (!(slot_queue.size() == 0)) #(POLL);
+      wait_frame();
+      wait_crossings(2);
+    endtask
+
+    task bring_up(int latency, string what);
+      pulse_rst_n(200.0);
+      monitors_on = 1'b1;
+      flush_records();
+      set_latency(latency);
+      wait_core_ready(what);
+      start_epoch();
+    endtask
+
+    // expected records, grouped by last crossing
+    cluster_t pending_clusters[$];
+    int pending_latency[$];
+    logic [47:0] expected_records[$];
+    int expected_groups[$];
+
+    task flush_records();
+      records.delete();
+      record_times.delete();
+    endtask
+
+    task expect_cluster(cluster_t cluster);
+      pending_clusters.push_back(cluster);
+      pending_latency.push_back(window_latency);
+    endtask
+
+    task expect_record(int group, logic [47:0] record);
+      int position;
+      position = expected_groups.size();
+      while (position > 0 && expected_groups[position-1] > group) position--;
+      expected_groups.insert(position, group);
+      expected_records.insert(position, record);
+    endtask
+
+    task settle_expected();
+      foreach (pending_clusters[i]) begin
+        expect_record(pending_clusters[i].last,
+                      cluster_record(pending_clusters[i],
+                                     epoch_at(pending_clusters[i].last + 1 + pending_latency[i])));
+      end
+      pending_clusters.delete();
+      pending_latency.delete();
+    endtask
+
+    task forget_expected();
+      pending_clusters.delete();
+      pending_latency.delete();
+      expected_records.delete();
+      expected_groups.delete();
+    endtask
+
+    // exact compare: records leave group by group, in any order inside a group
+    task compare_exact(string what, int first);
+      int expected_index;
+      int received_index;
+      int group_end;
+      int shown;
+      bit used[];
+      bit found;
+      settle_expected();
+      expected_index = 0;
+      received_index = first;
+      shown = 0;
+      used = new[expected_records.size()];
+      foreach (used[i]) used[i] = 1'b0;
+      while (expected_index < expected_records.size()) begin
+        group_end = expected_index;
+        while (group_end < expected_records.size() && expected_groups[group_end] == expected_groups[expected_index])
+          group_end++;
+        for (int k = expected_index; k < group_end; k++) begin
+          if (received_index >= records.size()) begin
+            if (shown < 5) fail($sformatf("%s: record %s of group %0d missing", what,
+                                          record_text(expected_records[k]), expected_groups[k]));
+            shown++;
+            continue;
+          end
+          found = 1'b0;
+          for (int e = expected_index; e < group_end; e++) begin
+            if (!found && !used[e] && expected_records[e] == records[received_index]) begin
+              used[e] = 1'b1;
+              found = 1'b1;
+            end
+          end
+          if (!found) begin
+            if (shown < 5) fail($sformatf("%s: record %d is %s, not one of the %0d expected in group %0d (first %s)",
+                                          what, received_index - first, record_text(records[received_index]),
+                                          group_end - expected_index, expected_groups[expected_index],
+                                          record_text(expected_records[expected_index])));
+            shown++;
+          end
+          received_index++;
+        end
+        expected_index = group_end;
+      end
+      while (received_index < records.size()) begin
+        if (shown < 5) fail($sformatf("%s: extra record %s", what, record_text(records[received_index])));
+        shown++;
+        received_index++;
+      end
+      if (shown >= 5) fail($sformatf("%s: %0d record mismatches in all", what, shown));
+      forget_expected();
+    endtask
+
+    // subset compare, for records around a reset: each one expected, none twice
+    task compare_subset(string what, int first, int last);
+      bit used[];
+      bit found;
+      settle_expected();
+      used = new[expected_records.size()];
+      foreach (used[i]) used[i] = 1'b0;
+      for (int r = first; r < last && r < records.size(); r++) begin
+        found = 1'b0;
+        foreach (expected_records[e]) begin
+          if (!found && !used[e] && expected_records[e] == records[r]) begin
+            used[e] = 1'b1;
+            found = 1'b1;
+          end
+        end
+        if (!found) fail($sformatf("%s: record %s was never sent", what, record_text(records[r])));
+      end
+      forget_expected();
+    endtask
+
+    // isolated hits: a sparse lattice per chip, columns first, so no two are neighbours
+    int pool_index[4] = '{0, 0, 0, 0};
+
+    task next_pixel(int chip, output int column, output int row);
+      int index;
+      index = pool_index[chip];
+      pool_index[chip] = index + 1;
+      column = 4 + 4 * (index % 90);
+      row = 4 + 4 * ((index / 90) % 45);
+    endtask
+
+    // adds an isolated hit on port chip to slot, expected as a record of its own
+    task add_isolated(inout logic [127:0] slot, input int chip, input int at_edge, input bit expected);
+      int column;
+      int row;
+      int charge;
+      cluster_t cluster;
+      next_pixel(chip, column, row);
+      charge = 1 + ((column + row) % 15);
+      slot = slot_with_hit(slot, chip, hit_word(column, row, charge, stamp_of(at_edge)));
+      if (expected) begin
+        cluster = cluster_add(cluster_empty(), chip, column, row, charge, at_edge);
+        expect_cluster(cluster);
+      end
+    endtask
+
+    // frames of isolated hits, ports chosen by mask; returns after the last frame has started
+    task send_isolated(int slots, logic [3:0] ports);
+      logic [127:0] slot;
+      int at_edge;
+      while (!(slot_queue.size() == 0)) #(POLL);
+      for (int s = 0; s < slots; s++) begin
+        wait_frame();
+        at_edge = frame_crossing + 5;
+        slot = IDLE_SLOT;
+        for (int port = 0; port < 4; port++) begin
+          if (ports[port]) add_isolated(slot, port, at_edge, 1'b1);
+        end
+        slot_queue.push_back(slot);
+      end
+      wait_frame();
+    endtask
+
+    // isolated traffic, then its records and counters checked exactly
+    task isolated_check(string what, int slots, logic [3:0] ports);
+      int first;
+      counters_t start_counts;
+      counters_t end_counts;
+      int hits;
+      hits = slots * $countones(ports);
+      read_counters(start_counts);
+      first = records.size();
+      send_isolated(slots, ports);
+      wait_records(first + hits, window_latency + 40 + 3 * hits, what);
+      wait_quiet(12);
+      compare_exact(what, first);
+      read_counters(end_counts);
+      check_value({what, ": hits taken"}, end_counts.hits_taken - start_counts.hits_taken, hits);
+      check_value({what, ": lost hits"}, end_counts.lost_hits - start_counts.lost_hits, 0);
+      check_value({what, ": records counted"}, end_counts.records - start_counts.records, hits);
+    endtask
+
+    // case files written by the reference model
+    logic [127:0] case_slots[MAX_SLOTS];
+    logic [63:0] case_records[MAX_RECORDS];
+    logic [31:0] case_params[16];
+    logic [63:0] case_latency[64];
+
+    function bit file_exists(string path);
+      int handle;
+      handle = $fopen(path, "r");
+      if (handle == 0) return 1'b0;
+      $fclose(handle);
+      return 1'b1;
+    endfunction
+
+    task load_case(string name, output bit loaded);
+      string folder;
+      folder = {"tests/cases/", name, "/"};
+      loaded = 1'b0;
+      if (!file_exists({folder, "rx.hex"}) || !file_exists({folder, "expected.hex"}) ||
+          !file_exists({folder, "params.hex"})) begin
+        fail($sformatf("case %s: files missing in %s", name, folder));
+        return;
+      end
+      foreach (case_params[i]) case_params[i] = 32'hFFFF_FFFF;
+      $readmemh({folder, "params.hex"}, case_params);
+      $readmemh({folder, "rx.hex"}, case_slots);
+      $readmemh({folder, "expected.hex"}, case_records);
+      if (case_params[0] == 32'hFFFF_FFFF || case_params[8] == 32'hFFFF_FFFF) begin
+        fail($sformatf("case %s: params.hex incomplete", name));
+        return;
+      end
+      foreach (case_latency[i]) case_latency[i] = '1;
+      if (case_params[8][2]) begin
+        if (!file_exists({folder, "latency.hex"})) begin
+          fail($sformatf("case %s: latency.hex missing", name));
+          return;
+        end
+        $readmemh({folder, "latency.hex"}, case_latency);
+      end
+      if (case_params[0] > MAX_SLOTS || case_params[1] > MAX_RECORDS) begin
+        fail($sformatf("case %s: %0d slots and %0d records exceed the bench's arrays", name, case_params[0],
+                       case_params[1]));
+        return;
+      end
+      loaded = 1'b1;
+    endtask
+
+    // plays a case from an idle, ready chip; measure adds the throughput figures
+    task play_case(string name, bit measure);
+      bit loaded;
+      int slots;
+      int expected_count;
+      int first;
+      int start_frames;
+      int offered;
+      int hit_sum;
+      int lead;
+      int case_zero;
+      bit saturated;
+      bit counters_exact;
+      bit records_exact;
+      logic [31:0] busy_at_end;
+      counters_t counters;
+      logic [29:0] hit;
+      load_case(name, loaded);
+      if (!loaded) return;
+      slots = case_params[0];
+      expected_count = case_params[1];
+      counters_exact = case_params[8][0];
+      records_exact = case_params[8][1];
+      $display("case %s: %0d slots, %0d records, latency %0d, flags %0d", name, slots, expected_count,
+               case_params[2], case_params[8]);
+
+      set_latency(case_params[2]);
+      clear_counters();
+      while (!(slot_queue.size() == 0)) #(POLL);
+      for (int s = 0; s < case_params[7]; s++) slot_queue.push_back(IDLE_SLOT);
+      while (!(slot_queue.size() == 0)) #(POLL);
+      wait_frame();
+      first = records.size();
+
+      // a latency write needs a whole SPI frame ahead of its crossing, so idle slots make room for the first
+      lead = 0;
+      if (case_latency[0] != '1) begin
+        while (5 * (lead + 1) + 5 * int'(case_latency[0][63:32]) + int'(case_latency[0][15:8]) < 200) lead++;
+      end
+      for (int s = 0; s < lead; s++) slot_queue.push_back(IDLE_SLOT);
+      case_zero = frame_crossing + 5 * (lead + 1);
+      start_frames = frames_started + lead;
+      if (case_latency[0] != '1) begin
+        fork
+          latency_writes(name, case_zero);
+        join_none
+      end
+      offered = 0;
+      for (int s = 0; s < slots; s++) begin
+        slot_queue.push_back(case_slots[s]);
+        for (int port = 0; port < 4; port++) begin
+          hit = case_slots[s][port*30+:30];
+          if (hit[29:21] != 9'd511) offered++;
+        end
+      end
+
+      // busy cycles are read as the last frame ends, so idle crossings after it add little
+      busy_at_end = '0;
+      while (!(frames_started >= start_frames + slots)) #(POLL);
+      if (measure) reg_read(ADDR_BUSY_CYCLES, busy_at_end);
+      wait_crossings(5);
+
+      if (records_exact) begin
+        wait_records(first + expected_count, window_latency + 100 + 4 * expected_count, name);
+      end
+      wait_crossings(window_latency + 20);
+      wait_quiet(window_latency + 20);
+      read_counters(counters);
+
+      if (measure) begin
+        if (counters.hits_taken == 0) begin
+          fail($sformatf("case %s: no hits taken", name));
+        end else begin
+          $display("FIGURE cycles_per_hit_x100 %0d", 64'(busy_at_end) * 100 / 64'(counters.hits_taken));
+        end
+        $display("FIGURE lost_hits %0d", counters.lost_hits);
+      end
+      $display("case %s: %0d records, hits taken %0d, busy %0d, lost %0d, late %0d, evict drops %0d, label waits %0d",
+               name, records.size() - first, counters.hits_taken, counters.busy_cycles, counters.lost_hits,
+               counters.late_hits, counters.evict_drops, counters.label_waits);
+
+      if (records_exact) begin
+        for (int r = 0; r < expected_count; r++) expect_record(int'(case_records[r][63:48]), case_records[r][47:0]);
+        compare_exact({"case ", name}, first);
+      end
+      if (counters_exact) begin
+        check_value({"case ", name, ": hits taken"}, counters.hits_taken, case_params[3]);
+        check_value({"case ", name, ": late hits"}, counters.late_hits, case_params[4]);
+        check_value({"case ", name, ": lost hits"}, counters.lost_hits, case_params[5]);
+        check_value({"case ", name, ": evict drops"}, counters.evict_drops, case_params[6]);
+      end
+
+      // what holds for every case
+      check_value({"case ", name, ": records counted"}, counters.records, records.size() - first);
+      check_value({"case ", name, ": hits taken and lost against hits sent"},
+                  counters.hits_taken + counters.lost_hits - counters.evict_drops, offered);
+      hit_sum = 0;
+      saturated = 1'b0;
+      for (int r = first; r < records.size(); r++) begin
+        hit_sum += record_count(records[r]);
+        if (record_count(records[r]) == 31) saturated = 1'b1;
+      end
+      if (saturated) check(hit_sum <= counters.hits_taken, $sformatf("case %s: records hold %0d hits, %0d taken",
+                                                                    name, hit_sum, counters.hits_taken));
+      else check_value({"case ", name, ": hits in records"}, hit_sum, counters.hits_taken);
+    endtask
+
+    // window latency writes of a case, each taking effect between the core's steps to crossings X - 1 and X;
+    // the write lands two to four core cycles after the 48th rising pins.spi_sclk edge, and the core sees the step
+    // of an edge two to three core cycles after it, so the 48th edge is placed 16 ns before edge X
+    task latency_writes(string name, int case_zero);
+      realtime target;
+      int at;
+      int value;
+      for (int i = 0; i < 64 && case_latency[i] != '1; i++) begin
+        at = 5 * int'(case_latency[i][63:32]) + int'(case_latency[i][15:8]);
+        value = int'(case_latency[i][7:0]);
+        target = edge_time(case_zero + at) - 16.0 - 4795.0;
+        if (target < $realtime) begin
+          fail($sformatf("case %s: latency write of %0d at crossing %0d comes less than one SPI frame after the one before",
+                         name, value, at));
+          continue;
+        end
+        #(target - $realtime);
+        reg_write(ADDR_WINDOW_LATENCY, 32'(value));
+        if (window_latency < ((value == 0) ? 1 : value)) window_latency = (value == 0) ? 1 : value;
+      end
+    endtask
+
+    task run_case(string name, bit measure);
+      bring_up(16, {"case ", name});
+      play_case(name, measure);
+    endtask
+
+
+    `include "fcls_tb_tests.svh"
+
+    function new(virtual fcls_pins pins);
+      this.pins = pins;
+    endfunction
+
+    task run();
+      if ($value$plusargs("period_ns=%f", core_period) == 0) core_period = 7.5;
+      pins.rst_n = 1'b0;
+      pins.test_mode = 1'b0;
+      pins.scan_en = 1'b0;
+      pins.spi_sclk = 1'b0;
+      pins.spi_cs_n = 1'b1;
+      pins.spi_mosi = 1'b0;
+      drive_idle();
+      if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+      if ($value$plusargs("test=%s", test_name) == 0) test_name = "";
+      fork
+        watchdog();
+        port_driver();
+      join_none
+      #200.0;
+      pins.rst_n = 1'b1;
+      case (test_name)
+        "workload": test_workload();
+        "spi": test_spi();
+        "resets": test_resets();
+        "reset_min": test_reset_min();
+        "bist": test_bist();
+        "shapes": test_shapes();
+        "wrap": test_wrap();
+        "window": test_window();
+        "evict": test_evict();
+        "bcr": test_bcr();
+        "labels": test_labels();
+        default: fail($sformatf("unknown test '%s'", test_name));
+      endcase
+      finish_run();
+    endtask
+
+  endclass
+
+  fcls_pins pins ();
+  logic clk_core;
+  logic clk_port;
+  logic spi_sclk;
+  logic rst_n;
+  logic test_mode;
+  logic scan_en;
+  logic bcr;
+  logic rx_frame;
+  logic [5:0] rx0_data;
+  logic [5:0] rx1_data;
+  logic [5:0] rx2_data;
+  logic [5:0] rx3_data;
+  logic spi_cs_n;
+  logic spi_mosi;
+  wire [15:0] tx_data;
+  wire tx_frame;
+  wire spi_miso;
+
+  fcls_chip dut (
+    .clk_core(clk_core),
+    .clk_port(clk_port),
+    .spi_sclk(spi_sclk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .bcr(bcr),
+    .rx_frame(rx_frame),
+    .rx0_data(rx0_data),
+    .rx1_data(rx1_data),
+    .rx2_data(rx2_data),
+    .rx3_data(rx3_data),
+    .tx_data(tx_data),
+    .tx_frame(tx_frame),
+    .spi_cs_n(spi_cs_n),
+    .spi_mosi(spi_mosi),
+    .spi_miso(spi_miso)
+  );
+
+  real clock_period = 7.5;
+
+  // clocks, asynchronous to each other by their periods and start phases
+  initial begin
+    if ($value$plusargs("period_ns=%f", clock_period) == 0) clock_period = 7.5;
+    clk_core = 1'b0;
+    #1.3;
+    forever #(clock_period / 2.0) clk_core = ~clk_core;
+  end
+
+  initial begin
+    clk_port = 1'b0;
+    #4.1;
+    forever #12.5 clk_port = ~clk_port;
+  end
+
+  fcls_bench bench = null;
+
+  // the chip's inputs follow the class every half nanosecond, because a clock written by a class through a
+  // virtual interface does not clock the design's flip-flops in the simulator
+  initial begin
+    forever begin
+      spi_sclk = pins.spi_sclk;
+      rst_n = pins.rst_n;
+      test_mode = pins.test_mode;
+      scan_en = pins.scan_en;
+      bcr = pins.bcr;
+      rx_frame = pins.rx_frame;
+      rx0_data = pins.rx0_data;
+      rx1_data = pins.rx1_data;
+      rx2_data = pins.rx2_data;
+      rx3_data = pins.rx3_data;
+      spi_cs_n = pins.spi_cs_n;
+      spi_mosi = pins.spi_mosi;
+      #0.5;
+    end
+  end
+
+  // pin events reach the bench as calls, so that no bench process waits on a pin
+  always @(posedge clk_port) if (bench != null) bench.on_port_rise();
+  always @(negedge clk_port) if (bench != null) bench.on_port_fall(tx_frame, tx_data);
+  always @(posedge tx_frame) if (bench != null) bench.on_tx_frame_rise();
+  always @(spi_miso or spi_cs_n) if (bench != null) bench.on_miso_change(spi_miso);
+
+  initial begin
+    bench = new(pins);
+    bench.run();
+  end
+
+endmodule

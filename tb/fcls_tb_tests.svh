@@ -1,0 +1,792 @@
+  // Runs of the chip testbench, included into the bench class
+
+    // background traffic of isolated hits, expected records kept
+    bit traffic_on = 1'b0;
+    bit traffic_running = 1'b0;
+    bit traffic_random = 1'b0;
+
+    task add_random_hit(inout logic [127:0] slot, input int port, input int at_edge);
+      int column;
+      int row;
+      column = $urandom_range(399, 0);
+      row = $urandom_range(191, 0);
+      if ($urandom_range(31, 0) == 0) column = $urandom_range(510, 400);
+      if ($urandom_range(31, 0) == 0) row = $urandom_range(511, 192);
+      slot = slot_with_hit(slot, port, hit_word(column, row, $urandom_range(15, 0),
+                                                 stamp_of(at_edge - $urandom_range(12, 0))));
+    endtask
+
+    task traffic_loop(logic [3:0] ports);
+      logic [127:0] slot;
+      int at_edge;
+      int seen;
+      traffic_running = 1'b1;
+      seen = frames_started;
+      while (traffic_on) begin
+        while (!(frames_started != seen || !traffic_on)) #(POLL);
+        if (!traffic_on) break;
+        seen = frames_started;
+        at_edge = frame_crossing + 5;
+        slot = IDLE_SLOT;
+        for (int port = 0; port < 4; port++) begin
+          if (!ports[port]) continue;
+          if (traffic_random) begin
+            if ($urandom_range(3, 0) != 0) add_random_hit(slot, port, at_edge);
+          end else begin
+            add_isolated(slot, port, at_edge, 1'b1);
+          end
+        end
+        if (traffic_random && $urandom_range(39, 0) == 0) slot[120+$urandom_range(4, 0)] = 1'b1;
+        slot_queue.push_back(slot);
+      end
+      traffic_running = 1'b0;
+    endtask
+
+    task traffic_start(logic [3:0] ports, bit random);
+      while (!(slot_queue.size() == 0)) #(POLL);
+      traffic_random = random;
+      traffic_on = 1'b1;
+      fork
+        traffic_loop(ports);
+      join_none
+      while (!(traffic_running)) #(POLL);
+    endtask
+
+    task traffic_stop();
+      traffic_on = 1'b0;
+      while (!(!traffic_running)) #(POLL);
+    endtask
+
+    // frame of four isolated hits with a given stamp on the chip's own crossing scale
+    task isolated_frame_at(output logic [127:0] slot, input int chip_crossing, input int epoch);
+      int column;
+      int row;
+      int charge;
+      slot = IDLE_SLOT;
+      for (int port = 0; port < 4; port++) begin
+        next_pixel(port, column, row);
+        charge = 1 + ((column + row) % 15);
+        slot = slot_with_hit(slot, port, hit_word(column, row, charge, chip_crossing - epoch));
+      end
+    endtask
+
+    function logic [47:0] frame_record(logic [127:0] slot, int port, int epoch);
+      logic [29:0] hit;
+      cluster_t cluster;
+      hit = slot[port*30+:30];
+      cluster = cluster_add(cluster_empty(), port, int'(hit[29:21]), int'(hit[20:12]), int'(hit[11:8]),
+                            int'(hit[7:0]) + epoch);
+      return cluster_record(cluster, epoch);
+    endfunction
+
+    // records of a frame sent right after a reset: all four or none
+    task first_frame_outcome(string what, logic [127:0] slot, int epoch, int first, int last,
+                                       bit must_take, output int taken);
+      int found;
+      found = 0;
+      for (int port = 0; port < 4; port++) begin
+        for (int r = first; r < last; r++) begin
+          if (records[r] == frame_record(slot, port, epoch)) found++;
+        end
+      end
+      taken = found;
+      if (found != 0 && found != 4) fail($sformatf("%s: %0d of the 4 hits of the first frame left records", what,
+                                                   found));
+      if (must_take && found != 4) fail($sformatf("%s: the first frame after the reset was not taken", what));
+      $display("%s: first frame after the reset %s", what, (found == 4) ? "taken" : "dropped");
+    endtask
+
+    // records received in a window of time
+    function int records_started_after(realtime from);
+      int count;
+      count = 0;
+      foreach (record_times[i]) if (record_times[i] > from) count++;
+      return count;
+    endfunction
+
+    // workload
+
+    task test_workload();
+      bring_up(16, "workload");
+      play_case("workload", 1'b1);
+    endtask
+
+    // SPI and registers
+
+    task test_spi();
+      logic [31:0] value;
+      logic [47:0] in_bits;
+      counters_t counters;
+      realtime clear_end;
+      realtime read_start;
+      int elapsed;
+      logic [31:0] config_value;
+      int addresses[8] = '{'h0C, 'h0D, 'h10, 'h20, 'h3F, 'h40, 'h55, 'h7F};
+      int latencies[5] = '{1, 5, 31, 16, 0};
+      int short_frames[4] = '{47, 40, 8, 1};
+
+      // access right after pins.rst_n
+      pulse_rst_n(200.0);
+      monitors_on = 1'b1;
+      expect_register(ADDR_ID, CHIP_ID, "ID read at once after rst_n");
+      expect_register(ADDR_CONTROL, 32'h0, "CONTROL after rst_n");
+      expect_register(ADDR_WINDOW_LATENCY, 32'd16, "WINDOW_LATENCY after rst_n");
+      wait_core_ready("spi");
+      expect_register(ADDR_STATUS, 32'h8, "STATUS after rst_n");
+      read_counters(counters);
+      check_value("HITS_TAKEN after rst_n", counters.hits_taken, 0);
+      check_value("LOST_HITS after rst_n", counters.lost_hits, 0);
+      check_value("LATE_HITS after rst_n", counters.late_hits, 0);
+      check_value("RECORDS after rst_n", counters.records, 0);
+      check_value("EVICT_DROPS after rst_n", counters.evict_drops, 0);
+      check_value("LABEL_WAITS after rst_n", counters.label_waits, 0);
+      check(counters.busy_cycles >= 256, $sformatf("BUSY_CYCLES after rst_n is %0d, the row buffer clear alone is 256",
+                                                   counters.busy_cycles));
+      reg_read(ADDR_CONFIG, value);
+      check(value[31:8] == 0 && value[7:0] >= 64 && value[7:0] <= 128,
+            $sformatf("CONFIG reads 0x%08h, LIVE_LABELS must be 64 to 128", value));
+
+      // read and write back
+      foreach (latencies[i]) begin
+        reg_write(ADDR_WINDOW_LATENCY, 32'(latencies[i]));
+        expect_register(ADDR_WINDOW_LATENCY, 32'(latencies[i]), "WINDOW_LATENCY read back");
+      end
+      reg_write(ADDR_WINDOW_LATENCY, 32'hFFFF_FFE3);
+      expect_register(ADDR_WINDOW_LATENCY, 32'h3, "WINDOW_LATENCY keeps bits 4:0 only");
+      reg_write(ADDR_CONTROL, 32'hFFFF_FFF3);
+      expect_register(ADDR_CONTROL, 32'h3, "CONTROL with both soft resets");
+      reg_write(ADDR_CONTROL, CONTROL_COUNTER_CLEAR);
+      expect_register(ADDR_CONTROL, 32'h0, "CONTROL after counter_clear");
+      wait_core_ready("spi after soft resets");
+
+      // read-only registers
+      reg_write(ADDR_ID, 32'h0);
+      reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+      reg_write(ADDR_HITS_TAKEN, 32'h1234_5678);
+      reg_write(ADDR_LOST_HITS, 32'h1234_5678);
+      reg_write(ADDR_LATE_HITS, 32'h1234_5678);
+      reg_write(ADDR_RECORDS, 32'h1234_5678);
+      reg_write(ADDR_EVICT_DROPS, 32'h1234_5678);
+      reg_write(ADDR_LABEL_WAITS, 32'h1234_5678);
+      reg_write(ADDR_CONFIG, 32'h0);
+      expect_register(ADDR_ID, CHIP_ID, "ID after a write");
+      expect_register(ADDR_STATUS, 32'h8, "STATUS after a write");
+      expect_register(ADDR_HITS_TAKEN, 32'h0, "HITS_TAKEN after a write");
+      expect_register(ADDR_LOST_HITS, 32'h0, "LOST_HITS after a write");
+      expect_register(ADDR_LATE_HITS, 32'h0, "LATE_HITS after a write");
+      expect_register(ADDR_RECORDS, 32'h0, "RECORDS after a write");
+      expect_register(ADDR_EVICT_DROPS, 32'h0, "EVICT_DROPS after a write");
+      expect_register(ADDR_LABEL_WAITS, 32'h0, "LABEL_WAITS after a write");
+      reg_read(ADDR_CONFIG, config_value);
+      check_value("CONFIG after a write", config_value, value);
+
+      // unused addresses
+      set_latency(9);
+      foreach (addresses[i]) reg_write(7'(addresses[i]), 32'hFFFF_FFFF);
+      foreach (addresses[i]) expect_register(7'(addresses[i]), 32'h0, "unused address");
+      expect_register(ADDR_WINDOW_LATENCY, 32'd9, "WINDOW_LATENCY after writes to unused addresses");
+      expect_register(ADDR_CONTROL, 32'h0, "CONTROL after writes to unused addresses");
+
+      // short frames do nothing, bits past 48 are ignored
+      foreach (short_frames[i]) begin
+        spi_frame({1'b1, ADDR_WINDOW_LATENCY, 8'h00, 32'd20}, short_frames[i], in_bits);
+        expect_register(ADDR_WINDOW_LATENCY, 32'd9,
+                        $sformatf("WINDOW_LATENCY after a %0d-bit write frame", short_frames[i]));
+      end
+      spi_frame({1'b1, ADDR_CONTROL, 8'h00, 32'h1}, 47, in_bits);
+      expect_register(ADDR_CONTROL, 32'h0, "CONTROL after a 47-bit write frame");
+      spi_frame({1'b1, ADDR_WINDOW_LATENCY, 8'h00, 32'd21}, 56, in_bits);
+      expect_register(ADDR_WINDOW_LATENCY, 32'd21, "WINDOW_LATENCY after a 56-bit write frame");
+      spi_frame({1'b0, ADDR_ID, 8'h00, 32'h0}, 24, in_bits);
+      expect_register(ADDR_ID, CHIP_ID, "ID after a 24-bit read frame");
+      set_latency(16);
+
+      // access right after each soft reset
+      reg_write(ADDR_CONTROL, CONTROL_CORE_RESET);
+      expect_register(ADDR_STATUS, 32'h0, "STATUS in core soft reset");
+      reg_write(ADDR_CONTROL, 32'h0);
+      expect_register(ADDR_STATUS, 32'h0, "STATUS read at once after the core soft reset, during the clear");
+      wait_core_ready("spi after core soft reset");
+      reg_write(ADDR_CONTROL, CONTROL_PORT_RESET);
+      reg_write(ADDR_CONTROL, 32'h0);
+      expect_register(ADDR_ID, CHIP_ID, "ID read at once after the port soft reset");
+      expect_register(ADDR_STATUS, 32'h8, "STATUS after the port soft reset");
+
+      // counters in traffic, and their clear
+      start_epoch();
+      isolated_check("spi traffic", 10, 4'b1111);
+      read_counters(counters);
+      check_value("HITS_TAKEN after traffic", counters.hits_taken, 40);
+      check_value("RECORDS after traffic", counters.records, 40);
+      clear_counters();
+      clear_end = $realtime;
+      read_start = $realtime;
+      read_counters(counters);
+      check_value("HITS_TAKEN after counter_clear", counters.hits_taken, 0);
+      check_value("RECORDS after counter_clear", counters.records, 0);
+      check_value("LOST_HITS after counter_clear", counters.lost_hits, 0);
+
+      // idle, every crossing costs one close token and so one busy cycle
+      elapsed = int'((read_start + 795.0 - (clear_end - 155.0)) / PORT_PERIOD);
+      check(counters.busy_cycles + 4 >= elapsed && counters.busy_cycles <= 2 * elapsed + 4,
+            $sformatf("BUSY_CYCLES %0d over %0d idle crossings after counter_clear", counters.busy_cycles, elapsed));
+      wait_quiet(5);
+      check_value("records sent after the counters", records.size(), 40);
+    endtask
+
+    // each reset alone, in traffic
+
+    task test_resets();
+      counters_t start_counts;
+      counters_t end_counts;
+      logic [31:0] value;
+      logic [31:0] second;
+      logic [127:0] first_slot;
+      logic [127:0] second_slot;
+      int first;
+      int at_reset;
+      int taken;
+      int saved_pool[4];
+      int release_crossing;
+      int epoch;
+      realtime write_end;
+      realtime reset_effective;
+
+      bring_up(16, "resets");
+      isolated_check("before the resets", 20, 4'b1111);
+
+      // pins.rst_n alone: everything starts afresh, C and B count from 0
+      first = records.size();
+      set_latency(12);
+      traffic_start(4'b1111, 1'b0);
+      wait_crossings(60);
+      truncation_allowed = 1'b1;
+      spi_lock_get();
+      pins.rst_n = 1'b0;
+      epoch_valid = 1'b0;
+      at_reset = records.size();
+      driver_hold = 1'b1;
+      traffic_stop();
+      while (!(driver_held)) #(POLL);
+      slot_queue.delete();
+      wait_crossings(8);
+      compare_subset("records before rst_n", first, at_reset);
+
+      // the chip's count restarts near 0, so these stamps land inside the window when the clear ends
+      isolated_frame_at(first_slot, 68, 0);
+      isolated_frame_at(second_slot, 70, 0);
+      slot_queue.push_back(first_slot);
+      slot_queue.push_back(second_slot);
+      pins.rst_n = 1'b1;
+      window_latency = 16;
+      spi_busy = 1'b0;
+      release_driver();
+      expect_register(ADDR_ID, CHIP_ID, "ID read at once after rst_n in traffic");
+      expect_register(ADDR_WINDOW_LATENCY, 32'd16, "WINDOW_LATENCY back at its reset value after rst_n");
+      wait_core_ready("after rst_n in traffic");
+      truncation_allowed = 1'b0;
+      wait_crossings(40);
+      wait_quiet(10);
+      first_frame_outcome("rst_n", first_slot, 0, at_reset, records.size(), 1'b0, taken);
+      for (int port = 0; port < 4; port++) expect_record(70, frame_record(second_slot, port, 0));
+      if (taken != 0) for (int port = 0; port < 4; port++) expect_record(68, frame_record(first_slot, port, 0));
+      compare_exact("frames right after rst_n", at_reset);
+      read_counters(end_counts);
+      check_value("HITS_TAKEN after rst_n in traffic", end_counts.hits_taken, 4 + taken);
+      check_value("LOST_HITS after rst_n in traffic", end_counts.lost_hits, 0);
+      start_epoch();
+      isolated_check("after rst_n", 10, 4'b1111);
+
+      // core soft reset alone: counters, latency and the crossing count go on
+      set_latency(16);
+      foreach (saved_pool[i]) saved_pool[i] = pool_index[i];
+      read_counters(start_counts);
+      first = records.size();
+      traffic_start(4'b1111, 1'b0);
+      wait_crossings(60);
+      reg_write(ADDR_CONTROL, CONTROL_CORE_RESET);
+      write_end = $realtime;
+      reset_effective = write_end - 155.0 + 100.0;
+      traffic_stop();
+      hold_driver();
+      slot_queue.delete();
+      reg_read(ADDR_HITS_TAKEN, value);
+      wait_crossings(20);
+      reg_read(ADDR_HITS_TAKEN, second);
+      check(value >= start_counts.hits_taken, "core soft reset cleared HITS_TAKEN");
+      check_value("HITS_TAKEN while the core is in reset", second, value);
+      expect_register(ADDR_WINDOW_LATENCY, 32'd16, "WINDOW_LATENCY in core soft reset");
+      check_value("records started after the core soft reset took hold", records_started_after(reset_effective), 0);
+      at_reset = records.size();
+      compare_subset("records before the core soft reset", first, at_reset);
+
+      // same pixels again, stamps of the running epoch, no pins.bcr
+      foreach (saved_pool[i]) pool_index[i] = saved_pool[i];
+      reg_read(ADDR_LATE_HITS, value);
+      read_counters(start_counts);
+      reg_write(ADDR_CONTROL, 32'h0);
+      release_crossing = crossing;
+      isolated_frame_at(first_slot, release_crossing + 68 - epoch_base, 0);
+      slot_queue.push_back(first_slot);
+      release_driver();
+      expect_register(ADDR_STATUS, 32'h0, "STATUS read at once after the core soft reset, during the clear");
+      wait_core_ready("after core soft reset in traffic");
+      wait_crossings(40);
+      wait_quiet(10);
+      first_frame_outcome("core soft reset", first_slot, 0, at_reset, records.size(), 1'b1, taken);
+      for (int port = 0; port < 4; port++)
+        expect_record(release_crossing + 68, frame_record(first_slot, port, 0));
+      compare_exact("frame right after the core soft reset", at_reset);
+      read_counters(end_counts);
+      check_value("HITS_TAKEN after the core soft reset", end_counts.hits_taken - start_counts.hits_taken, 4);
+      check_value("LOST_HITS after the core soft reset", end_counts.lost_hits - start_counts.lost_hits, 0);
+      isolated_check("after the core soft reset, no bcr", 10, 4'b1111);
+
+      // port soft reset alone: crossing count, window closes and the record queue go on
+      read_counters(start_counts);
+      first = records.size();
+      truncation_allowed = 1'b1;
+      traffic_start(4'b1111, 1'b0);
+      wait_crossings(60);
+      reg_write(ADDR_CONTROL, CONTROL_PORT_RESET);
+      write_end = $realtime;
+      reset_effective = write_end - 155.0 + 100.0;
+      traffic_stop();
+      hold_driver();
+      slot_queue.delete();
+      reg_read(ADDR_HITS_TAKEN, value);
+      wait_crossings(20);
+      reg_read(ADDR_HITS_TAKEN, second);
+      check_value("HITS_TAKEN while the port domain is in reset", second, value);
+      check_value("records started in port soft reset", records_started_after(reset_effective), 0);
+      reg_write(ADDR_CONTROL, 32'h0);
+      epoch = epoch_base;
+      isolated_frame_at(first_slot, crossing + 1 - epoch, 0);
+      slot_queue.push_back(first_slot);
+      release_driver();
+      at_reset = records.size();
+      expect_register(ADDR_CONTROL, 32'h0, "CONTROL read at once after the port soft reset");
+      truncation_allowed = 1'b0;
+      wait_crossings(window_latency + 30);
+      wait_quiet(10);
+      first_frame_outcome("port soft reset", first_slot, 0, at_reset, records.size(), 1'b0, taken);
+      if (taken != 0) begin
+        for (int port = 0; port < 4; port++) begin
+          for (int r = at_reset; r < records.size(); r++) begin
+            if (records[r] == frame_record(first_slot, port, 0)) begin
+              records.delete(r);
+              record_times.delete(r);
+              break;
+            end
+          end
+        end
+      end
+      compare_subset("records around the port soft reset", first, records.size());
+      isolated_check("after the port soft reset, no bcr", 10, 4'b1111);
+      read_counters(end_counts);
+      check_value("LOST_HITS over the port soft reset", end_counts.lost_hits - start_counts.lost_hits, 0);
+      check_value("LATE_HITS over the port soft reset", end_counts.late_hits - start_counts.late_hits, 0);
+    endtask
+
+    // resets at their minimum length, from random states, at every phase of a crossing
+
+    task min_check(string what, bit after_rst_n);
+      counters_t start_counts;
+      counters_t end_counts;
+      int first;
+      if (after_rst_n) begin
+        flush_records();
+        wait_core_ready(what);
+        start_epoch();
+      end else begin
+        wait_core_ready(what);
+        wait_crossings(window_latency + 30);
+        wait_quiet(10);
+      end
+      forget_expected();
+      flush_records();
+      reg_read(ADDR_HITS_TAKEN, start_counts.hits_taken);
+      reg_read(ADDR_LOST_HITS, start_counts.lost_hits);
+      first = records.size();
+      send_isolated(3, 4'b1111);
+      wait_records(first + 12, window_latency + 60, what);
+      wait_quiet(8);
+      compare_exact(what, first);
+      reg_read(ADDR_HITS_TAKEN, end_counts.hits_taken);
+      reg_read(ADDR_LOST_HITS, end_counts.lost_hits);
+      check_value({what, ": hits taken"}, end_counts.hits_taken - start_counts.hits_taken, 12);
+      check_value({what, ": lost hits"}, end_counts.lost_hits - start_counts.lost_hits, 0);
+    endtask
+
+    task min_rst_n_at(realtime when, string what);
+      if (when > $realtime) #(when - $realtime);
+      spi_lock_get();
+      truncation_allowed = 1'b1;
+      pins.rst_n = 1'b0;
+      epoch_valid = 1'b0;
+      #100.0;
+      pins.rst_n = 1'b1;
+      window_latency = 16;
+      spi_busy = 1'b0;
+      traffic_stop();
+      hold_driver();
+      slot_queue.delete();
+      release_driver();
+      truncation_allowed = 1'b0;
+      min_check(what, 1'b1);
+    endtask
+
+    // two back-to-back SPI frames set and clear the bits, the shortest soft reset there is
+    task min_soft_at(realtime when, logic [31:0] bits, string what);
+      realtime start;
+      start = when - 4795.0;
+      if (start > $realtime) #(start - $realtime);
+      truncation_allowed = 1'b1;
+      reg_write(ADDR_CONTROL, bits);
+      reg_write(ADDR_CONTROL, 32'h0);
+      traffic_stop();
+      wait_crossings(8);
+      truncation_allowed = 1'b0;
+      min_check(what, 1'b0);
+    endtask
+
+    task test_reset_min();
+      realtime record_latency;
+      int at_edge;
+      int phase;
+      int first;
+      logic [127:0] slot;
+
+      bring_up(16, "reset_min");
+
+      // pins.rst_n against a frame: beats, FIFO write and pointer synchronizer, at three core phases each
+      for (int k = 0; k < 18; k++) begin
+        traffic_start(4'b1111, 1'b1);
+        wait_crossings(20 + $urandom_range(40, 0));
+        wait_frame();
+        min_rst_n_at(edge_time(frame_crossing) + 0.7 + k * PORT_PERIOD / 3.0,
+                     $sformatf("rst_n at %0d/3 crossings after beat 0", k));
+      end
+
+      // pins.rst_n against a record: find its timing once, then sweep the reset across it
+      wait_quiet(5);
+      wait_frame();
+      at_edge = frame_crossing + 5;
+      phase = at_edge % 3;
+      slot = IDLE_SLOT;
+      add_isolated(slot, 0, at_edge, 1'b1);
+      first = records.size();
+      slot_queue.push_back(slot);
+      wait_records(first + 1, 80, "record timing");
+      if (records.size() <= first) return;
+      record_latency = record_times[first] - edge_time(at_edge);
+      compare_exact("record timing", first);
+      for (int k = -9; k < 9; k++) begin
+        traffic_start(4'b1111, 1'b1);
+        wait_crossings(20 + $urandom_range(30, 0));
+        traffic_stop();
+        wait_crossings(window_latency + 8);
+        do wait_frame(); while ((frame_crossing + 5) % 3 != phase);
+        at_edge = frame_crossing + 5;
+        slot = IDLE_SLOT;
+        add_isolated(slot, 1, at_edge, 1'b0);
+        slot_queue.push_back(slot);
+        min_rst_n_at(edge_time(at_edge) + record_latency + 0.7 + k * PORT_PERIOD / 3.0,
+                     $sformatf("rst_n at %0d/3 crossings from a record's tx_frame", k));
+      end
+
+      // soft resets alone and together, against a frame
+      for (int k = 0; k < 6; k++) begin
+        traffic_start(4'b1111, 1'b1);
+        wait_crossings(10);
+        wait_frame();
+        min_soft_at(edge_time(frame_crossing + 200) + 0.7 + k * PORT_PERIOD * 5.0 / 6.0, CONTROL_CORE_RESET,
+                    $sformatf("core soft reset at %0d/6 of a frame", k));
+        traffic_start(4'b1111, 1'b1);
+        wait_crossings(10);
+        wait_frame();
+        min_soft_at(edge_time(frame_crossing + 200) + 0.7 + k * PORT_PERIOD * 5.0 / 6.0, CONTROL_PORT_RESET,
+                    $sformatf("port soft reset at %0d/6 of a frame", k));
+        traffic_start(4'b1111, 1'b1);
+        wait_crossings(10);
+        wait_frame();
+        min_soft_at(edge_time(frame_crossing + 200) + 0.7 + k * PORT_PERIOD * 5.0 / 6.0,
+                    CONTROL_CORE_RESET | CONTROL_PORT_RESET, $sformatf("both soft resets at %0d/6 of a frame", k));
+      end
+
+      // pins.rst_n while both soft reset bits are set clears them
+      traffic_start(4'b1111, 1'b1);
+      wait_crossings(30);
+      reg_write(ADDR_CONTROL, CONTROL_CORE_RESET | CONTROL_PORT_RESET);
+      wait_frame();
+      min_rst_n_at(edge_time(frame_crossing) + 5.7, "rst_n during both soft resets");
+      expect_register(ADDR_CONTROL, 32'h0, "CONTROL after rst_n during both soft resets");
+    endtask
+
+    // BIST
+
+    task test_bist();
+      logic [31:0] status;
+      int polls;
+      int first;
+
+      bring_up(16, "bist");
+
+      // a start in traffic is refused and harms nothing
+      first = records.size();
+      traffic_start(4'b1111, 1'b0);
+      wait_crossings(20);
+      reg_write(ADDR_CONTROL, CONTROL_BIST_START);
+      reg_read(ADDR_STATUS, status);
+      check_value("STATUS after a start in traffic", status, 32'h0000_000C);
+      expect_register(ADDR_CONTROL, 32'h0, "CONTROL after a refused start");
+      wait_crossings(40);
+      traffic_stop();
+      wait_slots_sent();
+      wait_crossings(window_latency + 20);
+      wait_quiet(10);
+      compare_exact("traffic across a refused BIST start", first);
+
+      // a start together with core_reset is refused too
+      reg_write(ADDR_CONTROL, CONTROL_CORE_RESET | CONTROL_BIST_START);
+      expect_register(ADDR_STATUS, 32'h0000_0004, "STATUS after core_reset and bist_start in one write");
+
+      // accepted after the core soft reset, passes
+      reg_write(ADDR_CONTROL, CONTROL_CORE_RESET | CONTROL_BIST_START);
+      reg_read(ADDR_STATUS, status);
+      check_value("STATUS right after an accepted start", status, 32'h0000_0002);
+
+      // a second start while running is refused and the run goes on
+      reg_write(ADDR_CONTROL, CONTROL_CORE_RESET | CONTROL_BIST_START);
+      reg_read(ADDR_STATUS, status);
+      check_value("STATUS after a start while running", status, 32'h0000_0006);
+
+      // clearing core_reset while running keeps the core in reset until BIST is done
+      reg_write(ADDR_CONTROL, 32'h0);
+      polls = 0;
+      do begin
+        reg_read(ADDR_STATUS, status);
+        polls++;
+        if (!status[STATUS_BIST_DONE]) check(!status[STATUS_CORE_READY], "core_ready set while BIST runs");
+      end while (!status[STATUS_BIST_DONE] && polls < 40);
+      check(status[STATUS_BIST_DONE], "BIST not done after 40 STATUS reads");
+      check_value("BIST fail bits", status[25:16], 0);
+      check_value("bist_busy after BIST", status[STATUS_BIST_BUSY], 0);
+      wait_core_ready("after BIST");
+      isolated_check("traffic after BIST, no bcr", 20, 4'b1111);
+
+      // the normal sequence: core_reset, start, done, release
+      reg_write(ADDR_CONTROL, CONTROL_CORE_RESET);
+      reg_write(ADDR_CONTROL, CONTROL_CORE_RESET | CONTROL_BIST_START);
+      polls = 0;
+      do begin
+        reg_read(ADDR_STATUS, status);
+        polls++;
+      end while (!status[STATUS_BIST_DONE] && polls < 40);
+      check_value("STATUS after the second BIST", status, 32'h0000_0001);
+      reg_write(ADDR_CONTROL, 32'h0);
+      wait_core_ready("after the second BIST");
+      isolated_check("traffic after the second BIST", 20, 4'b1111);
+      play_case("dr1_shapes", 1'b0);
+    endtask
+
+    // cluster shapes and wrap
+
+    task test_shapes();
+      run_case("dr1_shapes", 1'b0);
+      run_case("dr3_gap", 1'b0);
+      run_case("dr10_saturation", 1'b0);
+    endtask
+
+    task test_wrap();
+      run_case("dr2_wrap", 1'b0);
+    endtask
+
+    // close-to-record latency in a quiet pipeline
+    //
+    // The specification bounds the core part, from the close request at admission to the record register, to
+    // 16 core cycles, and the port side to 3 pins.clk_port cycles. At the pins we start at the pins.clk_port edge that
+    // begins crossing T + L, whose Gray step closes crossing T. Before admission sees the request it crosses
+    // the 2-flop synchronizer (up to one core cycle of phase plus two stages), steps C in one more cycle and
+    // may wait one cycle in the request register, 5 core cycles in all. The bound at the pins is therefore
+    // 21 core cycles plus 3 pins.clk_port cycles, 232.5 ns at 7.5 ns and 25 ns. The port side alone takes at least
+    // two pins.clk_port edges, so a record earlier than 50 ns after that edge means the window closed early.
+    task dr4_latency();
+      realtime bound;
+      realtime latency;
+      realtime worst;
+      logic [127:0] slot;
+      int at_edge;
+      int first;
+      bound = 21 * core_period + 3 * PORT_PERIOD;
+      worst = 0;
+      wait_quiet(5);
+      for (int i = 0; i < 9; i++) begin
+        wait_frame();
+        at_edge = frame_crossing + 5;
+        slot = IDLE_SLOT;
+        add_isolated(slot, i % 4, at_edge, 1'b1);
+        first = records.size();
+        slot_queue.push_back(slot);
+        wait_records(first + 1, window_latency + 40, "DR-4 latency");
+        if (records.size() <= first) return;
+        latency = record_times[first] - edge_time(at_edge + 1 + window_latency);
+        if (latency > worst) worst = latency;
+        check(latency >= 2 * PORT_PERIOD && latency <= bound,
+              $sformatf("DR-4: record %0.1f ns after the edge that closes its window, bound 50 to %0.1f ns", latency,
+                        bound));
+        wait_crossings(i % 3 + 1);
+      end
+      compare_exact("DR-4 records", records.size() - 9);
+      $display("DR-4: close to tx_frame at most %0.1f ns, bound %0.1f ns", worst, bound);
+    endtask
+
+    // a neighbour admitted just before or after the close of its own crossing: one record or one late hit
+    task dr5_sweep();
+      logic [127:0] slot;
+      logic [47:0] joined;
+      logic [47:0] alone;
+      logic [29:0] second;
+      cluster_t cluster;
+      int edge_a;
+      int edge_b;
+      int stamp_a;
+      int first;
+      int column;
+      int joined_count;
+      int late_count;
+      int found_joined;
+      int found_alone;
+      int found_second;
+      logic [31:0] late_before;
+      logic [31:0] late_after;
+      int fillers;
+      int gap;
+
+      set_latency(12);
+      wait_quiet(5);
+      reg_read(ADDR_LATE_HITS, late_before);
+      joined_count = 0;
+      late_count = 0;
+      for (int step = 0; step < 16; step++) begin
+        for (fillers = 0; fillers < 4; fillers++) begin
+          // the neighbour's last beat comes 5 to 16 edges after its crossing, across the close at L = 12
+          gap = step % 8;
+          column = 20 + 3 * (4 * step + fillers);
+          first = records.size();
+          wait_frame();
+          edge_a = frame_crossing + 5;
+          stamp_a = (step < 8) ? edge_a + 3 : edge_a - 1;
+          slot = IDLE_SLOT;
+          slot = slot_with_hit(slot, 1, hit_word(column, 150, 5, stamp_of(stamp_a)));
+          slot_queue.push_back(slot);
+          wait_frame();
+          edge_b = frame_crossing + 5 + gap;
+          slot = IDLE_SLOT;
+          slot[127:125] = 3'(gap);
+          second = hit_word(column, 151, 6, stamp_of(stamp_a + 1));
+          slot = slot_with_hit(slot, 1, second);
+          if (fillers > 0) add_isolated(slot, 0, edge_b, 1'b1);
+          if (fillers > 1) add_isolated(slot, 2, edge_b, 1'b1);
+          if (fillers > 2) add_isolated(slot, 3, edge_b, 1'b1);
+          slot_queue.push_back(slot);
+          wait_frame();
+          wait_crossings(window_latency + 16);
+          wait_quiet(4);
+
+          cluster = cluster_add(cluster_empty(), 1, column, 150, 5, stamp_a);
+          alone = cluster_record(cluster, epoch_base);
+          cluster = cluster_add(cluster, 1, column, 151, 6, stamp_a + 1);
+          joined = cluster_record(cluster, epoch_base);
+          cluster = cluster_add(cluster_empty(), 1, column, 151, 6, stamp_a + 1);
+          found_joined = 0;
+          found_alone = 0;
+          found_second = 0;
+          for (int r = records.size() - 1; r >= first; r--) begin
+            if (records[r] == joined) found_joined++;
+            else if (records[r] == alone) found_alone++;
+            else if (records[r] == cluster_record(cluster, epoch_base)) found_second++;
+            else continue;
+            records.delete(r);
+            record_times.delete(r);
+          end
+          if (found_second != 0) fail($sformatf("DR-5: step %0d, %0d fillers: the neighbour left a record of its own",
+                                                step, fillers));
+          if (found_joined + found_alone != 1)
+            fail($sformatf("DR-5: step %0d, %0d fillers: %0d joined and %0d single records", step, fillers,
+                           found_joined, found_alone));
+          joined_count += found_joined;
+          late_count += found_alone;
+          compare_exact($sformatf("DR-5 fillers, step %0d", step), first);
+        end
+      end
+      reg_read(ADDR_LATE_HITS, late_after);
+      check_value("DR-5: late hits", late_after - late_before, late_count);
+      check(joined_count > 0 && late_count > 0,
+            $sformatf("DR-5: the sweep gave %0d joined and %0d late, so it missed the close", joined_count, late_count));
+      $display("DR-5: %0d neighbours joined, %0d late, never two records", joined_count, late_count);
+      set_latency(16);
+    endtask
+
+    task test_window();
+      run_case("late", 1'b0);
+      run_case("latency", 1'b0);
+      bring_up(16, "window");
+      dr4_latency();
+      dr5_sweep();
+    endtask
+
+    // eviction buffer and record queue
+
+    task test_evict();
+      run_case("evict", 1'b0);
+      run_case("evict_closed", 1'b0);
+      run_case("queue_full", 1'b0);
+    endtask
+
+    // pins.bcr and the port soft reset
+
+    task test_bcr();
+      counters_t start_counts;
+      counters_t end_counts;
+      int first;
+      run_case("bcr", 1'b0);
+
+      // port soft reset in traffic with a pins.bcr close by: no window jumps, so nothing is late
+      bring_up(16, "bcr port reset");
+      read_counters(start_counts);
+      first = records.size();
+      truncation_allowed = 1'b1;
+      traffic_start(4'b1111, 1'b0);
+      wait_crossings(40);
+      reg_write(ADDR_CONTROL, CONTROL_PORT_RESET);
+      traffic_stop();
+      wait_slots_sent();
+      start_epoch();
+      reg_write(ADDR_CONTROL, 32'h0);
+      truncation_allowed = 1'b0;
+      wait_crossings(window_latency + 30);
+      wait_quiet(10);
+      compare_subset("records around the port soft reset", first, records.size());
+      isolated_check("after the port soft reset and bcr", 20, 4'b1111);
+      read_counters(end_counts);
+      check_value("DR-6: lost hits over the port soft reset", end_counts.lost_hits - start_counts.lost_hits, 0);
+    endtask
+
+    // labels
+
+    task test_labels();
+      counters_t counters;
+      logic [31:0] config_value;
+      bring_up(31, "labels");
+      reg_read(ADDR_CONFIG, config_value);
+      clear_counters();
+      isolated_check("isolated hits at full rate, latency 31", 250, 4'b1111);
+      read_counters(counters);
+      $display("labels: LIVE_LABELS %0d, label waits %0d with isolated hits at latency 31", config_value[7:0],
+               counters.label_waits);
+
+      // at 0.8 hits per crossing and 31 crossings of latency about 27 labels are live, below any LIVE_LABELS
+      check_value("label waits with isolated hits at latency 31", counters.label_waits, 0);
+      isolated_check("after the full-rate run", 10, 4'b1111);
+    endtask
