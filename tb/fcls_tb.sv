@@ -175,7 +175,12 @@ module fcls_tb;
         end else begin
           wait_drive_point();
         end
-        slot = (slot_queue.size() != 0) ? slot_queue.pop_front() : IDLE_SLOT;
+        if (slot_queue.size() != 0) begin
+          slot = slot_queue[0];
+          slot_queue.delete(0);
+        end else begin
+          slot = IDLE_SLOT;
+        end
         gap = int'(slot[127:125]);
         for (int i = 0; i < gap; i++) begin
           drive_idle();
