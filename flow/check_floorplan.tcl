@@ -122,7 +122,8 @@ foreach net [$block getNets] {
 result keepout_empty [expr {![llength $intruders]}] \
   "[llength $intruders] cells or wires in the keep-out [lrange $intruders 0 4]"
 
-# pads: the side of the plan's Pads table, in index order along the side, 140 um inside the die edge
+# pads: the side of the plan's Pads table, in index order west to east and south to north, 140 um inside
+# the die edge
 set plan_sides {
   n {clk_core clk_port bcr rst_n test_mode scan_en vdd vdd vss vss iovdd iovss}
   w {rx_frame rx0_data_0 rx0_data_1 rx0_data_2 rx0_data_3 rx0_data_4 rx0_data_5 rx1_data_0 rx1_data_1
@@ -148,8 +149,8 @@ foreach {side expected} $plan_sides {
     switch $side {
       n { set edge_ok [expr {[$die yMax] - [$box yMax] == $offset}]; set along [$box xMin] }
       s { set edge_ok [expr {[$box yMin] - [$die yMin] == $offset}]; set along [$box xMin] }
-      w { set edge_ok [expr {[$box xMin] - [$die xMin] == $offset}]; set along [expr {-[$box yMin]}] }
-      e { set edge_ok [expr {[$die xMax] - [$box xMax] == $offset}]; set along [expr {-[$box yMin]}] }
+      w { set edge_ok [expr {[$box xMin] - [$die xMin] == $offset}]; set along [$box yMin] }
+      e { set edge_ok [expr {[$die xMax] - [$box xMax] == $offset}]; set along [$box yMin] }
     }
     if {!$edge_ok} {
       lappend misses "[$inst getName] off the side"
@@ -317,31 +318,21 @@ set grid_layers_found [lsort -unique $grid_layers_found]
 result grid_layers [expr {$grid_layers_found eq [lsort {Metal1 Metal5 TopMetal1 TopMetal2}]}] \
   "supply wires on [join $grid_layers_found {, }]"
 
-# the core grid is fed from the core supply pads: a supply wire of the pad's net on each of them
+# the core grid is fed from the core supply pads: each pad's rail reaches a ring of its net
+set shapes [dict create VDD [grid_shapes VDD] VSS [grid_shapes VSS]]
 set fed 0
-set supply_pads 0
-foreach pad $pads {
-  set inst [lindex $pad 3]
-  set supplies {sg13g2_IOPadVdd VDD sg13g2_IOPadVss VSS}
-  if {![dict exists $supplies [[$inst getMaster] getName]]} {
-    continue
+set supply_pads [core_supply_pads]
+set loose {}
+foreach pad $supply_pads {
+  lassign $pad inst net
+  if {[pad_joined_to_ring $inst $net [dict get $shapes $net]]} {
+    incr fed
+  } else {
+    lappend loose [$inst getName]
   }
-  set net [dict get $supplies [[$inst getMaster] getName]]
-  incr supply_pads
-  set box [$inst getBBox]
-  set pad_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  set joined 0
-  foreach swire [[$block findNet $net] getSWires] {
-    foreach shape [$swire getWires] {
-      if {[overlaps [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] $pad_box]} {
-        set joined 1
-      }
-    }
-  }
-  incr fed $joined
 }
-result grid_from_pads [expr {$supply_pads == 10 && $fed == $supply_pads}] \
-  "$fed of $supply_pads core supply pads joined to the grid"
+result grid_from_pads [expr {[llength $supply_pads] == 10 && $fed == 10}] \
+  "$fed of [llength $supply_pads] core supply pads joined to the grid[expr {[llength $loose] ? ", not $loose" : ""}]"
 
 puts "[expr {$failures ? "FAIL" : "PASS"}]: $failures misses"
 exit [expr {$failures ? 1 : 0}]

@@ -11,7 +11,7 @@ make_io_sites -horizontal_site sg13g2_ioSite -vertical_site sg13g2_ioSite \
   -corner_site sg13g2_cornerSite -offset $pad_offset
 
 # Each pad is named u_pad_SIDE_INDEX_SIGNAL. Index 0 sits at the west end of the north and south sides
-# and at the north end of the west and east sides.
+# and at the south end of the west and east sides.
 set rows {n IO_NORTH s IO_SOUTH w IO_WEST e IO_EAST}
 set row_start [expr {$pad_offset + $pad_depth}]
 foreach {side row} $rows {
@@ -50,18 +50,12 @@ foreach {side row} $rows {
   }
   set base [expr {$slack / ($count + 1)}]
 
-  # west to east, or north to south
+  # west to east, or south to north
   set position $row_start
   for {set i 0} {$i < $count} {incr i} {
     set position [expr {$position + $base + [lindex $extra $i]}]
-    set start [expr {floor($position)}]
-    if {$side in {n s}} {
-      set location $start
-    } else {
-      set location [expr {$die_h - $start - $pad_width}]
-    }
     set inst [lindex $pads $i 1]
-    place_pad -row $row -location $location [$inst getName]
+    place_pad -row $row -location [expr {floor($position)}] [$inst getName]
     set position [expr {$position + $pad_width}]
   }
 }
@@ -70,17 +64,18 @@ place_corners sg13g2_Corner
 foreach {side row} $rows {
   place_io_fill -row $row {*}$pad_fillers
 }
-connect_by_abutment
-remove_io_rows
 
-# chip ports on the pads' outer pins
-place_io_terminals u_pad_*/pad
-
-# pad supplies
+# Pad supplies. The rules come before connect_by_abutment, which otherwise puts the ring's rails on nets
+# of its own, and global_connect then leaves them there.
 add_global_connection -net VDD -pin_pattern {^vdd$} -power
 add_global_connection -net VSS -pin_pattern {^vss$} -ground
 add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
 add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
 global_connect
+connect_by_abutment
+remove_io_rows
+
+# chip ports on the pads' outer pins
+place_io_terminals u_pad_*/pad
 
 save_stage 2_2_pads

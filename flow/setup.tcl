@@ -169,3 +169,161 @@ proc check_constraints {} {
     error "clock crossings without a bound: [join [lrange $loose 0 19] {, }]"
   }
 }
+
+# A shape of a master in die coordinates: the orientation first, then the shift that puts the master's
+# outline on the instance's box.
+proc master_box_to_die {inst x0 y0 x1 y1} {
+  set master [$inst getMaster]
+  set corners {}
+  foreach {x y} [list $x0 $y0 $x1 $y1 0 0 [$master getWidth] [$master getHeight]] {
+    switch [$inst getOrient] {
+      R0 { lappend corners $x $y }
+      R90 { lappend corners [expr {-$y}] $x }
+      R180 { lappend corners [expr {-$x}] [expr {-$y}] }
+      R270 { lappend corners $y [expr {-$x}] }
+      MY { lappend corners [expr {-$x}] $y }
+      MX { lappend corners $x [expr {-$y}] }
+      MXR90 { lappend corners $y $x }
+      MYR90 { lappend corners [expr {-$y}] [expr {-$x}] }
+    }
+  }
+  lassign $corners ax ay bx by ox0 oy0 ox1 oy1
+  set box [$inst getBBox]
+  set dx [expr {[$box xMin] - min($ox0, $ox1)}]
+  set dy [expr {[$box yMin] - min($oy0, $oy1)}]
+  return [list [expr {min($ax, $bx) + $dx}] [expr {min($ay, $by) + $dy}] \
+    [expr {max($ax, $bx) + $dx}] [expr {max($ay, $by) + $dy}]]
+}
+
+# Pin shapes of an instance on one net, or its obstructions with net "", as {layer x0 y0 x1 y1}.
+proc inst_shapes {inst net} {
+  set shapes {}
+  if {$net eq ""} {
+    foreach box [[$inst getMaster] getObstructions] {
+      lappend shapes [list [[$box getTechLayer] getName] \
+        {*}[master_box_to_die $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+    }
+    return $shapes
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] ne $net} {
+      continue
+    }
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne "NULL"} {
+          lappend shapes [list [[$box getTechLayer] getName] \
+            {*}[master_box_to_die $inst [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+        }
+      }
+    }
+  }
+  return $shapes
+}
+
+# core supply pads by master, with the net that each one feeds
+proc core_supply_pads {} {
+  set feeds {sg13g2_IOPadVdd VDD sg13g2_IOPadVss VSS}
+  set pads {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $feeds $master]} {
+      lappend pads [list $inst [dict get $feeds $master]]
+    }
+  }
+  return $pads
+}
+
+# Special wiring of a net on the grid layers, wires and vias, as {type {layer x0 y0 x1 y1} ...}.
+proc grid_shapes {net} {
+  global grid_layers
+  set shapes {}
+  foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia]} {
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL"} {
+          set via [$sbox getTechVia]
+        }
+        if {[[$via getTopLayer] getName] ni $grid_layers} {
+          continue
+        }
+        lassign [$sbox getViaXY] x y
+        set boxes {}
+        foreach box [$via getBoxes] {
+          lappend boxes [list [[$box getTechLayer] getName] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+            [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
+        }
+      } else {
+        if {[[$sbox getTechLayer] getName] ni $grid_layers} {
+          continue
+        }
+        set boxes [list [list [[$sbox getTechLayer] getName] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]]
+      }
+      set on_grid [lsearch -all -inline -index 0 -regexp $boxes "^([join $grid_layers |])\$"]
+      if {[llength $on_grid]} {
+        lappend shapes [list [$sbox getWireShapeType] {*}$on_grid]
+      }
+    }
+  }
+  return $shapes
+}
+
+# Whether a pad's own rail reaches a ring of its net through the net's wires and vias on the grid
+# layers, searched within 100 um of the pad.
+proc pad_joined_to_ring {inst net shapes} {
+  set margin [ord::microns_to_dbu 100.0]
+  set box [$inst getBBox]
+  set window [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  set near {}
+  foreach shape $shapes {
+    foreach rect [lrange $shape 1 end] {
+      if {[boxes_touch [lrange $rect 1 4] $window]} {
+        lappend near $shape
+        break
+      }
+    }
+  }
+  set reached [lrepeat [llength $near] 0]
+  set queue {}
+  set pins [inst_shapes $inst $net]
+  for {set i 0} {$i < [llength $near]} {incr i} {
+    if {[shapes_touch [lrange [lindex $near $i] 1 end] $pins]} {
+      lset reached $i 1
+      lappend queue $i
+    }
+  }
+  while {[llength $queue]} {
+    set queue [lassign $queue i]
+    set shape [lindex $near $i]
+    if {[lindex $shape 0] eq "RING"} {
+      return 1
+    }
+    for {set j 0} {$j < [llength $near]} {incr j} {
+      if {![lindex $reached $j] && [shapes_touch [lrange $shape 1 end] [lrange [lindex $near $j] 1 end]]} {
+        lset reached $j 1
+        lappend queue $j
+      }
+    }
+  }
+  return 0
+}
+
+proc boxes_touch {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1}]
+}
+
+# two lists of {layer x0 y0 x1 y1} share a layer and overlap or abut on it
+proc shapes_touch {a b} {
+  foreach first $a {
+    foreach second $b {
+      if {[lindex $first 0] eq [lindex $second 0] && [boxes_touch [lrange $first 1 4] [lrange $second 1 4]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
