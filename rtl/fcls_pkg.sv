@@ -2,7 +2,7 @@
 package fcls_pkg;
 
   // sizing parameter: live labels (64 to 128)
-  localparam int LIVE_LABELS = 128;
+  localparam int LIVE_LABELS = 64;
   localparam int LABEL_W = 7;
 
   // crossing counts
