@@ -13,6 +13,8 @@ import fcls_model as fm
 COMMAND = "python3 model/gen_cases.py"
 START_DELAY_SLOTS = 8
 TAIL_CROSSINGS = 45
+# one SPI write takes 4.95 us, so latency writes lie at least 200 crossings apart
+LATENCY_WRITE_SLOTS = 40
 
 FLAG_EXACT_COUNTERS = 1
 FLAG_EXACT_RECORDS = 2
@@ -502,8 +504,8 @@ def case_evict_closed():
         builder.latency_events.append((raise_slot, 0, 31))
         builder.put(raise_slot, 0, p, q + 5, 6, fm.FRAME_BEATS * raise_slot + 3)
         builder.put(raise_slot + 1, 0, third[0], third[1], 7, held + 1, cluster)
-        builder.latency_events.append((raise_slot + 12, 0, 12))
-        slot = raise_slot + 24
+        builder.latency_events.append((raise_slot + LATENCY_WRITE_SLOTS, 0, 12))
+        slot = raise_slot + 2 * LATENCY_WRITE_SLOTS - 3
     result = builder.settle()
     assert result.counters["records"] == 6 and result.counters["lost_hits"] == 0, result.counters
     return builder, result
@@ -594,6 +596,8 @@ def write_case(builder, result, root):
     flags = (FLAG_EXACT_COUNTERS if result.exact_counters else 0) | (
         FLAG_EXACT_RECORDS if result.exact_records else 0)
     if builder.latency_events:
+        writes = sorted(fm.FRAME_BEATS * slot + beat for slot, beat, _ in builder.latency_events)
+        assert all(b - a >= fm.FRAME_BEATS * LATENCY_WRITE_SLOTS for a, b in zip(writes, writes[1:])), builder.name
         flags |= FLAG_LATENCY_FILE
         with open(os.path.join(folder, "latency.hex"), "w") as handle:
             handle.write(header(builder, "Window latency writes"))
