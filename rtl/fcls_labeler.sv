@@ -3,9 +3,9 @@
 // The label file keeps a flat forest in flip-flops: every live label points straight at its root, the smaller
 // label. A pass compares two roots, read one cycle ahead and corrected for the join in between, and rewrites
 // every parent equal to the larger root, so a hit with k neighbour labels takes max(1, k - 1) passes. A close
-// token waits until earlier passes have landed and then releases the complete roots one per cycle, lowest
-// label first. Table operations leave in order through a root stage, an update stage for the last crossing
-// and a one-slot output stage.
+// token waits only until earlier passes have fired, because a root that one of them touched is not complete,
+// and then releases the complete roots one per cycle, lowest label first. Table operations leave through a
+// root stage, an update stage for the last crossing and a one-slot output stage.
 module fcls_labeler
   import fcls_pkg::*;
 (
@@ -79,6 +79,18 @@ module fcls_labeler
   logic [LIVE_LABELS-1:0] live;
   logic [LIVE_LABELS-1:0] gen;
 
+  // input skid register, so that lk_ready comes from a flip-flop
+  logic                 skid_valid;
+  logic                 skid_token;
+  logic [7:0]           skid_close8;
+  logic [7:0]           skid_b8;
+  logic                 skid_first;
+  logic                 skid_last;
+  logic                 skid_new;
+  hit_t                 skid_hit;
+  logic [NB_SLOTS-1:0]  skid_mask;
+  logic [LABEL_W-1:0]   skid_label [NB_SLOTS];
+
   // beat register
   logic                 beat_valid;
   logic                 beat_token;
@@ -94,7 +106,6 @@ module fcls_labeler
   // completion scan
   logic [SLOTS-1:0]     pending;
   logic                 scanning;
-  logic                 complete_ready;
   logic [LABEL_W-1:0]   release_label;
   logic [7:0]           scan_b8;
 
@@ -165,7 +176,9 @@ module fcls_labeler
   assign out_free = ~ct_valid | out_drain;
   assign update_move = update_valid & out_free;
   assign root_move = root_valid & (~update_valid | update_move);
-  assign pass_fire = pass_valid & (pass_release ? (~root_valid & ~update_valid & out_free) : (~root_valid | root_move));
+  // A completion may pass hit operations still in the root and update stages, because none of them belongs to
+  // a complete root.
+  assign pass_fire = pass_valid & (pass_release ? (~update_valid & out_free) : (~root_valid | root_move));
   assign pass_load_ok = ~pass_valid | pass_fire;
 
   // Pass: root compare and decoded rewrite of the larger root. A parent read one cycle ahead misses only
@@ -288,33 +301,25 @@ module fcls_labeler
 
   assign beat_final = beat_last & (beat_mask_next == '0);
 
-  // Completion: live roots whose last crossing is T - 1 or older. The set is registered one cycle before
-  // the scan starts, so it counts only when the label file stood still in that cycle. Reserved labels
-  // carry a crossing newer than T - 1 and never join the set.
-  logic                 pipeline_idle;
-  logic                 token_taken;
-  logic                 token_at_head;
+  // Completion: live roots whose last crossing is T - 1 or older. Every hit ahead of the token has a crossing
+  // of T or later, so a root that one of its passes touched is not complete even while its last crossing is
+  // still on the way through the update stage; touched marks such roots from the pass until that write.
   logic                 snapshot;
-  logic [7:0]           closing_before;
   logic [SLOTS-1:0]     complete;
   logic [LABEL_W:0]     pick;
   logic [SLOTS-1:0]     pick_bit;
   logic [SLOTS-1:0]     pending_next;
   logic                 beat_pass;
+  logic [LIVE_LABELS-1:0] touched;
 
-  assign lk_ready = ~beat_valid;
-  assign pipeline_idle = ~started & ~pass_valid & ~root_valid & ~update_valid & ~scanning;
-  assign token_taken = lk_valid & lk_ready & lk_token;
-  assign token_at_head = beat_valid & beat_token;
-  assign snapshot = pipeline_idle & token_at_head & complete_ready;
-  assign closing_before = beat_valid ? beat_before : lk_close_t[7:0] - 8'd1;
+  assign snapshot = beat_valid & beat_token & ~scanning & ~pass_valid;
 
   always_comb begin
     complete = '0;
     for (int i = 0; i < LIVE_LABELS; i++) begin
       logic [7:0] age;
-      age = closing_before - last[i];
-      complete[i] = live[i] & (parent[i] == LABEL_W'(i)) & ~age[7];
+      age = beat_before - last[i];
+      complete[i] = live[i] & (parent[i] == LABEL_W'(i)) & ~touched[i] & ~age[7];
     end
   end
 
@@ -323,12 +328,47 @@ module fcls_labeler
   assign pending_next = pending & ~pick_bit;
   assign beat_pass = beat_valid & ~beat_token & ~scanning & pass_load_ok;
 
-  // the token waits in the beat register until earlier passes have landed
-  logic beat_take;
+  // the token waits in the beat register until earlier passes have fired
   logic beat_done;
+  logic beat_free;
+  logic beat_load;
+  logic lk_take;
 
-  assign beat_take = lk_valid & lk_ready;
   assign beat_done = (beat_pass & (beat_mask_next == '0)) | snapshot;
+  assign beat_free = ~beat_valid | beat_done;
+  assign beat_load = beat_free & (skid_valid | lk_valid);
+  assign lk_ready = ~skid_valid;
+  assign lk_take = lk_valid & lk_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+      skid_token <= 1'b0;
+      skid_close8 <= '0;
+      skid_b8 <= '0;
+      skid_first <= 1'b0;
+      skid_last <= 1'b0;
+      skid_new <= 1'b0;
+      skid_hit <= '0;
+      skid_mask <= '0;
+      skid_label <= '{default: '0};
+    end else begin
+      if (lk_take && !beat_free) begin
+        skid_valid <= 1'b1;
+        skid_token <= lk_token;
+        skid_close8 <= lk_close_t[7:0];
+        skid_b8 <= lk_close_b8;
+        skid_first <= lk_first;
+        skid_last <= lk_last;
+        skid_new <= lk_new;
+        skid_hit <= lk_hit;
+        skid_mask <= lk_nb_valid;
+        skid_label <= lk_nb_label;
+      end else if (beat_free) begin
+        skid_valid <= 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -343,7 +383,19 @@ module fcls_labeler
       beat_label <= '{default: '0};
       started <= 1'b0;
     end else begin
-      if (beat_take) begin
+      if (beat_load && skid_valid) begin
+        beat_valid <= 1'b1;
+        beat_token <= skid_token;
+        beat_before <= skid_close8 - 8'd1;
+        beat_b8 <= skid_b8;
+        beat_last <= skid_last;
+        beat_mask <= skid_mask;
+        beat_label <= skid_label;
+        if (skid_first) begin
+          beat_new <= skid_new;
+          beat_hit <= skid_hit;
+        end
+      end else if (beat_load) begin
         beat_valid <= 1'b1;
         beat_token <= lk_token;
         beat_before <= lk_close_t[7:0] - 8'd1;
@@ -366,34 +418,44 @@ module fcls_labeler
     end
   end
 
-  // scan state: outside a scan, pending holds the complete set of the waiting token
+  // roots touched by a fired pass whose last crossing is not yet written
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      touched <= '0;
+    end else begin
+      for (int i = 0; i < LIVE_LABELS; i++) begin
+        if (pass_fire && !pass_release && smaller_root == LABEL_W'(i)) begin
+          touched[i] <= 1'b1;
+        end else if (update_writes && update_small == LABEL_W'(i)) begin
+          touched[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // scan state: the complete set is registered when the token leaves, and the scan takes one root per cycle
+  logic release_load;
+
+  assign release_load = scanning & pass_load_ok;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= '0;
       scanning <= 1'b0;
-      complete_ready <= 1'b0;
       scan_b8 <= '0;
     end else begin
-      complete_ready <= pipeline_idle & (token_at_head | token_taken) & ~snapshot;
       if (snapshot) begin
+        pending <= complete;
+        scanning <= complete != '0;
+        scan_b8 <= beat_b8;
+      end else if (release_load) begin
         pending <= pending_next;
         scanning <= pending_next != '0;
-        scan_b8 <= beat_b8;
-      end else if (scanning) begin
-        if (pass_load_ok) begin
-          pending <= pending_next;
-          scanning <= pending_next != '0;
-        end
-      end else if (token_at_head || token_taken) begin
-        pending <= complete;
       end
     end
   end
 
   // pass register
-  logic release_load;
-
-  assign release_load = (snapshot & pick[LABEL_W]) | (scanning & pass_load_ok);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -437,7 +499,7 @@ module fcls_labeler
         pass_a_root <= 1'b1;
         pass_b_root <= 1'b1;
         pass_final <= 1'b0;
-        pass_b8 <= snapshot ? beat_b8 : scan_b8;
+        pass_b8 <= scan_b8;
       end else if (beat_pass) begin
         pass_valid <= 1'b1;
         pass_release <= 1'b0;
