@@ -4,7 +4,8 @@
 // entry reads, a capture stage where the SRAM data lands in flip-flops, and an execute stage that writes
 // the updated entry or builds the record. A read is skipped when the operation ahead of it writes the same
 // entry, and the execute stage then takes that entry from the write-back register, so a hit with one merge
-// costs four SRAM accesses.
+// costs four SRAM accesses. A skid register in front keeps ct_ready a flip-flop, and a completion that waits
+// for the emitter keeps its entry in a hold register, so completions can read one per cycle.
 module fcls_cluster_table
   import fcls_pkg::*;
 (
@@ -162,11 +163,17 @@ module fcls_cluster_table
   entry_t hit_entry;
   entry_t new_entry;
 
+  // completion held at the emitter
+  logic   complete_held;
+  entry_t complete_hold;
+  entry_t complete_entry;
+
   assign execute_complete = execute_op.op == OP_COMPLETE;
   assign execute_writes = execute_valid & ~execute_complete;
   assign execute_fire = execute_valid & (~execute_complete | rec_ready);
 
-  assign dst_entry = execute_op.dst_forward ? written_entry : (execute_complete ? captured_complete : captured_dst);
+  assign complete_entry = complete_held ? complete_hold : captured_complete;
+  assign dst_entry = execute_op.dst_forward ? written_entry : (execute_complete ? complete_entry : captured_dst);
   assign src_entry = execute_op.src_forward ? written_entry : captured_src;
 
   always_comb begin
@@ -185,9 +192,11 @@ module fcls_cluster_table
   assign rec_data = make_record(dst_entry, execute_op.last8, execute_op.b8);
 
   // Capture flip-flops are shared between operations. A read may only start when the operation that
-  // still owns the target flip-flop is sure to execute before the new data land one cycle later.
+  // still owns the target flip-flop leaves the capture stage in this cycle, and a completion that then
+  // waits in the execute stage copies its entry into the hold register before the new data land.
   logic capture_moves;
   logic read_moves;
+  logic read_free;
   logic complete_ahead;
   logic may_read_entry;
   logic may_read_complete;
@@ -197,7 +206,7 @@ module fcls_cluster_table
   logic read_done;
 
   assign capture_moves = capture_valid & (~execute_valid | execute_fire);
-  assign complete_ahead = (capture_valid & capture_op.op == OP_COMPLETE) | (execute_valid & execute_complete & ~rec_ready);
+  assign complete_ahead = capture_valid & (capture_op.op == OP_COMPLETE) & ~capture_moves;
   assign may_read_entry = ~(capture_valid & capture_op.op != OP_COMPLETE & execute_valid & ~execute_fire);
   assign may_read_complete = ~complete_ahead;
   assign read_is_complete = read_op.op == OP_COMPLETE;
@@ -207,7 +216,7 @@ module fcls_cluster_table
   assign read_issue_src = read_issue & ~read_dst_pending;
   assign read_done = ~(read_dst_pending | read_src_pending) | (read_issue & ~(read_dst_pending & read_src_pending));
   assign read_moves = read_valid & read_done & (~capture_valid | capture_moves);
-  assign ct_ready = ~read_valid | read_moves;
+  assign read_free = ~read_valid | read_moves;
 
   // SRAM access: the execute stage writes, otherwise the read stage reads
   always_comb begin
@@ -226,28 +235,56 @@ module fcls_cluster_table
     end
   end
 
-  // incoming operation, with the forwarding decision against the last writer ahead of it
-  table_op_t incoming;
-  logic      incoming_writes;
+  // incoming operation, straight from the labeler or from the skid register
+  table_op_t arriving;
+  table_op_t skid_op;
+  logic      skid_valid;
+  table_op_t offer;
+  logic      offer_valid;
+  logic      enter;
+  logic      offer_writes;
 
   always_comb begin
-    incoming.op = ct_op;
-    incoming.is_new = ct_new & (ct_op == OP_HIT);
-    incoming.dst = {ct_dst_gen, ct_dst};
-    incoming.src = {ct_src_gen, ct_src};
-    incoming.dst_forward = last_write_valid & (last_write_addr == {ct_dst_gen, ct_dst});
-    incoming.src_forward = last_write_valid & (last_write_addr == {ct_src_gen, ct_src});
-    incoming.x = ct_hit.mcol;
-    incoming.y = ct_hit.mrow;
-    incoming.wide = ct_hit.wide;
-    incoming.tall = ct_hit.tall;
-    incoming.charge = ct_hit.charge;
-    incoming.stamp = ct_hit.ext[7:0];
-    incoming.last8 = ct_last8;
-    incoming.b8 = ct_b8;
+    arriving.op = ct_op;
+    arriving.is_new = ct_new & (ct_op == OP_HIT);
+    arriving.dst = {ct_dst_gen, ct_dst};
+    arriving.src = {ct_src_gen, ct_src};
+    arriving.dst_forward = 1'b0;
+    arriving.src_forward = 1'b0;
+    arriving.x = ct_hit.mcol;
+    arriving.y = ct_hit.mrow;
+    arriving.wide = ct_hit.wide;
+    arriving.tall = ct_hit.tall;
+    arriving.charge = ct_hit.charge;
+    arriving.stamp = ct_hit.ext[7:0];
+    arriving.last8 = ct_last8;
+    arriving.b8 = ct_b8;
   end
 
-  assign incoming_writes = ct_op != OP_COMPLETE;
+  assign ct_ready = ~skid_valid;
+  assign offer_valid = skid_valid | ct_valid;
+  assign enter = offer_valid & read_free;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      skid_valid <= 1'b0;
+      skid_op <= '0;
+    end else if (ct_valid && ct_ready && !read_free) begin
+      skid_valid <= 1'b1;
+      skid_op <= arriving;
+    end else if (read_free) begin
+      skid_valid <= 1'b0;
+    end
+  end
+
+  // forwarding decision against the last writer ahead
+  always_comb begin
+    offer = skid_valid ? skid_op : arriving;
+    offer.dst_forward = last_write_valid & (last_write_addr == offer.dst);
+    offer.src_forward = last_write_valid & (last_write_addr == offer.src);
+  end
+
+  assign offer_writes = offer.op != OP_COMPLETE;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -258,13 +295,13 @@ module fcls_cluster_table
       last_write_addr <= '0;
       last_write_valid <= 1'b0;
     end else begin
-      if (ct_valid && ct_ready) begin
+      if (enter) begin
         read_valid <= 1'b1;
-        read_op <= incoming;
-        read_dst_pending <= ~incoming.is_new & ~incoming.dst_forward;
-        read_src_pending <= (ct_op == OP_MERGE) & ~incoming.src_forward;
-        if (incoming_writes) begin
-          last_write_addr <= incoming.dst;
+        read_op <= offer;
+        read_dst_pending <= ~offer.is_new & ~offer.dst_forward;
+        read_src_pending <= (offer.op == OP_MERGE) & ~offer.src_forward;
+        if (offer_writes) begin
+          last_write_addr <= offer.dst;
           last_write_valid <= 1'b1;
         end
       end else begin
@@ -332,6 +369,18 @@ module fcls_cluster_table
       if (capture_target == TO_COMPLETE) begin
         captured_complete <= sram_dout;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      complete_held <= 1'b0;
+      complete_hold <= '0;
+    end else if (execute_fire) begin
+      complete_held <= 1'b0;
+    end else if (execute_valid && execute_complete && !complete_held) begin
+      complete_held <= 1'b1;
+      complete_hold <= dst_entry;
     end
   end
 
