@@ -7,7 +7,9 @@
 // hit before and matches it and the eviction buffer against the hit, and the compare stage
 // picks the label, writes the hit back and moves a replaced open entry into the eviction
 // buffer. The output stage sends the distinct neighbour labels to the labeler in beats of
-// up to four.
+// up to four. Close tokens that arrive while a hit is issuing ride along behind that hit, up
+// to two of one epoch, and leave as beats of their own after the hit's last one, so they cost
+// no issue cycle. Tokens close consecutive crossings, so the riders keep only the first one.
 module fcls_lookup
   import fcls_pkg::*;
 (
@@ -164,6 +166,14 @@ module fcls_lookup
   logic iss_done;
   logic iss_any_read;
   logic adm_take;
+  logic [1:0] iss_after;
+  logic [EXT_W-1:0] iss_after_t;
+  logic [7:0] iss_after_b8;
+  logic attach_ok;
+  logic attach;
+  logic [1:0] after_now;
+  logic [EXT_W-1:0] after_t_now;
+  logic [7:0] after_b8_now;
 
   // reuse tracking on the issue side
   logic prev_valid;
@@ -211,6 +221,9 @@ module fcls_lookup
   logic [11:0] set_row_alt [2];
   logic [11:0] set_ext_alt [2];
   logic [31:0] collect [2][SLOTS];
+  logic [1:0] set_after [2];
+  logic [EXT_W-1:0] set_after_t [2];
+  logic [7:0] set_after_b8 [2];
 
   // merge and compare stages
   logic merge_set;
@@ -226,6 +239,9 @@ module fcls_lookup
   logic [2:0] cmp_write_bank;
   logic [7:0] cmp_write_addr;
   logic [31:0] cmp_word [SLOTS];
+  logic [1:0] cmp_after;
+  logic [EXT_W-1:0] cmp_after_t;
+  logic [7:0] cmp_after_b8;
   logic cmp_go;
   logic [31:0] final_word [SLOTS];
   logic [31:0] window [SLOTS];
@@ -279,6 +295,9 @@ module fcls_lookup
   hit_t out_hit;
   logic out_new;
   logic out_first;
+  logic [1:0] out_after;
+  logic [EXT_W-1:0] out_after_t;
+  logic [7:0] out_after_b8;
   logic [CANDIDATES-1:0] out_rest;
   logic [LABEL_W-1:0] out_window_label [SLOTS];
   logic [LABEL_W-1:0] out_acc [NB_SLOTS];
@@ -317,11 +336,15 @@ module fcls_lookup
 
   // A close token travels in the hit fields (crossing in ext, epoch base in mcol) to save
   // registers along the pipeline; lk_close_t and lk_close_b8 read them back.
-  always_comb begin
-    token_hit = '0;
-    token_hit.ext = adm_close_t;
-    token_hit.mcol = MCOL_W'(adm_close_b8);
-  end
+  function automatic hit_t token_fields(input logic [EXT_W-1:0] close_t, input logic [7:0] close_b8);
+    hit_t fields;
+    fields = '0;
+    fields.ext = close_t;
+    fields.mcol = MCOL_W'(close_b8);
+    return fields;
+  endfunction
+
+  assign token_hit = token_fields(adm_close_t, adm_close_b8);
 
   assign lk_close_t = lk_hit.ext;
   assign lk_close_b8 = lk_hit.mcol[7:0];
@@ -406,8 +429,15 @@ module fcls_lookup
     iss_done = iss_valid & iss_set_free & ((iss_pend & ~iss_grant) == '0);
   end
 
-  assign adm_ready = ~clear_busy & (~iss_valid | iss_done);
-  assign adm_take = adm_valid & adm_ready;
+  // a token joins the hit in the issue stage, as its first rider or as a second one of the same epoch
+  assign attach_ok = iss_valid & ~iss_token
+                   & ((iss_after == 2'd0) | ((iss_after == 2'd1) & (adm_close_b8 == iss_after_b8)));
+  assign attach = adm_valid & adm_token & attach_ok & ~clear_busy;
+  assign adm_ready = ~clear_busy & (~iss_valid | iss_done | (adm_token & attach_ok));
+  assign adm_take = adm_valid & adm_ready & ~attach;
+  assign after_now = iss_after + 2'(attach);
+  assign after_t_now = (iss_after != 2'd0) ? iss_after_t : adm_close_t;
+  assign after_b8_now = (iss_after != 2'd0) ? iss_after_b8 : adm_close_b8;
 
   // issue stage registers
   always_ff @(posedge clk or negedge rst_n) begin
@@ -419,6 +449,9 @@ module fcls_lookup
       iss_pend <= '0;
       iss_delta <= '0;
       iss_set <= 1'b0;
+      iss_after <= '0;
+      iss_after_t <= '0;
+      iss_after_b8 <= '0;
       prev_valid <= 1'b0;
       prev_pcol <= '0;
       prev_present <= '0;
@@ -432,6 +465,13 @@ module fcls_lookup
     end else begin
       if (iss_done) begin
         iss_set <= ~iss_set;
+      end
+      if (adm_take || iss_done) begin
+        iss_after <= '0;
+      end else if (attach) begin
+        iss_after <= after_now;
+        iss_after_t <= after_t_now;
+        iss_after_b8 <= after_b8_now;
       end
       if (adm_take) begin
         iss_valid <= 1'b1;
@@ -542,6 +582,9 @@ module fcls_lookup
         end
         set_row_alt[s] <= '0;
         set_ext_alt[s] <= '0;
+        set_after[s] <= '0;
+        set_after_t[s] <= '0;
+        set_after_b8[s] <= '0;
         for (int k = 0; k < SLOTS; k++) begin
           set_source[s][k] <= SOURCE_EMPTY;
         end
@@ -559,6 +602,9 @@ module fcls_lookup
         set_valid[iss_set] <= 1'b1;
         set_count[iss_set] <= iss_any_read ? 2'd2 : 2'd0;
         set_token[iss_set] <= iss_token;
+        set_after[iss_set] <= after_now;
+        set_after_t[iss_set] <= after_t_now;
+        set_after_b8[iss_set] <= after_b8_now;
         set_hit[iss_set] <= iss_hit;
         set_bottom[iss_set] <= iss_bottom;
         set_delta[iss_set] <= iss_delta;
@@ -636,6 +682,9 @@ module fcls_lookup
       merge_set <= 1'b0;
       cmp_valid <= 1'b0;
       cmp_token <= 1'b0;
+      cmp_after <= '0;
+      cmp_after_t <= '0;
+      cmp_after_b8 <= '0;
       cmp_hit <= '0;
       cmp_bottom <= 1'b0;
       cmp_write_bank <= '0;
@@ -652,6 +701,9 @@ module fcls_lookup
         merge_set <= ~merge_set;
         cmp_valid <= 1'b1;
         cmp_token <= set_token[merge_set];
+        cmp_after <= set_after[merge_set];
+        cmp_after_t <= set_after_t[merge_set];
+        cmp_after_b8 <= set_after_b8[merge_set];
         cmp_hit <= set_hit[merge_set];
         cmp_bottom <= set_bottom[merge_set];
         cmp_write_bank <= set_write_bank[merge_set];
@@ -790,6 +842,8 @@ module fcls_lookup
       closed_lookup <= closed;
     end else if (cmp_go & cmp_token) begin
       closed_lookup <= cmp_hit.ext;
+    end else if (cmp_go && cmp_after != 2'd0) begin
+      closed_lookup <= cmp_after_t + EXT_W'(cmp_after - 2'd1);
     end
   end
 
@@ -848,7 +902,7 @@ module fcls_lookup
     for (int i = 0; i < CANDIDATES; i++) begin
       out_rest_next[i] = out_rest[i] & (out_cand_label[i] != out_pick);
     end
-    out_done = out_valid & lk_free & out_rest_empty;
+    out_done = out_valid & lk_free & out_rest_empty & (out_after == 2'd0);
   end
 
   assign out_free = ~out_valid | out_done;
@@ -860,6 +914,9 @@ module fcls_lookup
       out_hit <= '0;
       out_new <= 1'b0;
       out_first <= 1'b0;
+      out_after <= '0;
+      out_after_t <= '0;
+      out_after_b8 <= '0;
       out_rest <= '0;
       out_count <= '0;
       for (int k = 0; k < SLOTS; k++) begin
@@ -875,6 +932,16 @@ module fcls_lookup
         if (out_rest_empty) begin
           out_valid <= 1'b0;
         end
+        // the last beat goes out, and the stage turns into the next token that rode behind the hit
+        if (out_rest_empty && out_after != 2'd0) begin
+          out_valid <= 1'b1;
+          out_token <= 1'b1;
+          out_hit <= token_fields(out_after_t, out_after_b8);
+          out_new <= 1'b0;
+          out_first <= 1'b1;
+          out_after <= out_after - 2'd1;
+          out_after_t <= out_after_t + EXT_W'(1);
+        end
       end
       if (out_valid & ~out_send) begin
         out_rest <= out_rest_next;
@@ -884,6 +951,9 @@ module fcls_lookup
       if (cmp_go) begin
         out_valid <= 1'b1;
         out_token <= cmp_token;
+        out_after <= cmp_after;
+        out_after_t <= cmp_after_t;
+        out_after_b8 <= cmp_after_b8;
         out_hit <= cmp_hit;
         out_new <= ~cmp_token & ~cmp_any;
         out_first <= 1'b1;
