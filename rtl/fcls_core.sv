@@ -375,6 +375,20 @@ module fcls_core
   logic [MACROS-1:0] bist_fail;
   logic              core_ready;
 
+  // busy cycles of admission and of the row buffer clear
+  logic clear_event;
+  logic busy_event;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      clear_event <= 1'b0;
+    end else begin
+      clear_event <= clear_busy;
+    end
+  end
+
+  assign busy_event = ev_busy | clear_event;
+
   // ready once the datapath is out of reset and the row buffers are cleared
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -403,7 +417,7 @@ module fcls_core
     .bist_fail(bist_fail),
     .core_ready(core_ready),
     .ev_hit_taken(ev_hit_taken),
-    .ev_busy(ev_busy),
+    .ev_busy(busy_event),
     .ev_late(ev_late),
     .ev_label_wait(ev_label_wait),
     .ev_rx_drop(ev_rx_drop),

@@ -232,7 +232,8 @@ module fcls_remap
     end
   end
 
-  // counter events
+  // Counter events. A busy cycle takes, drops or holds a hit, or issues a token; a token waiting in the
+  // queue while no hit waits behind it is not busy. fcls_core adds the row buffer clear.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ev_hit_taken <= 1'b0;
@@ -241,7 +242,7 @@ module fcls_remap
       ev_label_wait <= 1'b0;
     end else begin
       ev_hit_taken <= take_hit;
-      ev_busy <= (adm_valid & ~adm_ready) | take_token | drop_late | take_hit | wait_label;
+      ev_busy <= take_token | drop_late | take_hit | wait_label | (held_valid & ~queue_room);
       ev_late <= drop_late;
       ev_label_wait <= wait_label;
     end
