@@ -301,10 +301,15 @@ module fcls_labeler
 
   assign beat_final = beat_last & (beat_mask_next == '0);
 
-  // Completion: live roots whose last crossing is T - 1 or older. Every hit ahead of the token has a crossing
-  // of T or later, so a root that one of its passes touched is not complete even while its last crossing is
-  // still on the way through the update stage; touched marks such roots from the pass until that write.
+  // Completion: live roots whose last crossing is T - 1 or older. Every hit between the token before and this
+  // one has a crossing of T or later, so a root that one of its passes touched is not complete even while its
+  // last crossing is still on the way through the update stage; touched marks such roots from the pass until
+  // that write. Passes that fired before the token before must have written their last crossing, because
+  // their hits may be of crossing T - 1; older marks them in the root and update stages.
   logic                 snapshot;
+  logic                 root_older;
+  logic                 update_older;
+  logic                 root_older_now;
   logic [SLOTS-1:0]     complete;
   logic [LABEL_W:0]     pick;
   logic [SLOTS-1:0]     pick_bit;
@@ -312,7 +317,9 @@ module fcls_labeler
   logic                 beat_pass;
   logic [LIVE_LABELS-1:0] touched;
 
-  assign snapshot = beat_valid & beat_token & ~scanning & ~pass_valid;
+  assign snapshot = beat_valid & beat_token & ~scanning & ~pass_valid & ~(root_valid & root_older)
+                  & ~(update_fresh & update_older);
+  assign root_older_now = root_older | snapshot;
 
   always_comb begin
     complete = '0;
@@ -526,7 +533,9 @@ module fcls_labeler
       root_final <= 1'b0;
       root_new <= 1'b0;
       root_hit <= '0;
+      root_older <= 1'b0;
     end else begin
+      root_older <= root_older_now;
       if (pass_fire && !pass_release) begin
         root_valid <= 1'b1;
         root_small <= smaller_root;
@@ -535,6 +544,7 @@ module fcls_labeler
         root_final <= pass_final;
         root_new <= pass_new;
         root_hit <= pass_hit;
+        root_older <= 1'b0;
       end else if (root_move) begin
         root_valid <= 1'b0;
       end
@@ -556,6 +566,7 @@ module fcls_labeler
       update_last_big <= '0;
       update_gen_small <= 1'b0;
       update_gen_big <= 1'b0;
+      update_older <= 1'b0;
     end else begin
       update_fresh <= 1'b0;
       if (root_move) begin
@@ -567,6 +578,7 @@ module fcls_labeler
         update_final <= root_final;
         update_new <= root_new;
         update_hit <= root_hit;
+        update_older <= root_older_now;
         update_last_small <= last_small;
         update_last_big <= last_big;
         update_gen_small <= gen[root_small];
