@@ -1,34 +1,20 @@
 // Self-checking chip testbench of Fitzroy-CLS, driving and reading the pins only
 `timescale 1ns / 1ps
 
-// Chip inputs as the bench class sets them
-interface fcls_pins;
-  logic spi_sclk;
-  logic rst_n;
-  logic test_mode;
-  logic scan_en;
-  logic bcr;
-  logic rx_frame;
-  logic [5:0] rx0_data;
-  logic [5:0] rx1_data;
-  logic [5:0] rx2_data;
-  logic [5:0] rx3_data;
-  logic spi_cs_n;
-  logic spi_mosi;
-endinterface
-
-
 module fcls_tb;
   import fcls_tb_pkg::*;
 
   // Stimulus, monitors and checks. The bench lives in a class so that its tasks stay separate functions.
+  // The class never writes a pin. Module processes call it at every clk_port edge and at every step of
+  // the SPI and reset sequencer, and drive what it returns, because a pin written from class code does not
+  // clock the design in Verilator. The one class process, the run itself, waits by time alone.
   class fcls_bench;
-    virtual fcls_pins pins;
-
     localparam real PORT_PERIOD = 25.0;
     localparam real SPI_HALF = 50.0;
     // inputs change 3 ns after the clk_port edge, inside the 2 ns hold and 11 ns valid window
     localparam real INPUT_DELAY = 3.0;
+    // the sequencer looks for new requests this often while idle, so timed requests come at least this early
+    localparam real SEQUENCER_POLL = 10.0;
     localparam int MAX_SLOTS = 65536;
     localparam int MAX_RECORDS = 32768;
 
@@ -63,16 +49,6 @@ module fcls_tb;
                                              expected, expected));
     endfunction
 
-    // watchdog
-    real watchdog_us = 3000.0;
-
-    task watchdog();
-      void'($value$plusargs("watchdog_us=%f", watchdog_us));
-      #(watchdog_us * 1000.0);
-      fail($sformatf("watchdog: run %s still going after %0.0f us", test_name, watchdog_us));
-      finish_run();
-    endtask
-
     // crossing count on the bench's own scale
     int crossing = 0;
     int epoch_base = 0;
@@ -80,12 +56,11 @@ module fcls_tb;
     int bcr_edges[$];
     realtime last_port_edge = 0;
 
-    // called at every rising clk_port edge
-
-    function void on_port_rise();
+    // called at every rising clk_port edge with bcr as the chip samples it
+    function void on_port_rise(logic bcr_pin);
       crossing = crossing + 1;
       last_port_edge = $realtime;
-      if (pins.bcr === 1'b1) begin
+      if (bcr_pin === 1'b1) begin
         epoch_base = crossing;
         epoch_valid = 1'b1;
         bcr_edges.push_back(crossing);
@@ -109,108 +84,94 @@ module fcls_tb;
       return (at_edge - epoch_base) & 255;
     endfunction
 
-    // bench processes wait by time only: the clocks are exactly periodic, and waits on signals or events would
-    // make the simulator re-run the design's combinational logic in every scheduling loop
-    localparam real POLL = 0.5;
+    // waits: the port state changes only at rising clk_port edges, so the run sleeps from edge to edge
+    task wait_edge();
+      realtime next;
+      next = last_port_edge + PORT_PERIOD + 0.5;
+      while (next <= $realtime) next += PORT_PERIOD;
+      #(next - $realtime);
+    endtask
 
     task wait_crossings(int count);
       int target;
       target = crossing + count;
-      while (crossing < target) #(POLL);
+      while (crossing < target) wait_edge();
     endtask
 
     task wait_frame();
       int seen;
       seen = frames_started;
-      while (frames_started == seen) #(POLL);
+      while (frames_started == seen) wait_edge();
     endtask
 
-    task wait_until_crossing(int at_edge);
-      while (crossing < at_edge) #(POLL);
+    task wait_queue_empty();
+      while (slot_queue.size() != 0) wait_edge();
     endtask
 
-    // port driver: plays 128-bit slots, one frame of five beats per slot
+    // port driver: plays 128-bit slots, one frame of five beats per slot, with background traffic when the
+    // queue runs dry
     logic [127:0] slot_queue[$];
     bit driver_hold = 1'b0;
     bit driver_held = 1'b0;
     int frame_crossing = 0;
     int frames_started = 0;
     logic [127:0] frame_slot = IDLE_SLOT;
+    logic [127:0] driver_slot = IDLE_SLOT;
+    int driver_beat = 5;
+    int driver_gap = 0;
 
-    task drive_idle();
-      pins.rx_frame = 1'b0;
-      pins.bcr = 1'b0;
-      pins.rx0_data = 6'd0;
-      pins.rx1_data = 6'd0;
-      pins.rx2_data = 6'd0;
-      pins.rx3_data = 6'd0;
-    endtask
+    // beat as {bcr, rx_frame, rx3_data, rx2_data, rx1_data, rx0_data}
+    function logic [25:0] beat_of(logic [127:0] slot, int beat);
+      return {slot[120+beat], beat == 0, slot[3*30+24-6*beat+:6], slot[2*30+24-6*beat+:6],
+              slot[1*30+24-6*beat+:6], slot[0*30+24-6*beat+:6]};
+    endfunction
 
-    task drive_beat(logic [127:0] slot, int beat);
-      pins.rx_frame = (beat == 0);
-      pins.bcr = slot[120+beat];
-      pins.rx0_data = slot[0*30+24-6*beat+:6];
-      pins.rx1_data = slot[1*30+24-6*beat+:6];
-      pins.rx2_data = slot[2*30+24-6*beat+:6];
-      pins.rx3_data = slot[3*30+24-6*beat+:6];
-    endtask
+    function logic [127:0] next_slot(int at_edge);
+      if (slot_queue.size() != 0) return slot_queue.pop_front();
+      if (traffic_on) return traffic_slot(at_edge);
+      return IDLE_SLOT;
+    endfunction
 
-    task wait_drive_point();
-      realtime next;
-      next = last_port_edge + INPUT_DELAY;
-      if (next <= $realtime) next += PORT_PERIOD;
-      #(next - $realtime);
-    endtask
-
-    task port_driver();
-      logic [127:0] slot;
-      int gap;
-      drive_idle();
-      forever begin
+    // called at every rising clk_port edge after on_port_rise: the beat to drive INPUT_DELAY later
+    function logic [25:0] next_beat();
+      logic [25:0] beat;
+      if (driver_beat == 5) begin
         if (driver_hold) begin
           driver_held = 1'b1;
-          drive_idle();
-          while (driver_hold) #(0.1);
-          driver_held = 1'b0;
-        end else begin
-          wait_drive_point();
+          return '0;
         end
-        if (slot_queue.size() != 0) begin
-          slot = slot_queue[0];
-          slot_queue.delete(0);
-        end else begin
-          slot = IDLE_SLOT;
-        end
-        gap = int'(slot[127:125]);
-        for (int i = 0; i < gap; i++) begin
-          drive_idle();
-          wait_drive_point();
-        end
-        for (int beat = 0; beat < 5; beat++) begin
-          if (beat > 0) wait_drive_point();
-          drive_beat(slot, beat);
-          if (beat == 0) begin
-            frame_crossing = crossing + 1;
-            frame_slot = slot;
-            frames_started++;
-          end
-        end
+        driver_held = 1'b0;
+        driver_slot = next_slot(crossing + 1);
+        driver_gap = int'(driver_slot[127:125]);
+        driver_beat = 0;
       end
-    endtask
+      if (driver_gap > 0) begin
+        driver_gap--;
+        return '0;
+      end
+      if (driver_beat == 0) begin
+        frame_crossing = crossing + 1;
+        frame_slot = driver_slot;
+        frames_started++;
+      end
+      beat = beat_of(driver_slot, driver_beat);
+      driver_beat++;
+      return beat;
+    endfunction
 
     // holds the driver after its current frame, for resets
     task hold_driver();
       driver_hold = 1'b1;
-      while (!(driver_held)) #(POLL);
+      while (!driver_held) wait_edge();
     endtask
 
-    // starts a frame at once, so that its beat 0 is taken at the next clk_port edge
+    // the next frame starts at the next clk_port edge, its beat 0 taken one edge later
     task release_driver();
       driver_hold = 1'b0;
     endtask
 
     task wait_slots_sent();
-      while (!(slot_queue.size() == 0)) #(POLL);
+      wait_queue_empty();
       wait_frame();
       wait_crossings(5);
     endtask
@@ -298,42 +259,186 @@ module fcls_tb;
         fail($sformatf("%s: %0d records after %0d crossings, expected %0d", what, records.size(), waited, count));
     endtask
 
-    // SPI master, mode 0
-    bit spi_busy = 1'b0;
 
-    task spi_lock_get();
-      while (spi_busy) #(POLL);
-      spi_busy = 1'b1;
-    endtask
+    // SPI and reset sequencer, mode 0. Rising edge i of a frame comes 95 + 100 i ns after spi_cs_n falls, and
+    // the frame ends 150 + 100 n ns after it. A timed frame starts at its time and an untimed one only when it
+    // ends before the next timed one. No frame starts while rst_n is low, and rst_n falls only between frames.
+    logic pin_rst_n = 1'b0;
+    logic pin_spi_sclk = 1'b0;
+    logic pin_spi_cs_n = 1'b1;
+    logic pin_spi_mosi = 1'b0;
+
+    logic [47:0] spi_out_queue[$];
+    int spi_count_queue[$];
+    int spi_id_queue[$];
+    logic [47:0] timed_out_queue[$];
+    int timed_count_queue[$];
+    int timed_id_queue[$];
+    realtime timed_start_queue[$];
+    string timed_what_queue[$];
+    int spi_next_id = 0;
+    logic [47:0] spi_results[int];
+    realtime spi_starts[int];
+    realtime spi_ends[int];
     int spi_frames = 0;
 
-    function void on_miso_change(logic miso);
-      spi_miso_now = miso;
-      if (monitors_on && pins.spi_cs_n === 1'b1 && miso !== 1'b0) fail("spi_miso not 0 while spi_cs_n is high");
+    bit spi_active = 1'b0;
+    int spi_id = 0;
+    logic [47:0] spi_bits = '0;
+    logic [47:0] spi_in = '0;
+    int spi_count = 0;
+    int spi_index = 0;
+    int spi_phase = 0;
+    realtime spi_start = 0;
+    realtime spi_next = 0;
+
+    realtime reset_times[$];
+    bit reset_values[$];
+    int resets_submitted = 0;
+    int resets_done = 0;
+    realtime reset_applied = 0;
+
+    function real frame_length(int count);
+      return 150.0 + 100.0 * count;
     endfunction
 
-    // rising edge i of a frame comes 95 + 100 i ns after spi_cs_n falls
-    task spi_frame(input logic [47:0] out_bits, input int bit_count, output logic [47:0] in_bits);
-      spi_lock_get();
-      in_bits = '0;
-      pins.spi_cs_n = 1'b0;
-      pins.spi_mosi = out_bits[47];
-      #(SPI_HALF);
-      for (int i = 0; i < bit_count; i++) begin
-        pins.spi_mosi = (i < 48) ? out_bits[47-i] : 1'b0;
-        #(SPI_HALF - 5.0);
-        if (i < 48) in_bits[47-i] = spi_miso_now;
-        pins.spi_sclk = 1'b1;
-        #(SPI_HALF);
-        pins.spi_sclk = 1'b0;
-        #5.0;
+    function void spi_begin(logic [47:0] bits, int count, int id);
+      spi_active = 1'b1;
+      spi_id = id;
+      spi_bits = bits;
+      spi_count = count;
+      spi_in = '0;
+      spi_index = 0;
+      spi_phase = 0;
+      spi_start = $realtime;
+      spi_next = $realtime + SPI_HALF;
+      pin_spi_cs_n = 1'b0;
+      pin_spi_mosi = bits[47];
+    endfunction
+
+    function void spi_advance(logic miso);
+      case (spi_phase)
+        0: begin
+          pin_spi_mosi = (spi_index < 48) ? spi_bits[47-spi_index] : 1'b0;
+          spi_phase = 1;
+          spi_next = spi_start + 95.0 + 100.0 * spi_index;
+        end
+        1: begin
+          if (spi_index < 48) spi_in[47-spi_index] = miso;
+          pin_spi_sclk = 1'b1;
+          spi_phase = 2;
+          spi_next = spi_start + 145.0 + 100.0 * spi_index;
+        end
+        2: begin
+          pin_spi_sclk = 1'b0;
+          spi_index++;
+          if (spi_index < spi_count) begin
+            spi_phase = 0;
+            spi_next = spi_start + 50.0 + 100.0 * spi_index;
+          end else begin
+            spi_phase = 3;
+            spi_next = spi_start + 100.0 + 100.0 * spi_count;
+          end
+        end
+        3: begin
+          pin_spi_cs_n = 1'b1;
+          pin_spi_mosi = 1'b0;
+          spi_phase = 4;
+          spi_next = spi_start + frame_length(spi_count);
+        end
+        default: begin
+          spi_results[spi_id] = spi_in;
+          spi_starts[spi_id] = spi_start;
+          spi_ends[spi_id] = $realtime;
+          spi_frames++;
+          spi_active = 1'b0;
+        end
+      endcase
+    endfunction
+
+    // one step of the sequencer at the current time; returns the time to the next step
+    function real sequencer_step(logic miso);
+      realtime now;
+      real wake;
+      now = $realtime;
+      if (spi_active && spi_next <= now + 0.001) spi_advance(miso);
+      while (!spi_active && reset_times.size() != 0 && reset_times[0] <= now + 0.001) begin
+        pin_rst_n = reset_values.pop_front();
+        void'(reset_times.pop_front());
+        reset_applied = now;
+        resets_done++;
       end
-      #(SPI_HALF);
-      pins.spi_cs_n = 1'b1;
-      pins.spi_mosi = 1'b0;
-      #(SPI_HALF);
-      spi_frames++;
-      spi_busy = 1'b0;
+      if (!spi_active && pin_rst_n === 1'b1 && reset_times.size() == 0) begin
+        if (timed_start_queue.size() != 0 && timed_start_queue[0] <= now + 0.001) begin
+          if (timed_start_queue[0] < now - 0.5)
+            fail($sformatf("%s starts %0.1f ns late, after the SPI frame before it", timed_what_queue[0],
+                           now - timed_start_queue[0]));
+          void'(timed_start_queue.pop_front());
+          void'(timed_what_queue.pop_front());
+          spi_begin(timed_out_queue.pop_front(), timed_count_queue.pop_front(), timed_id_queue.pop_front());
+        end else if (spi_out_queue.size() != 0 && (timed_start_queue.size() == 0 ||
+                     now + frame_length(spi_count_queue[0]) + SEQUENCER_POLL <= timed_start_queue[0])) begin
+          spi_begin(spi_out_queue.pop_front(), spi_count_queue.pop_front(), spi_id_queue.pop_front());
+        end
+      end
+      if (spi_active) return spi_next - now;
+      wake = SEQUENCER_POLL;
+      if (timed_start_queue.size() != 0 && timed_start_queue[0] - now < wake) wake = timed_start_queue[0] - now;
+      if (reset_times.size() != 0 && reset_times[0] - now < wake) wake = reset_times[0] - now;
+      return (wake < 0.01) ? SEQUENCER_POLL : wake;
+    endfunction
+
+    function void on_miso_change(logic miso, logic cs_n);
+      if (monitors_on && cs_n === 1'b1 && miso !== 1'b0) fail("spi_miso not 0 while spi_cs_n is high");
+    endfunction
+
+    // start and end of the last frame that spi_frame waited for
+    realtime frame_started = 0;
+    realtime frame_ended = 0;
+
+    task spi_wait(int id, output logic [47:0] in_bits);
+      while (!spi_results.exists(id)) #(SPI_HALF);
+      in_bits = spi_results[id];
+      frame_started = spi_starts[id];
+      frame_ended = spi_ends[id];
+      spi_results.delete(id);
+      spi_starts.delete(id);
+      spi_ends.delete(id);
+    endtask
+
+    task spi_frame(input logic [47:0] out_bits, input int bit_count, output logic [47:0] in_bits);
+      int id;
+      id = spi_next_id++;
+      spi_out_queue.push_back(out_bits);
+      spi_count_queue.push_back(bit_count);
+      spi_id_queue.push_back(id);
+      spi_wait(id, in_bits);
+    endtask
+
+    // a write frame that starts at a set time, later than one sequencer poll from now; returns its id
+    function int spi_write_at(realtime start, logic [6:0] address, logic [31:0] data, string what);
+      int id;
+      id = spi_next_id++;
+      if (start < $realtime + SEQUENCER_POLL) fail($sformatf("%s is due too soon to be timed", what));
+      if (timed_start_queue.size() != 0 && start < timed_start_queue[$] + frame_length(48))
+        fail($sformatf("%s comes less than one SPI frame after the one before", what));
+      timed_out_queue.push_back({1'b1, address, 8'h00, data});
+      timed_count_queue.push_back(48);
+      timed_id_queue.push_back(id);
+      timed_start_queue.push_back(start);
+      timed_what_queue.push_back(what);
+      return id;
+    endfunction
+
+    // rst_n at a set time (0 for at once) after any frame in progress; returns when it has been driven
+    task set_rst_n(bit value, realtime at = 0);
+      int target;
+      if (at == 0) at = $realtime;
+      else if (at < $realtime + SEQUENCER_POLL) fail("rst_n change due too soon to be timed");
+      reset_times.push_back(at);
+      reset_values.push_back(value);
+      target = ++resets_submitted;
+      while (resets_done < target) #(1.0);
     endtask
 
     task reg_write(logic [6:0] address, logic [31:0] data);
@@ -386,17 +491,16 @@ module fcls_tb;
       reg_read(ADDR_LABEL_WAITS, counters.label_waits);
     endtask
 
+
     // resets
     int window_latency = 16;
 
     task pulse_rst_n(real low_ns);
-      spi_lock_get();
-      pins.rst_n = 1'b0;
+      set_rst_n(1'b0);
       epoch_valid = 1'b0;
       window_latency = 16;
       #(low_ns);
-      pins.rst_n = 1'b1;
-      spi_busy = 1'b0;
+      set_rst_n(1'b1);
     endtask
 
     task set_latency(int latency);
@@ -408,14 +512,14 @@ module fcls_tb;
       reg_write(ADDR_CONTROL, CONTROL_COUNTER_CLEAR);
     endtask
 
-    // a pins.bcr in beat 0 of an idle frame starts a new epoch there
+    // a bcr in beat 0 of an idle frame starts a new epoch there
     task start_epoch();
       logic [127:0] slot;
       slot = IDLE_SLOT;
       slot[120] = 1'b1;
-      while (!(slot_queue.size() == 0)) #(POLL);
+      wait_queue_empty();
       slot_queue.push_back(slot);
-      while (!(slot_queue.size() == 0)) #(POLL);
+      wait_queue_empty();
       wait_frame();
       wait_crossings(2);
     endtask
@@ -435,25 +539,25 @@ module fcls_tb;
     logic [47:0] expected_records[$];
     int expected_groups[$];
 
-    task flush_records();
+    function void flush_records();
       records.delete();
       record_times.delete();
-    endtask
+    endfunction
 
-    task expect_cluster(cluster_t cluster);
+    function void expect_cluster(cluster_t cluster);
       pending_clusters.push_back(cluster);
       pending_latency.push_back(window_latency);
-    endtask
+    endfunction
 
-    task expect_record(int group, logic [47:0] record);
+    function void expect_record(int group, logic [47:0] record);
       int position;
       position = expected_groups.size();
       while (position > 0 && expected_groups[position-1] > group) position--;
       expected_groups.insert(position, group);
       expected_records.insert(position, record);
-    endtask
+    endfunction
 
-    task settle_expected();
+    function void settle_expected();
       foreach (pending_clusters[i]) begin
         expect_record(pending_clusters[i].last,
                       cluster_record(pending_clusters[i],
@@ -461,62 +565,56 @@ module fcls_tb;
       end
       pending_clusters.delete();
       pending_latency.delete();
-    endtask
+    endfunction
 
-    task forget_expected();
+    function void forget_expected();
       pending_clusters.delete();
       pending_latency.delete();
       expected_records.delete();
       expected_groups.delete();
-    endtask
+    endfunction
 
-    // exact compare: records leave group by group, in any order inside a group
+    // exact compare: records leave group by group, in any order inside a group. A received record is matched
+    // against the current group and the ones after it, so that one lost record is reported once.
     task compare_exact(string what, int first);
-      int expected_index;
-      int received_index;
-      int group_end;
+      int group_start;
+      int match;
       int shown;
       bit used[];
-      bit found;
       settle_expected();
-      expected_index = 0;
-      received_index = first;
-      shown = 0;
       used = new[expected_records.size()];
       foreach (used[i]) used[i] = 1'b0;
-      while (expected_index < expected_records.size()) begin
-        group_end = expected_index;
-        while (group_end < expected_records.size() && expected_groups[group_end] == expected_groups[expected_index])
-          group_end++;
-        for (int k = expected_index; k < group_end; k++) begin
-          if (received_index >= records.size()) begin
-            if (shown < 5) fail($sformatf("%s: record %s of group %0d missing", what,
-                                          record_text(expected_records[k]), expected_groups[k]));
-            shown++;
-            continue;
-          end
-          found = 1'b0;
-          for (int e = expected_index; e < group_end; e++) begin
-            if (!found && !used[e] && expected_records[e] == records[received_index]) begin
-              used[e] = 1'b1;
-              found = 1'b1;
-            end
-          end
-          if (!found) begin
-            if (shown < 5) fail($sformatf("%s: record %d is %s, not one of the %0d expected in group %0d (first %s)",
-                                          what, received_index - first, record_text(records[received_index]),
-                                          group_end - expected_index, expected_groups[expected_index],
-                                          record_text(expected_records[expected_index])));
-            shown++;
-          end
-          received_index++;
+      group_start = 0;
+      shown = 0;
+      for (int r = first; r < records.size(); r++) begin
+        match = -1;
+        for (int e = group_start; e < expected_records.size() && match < 0; e++) begin
+          if (!used[e] && expected_records[e] == records[r]) match = e;
         end
-        expected_index = group_end;
+        if (match < 0) begin
+          if (shown < 5) fail($sformatf("%s: record %0d is %s, not expected in group %0d or later", what, r - first,
+                                        record_text(records[r]), (group_start < expected_groups.size()) ?
+                                        expected_groups[group_start] : -1));
+          shown++;
+          continue;
+        end
+        used[match] = 1'b1;
+        while (expected_groups[group_start] < expected_groups[match]) begin
+          if (!used[group_start]) begin
+            if (shown < 5) fail($sformatf("%s: record %s of group %0d missing before record %0d", what,
+                                          record_text(expected_records[group_start]), expected_groups[group_start],
+                                          r - first));
+            shown++;
+          end
+          group_start++;
+        end
       end
-      while (received_index < records.size()) begin
-        if (shown < 5) fail($sformatf("%s: extra record %s", what, record_text(records[received_index])));
-        shown++;
-        received_index++;
+      for (int e = group_start; e < expected_records.size(); e++) begin
+        if (!used[e]) begin
+          if (shown < 5) fail($sformatf("%s: record %s of group %0d missing at the end", what,
+                                        record_text(expected_records[e]), expected_groups[e]));
+          shown++;
+        end
       end
       if (shown >= 5) fail($sformatf("%s: %0d record mismatches in all", what, shown));
       forget_expected();
@@ -542,19 +640,20 @@ module fcls_tb;
       forget_expected();
     endtask
 
+
     // isolated hits: a sparse lattice per chip, columns first, so no two are neighbours
     int pool_index[4] = '{0, 0, 0, 0};
 
-    task next_pixel(int chip, output int column, output int row);
+    function void next_pixel(int chip, output int column, output int row);
       int index;
       index = pool_index[chip];
       pool_index[chip] = index + 1;
       column = 4 + 4 * (index % 90);
       row = 4 + 4 * ((index / 90) % 45);
-    endtask
+    endfunction
 
     // adds an isolated hit on port chip to slot, expected as a record of its own
-    task add_isolated(inout logic [127:0] slot, input int chip, input int at_edge, input bit expected);
+    function void add_isolated(inout logic [127:0] slot, input int chip, input int at_edge, input bit expected);
       int column;
       int row;
       int charge;
@@ -566,13 +665,13 @@ module fcls_tb;
         cluster = cluster_add(cluster_empty(), chip, column, row, charge, at_edge);
         expect_cluster(cluster);
       end
-    endtask
+    endfunction
 
     // frames of isolated hits, ports chosen by mask; returns after the last frame has started
     task send_isolated(int slots, logic [3:0] ports);
       logic [127:0] slot;
       int at_edge;
-      while (!(slot_queue.size() == 0)) #(POLL);
+      wait_queue_empty();
       for (int s = 0; s < slots; s++) begin
         wait_frame();
         at_edge = frame_crossing + 5;
@@ -603,6 +702,7 @@ module fcls_tb;
       check_value({what, ": lost hits"}, end_counts.lost_hits - start_counts.lost_hits, 0);
       check_value({what, ": records counted"}, end_counts.records - start_counts.records, hits);
     endtask
+
 
     // case files written by the reference model
     logic [127:0] case_slots[MAX_SLOTS];
@@ -651,6 +751,7 @@ module fcls_tb;
       loaded = 1'b1;
     endtask
 
+
     // plays a case from an idle, ready chip; measure adds the throughput figures
     task play_case(string name, bit measure);
       bit loaded;
@@ -668,6 +769,7 @@ module fcls_tb;
       logic [31:0] busy_at_end;
       counters_t counters;
       logic [29:0] hit;
+      logic [47:0] in_bits;
       load_case(name, loaded);
       if (!loaded) return;
       slots = case_params[0];
@@ -679,9 +781,9 @@ module fcls_tb;
 
       set_latency(case_params[2]);
       clear_counters();
-      while (!(slot_queue.size() == 0)) #(POLL);
+      wait_queue_empty();
       for (int s = 0; s < case_params[7]; s++) slot_queue.push_back(IDLE_SLOT);
-      while (!(slot_queue.size() == 0)) #(POLL);
+      wait_queue_empty();
       wait_frame();
       first = records.size();
 
@@ -693,11 +795,7 @@ module fcls_tb;
       for (int s = 0; s < lead; s++) slot_queue.push_back(IDLE_SLOT);
       case_zero = frame_crossing + 5 * (lead + 1);
       start_frames = frames_started + lead;
-      if (case_latency[0] != '1) begin
-        fork
-          latency_writes(name, case_zero);
-        join_none
-      end
+      if (case_latency[0] != '1) latency_writes(name, case_zero);
       offered = 0;
       for (int s = 0; s < slots; s++) begin
         slot_queue.push_back(case_slots[s]);
@@ -709,7 +807,7 @@ module fcls_tb;
 
       // busy cycles are read as the last frame ends, so idle crossings after it add little
       busy_at_end = '0;
-      while (!(frames_started >= start_frames + slots)) #(POLL);
+      while (frames_started < start_frames + slots) wait_edge();
       if (measure) reg_read(ADDR_BUSY_CYCLES, busy_at_end);
       wait_crossings(5);
 
@@ -719,6 +817,11 @@ module fcls_tb;
       wait_crossings(window_latency + 20);
       wait_quiet(window_latency + 20);
       read_counters(counters);
+      foreach (latency_ids[i]) begin
+        spi_wait(latency_ids[i], in_bits);
+        if (in_bits !== 48'd0) fail($sformatf("case %s: spi_miso not 0 during a latency write", name));
+      end
+      latency_ids.delete();
 
       if (measure) begin
         if (counters.hits_taken == 0) begin
@@ -758,57 +861,60 @@ module fcls_tb;
       else check_value({"case ", name, ": hits in records"}, hit_sum, counters.hits_taken);
     endtask
 
+
     // window latency writes of a case, each taking effect between the core's steps to crossings X - 1 and X;
-    // the write lands two to four core cycles after the 48th rising pins.spi_sclk edge, and the core sees the step
+    // the write lands two to four core cycles after the 48th rising spi_sclk edge, and the core sees the step
     // of an edge two to three core cycles after it, so the 48th edge is placed 16 ns before edge X
-    task latency_writes(string name, int case_zero);
-      realtime target;
+    int latency_ids[$];
+
+    function void latency_writes(string name, int case_zero);
       int at;
       int value;
       for (int i = 0; i < 64 && case_latency[i] != '1; i++) begin
         at = 5 * int'(case_latency[i][63:32]) + int'(case_latency[i][15:8]);
         value = int'(case_latency[i][7:0]);
-        target = edge_time(case_zero + at) - 16.0 - 4795.0;
-        if (target < $realtime) begin
-          fail($sformatf("case %s: latency write of %0d at crossing %0d comes less than one SPI frame after the one before",
-                         name, value, at));
-          continue;
-        end
-        #(target - $realtime);
-        reg_write(ADDR_WINDOW_LATENCY, 32'(value));
+        latency_ids.push_back(spi_write_at(edge_time(case_zero + at) - 16.0 - 4795.0, ADDR_WINDOW_LATENCY,
+                                           32'(value), $sformatf("case %s: latency write of %0d at crossing %0d",
+                                                                 name, value, at)));
         if (window_latency < ((value == 0) ? 1 : value)) window_latency = (value == 0) ? 1 : value;
       end
-    endtask
+    endfunction
 
     task run_case(string name, bit measure);
       bring_up(16, {"case ", name});
       play_case(name, measure);
     endtask
 
-
     `include "fcls_tb_tests.svh"
 
-    function new(virtual fcls_pins pins);
-      this.pins = pins;
+    // watchdog of each run, about twice its simulated time
+    real watchdog_us = 1000.0;
+
+    function real watchdog_of(string name);
+      case (name)
+        "workload": return 400.0;
+        "spi": return 1200.0;
+        "resets": return 1200.0;
+        "reset_min": return 2400.0;
+        "bist": return 800.0;
+        "shapes": return 600.0;
+        "wrap": return 1000.0;
+        "window": return 1000.0;
+        "evict": return 700.0;
+        "bcr": return 600.0;
+        "labels": return 700.0;
+        default: return 100.0;
+      endcase
     endfunction
 
     task run();
       if ($value$plusargs("period_ns=%f", core_period) == 0) core_period = 7.5;
-      pins.rst_n = 1'b0;
-      pins.test_mode = 1'b0;
-      pins.scan_en = 1'b0;
-      pins.spi_sclk = 1'b0;
-      pins.spi_cs_n = 1'b1;
-      pins.spi_mosi = 1'b0;
-      drive_idle();
       if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
       if ($value$plusargs("test=%s", test_name) == 0) test_name = "";
-      fork
-        watchdog();
-        port_driver();
-      join_none
+      watchdog_us = watchdog_of(test_name);
+      void'($value$plusargs("watchdog_us=%f", watchdog_us));
       #200.0;
-      pins.rst_n = 1'b1;
+      set_rst_n(1'b1);
       case (test_name)
         "workload": test_workload();
         "spi": test_spi();
@@ -828,21 +934,22 @@ module fcls_tb;
 
   endclass
 
-  fcls_pins pins ();
+  localparam real INPUT_DELAY = 3.0;
+
   logic clk_core;
   logic clk_port;
-  logic spi_sclk;
-  logic rst_n;
-  logic test_mode;
-  logic scan_en;
-  logic bcr;
-  logic rx_frame;
-  logic [5:0] rx0_data;
-  logic [5:0] rx1_data;
-  logic [5:0] rx2_data;
-  logic [5:0] rx3_data;
-  logic spi_cs_n;
-  logic spi_mosi;
+  logic spi_sclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic bcr = 1'b0;
+  logic rx_frame = 1'b0;
+  logic [5:0] rx0_data = '0;
+  logic [5:0] rx1_data = '0;
+  logic [5:0] rx2_data = '0;
+  logic [5:0] rx3_data = '0;
+  logic spi_cs_n = 1'b1;
+  logic spi_mosi = 1'b0;
   wire [15:0] tx_data;
   wire tx_frame;
   wire spi_miso;
@@ -867,6 +974,7 @@ module fcls_tb;
     .spi_miso(spi_miso)
   );
 
+  fcls_bench bench = new();
   real clock_period = 7.5;
 
   // clocks, asynchronous to each other by their periods and start phases
@@ -883,37 +991,40 @@ module fcls_tb;
     forever #12.5 clk_port = ~clk_port;
   end
 
-  fcls_bench bench = null;
+  // readout ports and bcr, driven a little after each rising clk_port edge
+  always @(posedge clk_port) begin : port_inputs
+    logic [25:0] beat;
+    bench.on_port_rise(bcr);
+    beat = bench.next_beat();
+    #(INPUT_DELAY);
+    {bcr, rx_frame, rx3_data, rx2_data, rx1_data, rx0_data} = beat;
+  end
 
-  // the chip's inputs follow the class every half nanosecond, because a clock written by a class through a
-  // virtual interface does not clock the design's flip-flops in the simulator
-  initial begin
+  // SPI pins and rst_n
+  initial begin : sequencer
+    real delay;
     forever begin
-      spi_sclk = pins.spi_sclk;
-      rst_n = pins.rst_n;
-      test_mode = pins.test_mode;
-      scan_en = pins.scan_en;
-      bcr = pins.bcr;
-      rx_frame = pins.rx_frame;
-      rx0_data = pins.rx0_data;
-      rx1_data = pins.rx1_data;
-      rx2_data = pins.rx2_data;
-      rx3_data = pins.rx3_data;
-      spi_cs_n = pins.spi_cs_n;
-      spi_mosi = pins.spi_mosi;
-      #0.5;
+      delay = bench.sequencer_step(spi_miso);
+      rst_n = bench.pin_rst_n;
+      spi_cs_n = bench.pin_spi_cs_n;
+      spi_sclk = bench.pin_spi_sclk;
+      spi_mosi = bench.pin_spi_mosi;
+      #(delay);
     end
   end
 
-  // pin events reach the bench as calls, so that no bench process waits on a pin
-  always @(posedge clk_port) if (bench != null) bench.on_port_rise();
-  always @(negedge clk_port) if (bench != null) bench.on_port_fall(tx_frame, tx_data);
-  always @(posedge tx_frame) if (bench != null) bench.on_tx_frame_rise();
-  always @(spi_miso or spi_cs_n) if (bench != null) bench.on_miso_change(spi_miso);
+  always @(negedge clk_port) bench.on_port_fall(tx_frame, tx_data);
+  always @(posedge tx_frame) bench.on_tx_frame_rise();
+  always @(spi_miso or spi_cs_n) bench.on_miso_change(spi_miso, spi_cs_n);
 
-  initial begin
-    bench = new(pins);
-    bench.run();
+  // the run sets its watchdog at time 0
+  initial begin : watchdog
+    #1.0;
+    #(bench.watchdog_us * 1000.0 - 1.0);
+    bench.fail($sformatf("watchdog: run %s still going after %0.0f us", bench.test_name, bench.watchdog_us));
+    bench.finish_run();
   end
+
+  initial bench.run();
 
 endmodule

@@ -1,11 +1,11 @@
   // Runs of the chip testbench, included into the bench class
 
-    // background traffic of isolated hits, expected records kept
+    // background traffic, made by the port driver whenever its queue runs dry
     bit traffic_on = 1'b0;
-    bit traffic_running = 1'b0;
     bit traffic_random = 1'b0;
+    logic [3:0] traffic_ports = 4'b1111;
 
-    task add_random_hit(inout logic [127:0] slot, input int port, input int at_edge);
+    function void add_random_hit(inout logic [127:0] slot, input int port, input int at_edge);
       int column;
       int row;
       column = $urandom_range(399, 0);
@@ -14,48 +14,34 @@
       if ($urandom_range(31, 0) == 0) row = $urandom_range(511, 192);
       slot = slot_with_hit(slot, port, hit_word(column, row, $urandom_range(15, 0),
                                                  stamp_of(at_edge - $urandom_range(12, 0))));
-    endtask
+    endfunction
 
-    task traffic_loop(logic [3:0] ports);
+    // isolated hits are expected as records, random ones are not
+    function logic [127:0] traffic_slot(int at_edge);
       logic [127:0] slot;
-      int at_edge;
-      int seen;
-      traffic_running = 1'b1;
-      seen = frames_started;
-      while (traffic_on) begin
-        while (!(frames_started != seen || !traffic_on)) #(POLL);
-        if (!traffic_on) break;
-        seen = frames_started;
-        at_edge = frame_crossing + 5;
-        slot = IDLE_SLOT;
-        for (int port = 0; port < 4; port++) begin
-          if (!ports[port]) continue;
-          if (traffic_random) begin
-            if ($urandom_range(3, 0) != 0) add_random_hit(slot, port, at_edge);
-          end else begin
-            add_isolated(slot, port, at_edge, 1'b1);
-          end
+      slot = IDLE_SLOT;
+      for (int port = 0; port < 4; port++) begin
+        if (!traffic_ports[port]) continue;
+        if (traffic_random) begin
+          if ($urandom_range(3, 0) != 0) add_random_hit(slot, port, at_edge);
+        end else begin
+          add_isolated(slot, port, at_edge, 1'b1);
         end
-        if (traffic_random && $urandom_range(39, 0) == 0) slot[120+$urandom_range(4, 0)] = 1'b1;
-        slot_queue.push_back(slot);
       end
-      traffic_running = 1'b0;
-    endtask
+      if (traffic_random && $urandom_range(39, 0) == 0) slot[120+$urandom_range(4, 0)] = 1'b1;
+      return slot;
+    endfunction
 
     task traffic_start(logic [3:0] ports, bit random);
-      while (!(slot_queue.size() == 0)) #(POLL);
+      wait_queue_empty();
+      traffic_ports = ports;
       traffic_random = random;
       traffic_on = 1'b1;
-      fork
-        traffic_loop(ports);
-      join_none
-      while (!(traffic_running)) #(POLL);
     endtask
 
-    task traffic_stop();
+    function void traffic_stop();
       traffic_on = 1'b0;
-      while (!(!traffic_running)) #(POLL);
-    endtask
+    endfunction
 
     // frame of four isolated hits with a given stamp on the chip's own crossing scale
     task isolated_frame_at(output logic [127:0] slot, input int chip_crossing, input int epoch);
@@ -119,13 +105,14 @@
       counters_t counters;
       realtime clear_end;
       realtime read_start;
+      logic [31:0] busy;
       int elapsed;
       logic [31:0] config_value;
       int addresses[8] = '{'h0C, 'h0D, 'h10, 'h20, 'h3F, 'h40, 'h55, 'h7F};
       int latencies[5] = '{1, 5, 31, 16, 0};
       int short_frames[4] = '{47, 40, 8, 1};
 
-      // access right after pins.rst_n
+      // access right after rst_n
       pulse_rst_n(200.0);
       monitors_on = 1'b1;
       expect_register(ADDR_ID, CHIP_ID, "ID read at once after rst_n");
@@ -219,17 +206,19 @@
       check_value("HITS_TAKEN after traffic", counters.hits_taken, 40);
       check_value("RECORDS after traffic", counters.records, 40);
       clear_counters();
-      clear_end = $realtime;
-      read_start = $realtime;
+      clear_end = frame_ended;
+      reg_read(ADDR_BUSY_CYCLES, busy);
+      read_start = frame_started;
       read_counters(counters);
       check_value("HITS_TAKEN after counter_clear", counters.hits_taken, 0);
       check_value("RECORDS after counter_clear", counters.records, 0);
       check_value("LOST_HITS after counter_clear", counters.lost_hits, 0);
 
-      // idle, every crossing costs one close token and so one busy cycle
+      // idle, every crossing costs one close token and so one busy cycle; the clear lands at the 48th
+      // rising spi_sclk edge and the read at the 8th
       elapsed = int'((read_start + 795.0 - (clear_end - 155.0)) / PORT_PERIOD);
-      check(counters.busy_cycles + 4 >= elapsed && counters.busy_cycles <= 2 * elapsed + 4,
-            $sformatf("BUSY_CYCLES %0d over %0d idle crossings after counter_clear", counters.busy_cycles, elapsed));
+      check(busy + 4 >= elapsed && busy <= 2 * elapsed + 4,
+            $sformatf("BUSY_CYCLES %0d over %0d idle crossings after counter_clear", busy, elapsed));
       wait_quiet(5);
       check_value("records sent after the counters", records.size(), 40);
     endtask
@@ -247,7 +236,7 @@
       int at_reset;
       int taken;
       int saved_pool[4];
-      int release_crossing;
+      int stamp_crossing;
       int epoch;
       realtime write_end;
       realtime reset_effective;
@@ -255,19 +244,17 @@
       bring_up(16, "resets");
       isolated_check("before the resets", 20, 4'b1111);
 
-      // pins.rst_n alone: everything starts afresh, C and B count from 0
+      // rst_n alone: everything starts afresh, C and B count from 0
       first = records.size();
       set_latency(12);
       traffic_start(4'b1111, 1'b0);
       wait_crossings(60);
       truncation_allowed = 1'b1;
-      spi_lock_get();
-      pins.rst_n = 1'b0;
+      set_rst_n(1'b0);
       epoch_valid = 1'b0;
       at_reset = records.size();
-      driver_hold = 1'b1;
       traffic_stop();
-      while (!(driver_held)) #(POLL);
+      hold_driver();
       slot_queue.delete();
       wait_crossings(8);
       compare_subset("records before rst_n", first, at_reset);
@@ -277,9 +264,8 @@
       isolated_frame_at(second_slot, 70, 0);
       slot_queue.push_back(first_slot);
       slot_queue.push_back(second_slot);
-      pins.rst_n = 1'b1;
+      set_rst_n(1'b1);
       window_latency = 16;
-      spi_busy = 1'b0;
       release_driver();
       expect_register(ADDR_ID, CHIP_ID, "ID read at once after rst_n in traffic");
       expect_register(ADDR_WINDOW_LATENCY, 32'd16, "WINDOW_LATENCY back at its reset value after rst_n");
@@ -305,7 +291,7 @@
       traffic_start(4'b1111, 1'b0);
       wait_crossings(60);
       reg_write(ADDR_CONTROL, CONTROL_CORE_RESET);
-      write_end = $realtime;
+      write_end = frame_ended;
       reset_effective = write_end - 155.0 + 100.0;
       traffic_stop();
       hold_driver();
@@ -320,13 +306,16 @@
       at_reset = records.size();
       compare_subset("records before the core soft reset", first, at_reset);
 
-      // same pixels again, stamps of the running epoch, no pins.bcr
+      // same pixels again, stamps of the running epoch, no bcr
       foreach (saved_pool[i]) pool_index[i] = saved_pool[i];
       reg_read(ADDR_LATE_HITS, value);
       read_counters(start_counts);
       reg_write(ADDR_CONTROL, 32'h0);
-      release_crossing = crossing;
-      isolated_frame_at(first_slot, release_crossing + 68 - epoch_base, 0);
+
+      // the write lands 155 ns before its frame ends and the clear takes 256 core cycles, 77 crossings, after
+      // it, so a stamp 70 crossings after the landing is about 7 crossings old when admission takes it
+      stamp_crossing = crossing - int'(($realtime - frame_ended + 155.0) / PORT_PERIOD) + 70;
+      isolated_frame_at(first_slot, stamp_crossing - epoch_base, 0);
       slot_queue.push_back(first_slot);
       release_driver();
       expect_register(ADDR_STATUS, 32'h0, "STATUS read at once after the core soft reset, during the clear");
@@ -335,7 +324,7 @@
       wait_quiet(10);
       first_frame_outcome("core soft reset", first_slot, 0, at_reset, records.size(), 1'b1, taken);
       for (int port = 0; port < 4; port++)
-        expect_record(release_crossing + 68, frame_record(first_slot, port, 0));
+        expect_record(stamp_crossing, frame_record(first_slot, port, 0));
       compare_exact("frame right after the core soft reset", at_reset);
       read_counters(end_counts);
       check_value("HITS_TAKEN after the core soft reset", end_counts.hits_taken - start_counts.hits_taken, 4);
@@ -349,7 +338,7 @@
       traffic_start(4'b1111, 1'b0);
       wait_crossings(60);
       reg_write(ADDR_CONTROL, CONTROL_PORT_RESET);
-      write_end = $realtime;
+      write_end = frame_ended;
       reset_effective = write_end - 155.0 + 100.0;
       traffic_stop();
       hold_driver();
@@ -390,45 +379,43 @@
 
     // resets at their minimum length, from random states, at every phase of a crossing
 
+    // After rst_n the counters start from 0, and a soft reset leaves them running. The exact records already
+    // show that every hit was taken, so only LOST_HITS is read. The row buffer clear takes about 2 us after
+    // the release, so the first STATUS read waits for it.
     task min_check(string what, bit after_rst_n);
-      counters_t start_counts;
-      counters_t end_counts;
+      logic [31:0] lost_before;
+      logic [31:0] lost_after;
       int first;
+      lost_before = '0;
+      wait_crossings(60);
+      wait_core_ready(what);
       if (after_rst_n) begin
         flush_records();
-        wait_core_ready(what);
         start_epoch();
       end else begin
-        wait_core_ready(what);
         wait_crossings(window_latency + 30);
         wait_quiet(10);
+        reg_read(ADDR_LOST_HITS, lost_before);
       end
       forget_expected();
       flush_records();
-      reg_read(ADDR_HITS_TAKEN, start_counts.hits_taken);
-      reg_read(ADDR_LOST_HITS, start_counts.lost_hits);
       first = records.size();
       send_isolated(3, 4'b1111);
       wait_records(first + 12, window_latency + 60, what);
       wait_quiet(8);
       compare_exact(what, first);
-      reg_read(ADDR_HITS_TAKEN, end_counts.hits_taken);
-      reg_read(ADDR_LOST_HITS, end_counts.lost_hits);
-      check_value({what, ": hits taken"}, end_counts.hits_taken - start_counts.hits_taken, 12);
-      check_value({what, ": lost hits"}, end_counts.lost_hits - start_counts.lost_hits, 0);
+      reg_read(ADDR_LOST_HITS, lost_after);
+      check_value({what, ": lost hits"}, lost_after - lost_before, 0);
     endtask
 
+    // traffic stops as rst_n falls, so that no hit can reach the chip after the release
     task min_rst_n_at(realtime when, string what);
-      if (when > $realtime) #(when - $realtime);
-      spi_lock_get();
       truncation_allowed = 1'b1;
-      pins.rst_n = 1'b0;
-      epoch_valid = 1'b0;
-      #100.0;
-      pins.rst_n = 1'b1;
-      window_latency = 16;
-      spi_busy = 1'b0;
+      set_rst_n(1'b0, when);
       traffic_stop();
+      epoch_valid = 1'b0;
+      window_latency = 16;
+      set_rst_n(1'b1, reset_applied + 100.0);
       hold_driver();
       slot_queue.delete();
       release_driver();
@@ -438,11 +425,9 @@
 
     // two back-to-back SPI frames set and clear the bits, the shortest soft reset there is
     task min_soft_at(realtime when, logic [31:0] bits, string what);
-      realtime start;
-      start = when - 4795.0;
-      if (start > $realtime) #(start - $realtime);
+      logic [47:0] in_bits;
       truncation_allowed = 1'b1;
-      reg_write(ADDR_CONTROL, bits);
+      spi_wait(spi_write_at(when - 4795.0, ADDR_CONTROL, bits, what), in_bits);
       reg_write(ADDR_CONTROL, 32'h0);
       traffic_stop();
       wait_crossings(8);
@@ -459,7 +444,7 @@
 
       bring_up(16, "reset_min");
 
-      // pins.rst_n against a frame: beats, FIFO write and pointer synchronizer, at three core phases each
+      // rst_n against a frame: beats, FIFO write and pointer synchronizer, at three core phases each
       for (int k = 0; k < 18; k++) begin
         traffic_start(4'b1111, 1'b1);
         wait_crossings(20 + $urandom_range(40, 0));
@@ -468,7 +453,7 @@
                      $sformatf("rst_n at %0d/3 crossings after beat 0", k));
       end
 
-      // pins.rst_n against a record: find its timing once, then sweep the reset across it
+      // rst_n against a record: find its timing once, then sweep the reset across it
       wait_quiet(5);
       wait_frame();
       at_edge = frame_crossing + 5;
@@ -514,9 +499,10 @@
                     CONTROL_CORE_RESET | CONTROL_PORT_RESET, $sformatf("both soft resets at %0d/6 of a frame", k));
       end
 
-      // pins.rst_n while both soft reset bits are set clears them
+      // rst_n while both soft reset bits are set clears them
       traffic_start(4'b1111, 1'b1);
       wait_crossings(30);
+      truncation_allowed = 1'b1;
       reg_write(ADDR_CONTROL, CONTROL_CORE_RESET | CONTROL_PORT_RESET);
       wait_frame();
       min_rst_n_at(edge_time(frame_crossing) + 5.7, "rst_n during both soft resets");
@@ -605,12 +591,12 @@
     // close-to-record latency in a quiet pipeline
     //
     // The specification bounds the core part, from the close request at admission to the record register, to
-    // 16 core cycles, and the port side to 3 pins.clk_port cycles. At the pins we start at the pins.clk_port edge that
+    // 16 core cycles, and the port side to 3 clk_port cycles. At the pins we start at the clk_port edge that
     // begins crossing T + L, whose Gray step closes crossing T. Before admission sees the request it crosses
     // the 2-flop synchronizer (up to one core cycle of phase plus two stages), steps C in one more cycle and
     // may wait one cycle in the request register, 5 core cycles in all. The bound at the pins is therefore
-    // 21 core cycles plus 3 pins.clk_port cycles, 232.5 ns at 7.5 ns and 25 ns. The port side alone takes at least
-    // two pins.clk_port edges, so a record earlier than 50 ns after that edge means the window closed early.
+    // 21 core cycles plus 3 clk_port cycles, 232.5 ns at 7.5 ns and 25 ns. The port side alone takes at least
+    // two clk_port edges, so a record earlier than 50 ns after that edge means the window closed early.
     task dr4_latency();
       realtime bound;
       realtime latency;
@@ -744,7 +730,7 @@
       run_case("queue_full", 1'b0);
     endtask
 
-    // pins.bcr and the port soft reset
+    // bcr and the port soft reset
 
     task test_bcr();
       counters_t start_counts;
@@ -752,7 +738,7 @@
       int first;
       run_case("bcr", 1'b0);
 
-      // port soft reset in traffic with a pins.bcr close by: no window jumps, so nothing is late
+      // port soft reset in traffic with a bcr close by: no window jumps, so nothing is late
       bring_up(16, "bcr port reset");
       read_counters(start_counts);
       first = records.size();
