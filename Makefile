@@ -21,7 +21,7 @@ SETTINGS := pdk=$(PDK_ROOT) sdc=$(FLOW_SDC) $(shell yosys -V) openroad=$(shell o
 export STAMP_SETTINGS := $(SETTINGS)
 
 .PHONY: all synth floorplan pads macros grid place_global scan place image check-floorplan \
-  check-floorplan-fault ci-flow clean FORCE
+  check-floorplan-fault ci-flow unit clean FORCE
 all: place image
 
 # stamp of a stage: $(1) stage, $(2) inputs
@@ -97,6 +97,10 @@ check-floorplan-fault: $(OUT)/4_place.odb
 # what CI runs: the flow through global placement, with its own errors on loose constraints,
 # illegal macros and open supplies
 ci-flow: $(OUT)/3_1_place_global.odb
+
+# unit testbenches of single blocks
+unit:
+	tb/unit/run.sh
 
 clean:
 	rm -rf $(OUT)

@@ -760,6 +760,11 @@
     endtask
 
     // labels
+    //
+    // The pins cannot exhaust the labels: isolated hits at full rate and the largest latency keep about 30 of
+    // them live, against at least 64. This run checks that such traffic never waits and that the chip goes on
+    // afterwards. Waiting for a label, a close passing a waiting hit and the late judgement after it are
+    // checked by the unit testbench of admission and the labeler (tb/unit), which holds the labels itself.
 
     task test_labels();
       counters_t counters;
