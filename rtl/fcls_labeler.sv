@@ -304,12 +304,15 @@ module fcls_labeler
   // Completion: live roots whose last crossing is T - 1 or older. Every hit between the token before and this
   // one has a crossing of T or later, so a root that one of its passes touched is not complete even while its
   // last crossing is still on the way through the update stage; touched marks such roots from the pass until
-  // that write. Passes that fired before the token before must have written their last crossing, because
-  // their hits may be of crossing T - 1; older marks them in the root and update stages.
+  // that write. A pass that fired before the token before may belong to a hit of crossing T - 1, so such a
+  // pass must have written its last crossing first; older marks these passes in the root and update stages.
   logic                 snapshot;
   logic                 root_older;
   logic                 update_older;
   logic                 root_older_now;
+  logic [7:0]           root_age;
+  logic [7:0]           update_age;
+  logic                 older_waits;
   logic [SLOTS-1:0]     complete;
   logic [LABEL_W:0]     pick;
   logic [SLOTS-1:0]     pick_bit;
@@ -317,8 +320,10 @@ module fcls_labeler
   logic                 beat_pass;
   logic [LIVE_LABELS-1:0] touched;
 
-  assign snapshot = beat_valid & beat_token & ~scanning & ~pass_valid & ~(root_valid & root_older)
-                  & ~(update_fresh & update_older);
+  assign root_age = beat_before - root_hit.ext[7:0];
+  assign update_age = beat_before - update_hit.ext[7:0];
+  assign older_waits = (root_valid & root_older & ~root_age[7]) | (update_fresh & update_older & ~update_age[7]);
+  assign snapshot = beat_valid & beat_token & ~scanning & ~pass_valid & ~older_waits;
   assign root_older_now = root_older | snapshot;
 
   always_comb begin
@@ -330,9 +335,17 @@ module fcls_labeler
     end
   end
 
+  // the snapshot picks the first complete root at once, the scan the rest
+  logic [LABEL_W:0]     first_pick;
+  logic [SLOTS-1:0]     complete_rest;
+  logic [LABEL_W-1:0]   release_next;
+
+  assign first_pick = lowest_label(complete);
+  assign complete_rest = complete & ~label_bit(first_pick[LABEL_W-1:0]);
   assign pick = lowest_label(pending);
   assign pick_bit = label_bit(pick[LABEL_W-1:0]);
   assign pending_next = pending & ~pick_bit;
+  assign release_next = snapshot ? first_pick[LABEL_W-1:0] : pick[LABEL_W-1:0];
   assign beat_pass = beat_valid & ~beat_token & ~scanning & pass_load_ok;
 
   // the token waits in the beat register until earlier passes have fired
@@ -440,10 +453,11 @@ module fcls_labeler
     end
   end
 
-  // scan state: the complete set is registered when the token leaves, and the scan takes one root per cycle
+  // scan state: the rest of the complete set is registered when the token leaves, and the scan takes one root
+  // per cycle
   logic release_load;
 
-  assign release_load = scanning & pass_load_ok;
+  assign release_load = (snapshot & first_pick[LABEL_W]) | (scanning & pass_load_ok);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -452,8 +466,8 @@ module fcls_labeler
       scan_b8 <= '0;
     end else begin
       if (snapshot) begin
-        pending <= complete;
-        scanning <= complete != '0;
+        pending <= complete_rest;
+        scanning <= complete_rest != '0;
         scan_b8 <= beat_b8;
       end else if (release_load) begin
         pending <= pending_next;
@@ -500,13 +514,13 @@ module fcls_labeler
       if (release_load) begin
         pass_valid <= 1'b1;
         pass_release <= 1'b1;
-        pass_a <= pick[LABEL_W-1:0];
-        pass_b <= pick[LABEL_W-1:0];
-        release_label <= pick[LABEL_W-1:0];
+        pass_a <= release_next;
+        pass_b <= release_next;
+        release_label <= release_next;
         pass_a_root <= 1'b1;
         pass_b_root <= 1'b1;
         pass_final <= 1'b0;
-        pass_b8 <= scan_b8;
+        pass_b8 <= snapshot ? beat_b8 : scan_b8;
       end else if (beat_pass) begin
         pass_valid <= 1'b1;
         pass_release <= 1'b0;
