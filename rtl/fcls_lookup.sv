@@ -263,7 +263,8 @@ module fcls_lookup
   logic [LABEL_W-1:0] cmp_label;
   logic [31:0] cmp_entry;
   logic [31:0] replaced;
-  logic [EXT_W-1:0] replaced_open;
+  logic [EXT_W-1:0] replaced_age;
+  logic [EXT_W-1:0] open_span;
   logic evict_need;
   logic [EVICT_ENTRIES-1:0] evict_free;
   logic evict_found;
@@ -769,10 +770,12 @@ module fcls_lookup
     cmp_entry = entry_of(cmp_hit.prow, cmp_hit.ext, cmp_label);
   end
 
-  // eviction of the replaced word
+  // Eviction of the replaced word. An entry is kept while its crossing lies in the window from the newest
+  // closed crossing K to the count C, so an old entry that the sweep has not reached yet never looks open.
+  assign open_span = crossing - closed_lookup;
   assign replaced = cmp_word[own_slot(cmp_bottom)];
-  assign replaced_open = replaced[21:8] - closed_lookup;
-  assign evict_need = own_live & ~replaced_open[EXT_W-1];
+  assign replaced_age = crossing - replaced[21:8];
+  assign evict_need = own_live & (replaced_age <= open_span);
 
   always_comb begin
     for (int i = 0; i < EVICT_ENTRIES; i++) begin
@@ -847,12 +850,12 @@ module fcls_lookup
     end
   end
 
-  // eviction buffer
+  // eviction buffer: an entry is free once its crossing has left the window [K, C]
   always_comb begin
-    logic [EXT_W-1:0] distance;
+    logic [EXT_W-1:0] entry_age;
     for (int i = 0; i < EVICT_ENTRIES; i++) begin
-      distance = ev_ext[i] - closed_lookup;
-      ev_closed[i] = distance[EXT_W-1];
+      entry_age = crossing - ev_ext[i];
+      ev_closed[i] = entry_age > open_span;
     end
   end
 
