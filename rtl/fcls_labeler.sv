@@ -40,7 +40,10 @@ module fcls_labeler
   output logic [7:0]           ct_b8
 );
 
-  localparam int SLOTS = 2 ** LABEL_W;
+  // Labels run from 0 to LIVE_LABELS - 1 in a 7-bit field, so the file is indexed by the low INDEX_W bits and
+  // the label sets are SLOTS wide.
+  localparam int INDEX_W = $clog2(LIVE_LABELS);
+  localparam int SLOTS = 2 ** INDEX_W;
 
   // lowest member of a label set, as a balanced tree of constant selects
   function automatic logic [LABEL_W:0] lowest_label(input logic [SLOTS-1:0] set);
@@ -69,7 +72,7 @@ module fcls_labeler
   function automatic logic [SLOTS-1:0] label_bit(input logic [LABEL_W-1:0] label);
     logic [SLOTS-1:0] decoded;
     decoded = '0;
-    decoded[label] = 1'b1;
+    decoded[INDEX_W'(label)] = 1'b1;
     return decoded;
   endfunction
 
@@ -216,8 +219,8 @@ module fcls_labeler
   logic       update_writes;
 
   assign update_writes = update_valid & update_fresh;
-  assign last_small = (update_writes && update_small == root_small) ? root_last_new : last[root_small];
-  assign last_big = (update_writes && update_small == root_big) ? root_last_new : last[root_big];
+  assign last_small = (update_writes && update_small == root_small) ? root_last_new : last[INDEX_W'(root_small)];
+  assign last_big = (update_writes && update_small == root_big) ? root_last_new : last[INDEX_W'(root_big)];
 
   assign small_over_big = newer(update_last_small, update_last_big) == update_last_small;
   assign small_over_hit = newer(update_last_small, update_hit.ext[7:0]) == update_last_small;
@@ -505,8 +508,8 @@ module fcls_labeler
       joined_small <= smaller_root;
       joined_big <= larger_root;
       if (beat_pass && !release_load) begin
-        read_root_a <= parent[beat_a];
-        read_root_b <= parent[beat_b];
+        read_root_a <= parent[INDEX_W'(beat_a)];
+        read_root_b <= parent[INDEX_W'(beat_b)];
       end else begin
         read_root_a <= fixed_a;
         read_root_b <= fixed_b;
@@ -595,8 +598,8 @@ module fcls_labeler
         update_older <= root_older_now;
         update_last_small <= last_small;
         update_last_big <= last_big;
-        update_gen_small <= gen[root_small];
-        update_gen_big <= gen[root_big];
+        update_gen_small <= gen[INDEX_W'(root_small)];
+        update_gen_big <= gen[INDEX_W'(root_big)];
       end else if (update_move) begin
         update_valid <= 1'b0;
       end
@@ -634,8 +637,8 @@ module fcls_labeler
         out_hit <= 1'b0;
         out_complete <= 1'b1;
         out_dst <= release_label;
-        out_dst_gen <= gen[release_label];
-        out_last8 <= last[release_label];
+        out_dst_gen <= gen[INDEX_W'(release_label)];
+        out_last8 <= last[INDEX_W'(release_label)];
         out_b8 <= pass_b8;
       end else if (out_drain) begin
         out_merge <= 1'b0;
