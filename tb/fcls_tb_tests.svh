@@ -518,9 +518,10 @@
 
       bring_up(16, "bist");
 
-      // a start in traffic is refused and harms nothing
+      // a start in traffic is refused and harms nothing; two ports make 0.4 records per crossing, little more
+      // than the output port sends, so the record queue holds the 700 crossings of this step
       first = records.size();
-      traffic_start(4'b1111, 1'b0);
+      traffic_start(4'b0101, 1'b0);
       wait_crossings(20);
       reg_write(ADDR_CONTROL, CONTROL_BIST_START);
       reg_read(ADDR_STATUS, status);
@@ -772,7 +773,10 @@
       bring_up(31, "labels");
       reg_read(ADDR_CONFIG, config_value);
       clear_counters();
-      isolated_check("isolated hits at full rate, latency 31", 250, 4'b1111);
+
+      // Every hit is a record of its own and the output port sends one record per three crossings, so the
+      // burst stops at 80 frames, before the 256-entry record queue fills (4 x 80 - 400 / 3 = 187 waiting).
+      isolated_check("isolated hits at full rate, latency 31", 80, 4'b1111);
       read_counters(counters);
       $display("labels: LIVE_LABELS %0d, label waits %0d with isolated hits at latency 31", config_value[7:0],
                counters.label_waits);
