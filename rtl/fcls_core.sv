@@ -451,4 +451,75 @@ module fcls_core
     .bist_dout(bist_dout)
   );
 
+  // Close-to-record latency bound (DR-4), for simulation only. A token issued while no hit is on its way from
+  // admission to the cluster table and no record is on its way from the labeler to the record register starts
+  // the count. If no other window releases a record before the token's snapshot in the labeler, and the
+  // snapshot finds a complete root, the window's first record must be in the record register at most 16 cycles
+  // after the token was issued. Hits are counted from their issue at admission to their hit operation in the
+  // cluster table, records from the release in the labeler to the record register.
+`ifndef SYNTHESIS
+  localparam int LATENCY_BOUND = 16;
+
+  logic [15:0] hits_in_flight;
+  logic [15:0] records_released;
+  logic [15:0] records_loaded;
+  logic        hit_issued;
+  logic        hit_executed;
+  logic        record_release;
+  logic        record_load;
+  logic        window_armed;
+  logic        window_has_record;
+  logic [7:0]  window_before;
+  logic [15:0] window_first;
+  logic [5:0]  window_cycles;
+  logic        window_snapshot;
+
+  assign hit_issued = u_remap.take_hit;
+  assign hit_executed = u_cluster_table.execute_fire & (u_cluster_table.execute_op.op == OP_HIT);
+  assign record_release = u_labeler.release_load;
+  assign record_load = u_emitter.record_free & (u_emitter.head_valid | u_emitter.bypass);
+  assign window_snapshot = u_labeler.snapshot & (u_labeler.beat_before == window_before);
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      hits_in_flight <= '0;
+      records_released <= '0;
+      records_loaded <= '0;
+      window_armed <= 1'b0;
+      window_has_record <= 1'b0;
+      window_before <= '0;
+      window_first <= '0;
+      window_cycles <= '0;
+    end else begin
+      hits_in_flight <= hits_in_flight + 16'(hit_issued) - 16'(hit_executed);
+      records_released <= records_released + 16'(record_release);
+      records_loaded <= records_loaded + 16'(record_load);
+      if (!window_armed) begin
+        if (u_remap.take_token && hits_in_flight == '0 && records_released == records_loaded) begin
+          window_armed <= 1'b1;
+          window_has_record <= 1'b0;
+          window_before <= close_t[7:0] - 8'd1;
+          window_first <= records_released;
+          window_cycles <= '0;
+        end
+      end else begin
+        if (window_cycles != '1) begin
+          window_cycles <= window_cycles + 6'd1;
+        end
+        if (window_snapshot && !window_has_record) begin
+          window_has_record <= u_labeler.first_pick[LABEL_W] & (records_released == window_first);
+          if (!u_labeler.first_pick[LABEL_W] || records_released != window_first) begin
+            window_armed <= 1'b0;
+          end
+        end
+        // the count runs from the token's issue to the cycle the record stands in the record register
+        if (window_has_record && record_load && records_loaded == window_first) begin
+          assert (int'(window_cycles) + 2 <= LATENCY_BOUND);
+          window_armed <= 1'b0;
+        end
+      end
+    end
+  end
+`endif
+
 endmodule
