@@ -29,32 +29,12 @@ report_tns -digits 3 >> $report
 report_worst_slack -min -digits 3 >> $report
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded -digits 3 >> $report
 
-# labeler pass: register to register inside the labeler
-set labeler [get_pins -quiet {u_core.u_labeler.*/D}]
-report_checks -path_delay max -corner slow -to $labeler -group_path_count 3 -digits 3 > [report_file 4_place_labeler.rpt]
-
-# summary for the run record
-set wns [sta::worst_slack_cmd max]
-set labeler_wns 1e9
-foreach end [find_timing_paths -path_delay max -corner slow -to $labeler -group_path_count 1] {
-  set labeler_wns [expr {min($labeler_wns, [$end slack])}]
-}
-set cell_area 0.0
-set cells 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [$inst getMaster]
-  if {[$master isCore]} {
-    set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-    incr cells
-  }
-}
-set channel [open [report_file 4_place_summary.txt] w]
-puts $channel "wns_slow_ns [format %.3f [sta::time_sta_ui $wns]]"
-puts $channel "tns_slow_ns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
-puts $channel "hold_wns_fast_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
-puts $channel "labeler_wns_slow_ns [format %.3f [sta::time_sta_ui $labeler_wns]]"
-puts $channel "cells $cells"
-puts $channel "cell_area_um2 [format %.0f $cell_area]"
-close $channel
+# the ten worst paths by unit, and the labeler pass from register to register inside the labeler
+report_worst_paths [report_file 4_place_paths.txt] 10 300
+set labeler_from [get_pins -quiet {u_core.u_labeler.*/CLK}]
+set labeler_to [get_pins -quiet {u_core.u_labeler.*/D}]
+report_checks -path_delay max -corner slow -from $labeler_from -to $labeler_to -group_path_count 3 -digits 3 \
+  > [report_file 4_place_labeler.rpt]
+report_summary [report_file 4_place_summary.txt]
 
 save_stage 4_place

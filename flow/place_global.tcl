@@ -12,4 +12,8 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_tns -digits 3
 
+# reports at the slow corner, to judge a change before detailed placement
+report_worst_paths [report_file 3_1_place_global_paths.txt] 10 300
+report_summary [report_file 3_1_place_global_summary.txt]
+
 save_stage 3_1_place_global

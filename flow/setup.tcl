@@ -327,3 +327,81 @@ proc shapes_touch {a b} {
   }
   return 0
 }
+
+# unit of a pin: the instance below u_core, the pads, or the chip level
+proc pin_unit {name} {
+  if {[regexp {^u_core\.([^./]+)\.} $name -> unit]} {
+    return $unit
+  } elseif {[string match u_core.* $name]} {
+    return core
+  } elseif {[string match u_pad_* $name]} {
+    return pads
+  }
+  return chip
+}
+
+# The worst setup paths at the slow corner, one per endpoint, with their units and logic depth, and the
+# worst of a wider set grouped by start and end unit.
+proc report_worst_paths {file count group_count} {
+  set ends [find_timing_paths -path_delay max -corner slow -group_path_count $group_count \
+    -endpoint_path_count 1 -sort_by_slack]
+  set ends [lsort -real -command {apply {{a b} {expr {[$a slack] < [$b slack] ? -1 : [$a slack] > [$b slack]}}}} $ends]
+  set channel [open $file w]
+  puts $channel [format "%8s %6s  %-18s %-18s %s" slack levels start_unit end_unit "startpoint / endpoint"]
+  set groups [dict create]
+  set index 0
+  foreach end $ends {
+    set start [get_full_name [get_property $end startpoint]]
+    set stop [get_full_name [get_property $end endpoint]]
+    set key "[pin_unit $start] -> [pin_unit $stop]"
+    set slack [sta::time_sta_ui [$end slack]]
+    if {![dict exists $groups $key]} {
+      dict set groups $key [list 0 $slack]
+    }
+    dict set groups $key [list [expr {[lindex [dict get $groups $key] 0] + 1}] [lindex [dict get $groups $key] 1]]
+    if {[incr index] > $count} {
+      continue
+    }
+    set levels -1
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {[string match */* [get_full_name $pin]] && [get_property $pin direction] eq "output"} {
+        incr levels
+      }
+    }
+    puts $channel [format "%8.3f %6d  %-18s %-18s %s" $slack $levels [pin_unit $start] [pin_unit $stop] $start]
+    puts $channel [format "%36s %s" "" $stop]
+  }
+  puts $channel "\nworst [llength $ends] endpoints by start and end unit"
+  puts $channel [format "%-40s %6s %8s" units paths worst]
+  foreach {key value} $groups {
+    puts $channel [format "%-40s %6d %8.3f" $key {*}$value]
+  }
+  close $channel
+}
+
+# slack at both corners, the labeler pass, and the cell count and area, for the run record
+proc report_summary {file} {
+  set labeler_wns 1e9
+  foreach end [find_timing_paths -path_delay max -corner slow -from [get_pins -quiet {u_core.u_labeler.*/CLK}] \
+      -to [get_pins -quiet {u_core.u_labeler.*/D}] -group_path_count 1] {
+    set labeler_wns [expr {min($labeler_wns, [$end slack])}]
+  }
+  set cell_area 0.0
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isCore]} {
+      set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+      incr cells
+    }
+  }
+  set channel [open $file w]
+  puts $channel "wns_slow_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
+  puts $channel "tns_slow_ns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
+  puts $channel "hold_wns_fast_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd min]]]"
+  puts $channel "labeler_wns_slow_ns [format %.3f [sta::time_sta_ui $labeler_wns]]"
+  puts $channel "cells $cells"
+  puts $channel "cell_area_um2 [format %.0f $cell_area]"
+  close $channel
+}
