@@ -69,8 +69,9 @@ reason = "lockup latches between the clock domains of a scan chain"
 # crossings: two-flop synchronizers
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.*.wr_gray", "u_core.*.rd_gray"]
-reason = "FIFO pointers in Gray code, one bit changing per step"
+from = ["u_core.*.u_wr_pointer_sync.d", "u_core.*.rd_gray", "u_core.g_rx*.u_rx.u_fifo.rd_bin[3]",
+        "u_core.u_emitter.u_fifo.rd_bin[2]"]
+reason = "FIFO pointers in Gray code, one bit changing per step; synthesis names the write pointer after the synchronizer's input and keeps the read pointer's top bit as the binary count's, which equals it"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -79,7 +80,7 @@ reason = "timebase crossing state in two-bit Gray code, stepping once per clk_po
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_core.u_spi.write_toggle", "u_core.u_spi.read_toggle"]
+from = ["u_core.u_spi.u_regfile.write_toggle", "u_core.u_spi.read_toggle"]
 reason = "SPI requests as toggles, one change per request"
 
 [[crossing]]
@@ -95,12 +96,12 @@ reason = "FIFO words, written at least two reader cycles before the reader's syn
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_core.u_spi.write_addr", "u_core.u_spi.write_data", "u_core.u_spi.read_addr"]
+from = ["u_core.u_spi.u_regfile.write_addr", "u_core.u_spi.u_regfile.write_data", "u_core.u_spi.read_addr"]
 reason = "SPI request words, held until the next request and read by the core after the request toggle passed its synchronizer"
 
 [[crossing]]
 scheme = "other"
-from = ["u_core.u_spi.u_regfile.read_data"]
+from = ["u_core.u_spi.read_data"]
 reason = "the read word is loaded by the core a few core cycles after the command byte and sampled on the falling spi_sclk eight SPI periods later"
 
 # crossings: resets
@@ -118,6 +119,6 @@ reason = "chip reset, asserted asynchronously and released through a reset synch
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core.u_spi.u_regfile.port_soft_reset", "u_core.core_hold"]
+from = ["u_core.port_soft_reset", "u_core.core_hold"]
 modes = ["func", "bist"]
 reason = "soft resets from clk_core registers into the reset synchronizers of their domains"
