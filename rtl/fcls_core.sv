@@ -158,7 +158,9 @@ module fcls_core
     .close_ack(close_ack)
   );
 
-  // admission
+  // admission; hits wait in the receivers until the row buffer clear is done
+  logic [3:0]         rx_offered;
+  logic               core_ready;
   logic               free_valid;
   logic [LABEL_W-1:0] free_label;
   logic               reserve;
@@ -175,10 +177,12 @@ module fcls_core
   logic               ev_late;
   logic               ev_label_wait;
 
+  assign rx_offered = rx_valid & {4{core_ready}};
+
   fcls_remap u_remap (
     .clk(clk),
     .rst_n(core_rst_n),
-    .rx_valid(rx_valid),
+    .rx_valid(rx_offered),
     .rx_hit(rx_hit),
     .rx_pop(rx_pop),
     .crossing(crossing),
@@ -373,7 +377,6 @@ module fcls_core
   logic              bist_done;
   logic              bist_refused;
   logic [MACROS-1:0] bist_fail;
-  logic              core_ready;
 
   // busy cycles of admission and of the row buffer clear
   logic clear_event;

@@ -434,7 +434,8 @@ module fcls_lookup
   assign attach_ok = iss_valid & ~iss_token
                    & ((iss_after == 2'd0) | ((iss_after == 2'd1) & (adm_close_b8 == iss_after_b8)));
   assign attach = adm_valid & adm_token & attach_ok & ~clear_busy;
-  assign adm_ready = ~clear_busy & (~iss_valid | iss_done | (adm_token & attach_ok));
+  // close tokens pass during the row buffer clear, so that K keeps step with C - L
+  assign adm_ready = (~clear_busy | adm_token) & (~iss_valid | iss_done | (adm_token & attach_ok));
   assign adm_take = adm_valid & adm_ready & ~attach;
   assign after_now = iss_after + 2'(attach);
   assign after_t_now = (iss_after != 2'd0) ? iss_after_t : adm_close_t;
