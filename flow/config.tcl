@@ -60,6 +60,8 @@ set grid_layers {Metal5 TopMetal1 TopMetal2}
 
 # placement
 set place_density 0.62
-set setup_margin 0.0
+# Repair works on every path within 0.15 ns of the limit. With no margin it stopped on the worst
+# endpoint and left weak buffers on the paths just above it, which the clock tree and wiring will cost.
+set setup_margin 0.15
 set hold_margin 0.05
 set wns_target -0.375
