@@ -137,6 +137,7 @@ module fcls_core
   logic [EXT_W-1:0]     epoch_base;
   logic [EXT_W-1:0]     closed;
   logic                 close_req;
+  logic                 close_more;
   logic [EXT_W-1:0]     close_t;
   logic [7:0]           close_b8;
   logic                 close_ack;
@@ -153,6 +154,7 @@ module fcls_core
     .epoch_base(epoch_base),
     .closed(closed),
     .close_req(close_req),
+    .close_more(close_more),
     .close_t(close_t),
     .close_b8(close_b8),
     .close_ack(close_ack)
@@ -189,6 +191,7 @@ module fcls_core
     .epoch_base(epoch_base),
     .closed(closed),
     .close_req(close_req),
+    .close_more(close_more),
     .close_t(close_t),
     .close_b8(close_b8),
     .close_ack(close_ack),

@@ -4,8 +4,9 @@
 // cycle maps it to pixel and module coordinates and to its extended crossing, drops it if its
 // crossing is already closed, and otherwise reserves the labeler's offered label and queues
 // it for the lookup. A pending close request goes ahead of any hit and never waits for a
-// label. The output queue holds two entries so that the decision does not wait on the
-// lookup's ready in the same cycle.
+// label, except that hits and tokens take turns while several tokens are owed. The output
+// queue holds two entries so that the decision does not wait on the lookup's ready in the
+// same cycle.
 module fcls_remap
   import fcls_pkg::*;
 (
@@ -18,6 +19,7 @@ module fcls_remap
   input  logic [EXT_W-1:0] epoch_base,
   input  logic [EXT_W-1:0] closed,
   input  logic close_req,
+  input  logic close_more,
   input  logic [EXT_W-1:0] close_t,
   input  logic [7:0] close_b8,
   output logic close_ack,
@@ -68,6 +70,9 @@ module fcls_remap
 
   // decision
   logic queue_room;
+  logic token_before;
+  logic hit_turn;
+  logic token_first;
   logic take_token;
   logic drop_late;
   logic take_hit;
@@ -181,12 +186,27 @@ module fcls_remap
     map_hit.label = free_label;
   end
 
-  // decision: close token first, then the held hit
+  // Decision: a due close token goes first. While more than one token is owed, a held hit that can go
+  // takes every other turn, so that K stepping through a lowered latency does not age the hits waiting
+  // in the receivers. Such a hit is judged against the current K, and the tokens behind it only complete
+  // roots whose last crossing is older than its own.
   assign queue_room = queue_count != 2'd2;
-  assign take_token = queue_room & close_req;
-  assign drop_late = queue_room & ~close_req & held_valid & map_late;
-  assign take_hit = queue_room & ~close_req & held_valid & ~map_late & free_valid;
+  assign hit_turn = close_more & token_before & held_valid & (map_late | free_valid);
+  assign token_first = close_req & ~hit_turn;
+  assign take_token = queue_room & token_first;
+  assign drop_late = queue_room & ~token_first & held_valid & map_late;
+  assign take_hit = queue_room & ~token_first & held_valid & ~map_late & free_valid;
   assign wait_label = queue_room & ~close_req & held_valid & ~map_late & ~free_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      token_before <= 1'b0;
+    end else if (take_token) begin
+      token_before <= 1'b1;
+    end else if (drop_late | take_hit) begin
+      token_before <= 1'b0;
+    end
+  end
 
   assign close_ack = take_token;
   assign reserve = take_hit;

@@ -19,6 +19,7 @@ module fcls_timebase
   output logic [EXT_W-1:0] epoch_base,
   output logic [EXT_W-1:0] closed,
   output logic close_req,
+  output logic close_more,
   output logic [EXT_W-1:0] close_t,
   output logic [7:0] close_b8,
   input  logic close_ack
@@ -39,6 +40,7 @@ module fcls_timebase
   logic step_forward;
   logic step_backward;
   logic [EXT_W-1:0] latency;
+  logic [EXT_W-1:0] closed_next;
   logic [EXT_W-1:0] close_distance;
   logic closed_valid;
 
@@ -80,23 +82,31 @@ module fcls_timebase
     end
   end
 
-  // newest closed crossing; a latency of 0 acts as 1
+  // Newest closed crossing; a latency of 0 acts as 1. The request flags are registered from the count
+  // and the next K, so that a close acknowledged in this cycle is not requested again in the next one.
+  // close_more marks a backlog of 2 to 31 tokens, as a lowered latency leaves. A longer one only follows
+  // a stopped pipeline, and admission then keeps hits back until K is near C again, because the labeler
+  // compares last crossings with the tokens on 8 bits.
   assign latency = (window_latency == '0) ? EXT_W'(1) : EXT_W'(window_latency);
-  assign close_distance = crossing - latency - closed;
+  assign closed_next = (close_req & close_ack) ? close_t : closed;
+  assign close_distance = crossing - latency - closed_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       closed_valid <= 1'b0;
       closed <= '0;
+      close_req <= 1'b0;
+      close_more <= 1'b0;
     end else if (!closed_valid) begin
       closed_valid <= 1'b1;
       closed <= crossing - latency;
-    end else if (close_req & close_ack) begin
-      closed <= close_t;
+    end else begin
+      closed <= closed_next;
+      close_req <= (close_distance != '0) & ~close_distance[EXT_W-1];
+      close_more <= (close_distance > EXT_W'(1)) & (close_distance < EXT_W'(32));
     end
   end
 
-  assign close_req = closed_valid & (close_distance != '0) & ~close_distance[EXT_W-1];
   assign close_t = closed + EXT_W'(1);
   assign close_b8 = epoch_base[7:0];
 
