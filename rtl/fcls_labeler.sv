@@ -3,9 +3,10 @@
 // The label file keeps a flat forest in flip-flops: every live label points straight at its root, the smaller
 // label. A pass compares two roots, read one cycle ahead and corrected for the join in between, and rewrites
 // every parent equal to the larger root, so a hit with k neighbour labels takes max(1, k - 1) passes. A close
-// token waits only until earlier passes have fired, because a root that one of them touched is not complete,
-// and then releases the complete roots one per cycle, lowest label first. Table operations leave through a
-// root stage, an update stage for the last crossing and a one-slot output stage.
+// token takes the complete roots in its beat cycle, leaving out the roots of the pass still waiting ahead of
+// it, and releases them one per cycle, lowest label first. A release takes one pass cycle and leaves its
+// completion in a register of its own, so later beats go on while it waits for the table. Table operations
+// leave through a root stage, an update stage for the last crossing and a one-slot output stage.
 module fcls_labeler
   import fcls_pkg::*;
 (
@@ -129,6 +130,14 @@ module fcls_labeler
   hit_t                 pass_hit;
   logic [7:0]           pass_b8;
   logic [LABEL_W-1:0]   chain_root;
+  logic                 pass_older;
+
+  // completion register
+  logic                 done_valid;
+  logic [LABEL_W-1:0]   done_label;
+  logic                 done_gen;
+  logic [7:0]           done_last8;
+  logic [7:0]           done_b8;
 
   // root stage
   logic                 root_valid;
@@ -173,15 +182,19 @@ module fcls_labeler
   logic update_move;
   logic pass_fire;
   logic pass_load_ok;
+  logic done_move;
+  logic done_free;
 
   assign ct_valid = out_merge | out_hit | out_complete;
   assign out_drain = ct_valid & ct_ready & ~(out_merge & out_hit);
   assign out_free = ~ct_valid | out_drain;
   assign update_move = update_valid & out_free;
   assign root_move = root_valid & (~update_valid | update_move);
-  // A completion may pass hit operations still in the root and update stages, because none of them belongs to
-  // a complete root.
-  assign pass_fire = pass_valid & (pass_release ? (~update_valid & out_free) : (~root_valid | root_move));
+  // A completion may pass hit operations still in the root stage, because none of them belongs to a complete
+  // root, but it follows the operation in the update stage, which may.
+  assign done_move = done_valid & ~update_valid & out_free;
+  assign done_free = ~done_valid | done_move;
+  assign pass_fire = pass_valid & (pass_release ? done_free : (~root_valid | root_move));
   assign pass_load_ok = ~pass_valid | pass_fire;
 
   // Pass: root compare and decoded rewrite of the larger root. A parent read one cycle ahead misses only
@@ -322,23 +335,36 @@ module fcls_labeler
   logic [SLOTS-1:0]     pending_next;
   logic                 beat_pass;
   logic [LIVE_LABELS-1:0] touched;
+  logic                 pass_waits;
+  logic [LABEL_W-1:0]   pass_root_a;
+  logic [LABEL_W-1:0]   pass_root_b;
+  logic                 snapshot_direct;
 
   assign root_age = beat_before - root_hit.ext[7:0];
   assign update_age = beat_before - update_hit.ext[7:0];
   assign older_waits = (root_valid & root_older & ~root_age[7]) | (update_fresh & update_older & ~update_age[7]);
-  assign snapshot = beat_valid & beat_token & ~scanning & ~pass_valid & ~older_waits;
+  assign snapshot = beat_valid & beat_token & ~scanning & ~(pass_waits & pass_older) & ~older_waits;
   assign root_older_now = root_older | snapshot;
+
+  // The roots in the pass register are left out: a release is taken already, and a hit pass that waits here
+  // belongs to a hit after the token before, so its roots are not complete. The read root may miss the join
+  // of the last cycle, but then it is no root any more and the smaller one is touched.
+  assign pass_waits = pass_valid & ~pass_release;
+  assign pass_root_a = pass_a_root ? pass_a : read_root_a;
+  assign pass_root_b = pass_b_root ? pass_b : read_root_b;
+  assign snapshot_direct = snapshot & pass_load_ok;
 
   always_comb begin
     complete = '0;
     for (int i = 0; i < LIVE_LABELS; i++) begin
       logic [7:0] age;
       age = beat_before - last[i];
-      complete[i] = live[i] & (parent[i] == LABEL_W'(i)) & ~touched[i] & ~age[7];
+      complete[i] = live[i] & (parent[i] == LABEL_W'(i)) & ~touched[i] & ~age[7]
+                  & ~(pass_valid & ((pass_root_a == LABEL_W'(i)) | (pass_root_b == LABEL_W'(i))));
     end
   end
 
-  // the snapshot picks the first complete root at once, the scan the rest
+  // the snapshot picks the first complete root at once when the pass register is free, the scan the rest
   logic [LABEL_W:0]     first_pick;
   logic [SLOTS-1:0]     complete_rest;
   logic [LABEL_W-1:0]   release_next;
@@ -348,7 +374,7 @@ module fcls_labeler
   assign pick = lowest_label(pending);
   assign pick_bit = label_bit(pick[LABEL_W-1:0]);
   assign pending_next = pending & ~pick_bit;
-  assign release_next = snapshot ? first_pick[LABEL_W-1:0] : pick[LABEL_W-1:0];
+  assign release_next = snapshot_direct ? first_pick[LABEL_W-1:0] : pick[LABEL_W-1:0];
   assign beat_pass = beat_valid & ~beat_token & ~scanning & pass_load_ok;
 
   // the token waits in the beat register until earlier passes have fired
@@ -460,7 +486,7 @@ module fcls_labeler
   // per cycle
   logic release_load;
 
-  assign release_load = (snapshot & first_pick[LABEL_W]) | (scanning & pass_load_ok);
+  assign release_load = (snapshot_direct & first_pick[LABEL_W]) | (scanning & pass_load_ok);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -468,9 +494,13 @@ module fcls_labeler
       scanning <= 1'b0;
       scan_b8 <= '0;
     end else begin
-      if (snapshot) begin
+      if (snapshot_direct) begin
         pending <= complete_rest;
         scanning <= complete_rest != '0;
+        scan_b8 <= beat_b8;
+      end else if (snapshot) begin
+        pending <= complete;
+        scanning <= complete != '0;
         scan_b8 <= beat_b8;
       end else if (release_load) begin
         pending <= pending_next;
@@ -500,7 +530,13 @@ module fcls_labeler
       pass_hit <= '0;
       pass_b8 <= '0;
       chain_root <= '0;
+      pass_older <= 1'b0;
     end else begin
+      if (release_load || beat_pass) begin
+        pass_older <= 1'b0;
+      end else if (snapshot) begin
+        pass_older <= 1'b1;
+      end
       if (pass_fire && !pass_release) begin
         chain_root <= smaller_root;
       end
@@ -523,7 +559,7 @@ module fcls_labeler
         pass_a_root <= 1'b1;
         pass_b_root <= 1'b1;
         pass_final <= 1'b0;
-        pass_b8 <= snapshot ? beat_b8 : scan_b8;
+        pass_b8 <= snapshot_direct ? beat_b8 : scan_b8;
       end else if (beat_pass) begin
         pass_valid <= 1'b1;
         pass_release <= 1'b0;
@@ -561,7 +597,7 @@ module fcls_labeler
         root_final <= pass_final;
         root_new <= pass_new;
         root_hit <= pass_hit;
-        root_older <= 1'b0;
+        root_older <= snapshot | pass_older;
       end else if (root_move) begin
         root_valid <= 1'b0;
       end
@@ -606,6 +642,25 @@ module fcls_labeler
     end
   end
 
+  // completion register, loaded by a firing release before the label file toggles the generation
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_valid <= 1'b0;
+      done_label <= '0;
+      done_gen <= 1'b0;
+      done_last8 <= '0;
+      done_b8 <= '0;
+    end else if (pass_fire && pass_release) begin
+      done_valid <= 1'b1;
+      done_label <= release_label;
+      done_gen <= gen[INDEX_W'(release_label)];
+      done_last8 <= last[INDEX_W'(release_label)];
+      done_b8 <= pass_b8;
+    end else if (done_move) begin
+      done_valid <= 1'b0;
+    end
+  end
+
   // output stage
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -632,14 +687,14 @@ module fcls_labeler
         out_new <= update_new;
         out_hit_data <= update_hit;
         out_last8 <= root_last_new;
-      end else if (pass_fire && pass_release) begin
+      end else if (done_move) begin
         out_merge <= 1'b0;
         out_hit <= 1'b0;
         out_complete <= 1'b1;
-        out_dst <= release_label;
-        out_dst_gen <= gen[INDEX_W'(release_label)];
-        out_last8 <= last[INDEX_W'(release_label)];
-        out_b8 <= pass_b8;
+        out_dst <= done_label;
+        out_dst_gen <= done_gen;
+        out_last8 <= done_last8;
+        out_b8 <= done_b8;
       end else if (out_drain) begin
         out_merge <= 1'b0;
         out_hit <= 1'b0;
