@@ -5,8 +5,8 @@ Fitzroy-CLS specification
 Fitzroy-CLS is a pixel cluster concentrator in IHP SG13G2. It sits on a hybrid pixel module behind four
 readout chips, takes their hits, groups neighbouring hits into clusters and sends one 48-bit record per
 cluster to the board. The chip is one flat design, ``fcls_chip``, which holds the pad ring and the core
-``fcls_core``. About 32,000 cells and ten SRAM macros fit one flat run, so ``fcls_chip`` is the only
-sign-off level.
+``fcls_core``. Its logic and ten SRAM macros fit one flat run (see `Floorplan`_ for the size), so
+``fcls_chip`` is the only sign-off level.
 
 What the pins and registers show (hit frames, records, the SPI frame, the register map and the outcome of
 requests that meet) is given in Fitzroy-CLS interface. This document describes how the chip produces it.
@@ -75,9 +75,10 @@ a record over the 16-bit output port.
      - SRAMs, clock gates, clock multiplexers, synchronizers, pads
      - none
 
-The logic comes to about 28,000 cells before buffering and 32,000 after synthesis. The sizing parameter
-is LIVE_LABELS, the number of live labels. It starts at 128 and is set after the first synthesis, within
-64 to 128, to come nearest 32,000 cells.
+The sizing parameter is LIVE_LABELS, the number of live labels, which may lie between 64 and 128. The
+plan set it after the first synthesis to come nearest 32,000 cells. That synthesis, at 128 labels, came
+out far above this (see `Floorplan`_), so LIVE_LABELS is 64, the allowed value nearest the plan, and
+``CONFIG`` reads 64.
 
 
 Hit slot and throughput
@@ -190,14 +191,16 @@ Window close
 The window latency ``L`` is the register ``window_latency`` (5 bits, reset value 16). A written 0 acts as
 1, so ``L`` runs from 1 to 31 crossings.
 
-The timebase keeps the newest closed crossing ``K`` (14 bits). When the core datapath leaves reset,
-``K := C - L``. From then on, whenever ``(C - L - K) mod 16384`` lies in 1 to 8191, the timebase requests the
-close of ``T = K + 1`` and passes ``T`` and the epoch base ``B[7:0]`` along with it. Admission turns the
-request into a close token and acknowledges it, and ``K := T``.
+The timebase keeps the newest closed crossing ``K`` (14 bits). In the first cycle after the core datapath
+leaves reset, ``K := C - L``. From then on, whenever ``(C - L - K) mod 16384`` lies in 1 to 8191, the
+timebase requests the close of ``T = K + 1`` and passes ``T`` and the epoch base ``B[7:0]`` along with it.
+Admission turns the request into a close token and acknowledges it, and ``K := T``. The request comes from
+a register, computed with the ``K`` that follows a close acknowledged in the same cycle, so a close is never
+requested twice and the long path from ``window_latency`` stays out of admission's cycle.
 
 ``K`` therefore only advances, one crossing per token. Raising ``L`` in traffic pauses the closes until
-``C - L`` catches up with ``K``, so a closed crossing never reopens. Lowering ``L`` makes the timebase step
-through the skipped crossings with one token each, and admission issues them ahead of any hit.
+``C - L`` catches up with ``K``, so a closed crossing never reopens. Lowering ``L`` leaves a backlog of one
+token for each skipped crossing, which admission works off as described in `Admission`_.
 
 A hit is late when ``E <= K``, which admission computes as ``d >= (C - K) mod 16384``. Late hits are dropped
 and counted in ``late_hits`` and ``lost_hits``.
@@ -207,18 +210,29 @@ Admission
 =========
 
 Admission (``fcls_remap``) serves the four receiver FIFOs round-robin, the pointer moving past the port
-just served. For each hit it computes the pixel and grid coordinates, the double-size flags, the extended
-crossing ``E`` and lateness. A hit that is not late is issued to the lookup together with a label that
-admission has reserved for it (see `Labels`_). When no label is free, the hit waits.
+just served, and keeps the hit it has picked in a holding register. There it computes the pixel and grid
+coordinates, the double-size flags, the extended crossing ``E`` and lateness. A late hit is dropped. A hit
+that is not late is issued to the lookup together with the label that the labeler offers (see `Labels`_),
+and when no label is free it stays in the holding register. Hits and tokens reach the lookup through a
+two-entry queue, so the decision never waits for the lookup's ready in the same cycle.
 
-Close tokens have priority. When a close is requested, admission issues the token before any hit in that
-cycle, and a token never waits for a label. A hit waiting for a label therefore never blocks a close. The
-waiting hit is judged again against the new ``K`` after the token, and it is dropped as late if its
-crossing has just closed. The token travels down the pipeline behind every hit admitted before it.
+A requested close normally goes first. Admission issues the token ahead of the held hit, and a token never
+waits for a label, so a hit waiting for a label never blocks a close. The held hit is then judged against
+the new ``K`` and dropped as late if its crossing has just closed. The token travels down the pipeline
+behind every hit admitted before it.
 
-After any core reset admission waits for the row buffer clear (see `Sweep and clear`_) before it accepts
-a hit. Admission also produces the events for the hit, busy cycle, late hit and label wait counters, which
-Fitzroy-CLS interface defines in section Counters.
+A backlog of tokens is the exception. While 2 to 31 tokens are owed, as after ``window_latency`` has been
+lowered, a held hit that can go (it is late, or a label is free) takes every other turn, so tokens and hits
+alternate. Without the turns, every hit waiting in the receivers would age by one crossing per token and
+some would turn late. Such a hit is judged against ``K`` as it stands at that moment, and the tokens that
+follow it complete only roots whose last crossing is older than the hit's own, so the records do not
+change. A backlog of 32 or more tokens only follows a stopped pipeline. Then hits are held back until it is
+below 32, because the labeler compares last crossings with the tokens on 8 bits.
+
+After any core reset the receivers offer no hit until the row buffer clear (see `Sweep and clear`_) is
+done, and the hits wait in the receiver FIFOs. Close tokens are issued during the clear as usual and pass
+the lookup, so ``K`` keeps step with ``C - L``. Admission also produces the events for the hit, busy cycle,
+late hit and label wait counters, which Fitzroy-CLS interface defines in section Counters.
 
 
 Lookup, row buffers and eviction buffer
@@ -251,11 +265,19 @@ Neighbour search
 The lookup of a hit at ``(p, q, E)`` reads the columns ``p - 1``, ``p`` and ``p + 1`` that lie inside 0 to 799
 in the hit's own half. In the gap rows (``q`` 191 or 192) it also reads the same columns in the other half.
 An entry is a neighbour when it is valid, ``|q - q'| <= 1`` and ``(E - E') mod 16384`` is 0, 1 or 16383.
-The eviction buffer is searched with the same rule plus ``|p - p'| <= 1``.
+The eviction buffer is searched with the same rule plus ``|p - p'| <= 1``. A word whose crossing is 8,192
+or more behind the count (``(C - E') mod 16384 >= 8192``) counts as empty wherever the lookup meets it: as it
+arrives from a bank, while it is kept from the previous lookup, and as the word that a write replaces. An
+old word that the sweep has not reached yet can therefore never match or be evicted.
 
 The lookup keeps the words of the previous lookup in registers and updates them with its write, so a hit
 next to the previous one reads only the columns that are new. Every lookup must see the row buffer writes
 and evictions of every hit admitted before it, whether or not they have reached the SRAM.
+
+Close tokens pass the lookup in order with the hits. A token that arrives while a hit is in the issue
+stage rides behind that hit, up to two tokens of one epoch, and leaves as a beat of its own after the
+hit's last beat, so it costs no issue cycle. Any other token takes the issue stage alone, also during the
+row buffer clear.
 
 The hit is then written to its own entry with the first neighbour label found, or with its reserved label
 if it has no neighbour, in which case the reserved label becomes a new root. A reserved label that is not
@@ -269,11 +291,14 @@ always live.
 Eviction buffer
 ---------------
 
-When a write replaces a valid entry whose crossing is the newest closed one or later (``(E_old - K) mod
-16384 < 8192``), the old entry could still neighbour an admissible hit, so it moves to the eviction buffer.
-The buffer has 32 entries in flip-flops, each holding valid, ``p``, ``q``, ``E`` and the label (41 bits). An
-entry counts as free in every cycle in which its crossing is older than ``K``, which is when its own
-crossing and the one after it have both closed. If the buffer is full, the evicted entry is discarded and
+When a write replaces a valid entry whose crossing lies in the window from ``K`` to ``C``, that is
+``(C - E_old) mod 16384 <= (C - K) mod 16384``, the old entry could still neighbour an admissible hit, so it
+moves to the eviction buffer. The buffer has 32 entries in flip-flops, each holding valid, ``p``, ``q``,
+``E`` and the label (41 bits). An entry counts as free in every cycle in which its crossing has left that
+window, ``(C - E') mod 16384 > (C - K) mod 16384``, which is when its own crossing and the one after it have
+both closed. Both tests use ``K`` as the lookup's own stream sees it. It moves when a close token passes
+the compare stage, and it follows the timebase during the row buffer clear, so a hit is never judged
+against a close that is still behind it in the pipeline. If the buffer is full, the evicted entry is discarded and
 counted in ``evict_drops`` and ``lost_hits``. This is how a column keeps hits that arrive out of row order
 (see the design review, DR-1).
 
@@ -286,13 +311,22 @@ once after a full record queue has stopped the pipeline.
 Sweep and clear
 ---------------
 
-Each bank reads one entry in each idle cycle and clears it when ``(C - E') mod 16384 >= 8192``. A bank that
-has had no idle cycle for 64 cycles takes one. In the worst case a full pass over a bank takes
-``256 x 64 = 16,384`` core cycles, which is 4,915 crossings. An entry is therefore cleared before its age
-reaches ``8,192 + 4,915 = 13,107`` crossings, and the exact 14-bit compare never aliases.
+Each bank's sweep reads one word in a cycle the lookup leaves the bank alone, checks it two cycles later
+and, if ``(C - E') mod 16384 >= 8192``, writes it invalid in a later free cycle. A lookup write to the same
+word cancels the clear. A sweep access that has waited 64 cycles claims the bank for the next cycle, and
+the lookup keeps off it then.
 
-After any core reset every bank writes all 256 words invalid, which takes 256 cycles, before admission
-accepts a hit. The reset itself clears the eviction buffer.
+An old word must be cleared before its age reaches 16,384 crossings, where the 14-bit compare would see it
+as new. A bank that the lookup used in every cycle would still be swept within ``256 x (65 + 2 + 65) =
+33,792`` cycles, about 10,100 crossings, which alone is not enough. The lookup cannot hold a bank that long,
+though. A hit brings at most four accesses to one bank (three reads and its write), and at the ports' full
+rate one hit arrives every 4.16 cycles, so about one cycle in 26 stays free once the receiver FIFOs are
+drained. A pass then takes at most about ``256 x (2 x 26 + 2) = 13,800`` cycles, some 4,150 crossings, and
+a word is cleared before it is about 12,300 crossings old.
+
+After any core reset every bank writes all 256 words invalid before admission accepts a hit. The clear
+starts one cycle after the release, so that the memory enables stay low while the datapath is held in
+reset, when the BIST controller may own the macros. The reset itself clears the eviction buffer.
 
 
 Labels
@@ -330,9 +364,9 @@ Reservation and release
 
 The labeler offers the lowest free label. Admission takes it for a hit together with the hit's
 ``E[7:0]``, which makes the label live with ``parent`` pointing to itself and ``last = E[7:0]``. If the hit
-turns out to have a neighbour, the labeler returns the label to the free pool when it sees the hit. Only a
-label that is free at the start of a cycle is offered, and a label released in a cycle is offered from the
-next cycle on, so a reservation and a release never meet on one label.
+turns out to have a neighbour, the labeler returns the label to the free pool when it takes the hit's
+first beat. The offer is registered from the label file, so a label released in one cycle is offered two
+cycles later at the earliest, and a reservation and a release never meet on one label.
 
 Labeler pass
 ------------
@@ -351,11 +385,20 @@ labels takes further beats. For each union the labeler sends the cluster table a
 Completion
 ----------
 
-A close token for crossing ``T`` reaches the labeler after every hit admitted before it has finished its
-passes. Every live root ``r`` with ``(T[7:0] - 1 - last[r]) mod 256 < 128`` is then complete. The labeler
-takes the complete roots one per cycle, lowest label first. For each it sends the cluster table a
-completion carrying ``r``, ``gen[r]``, ``last[r]`` and the token's ``B[7:0]``, and it releases every live
-label whose parent is ``r`` (``live := 0``, ``gen`` toggled). Then the labeler takes the next beat.
+A close token for crossing ``T`` reaches the labeler behind every hit admitted before it. Every live root
+``r`` with ``(T[7:0] - 1 - last[r]) mod 256 < 128`` is complete, and the labeler takes this set in the cycle
+the token stands in its beat register. It waits only for passes that fired before the previous token,
+because their hits may lie in crossing ``T - 1``, until their last crossing is written. Hits admitted after
+the previous token have crossings of ``T`` or later, so their roots are not complete. The set leaves out the
+roots of a pass still waiting in the pass register and every root that a fired pass has touched while its
+last crossing is still on the way.
+
+The labeler releases the complete roots one per cycle, lowest label first, the first one in the token's
+own cycle. For each it sends the cluster table a completion carrying ``r``, ``gen[r]``, ``last[r]`` and the
+token's ``B[7:0]``, and it releases every live label whose parent is ``r`` (``live := 0``, ``gen``
+toggled). The completion waits in a register of its own for the cluster table, so later beats go on
+meanwhile. A completion may pass hit operations that are still in the labeler's root stage, because none
+of them belongs to a complete root.
 
 Tokens close one crossing at a time and a late hit cannot extend a cluster, so the roots completed by the
 token for ``T`` have their newest hit in crossing ``T - 1`` exactly. Records therefore leave in the order of
@@ -371,10 +414,13 @@ Label budget
 
 A label is live from its reservation until the close of the crossing after its cluster's newest hit. A
 single isolated hit admitted in its own crossing holds its label for ``L + 1`` crossings. With isolated
-hits only, at full rate and the largest latency, ``0.8 x 32 = 25.6`` labels are live, plus one for each hit
-between admission and the labeler. Clusters of three hits need about a third of that. Even the smallest
-accepted LIVE_LABELS (64) leaves room for clusters that stay open longer. Running out of labels only
-delays hits (``label_waits``) and never blocks a close, so the chip recovers at the next close.
+hits only, at full rate and the largest latency, as many labels are live as the eviction buffer can have
+entries in use (see `Eviction buffer`_), plus one for each hit
+between admission and the labeler, some 30 to 50 in all. Clusters of three hits need about a third of
+that. With 64 labels the chip therefore cannot run out of labels from its pins at any latency up to 31.
+If it did, hits would only wait (``label_waits``) and never block a close, so the chip would recover at the
+next close. This path is checked by a unit testbench of admission and the labeler, which holds the crossing
+count still until every label is live.
 
 
 Cluster table and records
@@ -472,12 +518,24 @@ receivers overflow and count lost hits.
 Close-to-record latency
 -----------------------
 
-From the cycle a close request reaches admission to the cycle the first record of that window is in the
-record register, at most 16 core cycles may pass when no hit is in the pipeline. We share them out as
-about 10 cycles for the token's way from admission to the cluster table and 6 from the token leaving the
-labeler to the record register, with the queue bypassed. Each hit ahead of the token adds its own passes
-and cluster table accesses. An RTL assertion checks the bound. The port side then adds at most three
-``clk_port`` cycles to ``tx_frame``, two for the FIFO's pointer synchronizer and one for the serializer.
+When admission issues a close token while no hit is on its way from admission to the cluster table and
+no record is on its way from the labeler to the record register, the first record of that window must
+stand in the record register at most 16 core cycles after the cycle of issue. We share them out as about
+10 cycles for the token's way from admission to the cluster table and 6 from the token leaving the labeler
+to the record register, with the queue bypassed. Each hit ahead of the token adds its own passes and
+cluster table accesses.
+
+An immediate assertion in ``fcls_core`` (simulation only) checks the bound in every testbench run. It starts
+counting at a token issued under the condition above and applies when the token's snapshot in the labeler
+finds a complete root and no other window has released a record before it. It then requires the record to
+stand in the record register no later than 16 cycles after the cycle of issue.
+
+The port side then adds at most three ``clk_port`` cycles to ``tx_frame``, two for the FIFO's pointer
+synchronizer and one for the serializer. At the pins the window of crossing ``T`` closes with the
+``clk_port`` edge that begins crossing ``T + L``. The request reaches admission up to five core cycles
+later (a cycle of phase and two stages in the synchronizer, one to step ``C`` and one in the request
+register), so ``tx_frame`` rises at most ``21 x 7.5 + 3 x 25 = 232.5`` ns after that edge, and never earlier
+than two ``clk_port`` periods after it. The testbench measures this on quiet windows.
 
 
 Memories and access budgets
@@ -523,9 +581,10 @@ All SRAMs are single-port macros with one access per cycle, so a hit slot offers
      - one write and one read per record
      - not limiting
 
-The flip-flops are dominated by the label file (2,176 at 128 labels), the eviction buffer (1,312) and the
-receiver FIFOs (960). With the counters (256), the port FIFO (192) and the pipeline registers the design
-holds about 5,200 flip-flops, all of them scan flip-flops of 63.5 um² each.
+The plan expected about 5,200 flip-flops, with the label file (1,088 at 64 labels), the eviction buffer
+(1,312), the receiver FIFOs (960), the counters (256) and the port FIFO (192) as the largest groups. The
+pipeline registers of the lookup and the labeler turned out larger than that estimate allowed, and the
+synthesized design has far more (see `Floorplan`_). All of them are scan flip-flops of 63.5 um² each.
 
 
 Clocks and crossings
@@ -718,7 +777,7 @@ uncertainty, 50 ps of skew and the 5% late derate on logic, wire and clock-to-ou
 
 ``(7.5 - 0.225 - 1.05 x 0.54 - 0.37 - 0.05) / 1.05 = 6.0 ns``
 
-for logic and wire. Its two 128-to-1 reads of 7 bits run in parallel, followed by the compare and the
+for logic and wire. Its two 64-to-1 reads of 7 bits run in parallel, followed by the compare and the
 decoded write.
 
 The output pads are ``sg13g2_IOPadOut30mA`` cells, because a 4 mA pad alone takes 8.6 ns into the 10 pF
@@ -733,34 +792,34 @@ Pads
 
 The ring has 68 pads: 52 signal pads, five VDD and five VSS core supply pads and three IOVDD and IOVSS
 pairs. Inputs are ``sg13g2_IOPadIn``, outputs ``sg13g2_IOPadOut30mA``, supplies ``sg13g2_IOPadVdd``,
-``sg13g2_IOPadVss``, ``sg13g2_IOPadIOVdd`` and ``sg13g2_IOPadIOVss``. Signal pads are placed in the order
-listed, west and east sides from south to north and north and south sides from west to east. The supply
-pads of a side are spread along it between the signal pads, not bunched, and the pad script sets their
-exact slots.
+``sg13g2_IOPadVss``, ``sg13g2_IOPadIOVdd`` and ``sg13g2_IOPadIOVss``. Each pad instance in ``fcls_chip``
+is named after its side and its place on it (``u_pad_w_01_rx_frame``), and the pad script places them in
+that order: west to east on the north and south sides, south to north on the west and east sides. The
+pads of a side are spaced evenly, with an extra 10 um beside every supply pad for an I/O filler, and the
+floorplan check fails if a pad is out of this order or off its side.
 
-.. list-table::
+.. list-table:: Pads in placement order
    :header-rows: 1
-   :widths: 10 50 26 14
+   :widths: 10 76 14
 
    * - Side
-     - Signal pads in order
-     - Supply pads
+     - Pads, west to east or south to north
      - Total
    * - north
-     - ``clk_core``, ``clk_port``, ``bcr``, ``rst_n``, ``test_mode``, ``scan_en``
-     - 2 VDD, 2 VSS, IOVDD, IOVSS
+     - ``clk_core``, VDD, ``clk_port``, VSS, ``bcr``, IOVDD, ``rst_n``, IOVSS, ``test_mode``, VDD,
+       ``scan_en``, VSS
      - 12
    * - west
-     - ``rx_frame``, ``rx0_data[5:0]``, ``rx1_data[5:0]`` (flex order 0, 1)
-     - 2 VDD, 2 VSS, IOVDD, IOVSS
+     - VDD, ``rx_frame``, ``rx0_data[0]`` to ``[2]``, VSS, IOVDD, ``rx0_data[3]`` to ``[5]``,
+       ``rx1_data[0]``, IOVSS, ``rx1_data[1]``, ``rx1_data[2]``, VDD, ``rx1_data[3]`` to ``[5]``, VSS
      - 19
    * - south
-     - ``rx2_data[5:0]``, ``rx3_data[5:0]`` (flex order 2, 3)
-     - VDD, VSS
+     - ``rx2_data[0]`` to ``[2]``, VDD, ``rx2_data[3]`` to ``[5]``, ``rx3_data[0]`` to ``[2]``, VSS,
+       ``rx3_data[3]`` to ``[5]``
      - 14
    * - east
-     - ``tx_data[15:0]``, ``tx_frame``, ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``
-     - IOVDD, IOVSS
+     - ``tx_data[0]`` to ``[7]``, IOVDD, ``tx_data[8]`` to ``[15]``, ``tx_frame``, ``spi_sclk``,
+       ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, IOVSS
      - 23
 
 The readout ports sit on the west and south edges in the module's flex order, the output port and the SPI
@@ -774,18 +833,19 @@ Die
 ---
 
 The I/O cells are 80 um wide and 180 um deep and are placed 140 um inside the die edge. A corner therefore
-takes ``140 + 180 = 320`` um at each end of a side, and a side of length ``S`` holds ``(S - 640 um) / 80 um``
-pads. The 23 east pads need a side of 2.48 mm, which sets the die height, and the 14 south pads need 1.76
-mm. The die is pad limited in height. Its width follows from the core, which must fit inside the ring with
-room for the pad-to-core routing.
+takes ``140 + 180 = 320`` um at each end of a side. The 23 east pads with their two 10 um filler gaps need a
+side of 2.52 mm and the 14 south pads 1.76 mm. The floorplan makes each die edge the larger of what its pads
+need and the core plus 100 um of pad-to-core routing on both sides, rounded up to 10 um. With the core
+below, the core sets both edges, so the ring is not pad limited.
 
 Core
 ----
 
-The core is sized for 53% standard-cell utilization of the area that the SRAMs and the keep-out leave,
-measured on the synthesized netlist without fill.
+The core is 1,300 um wide, enough for the cluster table and the record queue side by side (1,193 um). Its
+height gives 53% standard-cell utilization of the area that the SRAMs and the keep-out leave, counting
+every flip-flop as a scan flip-flop and leaving out the buffers of synthesis.
 
-.. list-table:: Core area estimate
+.. list-table:: Fixed areas in the core
    :header-rows: 1
 
    * - Item
@@ -800,41 +860,51 @@ measured on the synthesized netlist without fill.
    * - process monitor keep-out, northeast corner
      - 300 x 300 um
      - 90,000 um²
-   * - standard cells at 53%
-     - 660,000 um² of cells
-     - 1,245,300 um²
-   * - core
-     -
-     - about 1.87 mm²
 
-The cell area of about 660,000 um² counts every flip-flop as a scan flip-flop and includes the read
-multiplexers of the label file. A 16-entry eviction buffer would give about 620,000 um², and the 32
-entries add about 42,000 um². A core about 1.3 mm wide, enough for the cluster table and the record queue
-side by side (1,193 um), is then about 1.44 mm tall. The die comes to about 2.0 mm x 2.5 mm. Inside the
-ring that leaves about 230 um above and below the core and only about 30 um at the east and west sides for
-pad-to-core routing. The width is not pad limited, so the die can be made wider, at no cost to the ring,
-where the east and west channels need more room for the pad connections.
+The plan estimated the cells at about 32,000, or 660,000 um², for a core about 1.44 mm tall and a die of
+about 2.0 mm x 2.5 mm. The runs gave about twice that.
 
-Outline at RTL freeze
----------------------
-
-The first synthesis sets the exact outline, and the outline is fixed at RTL freeze.
-
-.. list-table::
+.. list-table:: Sizes from the runs
    :header-rows: 1
 
    * - Figure
-     - Value
-     - Source
-   * - cell area of the first synthesis
-     - to be entered from the run
-     - first synthesis and floorplan run, not yet run
-   * - core outline and ``core_area_um2``
-     - to be entered from the run
-     - first synthesis and floorplan run, not yet run
-   * - die outline and ``die_area_um2``
-     - to be entered from the run
-     - first synthesis and floorplan run, not yet run
+     - Run synth-01 (128 labels)
+     - Run trial-02 (64 labels)
+     - Run trial-03 (64 labels)
+   * - logic cells, without buffers, ties, pads and macros
+     - 68,743
+     - 56,675
+     - 61,818
+   * - flip-flops
+     - 9,307
+     - 8,220
+     - 8,519
+   * - standard-cell area at the floorplan, scan flip-flops in
+     - not run
+     - 954,884 um²
+     - 1,022,904 um²
+   * - core
+     - not run
+     - 1300.32 x 1871.10 um
+     - 1300.32 x 1969.38 um
+   * - die
+     - not run
+     - 2150 x 2720 um
+     - 2150 x 2810 um
+
+Run synth-01 counts after synthesis, the trial runs at the floorplan. Run trial-03 took the RTL at commit
+e2652be, and its core and die are the present outline. The outline
+follows the cell area, so the floorplan sets it again from every synthesis.
+
+Two units make up most of the difference from the plan. The lookup alone takes about 23,400 cells. Each of
+its 38 label candidates (six window words and the 32 entries of the eviction buffer) has its own neighbour
+test on column, row and crossing, and the window test of the eviction buffer, the first-label trees and the
+duplicate removal of the output stage come on top. Its issue, collect, merge, compare and output stages
+each hold the six window words or the candidate set in flip-flops, so that every stage fits one 7.5 ns
+cycle. The labeler takes about 11,000 cells at 64 labels. Its label file has a comparator per label on the
+parent, shared by the join and the release, a completion test per label, and 64-to-1 reads of parent and
+last crossing. All of this grows with LIVE_LABELS, which is why it is 64. The four receivers take
+about 760 cells each, and everything else together less than the labeler.
 
 Macros and bands
 ----------------
@@ -879,8 +949,9 @@ for the foundry process monitor takes the northeast corner of the core. Channels
 at least 80 um wide, and soft blockages at the band mouths keep logic out of the way of through routing.
 
 The five macro rows take ``5 x 118.78 = 594`` um of the core height, and the bank columns
-``2 x 416.64 = 833`` um of its width. A 1.44 mm core thus leaves about 850 um for the three bands, and a 1.3
-mm core about 470 um for the spine, of which the keep-out takes 300 um in the northeast.
+``2 x 416.64 = 833`` um of its width. The core of run trial-03 thus leaves about 1,375 um of height for the
+three bands, and its width about 470 um for the spine, of which the keep-out takes 300 um in the
+northeast.
 
 
 Power
