@@ -441,8 +441,8 @@ Every register is 32 bits wide. Addresses not listed read 0 and ignore writes, a
    * - 0x0B
      - ``CONFIG``
      - RO
-     - LIVE_LABELS
-     - [7:0] LIVE_LABELS, the number of live labels (64 to 128)
+     - 64
+     - [7:0] LIVE_LABELS, the number of live labels
 
 Every register is reset by ``rst_n`` only. The soft resets and BIST leave the register file and the
 counters alone.
@@ -513,9 +513,10 @@ The counters are 32 bits wide and saturate at 0xFFFFFFFF. They are cleared by ``
    * - ``HITS_TAKEN``
      - hits admitted into the pipeline
    * - ``BUSY_CYCLES``
-     - core cycles in which admission takes a hit, drops a late hit, or cannot take a hit because the
-       pipeline is not ready, a hit waits for a label, a close token is issued or the row buffer clear
-       runs
+     - core cycles in which admission holds a hit (it takes it, drops it as late, or keeps it because its
+       queue to the lookup is full or no label is free) or issues a close token, and every cycle of the
+       row buffer clear after a core reset (257 cycles). A close token that waits in admission's queue
+       while no hit is held does not count
    * - ``LOST_HITS``
      - late hits, invalid frames, hits dropped at a full receiver buffer and entries dropped at a full
        eviction buffer
@@ -568,7 +569,8 @@ outcome.
    * - hit waiting for a free label while a close is due
      - the close goes first, then the waiting hit is judged against the new closed crossing
    * - hit and close in the same cycle
-     - the close token goes first, then the hit is judged against the new closed crossing
+     - the close token goes first, then the hit is judged against the new closed crossing, except while
+       2 to 31 closes are due (below)
    * - hits from several ports in the same cycle
      - taken round-robin, clusters and records do not depend on the order
    * - full record queue
@@ -586,7 +588,8 @@ outcome.
      - no crossing reopens, closes pause until the crossing count minus the new latency passes the newest
        closed crossing
    * - ``window_latency`` lowered in traffic
-     - the skipped crossings close in quick succession, one close token each, ahead of any hit
+     - the skipped crossings close in quick succession, one close token each. While 2 to 31 are due,
+       waiting hits take turns with them and are judged against the closed crossing of their turn
    * - ``bcr`` high at several consecutive edges
      - each edge starts a new epoch, the last is crossing 0
    * - ``bcr`` during a port soft reset
@@ -599,7 +602,8 @@ outcome.
    * - frame ending while the core is in reset
      - dropped, not counted
    * - frame ending during the row buffer clear
-     - buffered, and counted as lost if its receiver buffer is full
+     - buffered until the clear is done, and counted as lost if its receiver buffer is full. Windows go
+       on closing during the clear
    * - record in the serializer at a core reset
      - sent in full
    * - records in the port FIFO and serializer at a port reset
