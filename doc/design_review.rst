@@ -5,8 +5,10 @@ Fitzroy-CLS design review
 The plan was reviewed against the requirements before design work started, by reviewers who had no part
 in it. They worked concrete cases through it and reported only faults they could show. Each fault below
 has its failing case, its severity, the fix now in Fitzroy-CLS specification and the test or run that
-covers it. Testbench runs are named by the plusarg that selects them. Runs marked not yet run belong to
-later stages of the flow.
+covers it. A testbench run is named by its ``+test`` plusarg and the cases it plays from the testbench
+cases. The unit testbench of admission and the labeler runs with ``make unit``, and flow runs are named as
+in the run records. The results are those of the testbench at commit a8d5e0b, where all eleven chip
+testbench runs pass.
 
 
 First review
@@ -25,10 +27,11 @@ First review
      - high
      - A bank kept one hit per column. Hits (c, r, T), (c, r + 2, T) and (c, r + 1, T + 1) arriving in that
        order lost row r to the second hit, so the third never met it and one cluster left as two records.
-     - A replaced entry whose crossing is the newest closed one or later moves to a 32-entry eviction
-       buffer that every lookup searches. A full buffer drops the entry and counts it in ``evict_drops``
-       and ``lost_hits``, and the model does the same.
-     - testbench run dr1 (directed cluster shapes), this case and its mirror images against the model
+     - A replaced entry whose crossing lies between the newest closed crossing and the count moves to a
+       32-entry eviction buffer that every lookup searches. A full buffer drops the entry and counts it in
+       ``evict_drops`` and ``lost_hits``, and the model does the same.
+     - run shapes (case dr1_shapes, this case and its mirror images against the model) and run evict
+       (cases evict and evict_closed), passing
    * - DR-2
      - high
      - Entries held an 8-bit crossing and a generation bit and were never cleared. After 256 crossings,
@@ -37,24 +40,25 @@ First review
      - Entries hold a 14-bit extended crossing compared exactly. Each bank sweeps out entries older than
        8,192 crossings in idle cycles and is cleared after every core reset. The row buffer keeps no
        generation bit.
-     - testbench run dr2 (long run past the 8-bit and 14-bit wraps with quiet columns), testbench run
-       resets (core reset in traffic, then hits at the same places)
+     - run wrap (case dr2_wrap, quiet columns revisited past the 8-bit and 14-bit wraps) and run resets
+       (core soft reset in traffic, then hits at the same pixels), passing
    * - DR-3
      - high
      - A hit in a gap row read the other half of its band from the same single-port bank and cost an
        extra slot. About 1% of hits do, which gave ``cycles_per_hit_x100`` of 404 against 400.
      - The bottom half of band b lives in bank (b + 4) mod 8. Hits issue when the banks allow rather than
        on a four-cycle grid, and the lookup reuses the previous lookup's words.
-     - testbench run workload (figure with gap-row hits), testbench run dr3 (burst in the gap rows)
+     - run workload (``cycles_per_hit_x100`` 297 with gap-row hits, ``lost_hits`` 0) and run shapes (case
+       dr3_gap, a burst in the gap rows), passing
    * - DR-4
      - high
      - The close-to-record bound ended at the ``tx_data`` register. Counting the stages and the crossing
        into the port domain gave 16 to 22 core cycles against 16.
      - The bound ends at the core-side record register that writes the port FIFO and counts the token's
-       own way through the pipeline. The record queue is bypassed when empty. The budget is about 10
-       cycles to the cluster table and 6 from the token to the record register, and the port side is
-       given separately.
-     - RTL assertion on the bound in every run, testbench run dr4 (close to ``tx_frame`` latency)
+       own way through the pipeline. The record queue is bypassed when empty. The port side is given
+       separately.
+     - immediate assertion in ``fcls_core`` in every run, and run window (close to ``tx_frame`` at the
+       pins on nine quiet windows, at most 225.0 ns against 232.5 ns), passing
    * - DR-5
      - high
      - A neighbour hit admitted a few cycles before its window closed was still in the pipeline when
@@ -62,7 +66,8 @@ First review
        entry.
      - Lateness is judged at admission. The close travels as a token behind the last hit admitted before
        it, and completion starts when the token reaches the labeler.
-     - testbench run dr5 (neighbour hit admitted at each offset from 0 to 16 cycles before the close)
+     - run window (a neighbour delivered at 16 offsets across its close, with 0 to 3 other ports busy:
+       20 joined, 44 late, never two records), passing
    * - DR-6
      - high
      - ``bcr`` reset the crossing counter, which reached the core as a Gray value. A jump from 210 to 0
@@ -70,8 +75,8 @@ First review
        windows at once or none. A port soft reset did the same.
      - A 2-bit Gray state steps once per crossing, backward at ``bcr``, so the core's count steps by one
        and ``bcr`` starts a new epoch. A port soft reset leaves the crossing state alone.
-     - testbench run dr6 (``bcr`` in traffic at several phases), testbench run resets (port soft reset in
-       traffic), with ``lost_hits`` 0 for hits inside the window
+     - run bcr (case bcr, a ``bcr`` in each beat of a frame, then a port soft reset in traffic with a
+       ``bcr`` close by) and run resets (port soft reset in traffic), ``lost_hits`` 0, passing
    * - DR-7
      - medium
      - After ``rst_n`` the SPI reset synchronizer waited for two ``spi_sclk`` edges, which only come inside
@@ -79,8 +84,8 @@ First review
      - The SPI shift logic is cleared asynchronously while ``rst_n`` is low or ``spi_cs_n`` is high, and
        the release is timed as recovery. The host keeps ``spi_cs_n`` high during ``rst_n``, and the core
        ignores frames until its reset has ended.
-     - testbench runs resets and reset_min (SPI access in the first cycle after each reset), testbench run
-       spi
+     - runs spi and resets (SPI access at once after each reset) and run reset_min (resets of minimum
+       length at every phase of a frame and of a record), passing
    * - DR-8
      - high
      - BIST started in traffic broke the macros' rule of no access in the cycle before and after
@@ -88,35 +93,41 @@ First review
      - A start is accepted only while the core soft reset is held and BIST is idle. Memory enables are low
        around each ``A_BIST_EN`` change. BIST discards pending work, the datapath stays in reset until BIST
        is done, and a core reset with its row buffer clear follows.
-     - testbench run bist (start refused in traffic, BIST after reset, traffic after BIST)
+     - run bist (start refused in traffic and together with ``core_reset``, accepted start, traffic and
+       case dr1_shapes after BIST), passing
    * - DR-9
      - medium
      - The cell area was put at 500,000 um². With the flip-flops as scan flip-flops and the read
        multiplexers it is at least 483,000 um² and realistically 620,000 um², so a 1.3 mm square core
        does not fit a 2.0 mm die with room for pad-to-core routing.
-     - The core is about 1.3 mm wide and 1.44 mm tall and the die about 2.0 mm x 2.5 mm, derived in the
-       specification and set from the first synthesis.
-     - first synthesis and floorplan run, not yet run
+     - The core is 1.3 mm wide and sized from the synthesized cell area at 53% utilization, as derived in
+       the specification. The first synthesis showed far more logic than the plan, so LIVE_LABELS went
+       from 128 to 64.
+     - run synth-01 (first synthesis, 68,743 logic cells at 128 labels), run trial-03 (core 1300 x 1969
+       um, die 2150 x 2810 um at 64 labels)
    * - DR-10
      - medium
      - Extent, hit count, charge sum and first and last crossing need 55 bits, but the cluster table is 48
        bits wide.
      - The last crossing lives only in the labeler. The 48-bit entry and the record layout, with each
        field's saturation, are fixed in the specification.
-     - testbench run dr10 (records at every field's saturation limit, against the model)
+     - run shapes (case dr10_saturation, records at and beyond every field's limit, against the model),
+       passing
    * - DR-11
      - medium
      - The labeler pass was given 6.5 ns. With a scan flip-flop's clock-to-output and setup at the slow
        corner, derates and uncertainty it has 6.0 ns.
      - The budget is 6.0 ns with its derivation, and the two parent reads run in parallel.
-     - placed timing run (labeler pass), not yet run
+     - run trial-02 (labeler pass +0.054 ns at the slow corner after detailed placement, ideal clocks),
+       run trial-03 (+0.325 ns). Timing after the clock tree is not run yet
    * - DR-12
      - low
      - SRAM input hold is 0.94 to 1.02 ns at real clock slews, not 0.85 ns. A 4 mA output pad alone takes
        8.6 ns into 10 pF and leaves the 12 ns clock-to-out without margin.
      - The hold figure is corrected and the channels keep room for hold buffers. The output pads are
        30 mA cells.
-     - hold after clock tree and ``tx`` clock-to-out at the slow corner, not yet run
+     - not run yet: hold after the clock tree and ``tx`` clock-to-out at the slow corner. Hold with
+       ideal clocks reads +0.045 ns at the fast corner in run trial-03
 
 No fault was shown in the timing modes and exceptions.
 
@@ -143,7 +154,11 @@ A second reading of the plan found six more cases, none of them run at the time.
      - Admission reserves a label before a hit enters the pipeline and the labeler takes it back if the
        hit has a neighbour. A close token never waits for a label and goes ahead of a waiting hit, which
        is then judged against the new closed crossing. The window latency is limited to 31 crossings.
-     - testbench run label_wait (labels exhausted with a close due)
+     - From the pins the labels cannot run out with 64 of them: run labels (isolated hits at full rate
+       and latency 31) passes with ``label_waits`` 0. Exhaustion with a close due is the subject of the
+       unit testbench, which fails at commit a8d5e0b with 8 failed checks, among them a label reserved
+       while live, a waiting hit not dropped as late after its crossing closed, and admission still busy
+       after 1,000 cycles
    * - 2
      - high
      - A 16-entry eviction buffer filled once evicted entries stayed open for 60 crossings, far below the
@@ -152,17 +167,18 @@ A second reading of the plan found six more cases, none of them run at the time.
      - The buffer has 32 entries and the window latency is at most 31 crossings, so at full rate at most
        25.6 entries are in use. A drop is counted in ``evict_drops`` and ``lost_hits``, which the workload
        holds at 0.
-     - testbench run workload (``lost_hits`` and ``evict_drops`` at full rate), testbench run dr1 (full
-       buffer, drop counted)
+     - run workload and run evict (case evict at latency 31), ``lost_hits`` and ``evict_drops`` 0, passing.
+       No run fills the buffer, so a counted drop is not exercised
    * - 3
      - medium
      - With crossings up to 100 closed, an entry of crossing 100 was replaced by a hit of crossing 103 in
        the same column and discarded, because its crossing was no longer open. A later hit of crossing
        101 one row away should have joined its cluster, which was still live, but found nothing, and two
        records were sent.
-     - The eviction buffer keeps a replaced entry whose crossing is the newest closed one or later, and
-       frees it only once the following crossing has closed.
-     - testbench run dr1 (directed cluster shapes, replacement within one crossing of the close)
+     - The eviction buffer keeps a replaced entry whose crossing lies between the newest closed crossing
+       and the count, and frees it only once the following crossing has closed.
+     - run evict (case evict_closed, this case with ``K`` held on the entry's crossing by a raised
+       latency), passing
    * - 4
      - medium
      - The crossing toggle and the ``bcr`` event had separate synchronizers and could reach the core one
@@ -170,7 +186,8 @@ A second reading of the plan found six more cases, none of them run at the time.
        off by one for the whole epoch.
      - The crossing step and ``bcr`` travel as one 2-bit Gray state, forward for a crossing and backward
        for a crossing with ``bcr``, so the two can never be seen in the wrong order.
-     - testbench run dr6 (``bcr`` at several phases), clock-domain crossing check of the sign-off
+     - run bcr (case bcr, a ``bcr`` in each of the five beats of a frame), passing. The clock-domain
+       crossing check of the sign-off is not run yet
    * - 5
      - medium
      - Raising ``window_latency`` in traffic reopened closed crossings. A delayed hit next to a cluster
@@ -179,12 +196,13 @@ A second reading of the plan found six more cases, none of them run at the time.
      - The newest closed crossing is a register that only advances. After a raise, closes pause until the
        crossing count minus the new latency catches up, and lateness is always judged against that
        register.
-     - testbench run latency (``window_latency`` raised and lowered in traffic)
+     - run window (case latency, ``window_latency`` raised and lowered in traffic with hits up to 30
+       crossings late), passing
    * - 6
      - high
      - A core soft reset, which every BIST run needs, cleared the core's crossing count. Until the next
        ``bcr`` most hits were judged late or placed in the wrong window.
      - The core side of the timebase (synchronizer, crossing count and epoch base) is reset by ``rst_n``
        only and keeps counting through a core soft reset and through BIST.
-     - testbench run resets (core soft reset in traffic, then traffic without ``bcr``), testbench run bist
-       (traffic after BIST)
+     - run resets (core soft reset in traffic, then the first frame and more traffic without ``bcr``) and
+       run bist (traffic after BIST without ``bcr``), passing
