@@ -715,21 +715,37 @@ module fcls_labeler
   assign ct_last8 = out_last8;
   assign ct_b8 = out_b8;
 
-  // label file writes
+  // Label file writes. A reservation is registered first and written in the next cycle, which keeps the
+  // admission decision away from the label file, and the offer leaves that label out meanwhile.
   logic                   release_unused;
+  logic                   reserved;
+  logic [LABEL_W-1:0]     reserved_label;
+  logic [7:0]             reserved_e8;
   logic [LIVE_LABELS-1:0] reserve_bit;
   logic [LIVE_LABELS-1:0] unused_bit;
 
   assign release_unused = lk_valid & lk_ready & ~lk_token & lk_first & ~lk_new;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reserved <= 1'b0;
+      reserved_label <= '0;
+      reserved_e8 <= '0;
+    end else begin
+      reserved <= reserve;
+      reserved_label <= reserve_label;
+      reserved_e8 <= reserve_e8;
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < LIVE_LABELS; i++) begin
-      reserve_bit[i] = reserve & (reserve_label == LABEL_W'(i));
+      reserve_bit[i] = reserved & (reserved_label == LABEL_W'(i));
       unused_bit[i] = release_unused & (lk_hit.label == LABEL_W'(i));
     end
   end
 
-  // Reserve wins over every other write. The offered label is never live, so a join or release cannot
+  // Reserve wins over every other write. The reserved label is not live, so a join or release cannot
   // reach it, and a label released in this cycle is offered no earlier than two cycles later.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -742,7 +758,7 @@ module fcls_labeler
         if (reserve_bit[i]) begin
           parent[i] <= LABEL_W'(i);
           live[i] <= 1'b1;
-          last[i] <= reserve_e8;
+          last[i] <= reserved_e8;
         end else begin
           if (pass_fire && !pass_release && joins[i]) begin
             parent[i] <= smaller_root;
@@ -761,9 +777,12 @@ module fcls_labeler
     end
   end
 
-  // lowest free label offer, excluding the one taken in this cycle
+  // Lowest free label offer. Both picks, with and without the label on offer now, are made from registers
+  // alone, so a reservation late in the cycle only selects between them.
   logic [SLOTS-1:0] free_set;
+  logic [SLOTS-1:0] free_rest;
   logic [LABEL_W:0] free_pick;
+  logic [LABEL_W:0] free_rest_pick;
 
   always_comb begin
     free_set = '0;
@@ -772,12 +791,17 @@ module fcls_labeler
     end
   end
 
+  assign free_rest = free_set & ~label_bit(free_label);
   assign free_pick = lowest_label(free_set);
+  assign free_rest_pick = lowest_label(free_rest);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       free_valid <= 1'b0;
       free_label <= '0;
+    end else if (reserve) begin
+      free_valid <= free_rest_pick[LABEL_W];
+      free_label <= free_rest_pick[LABEL_W-1:0];
     end else begin
       free_valid <= free_pick[LABEL_W];
       free_label <= free_pick[LABEL_W-1:0];

@@ -211,7 +211,8 @@ module fcls_remap
   assign close_ack = take_token;
   assign reserve = take_hit;
   assign reserve_label = free_label;
-  assign reserve_e8 = map_ext[7:0];
+  // E[7:0] is the stamp moved into the current epoch, which needs no crossing count
+  assign reserve_e8 = epoch_base[7:0] + stamp;
 
   // output queue
   assign queue_push = take_token | take_hit;
