@@ -69,7 +69,11 @@ pass). We tried the two repair settings that bear on this, each once, on the sam
      - 73,230
 
 The flow now repairs with a 0.15 ns margin. It costs 33 cells and about 350 um² here, and it leaves the room
-that the clock tree and the wiring will take. Trial-04 is the full run with it.
+that the clock tree and the wiring will take. Trial-04 ran the whole flow again from synthesis on the same
+RTL with the new margin, and came out exactly as trial-03b (+0.084 ns, 73,230 cells, global placement
+unchanged at -0.550 ns), so the flow repeats from a clean build at 8 threads. Its worst path then ran from
+``u_core.crossing[1]`` to the lookup's ``ev_valid[19]`` (31 levels, +0.084 ns), the window test of the
+eviction buffer, with the window latency group next at +0.088 ns.
 
 Not checked
 -----------

@@ -1,0 +1,130 @@
+Runs
+====
+
+Every run of the flow is listed here, and each run that decided something has a record of its own. A run
+is named by a short id, and every figure in these records names the run it comes from. The runs take the
+RTL of the commit given, exported with ``git archive`` into the build folder and passed to make as
+``RTL_FILES``, so that edits in progress never reach them. Thread counts are pinned (8 unless a note says
+4), and a stage is redone only when the hash of its inputs changes.
+
+The table gives the slow-corner setup slack (WNS and TNS) with scan flip-flops, the RTL's clock gate, 5%
+OCV and 3% uncertainty at ideal clocks, hold at the fast corner after hold repair, global-route overflow,
+DRC markers, and the standard-cell area of the last database. A stage that was not reached reads "n/a".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 9 16 9 9 9 8 6 12
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um²)
+   * - synth-01
+     - 20a43d9
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 991,089 [#logic]_
+   * - trial-01
+     - 20a43d9
+     - global placement
+     - -0.385
+     - -9.560
+     - n/a
+     - n/a
+     - n/a
+     - 1,124,663 [#floorplan]_
+   * - trial-02
+     - 3b1a2ea
+     - detailed placement
+     - +0.054
+     - 0
+     - +0.046
+     - n/a
+     - n/a
+     - 1,038,445
+   * - trial-03
+     - e2652be
+     - detailed placement
+     - -0.064
+     - -0.064
+     - +0.045
+     - n/a
+     - n/a
+     - 1,112,866
+   * - trial-03a
+     - e2652be
+     - detailed placement [#repair]_
+     - -0.012
+     - -0.012
+     - +0.045
+     - n/a
+     - n/a
+     - 1,112,871
+   * - trial-03b
+     - e2652be
+     - detailed placement [#repair]_
+     - +0.084
+     - 0
+     - +0.045
+     - n/a
+     - n/a
+     - 1,113,221
+   * - trial-04
+     - e2652be
+     - detailed placement
+     - +0.084
+     - 0
+     - +0.045
+     - n/a
+     - n/a
+     - 1,113,221
+   * - trial-05
+     - a8d5e0b
+     - detailed placement
+     - +0.048
+     - 0
+     - +0.049
+     - n/a
+     - n/a
+     - 1,111,652
+   * - trial-05a
+     - a8d5e0b
+     - detailed placement [#repair5]_
+     - +0.048
+     - 0
+     - +0.049
+     - n/a
+     - n/a
+     - 1,111,652
+
+.. [#logic] Logic area of the synthesized netlist, without ABC's buffers, ties, pads and SRAMs.
+.. [#floorplan] Standard-cell area at the floorplan, scan flip-flops in, since the placed database of this
+   run was not kept.
+.. [#repair] Detailed placement and repair only, on the scan database of trial-03, at 4 threads.
+.. [#repair5] Detailed placement and repair only, on the scan database of trial-05, at 4 threads.
+
+.. list-table:: Records
+   :header-rows: 1
+
+   * - Run
+     - Record
+   * - trial-01
+     - trial-01: core supply pads joined to the ring
+   * - trial-02
+     - trial-02: placed timing of the 64-label design
+   * - trial-03, trial-03a, trial-03b, trial-04
+     - trial-03: repair margin
+   * - trial-05, trial-05a
+     - trial-05: placed timing of the RTL at a8d5e0b
+
+The synthesis of synth-01 is the one that trial-01 placed, and ``synth-01/cells_live_labels_128.txt``
+holds its cell counts.
