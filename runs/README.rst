@@ -105,12 +105,32 @@ DRC markers, and the standard-cell area of the last database. A stage that was n
      - n/a
      - n/a
      - 1,111,652
+   * - trial-06
+     - 4b6a5be
+     - detailed placement
+     - -0.084
+     - -0.364
+     - +0.049
+     - n/a
+     - n/a
+     - 1,100,098
+   * - trial-06a
+     - 4b6a5be
+     - stopped in repair_design [#gain]_
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 .. [#logic] Logic area of the synthesized netlist, without ABC's buffers, ties, pads and SRAMs.
 .. [#floorplan] Standard-cell area at the floorplan, scan flip-flops in, since the placed database of this
    run was not kept.
 .. [#repair] Detailed placement and repair only, on the scan database of trial-03, at 4 threads.
 .. [#repair5] Detailed placement and repair only, on the scan database of trial-05, at 4 threads.
+.. [#gain] Detailed placement only, on the scan database of trial-06, at 4 threads, with gain-based
+   buffering, which stopped with EST-0104.
 
 .. list-table:: Records
    :header-rows: 1
@@ -125,6 +145,8 @@ DRC markers, and the standard-cell area of the last database. A stage that was n
      - trial-03: repair margin
    * - trial-05, trial-05a
      - trial-05: placed timing of the RTL at a8d5e0b
+   * - trial-06, trial-06a
+     - trial-06: placed timing of the RTL at 4b6a5be
 
 The synthesis of synth-01 is the one that trial-01 placed, and ``synth-01/cells_live_labels_128.txt``
 holds its cell counts.
