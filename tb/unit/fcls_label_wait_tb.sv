@@ -33,9 +33,11 @@ module fcls_label_wait_tb;
   logic [EXT_W-1:0] closed = EXT_W'(START - LATENCY);
   logic [EXT_W-1:0] window_gap;
   logic close_req;
+  logic close_more;
   logic close_ack;
   assign window_gap = crossing - EXT_W'(LATENCY) - closed;
   assign close_req = window_gap != '0 && !window_gap[EXT_W-1];
+  assign close_more = window_gap >= EXT_W'(2) && window_gap <= EXT_W'(31);
 
   // admission and labeler
   logic free_valid;
@@ -87,6 +89,7 @@ module fcls_label_wait_tb;
     .epoch_base('0),
     .closed(closed),
     .close_req(close_req),
+    .close_more(close_more),
     .close_t(closed + EXT_W'(1)),
     .close_b8(8'd0),
     .close_ack(close_ack),
@@ -155,10 +158,51 @@ module fcls_label_wait_tb;
   int last_wait_cycle = -10;
   int completes = 0;
   int table_hits = 0;
-  bit live [LIVE_LABELS];
-  bit completed [int];
+  int early_reuses = 0;
 
-  initial foreach (live[i]) live[i] = 1'b0;
+  // A label is live from its reservation until the labeler releases it, which the label file shows as live
+  // falling with gen toggled. Its completion may still be on the way to the table then, and the label may be
+  // reserved again on the other page, so the pages owed by completions and hits are queued per label.
+  bit live [LIVE_LABELS];
+  bit due [LIVE_LABELS];
+  bit page [LIVE_LABELS];
+  logic [7:0] label_e8 [LIVE_LABELS];
+  bit complete_pages [LIVE_LABELS][$];
+  bit hit_pages [LIVE_LABELS][$];
+  logic [LIVE_LABELS-1:0] file_live_seen = '0;
+  logic [LIVE_LABELS-1:0] file_gen_seen = '0;
+
+  initial begin
+    foreach (live[i]) begin
+      live[i] = 1'b0;
+      due[i] = 1'b0;
+      page[i] = 1'b0;
+      label_e8[i] = '0;
+    end
+  end
+
+  // label file as the labeler holds it
+  function void follow_label_file();
+    for (int i = 0; i < LIVE_LABELS; i++) begin
+      if (!file_live_seen[i] && u_labeler.live[i]) begin
+        if (!live[i]) fail($sformatf("label %0d made live without a reservation", i));
+        if (int'(u_labeler.parent[i]) != i) fail($sformatf("reserved label %0d has parent %0d", i, u_labeler.parent[i]));
+        if (u_labeler.last[i] != label_e8[i]) fail($sformatf("reserved label %0d has last %0d, reserved with %0d",
+                                                            i, u_labeler.last[i], label_e8[i]));
+      end
+      if (file_live_seen[i] && !u_labeler.live[i]) begin
+        if (u_labeler.gen[i] == file_gen_seen[i]) fail($sformatf("label %0d freed without a gen toggle", i));
+        if (!live[i]) fail($sformatf("label %0d released while free", i));
+        else if (!due[i]) fail($sformatf("label %0d released before a token that completes it", i));
+        complete_pages[i].push_back(page[i]);
+        page[i] = ~page[i];
+        live[i] = 1'b0;
+        due[i] = 1'b0;
+      end
+    end
+    file_live_seen = u_labeler.live;
+    file_gen_seen = u_labeler.gen;
+  endfunction
 
   always @(posedge clk) begin
     cycle++;
@@ -171,6 +215,7 @@ module fcls_label_wait_tb;
     if (close_ack) closed <= closed + EXT_W'(1);
 
     if (rst_n) begin
+      follow_label_file();
       if (ev_hit_taken) taken++;
       if (ev_late) late++;
       if (ev_label_wait) begin
@@ -180,7 +225,16 @@ module fcls_label_wait_tb;
       if (reserve) begin
         if (int'(reserve_label) >= LIVE_LABELS) fail($sformatf("label %0d reserved, beyond LIVE_LABELS", reserve_label));
         else if (live[reserve_label]) fail($sformatf("label %0d reserved while live", reserve_label));
-        else live[reserve_label] = 1'b1;
+        else begin
+          live[reserve_label] = 1'b1;
+          label_e8[reserve_label] = reserve_e8;
+          hit_pages[reserve_label].push_back(page[reserve_label]);
+          if (complete_pages[reserve_label].size() != 0) early_reuses++;
+        end
+      end
+      if (adm_valid && !adm_token && adm_hit.ext[7:0] != label_e8[adm_hit.label]) begin
+        fail($sformatf("hit of label %0d at crossing %0d, label reserved with %0d", adm_hit.label,
+                       adm_hit.ext, label_e8[adm_hit.label]));
       end
       if (adm_valid) begin
         token_queue.push_back(adm_token);
@@ -194,15 +248,31 @@ module fcls_label_wait_tb;
       if (ct_valid) begin
         if (ct_op == OP_COMPLETE) begin
           completes++;
-          if (int'(ct_dst) < LIVE_LABELS) live[ct_dst] = 1'b0;
+          if (int'(ct_dst) >= LIVE_LABELS || complete_pages[ct_dst].size() == 0) begin
+            fail($sformatf("completion of label %0d, which was not released", ct_dst));
+          end else if (ct_dst_gen != complete_pages[ct_dst].pop_front()) begin
+            fail($sformatf("completion of label %0d on the page it was reused on", ct_dst));
+          end
         end else if (ct_op == OP_HIT) begin
           table_hits++;
           if (!ct_new) fail($sformatf("hit of label %0d reaches the table as not new", ct_hit.label));
+          if (int'(ct_dst) >= LIVE_LABELS || hit_pages[ct_dst].size() == 0) begin
+            fail($sformatf("hit of label %0d, which was not reserved", ct_dst));
+          end else if (ct_dst_gen != hit_pages[ct_dst].pop_front()) begin
+            fail($sformatf("hit of label %0d on the page of its previous use", ct_dst));
+          end
         end else begin
           fail("merge of hits that have no neighbours");
         end
       end
       if (lk_valid && lk_ready) begin
+        if (lk_token) begin
+          for (int i = 0; i < LIVE_LABELS; i++) begin
+            logic [7:0] age;
+            age = lk_close_t[7:0] - 8'd1 - label_e8[i];
+            if (live[i] && !age[7]) due[i] = 1'b1;
+          end
+        end
         void'(token_queue.pop_front());
         void'(hit_queue.pop_front());
         void'(close_queue.pop_front());
@@ -347,6 +417,7 @@ module fcls_label_wait_tb;
 
     $display("label wait: %0d labels, %0d hits taken, %0d late, %0d label waits, %0d tokens, %0d completions",
              LIVE_LABELS, taken, late, waits, tokens, completes);
+    $display("label wait: %0d labels reserved again before their completion reached the table", early_reuses);
     if (errors == 0) $display("UNIT PASS");
     else $fatal(1, "%0d checks failed", errors);
     $finish;

@@ -7,7 +7,7 @@ out=${UNIT_OUT:-$root/build/unit}
 mkdir -p "$out"
 
 for bench in fcls_label_wait_tb; do
-  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module "$bench" \
+  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wwarn-PINMISSING -Werror-PINMISSING --top-module "$bench" \
     --Mdir "$out/$bench" -o "$bench" \
     "$root/rtl/fcls_pkg.sv" "$root/rtl/fcls_remap.sv" "$root/rtl/fcls_labeler.sv" \
     "$root/tb/unit/$bench.sv" > "$out/$bench.build.log" 2>&1 || { tail -30 "$out/$bench.build.log"; exit 1; }
