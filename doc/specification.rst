@@ -185,6 +185,10 @@ so ``E`` is the latest crossing, not later than ``C``, whose number in the curre
 stamped before a ``bcr`` that reaches admission after the core has seen the ``bcr`` is mapped into the new
 epoch like any other.
 
+The low byte needs no crossing count, because ``E[7:0] = (B[7:0] + s) mod 256``, and admission hands this
+byte to the labeler with the hit's label reservation. In the example it is ``(132 + 95) mod 256 = 227``,
+the low byte of 995.
+
 Window close
 ------------
 
@@ -362,11 +366,16 @@ smallest label.
 Reservation and release
 -----------------------
 
-The labeler offers the lowest free label. Admission takes it for a hit together with the hit's
-``E[7:0]``, which makes the label live with ``parent`` pointing to itself and ``last = E[7:0]``. If the hit
-turns out to have a neighbour, the labeler returns the label to the free pool when it takes the hit's
-first beat. The offer is registered from the label file, so a label released in one cycle is offered two
-cycles later at the earliest, and a reservation and a release never meet on one label.
+The labeler offers the lowest free label. Admission takes the offered label for a hit together with the
+hit's ``E[7:0]``. The labeler registers the reservation and writes it into the label file in the next
+cycle, which makes the label live with ``parent`` pointing to itself and ``last = E[7:0]``. The offer
+leaves that label out in the cycle of the write, so it is never offered twice. If the hit turns out to have
+a neighbour, the labeler returns the label to the free pool when it takes the hit's first beat.
+
+The offer is a register, picked from the label file twice in every cycle, once with the label now on offer
+and once without it. A reservation selects the second pick, so the admission decision only drives a
+select and never reaches the label file. A label released in one cycle is offered two cycles later at the
+earliest, and a reservation and a release never meet on one label.
 
 Labeler pass
 ------------
@@ -387,27 +396,36 @@ Completion
 
 A close token for crossing ``T`` reaches the labeler behind every hit admitted before it. Every live root
 ``r`` with ``(T[7:0] - 1 - last[r]) mod 256 < 128`` is complete, and the labeler takes this set in the cycle
-the token stands in its beat register. It waits only for passes that fired before the previous token,
-because their hits may lie in crossing ``T - 1``, until their last crossing is written. Hits admitted after
-the previous token have crossings of ``T`` or later, so their roots are not complete. The set leaves out the
-roots of a pass still waiting in the pass register and every root that a fired pass has touched while its
-last crossing is still on the way.
+the token stands in its beat register, unless it has to wait. The token waits in three cases:
 
-The labeler releases the complete roots one per cycle, lowest label first, the first one in the token's
-own cycle. For each it sends the cluster table a completion carrying ``r``, ``gen[r]``, ``last[r]`` and the
-token's ``B[7:0]``, and it releases every live label whose parent is ``r`` (``live := 0``, ``gen``
-toggled). The completion waits in a register of its own for the cluster table, so later beats go on
-meanwhile. A completion may pass hit operations that are still in the labeler's root stage, because none
-of them belongs to a complete root.
+* the releases of the previous token are still being taken,
+* a hit pass that was already waiting in the pass register when the previous token took its set has not
+  fired yet,
+* a pass that fired before the previous token, and whose hit lies in crossing ``T - 1`` or earlier, has
+  not yet written its last crossing.
+
+Hits admitted after the previous token have crossings of ``T`` or later, so their roots are not complete
+and the token does not wait for their passes. The set leaves out the roots of a pass still waiting in the
+pass register and every root that a fired pass has touched while its last crossing is still on the way.
+
+The labeler releases the complete roots one per cycle, lowest label first. The first one is taken in the
+token's own cycle when the pass register is free or its pass fires in that cycle, and otherwise from the
+next cycle on, as soon as the pass register is free. For each root it releases every live label whose
+parent is ``r`` (``live := 0``, ``gen`` toggled) and sends the cluster table a completion carrying ``r``,
+``gen[r]`` as it was before the release, ``last[r]`` and the token's ``B[7:0]``. The completion waits in a
+register of its own for the cluster table, so later beats go on meanwhile. A completion may pass hit
+operations that are still in the labeler's root stage, because none of them belongs to a complete root.
 
 Tokens close one crossing at a time and a late hit cannot extend a cluster, so the roots completed by the
 token for ``T`` have their newest hit in crossing ``T - 1`` exactly. Records therefore leave in the order of
 their last crossing, and records with the same last crossing leave in label order, which the interface
-leaves free. A merge and a completion can never meet on one label, because completion runs only when the
-token arrives, after every earlier hit's passes.
+leaves free. A merge and a completion can never meet on one label. A token takes no root that a pass of an
+earlier hit still has to touch, and a hit admitted after the token cannot reach a complete root, because
+its neighbours lie in crossing ``T`` or later.
 
-The ``gen`` bit selects the cluster table page, so a released label can be reused while its old entry is
-still waiting for the emitter.
+The ``gen`` bit selects the cluster table page, so a released label can be reused while its completion is
+still in the labeler's completion register or its old entry still waits for the emitter. The new cluster
+then grows on the other page.
 
 Label budget
 ------------
