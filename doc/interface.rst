@@ -561,11 +561,11 @@ outcome.
    * - ``core_reset`` cleared while BIST runs
      - the core datapath stays in reset until BIST is done, then starts its row buffer clear
    * - merge and completion on one label
-     - cannot happen, completion runs only when the close token reaches the labeler, after every earlier
-       hit's passes
+     - cannot happen, a close token takes no root that a pass of an earlier hit still has to touch, and a
+       hit admitted after the token cannot reach a complete root
    * - reservation and release of one label
-     - cannot happen, a label is offered only while free and a released label is offered from the next
-       cycle on
+     - cannot happen, a label is offered only while free and a released label is offered two cycles later
+       at the earliest
    * - hit waiting for a free label while a close is due
      - the close goes first, then the waiting hit is judged against the new closed crossing
    * - hit and close in the same cycle
