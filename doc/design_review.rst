@@ -156,9 +156,10 @@ A second reading of the plan found six more cases, none of them run at the time.
        is then judged against the new closed crossing. The window latency is limited to 31 crossings.
      - From the pins the labels cannot run out with 64 of them: run labels (isolated hits at full rate
        and latency 31) passes with ``label_waits`` 0. Exhaustion with a close due is the subject of the
-       unit testbench, which fails at commit a8d5e0b with 8 failed checks, among them a label reserved
-       while live, a waiting hit not dropped as late after its crossing closed, and admission still busy
-       after 1,000 cycles
+       unit testbench, which passes at commit 4b6a5be and also at a8d5e0b (64 labels, 97 hits taken, 1
+       late, 90 label waits, 10 tokens, 96 completions). Its 8 failed checks at a8d5e0b came from the
+       testbench itself, which freed a label when its completion reached the cluster table instead of at
+       the labeler's release
    * - 2
      - high
      - A 16-entry eviction buffer filled once evicted entries stayed open for 60 crossings, far below the
