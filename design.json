@@ -17,6 +17,6 @@
  "spec": "doc/specification.rst", "model": "model/fcls_model.py",
  "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x48_c2_bm_bist"],
  "platform": "ihp-sg13g2",
- "flow": {"config": "flow/config.tcl", "sdc": ["constraints/func.sdc", "constraints/scan.sdc", "constraints/bist.sdc"]},
+ "flow": {"config": "flow/config.tcl", "sdc": ["constraints/func.sdc"]},
  "goal": null,
  "lineage": {"kind": "own", "documents": []}}

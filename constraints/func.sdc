@@ -77,24 +77,33 @@ set reset_clears [get_pins {*reset*.first_stage*/RESET_B *reset*.second_stage*/R
 # A reset synchronizer's clear comes from rst_n, a soft reset register on clk_core or the reset of a
 # FIFO's other side, asynchronous by design, so only its release time is bounded.
 set_max_delay 7.5 -ignore_clock_latency -to $reset_clears
-# The clear's release is resolved by the synchronizer itself, so it has no removal check.
-set_false_path -hold -to $reset_clears
+# The clear's release is resolved by the synchronizer itself, so a clear from the other clock has no
+# removal check. A clear from a register of the synchronizer's own clock keeps its check. Synthesis
+# merges equal synchronizers, so the FIFOs' cross resets stand under the names of the first
+# receiver's FIFO writer reset (clk_port) and its core-side reset (clk_core).
+set port_clears [get_pins {*u_chip_port_reset_sync.*_stage*/RESET_B *u_port_reset_sync.*_stage*/RESET_B *g_rx*u_wr_reset.*_stage*/RESET_B}]
+set core_clears [get_pins {*u_chip_reset_sync.*_stage*/RESET_B *u_core_reset_sync.*_stage*/RESET_B *u_core_side_reset.*_stage*/RESET_B}]
+set_false_path -hold -from [get_clocks clk_core] -to $port_clears
+set_false_path -hold -from [get_clocks clk_port] -to $core_clears
 
-# FIFO words
-set fifo_words [get_cells {*.storage*}]
+# FIFO words: the receivers' written on clk_port and read on clk_core, the emitter's the other way
+set rx_fifo_words [get_cells {*g_rx*.storage*}]
+set emitter_fifo_words [get_cells {*u_emitter*.storage*}]
 # A FIFO word is written at least two reader cycles before the reader's synchronized Gray pointer
 # shows it, so the path from the storage to the reader has a one core period bound.
-set_max_delay 7.5 -ignore_clock_latency -from $fifo_words
+set_max_delay 7.5 -ignore_clock_latency -from $rx_fifo_words -to [get_clocks clk_core]
+set_max_delay 7.5 -ignore_clock_latency -from $emitter_fifo_words -to [get_clocks clk_port]
 # The word is stable when the reader takes it, so there is no hold check across the clocks.
-set_false_path -hold -from $fifo_words
+set_false_path -hold -from $rx_fifo_words -to [get_clocks clk_core]
+set_false_path -hold -from $emitter_fifo_words -to [get_clocks clk_port]
 
 # SPI request words
 set spi_requests [get_cells {u_core.u_spi.*write_addr* u_core.u_spi.*write_data* u_core.u_spi.*read_addr*}]
 # Address and data of a request are held on spi_sclk until the next request, and the core reads them
 # only after the request toggle has passed its synchronizer, so the path has a one core period bound.
-set_max_delay 7.5 -ignore_clock_latency -from $spi_requests
+set_max_delay 7.5 -ignore_clock_latency -from $spi_requests -to [get_clocks clk_core]
 # The words are stable when the core reads them, so there is no hold check across the clocks.
-set_false_path -hold -from $spi_requests
+set_false_path -hold -from $spi_requests -to [get_clocks clk_core]
 
 # SPI read word
 set spi_read_word [get_cells {u_core.u_spi.*read_data*}]
