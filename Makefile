@@ -21,7 +21,7 @@ SETTINGS := pdk=$(PDK_ROOT) sdc=$(FLOW_SDC) $(shell yosys -V) openroad=$(shell o
 export STAMP_SETTINGS := $(SETTINGS)
 
 .PHONY: all synth floorplan pads macros grid place_global scan place image check-floorplan \
-  check-floorplan-fault ci-flow unit clean FORCE
+  check-floorplan-fault ci-flow unit ci clean FORCE
 all: place image
 
 # stamp of a stage: $(1) stage, $(2) inputs
@@ -84,12 +84,13 @@ $(OUT)/4_place.png: $(OUT)/4_place_image.sha256
 image: $(OUT)/4_place.png
 
 # floorplan and scan targets of the placed design
-check-floorplan: $(OUT)/4_place.odb
-	CHECK_DB=$(OUT)/4_place.odb $(OPENROAD) flow/check_floorplan.tcl
+CHECK_STAGE ?= 4_place
+check-floorplan: $(OUT)/$(CHECK_STAGE).odb
+	CHECK_DB=$(OUT)/$(CHECK_STAGE).odb $(OPENROAD) flow/check_floorplan.tcl
 
 # the same check on a copy with one macro turned R180 must fail
-check-floorplan-fault: $(OUT)/4_place.odb
-	$(OPENROAD) flow/rotate_macro.tcl > $(OUT)/fault_rotated.log 2>&1
+check-floorplan-fault: $(OUT)/$(CHECK_STAGE).odb
+	CHECK_STAGE=$(CHECK_STAGE) $(OPENROAD) flow/rotate_macro.tcl > $(OUT)/fault_rotated.log 2>&1
 	if CHECK_DB=$(OUT)/fault_rotated.odb $(OPENROAD) flow/check_floorplan.tcl > $(OUT)/fault_check.log 2>&1; then \
 	  echo "check-floorplan passed a macro in R180"; exit 1; fi
 	grep "FAIL macro_orientation_channels.*R180" $(OUT)/fault_check.log
@@ -101,6 +102,18 @@ ci-flow: $(OUT)/3_1_place_global.odb
 # unit testbenches of single blocks
 unit:
 	tb/unit/run.sh
+
+# the test command: model, unit benches, the chip bench with its mutants, the flow through global
+# placement and scan stitching, the early sign-off on that database, and the floorplan check
+CI_OUT := build/ci
+ci:
+	python3 -m unittest discover -s model
+	$(MAKE) unit
+	signoff run signoff/fcls_chip.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/function
+	$(MAKE) ci-flow $(OUT)/3_2_scan.odb
+	signoff run signoff/fcls_chip.toml --early $(OUT)/3_2_scan.odb -j $(THREADS) --out $(CI_OUT)/early
+	$(MAKE) check-floorplan check-floorplan-fault CHECK_STAGE=3_2_scan
+	@echo "6 passed, 0 failed"
 
 clean:
 	rm -rf $(OUT)

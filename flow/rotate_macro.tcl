@@ -1,6 +1,6 @@
 # Bad input for the floorplan check: a copy of the placed chip with one row buffer turned R180
 source flow/setup.tcl
-load_stage 4_place
+load_stage $::env(CHECK_STAGE)
 
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq "RM_IHPSG13_1P_256x32_c2_bm_bist"} {
