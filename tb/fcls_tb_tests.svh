@@ -106,6 +106,7 @@
       realtime clear_end;
       realtime read_start;
       logic [31:0] busy;
+      logic [31:0] previous;
       int elapsed;
       logic [31:0] config_value;
       int addresses[8] = '{'h0C, 'h0D, 'h10, 'h20, 'h3F, 'h40, 'h55, 'h7F};
@@ -219,6 +220,18 @@
       elapsed = int'((read_start + 795.0 - (clear_end - 155.0)) / PORT_PERIOD);
       check(busy + 4 >= elapsed && busy <= 2 * elapsed + 4,
             $sformatf("BUSY_CYCLES %0d over %0d idle crossings after counter_clear", busy, elapsed));
+
+      // more idle reads at shifting distances, each within the same bounds and none below the one before
+      previous = busy;
+      for (int i = 0; i < 6; i++) begin
+        wait_crossings(i + 1);
+        reg_read(ADDR_BUSY_CYCLES, busy);
+        elapsed = int'((frame_started + 795.0 - (clear_end - 155.0)) / PORT_PERIOD);
+        check(busy >= previous && busy + 4 >= elapsed && busy <= 2 * elapsed + 4,
+              $sformatf("BUSY_CYCLES %0d over %0d idle crossings after counter_clear, %0d at the read before",
+                        busy, elapsed, previous));
+        previous = busy;
+      end
       wait_quiet(5);
       check_value("records sent after the counters", records.size(), 40);
     endtask
