@@ -894,7 +894,7 @@ module fcls_tb;
       case (name)
         "workload": return 400.0;
         "spi": return 1200.0;
-        "resets": return 1200.0;
+        "resets": return 1500.0;
         "reset_min": return 2400.0;
         "bist": return 800.0;
         "shapes": return 600.0;

@@ -236,6 +236,92 @@
       check_value("records sent after the counters", records.size(), 40);
     endtask
 
+    // time from the close of a lone hit's window to its tx_frame, at one phase of the core clock against
+    // clk_port (the two clocks repeat every three crossings)
+    task lone_record_latency(int phase, string what, output realtime latency);
+      logic [127:0] slot;
+      int at_edge;
+      int first;
+      latency = -1.0;
+      wait_quiet(5);
+      do wait_frame(); while ((frame_crossing + 5) % 3 != phase);
+      at_edge = frame_crossing + 5;
+      slot = IDLE_SLOT;
+      add_isolated(slot, 0, at_edge, 1'b1);
+      first = records.size();
+      slot_queue.push_back(slot);
+      wait_records(first + 1, window_latency + 40, what);
+      if (records.size() <= first) return;
+      latency = record_times[first] - edge_time(at_edge + 1 + window_latency);
+      compare_exact(what, first);
+    endtask
+
+    // The port domain leaves rst_n at the second clk_port edge after rst_n rises and its Gray state first
+    // steps at the third, so the chip counts as if bcr had been high at the second edge. A lone record then
+    // leaves at the same point of its window as after a real bcr, to the clk_port edge.
+    task reset_count();
+      realtime reference[3];
+      realtime latency;
+      int release_edge;
+      for (int phase = 0; phase < 3; phase++)
+        lone_record_latency(phase, "record timing after bcr", reference[phase]);
+      hold_driver();
+      set_rst_n(1'b0);
+      epoch_valid = 1'b0;
+      window_latency = 16;
+      wait_crossings(8);
+      release_edge = crossing + 2;
+      set_rst_n(1'b1, edge_time(release_edge) + PORT_PERIOD / 2.0);
+      epoch_base = release_edge + 2;
+      epoch_valid = 1'b1;
+      bcr_edges.push_back(epoch_base);
+      release_driver();
+      wait_core_ready("count after rst_n");
+      for (int phase = 0; phase < 3; phase++) begin
+        lone_record_latency(phase, "record timing after rst_n", latency);
+        check(latency > reference[phase] - PORT_PERIOD / 2.0 && latency < reference[phase] + PORT_PERIOD / 2.0,
+              $sformatf("count after rst_n: record %0.1f ns after its close, %0.1f ns after a bcr at phase %0d",
+                        latency, reference[phase], phase));
+      end
+    endtask
+
+    // Port 2 alone during the row buffer clear after a core soft reset. Its buffer holds eight hits, so of
+    // ten the ninth and tenth are lost and the first eight leave as records once the clear is done. The
+    // clear takes about 77 crossings and the ten frames 50, and the stamp is 60 crossings after the write
+    // lands, so at latency 31 the hits are neither ahead of the count nor late when admission takes them.
+    task receiver_overflow();
+      counters_t start_counts;
+      counters_t end_counts;
+      logic [127:0] slot;
+      int first;
+      int stamp_crossing;
+      set_latency(31);
+      wait_quiet(5);
+      read_counters(start_counts);
+      first = records.size();
+      reg_write(ADDR_CONTROL, CONTROL_CORE_RESET);
+      hold_driver();
+      reg_write(ADDR_CONTROL, 32'h0);
+      stamp_crossing = crossing - int'(($realtime - frame_ended + 155.0) / PORT_PERIOD) + 60;
+      for (int s = 0; s < 10; s++) begin
+        slot = IDLE_SLOT;
+        add_isolated(slot, 2, stamp_crossing, s < 8);
+        slot_queue.push_back(slot);
+      end
+      release_driver();
+      wait_core_ready("port 2 overflow");
+      wait_records(first + 8, window_latency + 60, "port 2 overflow");
+      wait_crossings(window_latency + 10);
+      wait_quiet(10);
+      compare_exact("port 2 overflow during the clear", first);
+      read_counters(end_counts);
+      check_value("port 2 overflow: hits taken", end_counts.hits_taken - start_counts.hits_taken, 8);
+      check_value("port 2 overflow: lost hits", end_counts.lost_hits - start_counts.lost_hits, 2);
+      check_value("port 2 overflow: late hits", end_counts.late_hits - start_counts.late_hits, 0);
+      check_value("port 2 overflow: records counted", end_counts.records - start_counts.records, 8);
+      set_latency(16);
+    endtask
+
     // each reset alone, in traffic
 
     task test_resets();
@@ -256,6 +342,8 @@
 
       bring_up(16, "resets");
       isolated_check("before the resets", 20, 4'b1111);
+      reset_count();
+      receiver_overflow();
 
       // rst_n alone: everything starts afresh, C and B count from 0
       first = records.size();
