@@ -123,6 +123,15 @@ DRC markers, and the standard-cell area of the last database. A stage that was n
      - n/a
      - n/a
      - n/a
+   * - trial-07
+     - 4b6a5be
+     - detailed placement
+     - -0.084
+     - -0.364
+     - +0.049
+     - n/a
+     - n/a
+     - 1,100,098
 
 .. [#logic] Logic area of the synthesized netlist, without ABC's buffers, ties, pads and SRAMs.
 .. [#floorplan] Standard-cell area at the floorplan, scan flip-flops in, since the placed database of this
@@ -147,6 +156,10 @@ DRC markers, and the standard-cell area of the last database. A stage that was n
      - trial-05: placed timing of the RTL at a8d5e0b
    * - trial-06, trial-06a
      - trial-06: placed timing of the RTL at 4b6a5be
+   * - trial-07
+     - trial-07: hold exceptions kept between clocks
+   * - synth-02
+     - synth-02: size by unit (hierarchical synthesis, not placed)
 
 The synthesis of synth-01 is the one that trial-01 placed, and ``synth-01/cells_live_labels_128.txt``
 holds its cell counts.
