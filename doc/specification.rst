@@ -888,38 +888,38 @@ about 2.0 mm x 2.5 mm. The runs gave about twice that.
    * - Figure
      - Run synth-01 (128 labels)
      - Run trial-02 (64 labels)
-     - Run trial-03 (64 labels)
+     - Run trial-07 (64 labels)
    * - logic cells, without buffers, ties, pads and macros
      - 68,743
      - 56,675
-     - 61,818
+     - 61,214
    * - flip-flops
      - 9,307
      - 8,220
-     - 8,519
+     - 8,560
    * - standard-cell area at the floorplan, scan flip-flops in
      - not run
      - 954,884 um²
-     - 1,022,904 um²
+     - 1,013,918 um²
    * - core
      - not run
      - 1300.32 x 1871.10 um
-     - 1300.32 x 1969.38 um
+     - 1300.32 x 1954.26 um
    * - die
      - not run
      - 2150 x 2720 um
-     - 2150 x 2810 um
+     - 2150 x 2800 um
 
-Run synth-01 counts after synthesis, the trial runs at the floorplan. Run trial-03 took the RTL at commit
-e2652be, and its core and die are the present outline. The outline
+Run synth-01 counts after synthesis, the trial runs at the floorplan. Run trial-07 took the RTL at commit
+4b6a5be, and its core and die are the present outline. The outline
 follows the cell area, so the floorplan sets it again from every synthesis.
 
-Two units make up most of the difference from the plan. The lookup alone takes about 23,400 cells. Each of
+Two units make up most of the difference from the plan (run synth-02). The lookup alone takes about 23,200 cells. Each of
 its 38 label candidates (six window words and the 32 entries of the eviction buffer) has its own neighbour
 test on column, row and crossing, and the window test of the eviction buffer, the first-label trees and the
 duplicate removal of the output stage come on top. Its issue, collect, merge, compare and output stages
 each hold the six window words or the candidate set in flip-flops, so that every stage fits one 7.5 ns
-cycle. The labeler takes about 11,000 cells at 64 labels. Its label file has a comparator per label on the
+cycle. The labeler takes about 12,600 cells at 64 labels. Its label file has a comparator per label on the
 parent, shared by the join and the release, a completion test per label, and 64-to-1 reads of parent and
 last crossing. All of this grows with LIVE_LABELS, which is why it is 64. The four receivers take
 about 760 cells each, and everything else together less than the labeler.
