@@ -104,7 +104,9 @@ unit:
 	tb/unit/run.sh
 
 # the test command: model, unit benches, the chip bench with its mutants, the flow through global
-# placement and scan stitching, the early sign-off on that database, and the floorplan check
+# placement with its own errors, the early sign-off on the globally placed and stitched database, and
+# the floorplan check on the legalized database, since global placement leaves cells overlapping the
+# keep-out's edge until legalization
 CI_OUT := build/ci
 ci:
 	python3 -m unittest discover -s model
@@ -112,7 +114,7 @@ ci:
 	signoff run signoff/fcls_chip.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/function
 	$(MAKE) ci-flow $(OUT)/3_2_scan.odb
 	signoff run signoff/fcls_chip.toml --early $(OUT)/3_2_scan.odb -j $(THREADS) --out $(CI_OUT)/early
-	$(MAKE) check-floorplan check-floorplan-fault CHECK_STAGE=3_2_scan
+	$(MAKE) check-floorplan check-floorplan-fault
 	@echo "6 passed, 0 failed"
 
 clean:

@@ -83,8 +83,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs, in this order:
    fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an
    unconnected supply;
 5. `signoff run signoff/fcls_chip.toml --early`, on the placed database;
-6. `make check-floorplan` on the placed database, and `make check-floorplan-fault`, which shows that check
-   failing on a copy with one macro turned.
+6. `make check-floorplan` on the detailed placement database (legalized and repaired), and
+   `make check-floorplan-fault`, which shows that check failing on a copy with one macro turned.
 
 `make` builds the chip through detailed placement and draws it. Each stage saves its database in
 `build/flow/` and is redone only when the content of its inputs changes. `THREADS` sets the thread count
