@@ -103,19 +103,22 @@ ci-flow: $(OUT)/3_1_place_global.odb
 unit:
 	tb/unit/run.sh
 
-# the test command: model, unit benches, the chip bench with its mutants, the flow through global
+# the test command: model, the cases regenerated unchanged, unit benches, the chip bench with its mutants, the flow through global
 # placement with its own errors, the early sign-off on the globally placed and stitched database, and
 # the floorplan check on the legalized database, since global placement leaves cells overlapping the
 # keep-out's edge until legalization
 CI_OUT := build/ci
 ci:
 	python3 -m unittest discover -s model
+	mkdir -p $(CI_OUT)
+	python3 model/gen_cases.py > $(CI_OUT)/gen_cases.log
+	test -z "$$(git status --porcelain -- tests/cases)" || { git status --short -- tests/cases; echo "tests/cases differ from their generator"; exit 1; }
 	$(MAKE) unit
 	signoff run signoff/fcls_chip.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/function
 	$(MAKE) ci-flow $(OUT)/3_2_scan.odb
 	signoff run signoff/fcls_chip.toml --early $(OUT)/3_2_scan.odb -j $(THREADS) --out $(CI_OUT)/early
 	$(MAKE) check-floorplan check-floorplan-fault
-	@echo "6 passed, 0 failed"
+	@echo "7 passed, 0 failed"
 
 clean:
 	rm -rf $(OUT)

@@ -75,7 +75,8 @@ There is one sign-off level, `fcls_chip`, so flat timing across a hierarchy does
 
 The test command is `make ci`, which `.ci/run` calls. It runs, in this order:
 
-1. `python3 -m unittest discover -s model`, the reference model's own tests;
+1. `python3 -m unittest discover -s model`, the reference model's own tests, and `python3 model/gen_cases.py`,
+   whose output must equal the committed cases;
 2. `make unit`, the unit testbench of admission and labeler (label exhaustion);
 3. `signoff run signoff/fcls_chip.toml --only lock,design,bench,mutants`, the testbench on the RTL and its
    mutants;
