@@ -3,7 +3,8 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
-THREADS ?= 4
+# runs repeat exactly only at one thread count: every run of the flow uses 8
+THREADS ?= 8
 OUT ?= build/flow
 RTL_FILES ?= rtl/fcls_pkg.sv $(filter-out rtl/fcls_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 export THREADS RTL_FILES

@@ -78,9 +78,12 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 100
 
-# routing: Metal2 and Metal3 carry most of the wiring below the SRAMs' pins, so the router keeps the
-# most room there
-set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# routing: 0.65 on Metal2, 0.5 on Metal3 and 0.15 above had not removed route-02's overflow after 25
+# extra iterations, where 0.3 on every layer left 38 overflows, 37 of them at the rows' east edge
+set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3}
+# global-routing cells are 7.2 um squares from the die's origin (route-02's congestion report): the
+# east edge of the row buffer rows lies on one of their boundaries
+set route_gcell 7.2
 set diode_cell sg13g2_antennanp
 set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -64,8 +64,11 @@ if {2 * $table_w + $macro_channel > $core_x1 - $core_x0} {
 
 # The bands between the row buffer rows reach the rest of the core only at their ends. A channel between
 # the rows and the west edge of the core carries the vertical wiring between the bands, which otherwise
-# overflowed into the pad ring at global routing.
-set bank_x0 [expr {$core_x0 + $macro_channel}]
+# overflowed into the pad ring at global routing. The rows' east edge goes on the next boundary of the
+# global-routing cells, since a cell that the edge cuts kept no horizontal capacity for the traffic out of
+# the bands' east mouths (37 of route-02's 38 overflows).
+set bank_x1 [expr {ceil(($core_x0 + $macro_channel + 2 * $bank_w) / $route_gcell - 1e-6) * $route_gcell}]
+set bank_x0 [expr {$bank_x1 - 2 * $bank_w}]
 
 # lower-left corner on the row and track grid: x on the 0.48 um site, y on a row boundary
 proc snap_x {x} {
@@ -76,6 +79,10 @@ proc snap_y {y} {
   global core_y0 row_height
   return [expr {$core_y0 + floor(($y - $core_y0) / $row_height + 1e-6) * $row_height}]
 }
+if {abs([snap_x $bank_x0] - $bank_x0) > 1e-6} {
+  error "row buffer rows at x [format %.3f $bank_x0] um are off the site grid"
+}
+
 proc put {inst x y orient} {
   place_macro -macro_name [$inst getName] -location [list [snap_x $x] [snap_y $y]] -orientation $orient -exact
   $inst setPlacementStatus FIRM
