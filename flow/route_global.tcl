@@ -51,6 +51,22 @@ foreach {layer adjustment} $route_adjustments {
 global_route -congestion_iterations 100 -congestion_report_file [report_file 5_2_route_global_congestion.rpt] \
   -verbose
 
+# Repair on the global routes. Placement saw straight wires across the SRAM rows, which no wire can take
+# on Metal1 to Metal5, so nets between bands are longer here than the placer estimated (route-02: WNS
+# -10.056 ns, hold -0.591 ns). The repairs run between incremental global routes, which allow no overflow.
+estimate_parasitics -global_routing
+report_summary [report_file 5_2_route_global_before_repair.txt]
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file [report_file 5_2_route_global_congestion_design.rpt]
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file [report_file 5_2_route_global_congestion_timing.rpt]
+
 # antennas
 repair_antennas $diode_cell -iterations 5 -ratio_margin 20
 check_antennas -report_file [report_file 5_2_route_global_antenna.rpt]
