@@ -78,9 +78,7 @@ set cts_cluster_size 8
 set cts_cluster_diameter 60
 set cts_buffer_distance 100
 
-# routing: 0.65 on Metal2, 0.5 on Metal3 and 0.15 above had not removed route-02's overflow after 25
-# extra iterations, where 0.3 on every layer left 38 overflows, 37 of them at the rows' east edge
-set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3}
+# routing (the global-routing adjustments are set in the global routing stage, which alone reads them)
 # global-routing cells are 7.2 um squares from the die's origin (route-02's congestion report): the
 # east edge of the row buffer rows lies on one of their boundaries
 set route_gcell 7.2

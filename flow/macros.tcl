@@ -100,7 +100,12 @@ for {set bank 0} {$bank < 8} {incr bank} {
   set x [expr {$bank_x0 + ($bank % 2) * $bank_w}]
   put [lindex $banks $bank 1] $x $row_y($row) [dict get $row_orient $row]
 }
-put $cluster_table $core_x0 $core_y0 MX
+# The cluster table's east edge cut a global-routing cell 6.08 um deep, which route-03 overflowed (9 of
+# its 10 overflows): the edge goes just past a cell boundary (the table's width is off the site grid by
+# 0.32 um), leaving a sliver of 1.44 um at the core's west edge for filler.
+set table_x0 [expr {ceil(($core_x0 + $table_w) / $route_gcell - 1e-6) * $route_gcell - $table_w}]
+set table_x0 [expr {ceil($table_x0 / $track_x_pitch - 1e-6) * $track_x_pitch}]
+put $cluster_table $table_x0 $core_y0 MX
 put $record_queue [expr {$core_x1 - $table_w}] $core_y0 MX
 
 # the sliver that the row grid leaves between the backs of RB2 RB3 and RB4 RB5 takes no cells

@@ -43,7 +43,9 @@ global_connect
 detailed_placement
 check_placement
 
-# global routing
+# global routing: 0.65 on Metal2, 0.5 on Metal3 and 0.15 above had not removed route-02's overflow
+# after 25 extra iterations, where 0.3 on every layer left 38, 37 of them at the rows' east edge
+set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3}
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -53,19 +55,22 @@ global_route -congestion_iterations 100 -congestion_report_file [report_file 5_2
 
 # Repair on the global routes. Placement saw straight wires across the SRAM rows, which no wire can take
 # on Metal1 to Metal5, so nets between bands are longer here than the placer estimated (route-02: WNS
-# -10.056 ns, hold -0.591 ns). The repairs run between incremental global routes, which allow no overflow.
+# -10.056 ns, hold -0.591 ns). Slew, capacitance and hold are repaired between incremental global routes,
+# which allow no overflow. Setup is not: on route-02's global routes, after repair_design, repair_timing
+# -setup had not finished its first progress step in 20 minutes at WNS -5.844 ns, so the setup misses
+# stand until placement keeps the lookup's logic within its bands.
 estimate_parasitics -global_routing
 report_summary [report_file 5_2_route_global_before_repair.txt]
+write_db [report_file 5_2_route_global_unrepaired.odb]
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file 5_2_route_global_congestion_design.rpt]
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
 detailed_placement
-global_route -end_incremental -congestion_report_file [report_file 5_2_route_global_congestion_timing.rpt]
+global_route -end_incremental -congestion_report_file [report_file 5_2_route_global_congestion_hold.rpt]
 
 # antennas
 repair_antennas $diode_cell -iterations 5 -ratio_margin 20
