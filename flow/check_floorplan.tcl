@@ -209,6 +209,11 @@ foreach inst [$block getInsts] {
     lappend scan_cells $inst
   }
 }
+# Repair puts buffers and, on shift paths, hold delay cells between the stages of a chain.
+proc repeater {master} {
+  return [expr {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]}]
+}
+
 # the next flip-flop or lockup latch of a chain, through repair buffers
 proc next_in_chain {net} {
   foreach iterm [$net getITerms] {
@@ -218,7 +223,7 @@ proc next_in_chain {net} {
     if {$pin eq "SCD" || ($pin eq "D" && [string match sg13g2_dll* $master])} {
       return $inst
     }
-    if {$pin eq "A" && [string match sg13g2_buf_* $master]} {
+    if {$pin eq "A" && [repeater $master]} {
       set found [next_in_chain [[$inst findITerm X] getNet]]
       if {$found ne ""} {
         return $found
@@ -236,7 +241,7 @@ proc buffered_end {net} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "A" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    if {[[$iterm getMTerm] getName] eq "A" && [repeater [[$inst getMaster] getName]]} {
       set found [buffered_end [[$inst findITerm X] getNet]]
       if {$found ne ""} {
         return $found
