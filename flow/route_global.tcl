@@ -54,11 +54,11 @@ global_route -congestion_iterations 100 -congestion_report_file [report_file 5_2
   -verbose
 
 # Repair on the global routes. Placement saw straight wires across the SRAM rows, which no wire can take
-# on Metal1 to Metal5, so nets between bands are longer here than the placer estimated (route-02: WNS
-# -10.056 ns, hold -0.591 ns). Slew, capacitance and hold are repaired between incremental global routes,
-# which allow no overflow. Setup is not: on route-02's global routes, after repair_design, repair_timing
-# -setup had not finished its first progress step in 20 minutes at WNS -5.844 ns, so the setup misses
-# stand until placement keeps the lookup's logic within its bands.
+# on Metal1 to Metal5, so nets between bands are longer here than the placer estimated. Slew, capacitance
+# and fanout are repaired between incremental global routes. Timing is not: with global-route parasitics
+# every inserted cell reroutes its nets at once, and hold repair placed 4 delay cells in 5 minutes with
+# 280 endpoints to go (route-03), while setup repair on route-02's routes had not finished its first step
+# in 20 minutes. Hold and setup are repaired after detailed routing instead, on extracted parasitics.
 estimate_parasitics -global_routing
 report_summary [report_file 5_2_route_global_before_repair.txt]
 write_db [report_file 5_2_route_global_unrepaired.odb]
@@ -66,11 +66,6 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file 5_2_route_global_congestion_design.rpt]
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-detailed_placement
-global_route -end_incremental -congestion_report_file [report_file 5_2_route_global_congestion_hold.rpt]
 
 # antennas
 repair_antennas $diode_cell -iterations 5 -ratio_margin 20
