@@ -946,9 +946,12 @@ about 760 cells each, and everything else together less than the labeler.
 Macros and bands
 ----------------
 
-The eight banks sit in four rows of two, 80 um east of the west edge of the core. The channel between
+The eight banks sit in four rows of two, 81.12 um east of the west edge of the core. The channel between
 them and the edge carries the vertical wiring between the bands, which otherwise has to go around the rows
-through the pad ring (run route-01). SRAMs are placed in R0 or
+through the pad ring (run route-01). The rows' east edge lies on a boundary of the 7.2 um global-routing
+cells, and the cluster table's east edge 0.32 um past one, since a cell that a macro edge cuts deeply keeps
+almost no capacity and overflowed in runs route-02 and route-03. The cluster table therefore stands 1.44 um
+off the west edge of the core. SRAMs are placed in R0 or
 MX only, so that their Metal4 supply pins cross the Metal5 straps. Their pins lie on one long edge, which
 faces logic and never the back of another macro.
 
