@@ -4,8 +4,10 @@ load_stage 5_2_route_global
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 
 # Decap goes in before routing, where the router sees its Metal1, and plain filler takes what is left.
-filler_placement -prefix DECAP_ $decap_cells
-filler_placement -prefix FILLER_ $fill_cells
+# Both go in one step, since the step stops on any gap that its cells cannot fill exactly (a decap-only
+# pass stopped on the 3-site sliver beside the cluster table in route-03).
+set finish_cells [concat $decap_cells {sg13g2_fill_2 sg13g2_fill_1}]
+filler_placement -prefix FILL_ $finish_cells
 global_connect
 check_placement
 
@@ -19,8 +21,7 @@ for {set round 0} {$round < 2} {incr round} {
   }
   remove_fillers
   repair_antennas $diode_cell -iterations 5 -ratio_margin 20
-  filler_placement -prefix DECAP_ $decap_cells
-  filler_placement -prefix FILLER_ $fill_cells
+  filler_placement -prefix FILL_ $finish_cells
   global_connect
   detailed_route -output_drc [report_file 5_3_route_drc.rpt] \
     -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
