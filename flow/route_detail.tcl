@@ -11,8 +11,8 @@ filler_placement -prefix FILL_ $finish_cells
 global_connect
 check_placement
 
-detailed_route -output_drc [report_file 5_3_route_drc.rpt] -output_maze [report_file 5_3_route_maze.log] \
-  -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -save_guide_updates -verbose 1
+detailed_route -output_drc [report_file 5_3_route_drc.rpt] \
+  -save_guide_updates -verbose 1
 
 # Antennas left after routing get diodes and another routing pass, twice at most.
 for {set round 0} {$round < 2} {incr round} {
@@ -23,8 +23,7 @@ for {set round 0} {$round < 2} {incr round} {
   repair_antennas $diode_cell -iterations 5 -ratio_margin 20
   filler_placement -prefix FILL_ $finish_cells
   global_connect
-  detailed_route -output_drc [report_file 5_3_route_drc.rpt] \
-    -bottom_routing_layer $min_signal_layer -top_routing_layer $max_signal_layer -verbose 1
+  detailed_route -output_drc [report_file 5_3_route_drc.rpt] -verbose 1
 }
 check_antennas -report_file [report_file 5_3_route_antenna.rpt]
 
