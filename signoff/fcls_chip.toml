@@ -1,5 +1,7 @@
 include = "signoff/fcls_chip.limits.toml"
 design = "design.json"
+# a full chip of about 80,000 cells with ten SRAMs: every tool gets three times its usual time
+patience = 3
 
 [files]
 synth = "build/flow/1_synth.v"
