@@ -118,10 +118,12 @@ The test command is `make ci`, which `.ci/run` calls. It runs, in this order:
 
 `make` builds the chip through detailed placement and draws it. Each stage saves its database in
 `build/flow/` and is redone only when the content of its inputs changes. `THREADS` sets the thread count
-(4 by default; runs repeat exactly at a fixed count). The later stages are `make cts`, `route_global`,
-`route` (decap, filler, detailed routing and antenna repair), `final` (database, DEF, netlist, parasitics)
-`views` (abstract, timing model per corner, constraints) and `gds` (the kit's cells with the routed
-wiring, bond pads, seal ring and fill).
+(8 by default, the count of every recorded run, since runs repeat exactly only at a fixed count). The later
+stages are `make cts`, `route_global` (global routing, slew and capacitance repair, antenna repair), `route`
+(decap, filler, detailed routing and antenna repair), `eco` (hold repair on the routed database with
+extracted parasitics, and routing of the changed nets, which `final` does not take yet), `final` (database, DEF, netlist, parasitics),
+`views` (abstract, timing model per corner, constraints) and `gds` (the kit's cells with the routed wiring,
+bond pads, seal ring and fill).
 
 `make signoff` rebuilds the chip from a clean checkout to GDS, runs `signoff run signoff/fcls_chip.toml`
 on it, and then the project's own scripts, each with its failing-input run, and fails where any of them
