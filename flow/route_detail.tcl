@@ -12,8 +12,8 @@ global_connect
 check_placement
 
 # Metal2 is crowded: route-03's first iteration left 54,372 violations, 34,700 of them on Metal2, in
-# 45 minutes, and its second was as slow. Routing stops after its first iterations and keeps what is
-# left, so that the GDS and a whole sign-off run can be reached; antenna repair after routing waits for a
+# 45 minutes, and its second had cleared a fifth of them after 14 minutes. Routing stops after its first
+# iterations and keeps what is left, so that the GDS and a whole sign-off run can be reached; antenna repair after routing waits for a
 # clean route, and the antenna report stays.
 detailed_route -output_drc [report_file 5_3_route_drc.rpt] -droute_end_iter 1 \
   -save_guide_updates -verbose 1
