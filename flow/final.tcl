@@ -8,7 +8,7 @@ global_connect
 save_stage 6_final
 write_def $out/6_final.def
 write_verilog $out/6_final.v
-write_verilog -include_pwr_gnd -remove_cells [get_lib_cells {*fill* *decap*}] $out/6_final_power.v
+write_verilog -include_pwr_gnd $out/6_final_power.v
 
 # parasitics by corner, for the hand-off and the timing below
 define_process_corner -ext_model_index 0 X
