@@ -150,7 +150,20 @@ DRC markers, and the standard-cell area of the last database. A stage that was n
      - 38
      - n/a
      - 1,231,021
+   * - route-03
+     - 4b6a5be
+     - GDS, sign-off run
+     - -19.988 [#signoff]_
+     - -19,240 [#signoff]_
+     - -0.140 [#signoff]_
+     - 0
+     - 31,404 [#drt]_
+     - 1,755,563 [#filled]_
 
+.. [#signoff] Sign-off's own timing of the routed layout at the slow corner (setup) and the fast corner
+   (hold), func mode, with extracted parasitics.
+.. [#drt] Violations that detailed routing left after its two iterations, not a deck's count.
+.. [#filled] All standard cells of the final database, decap and filler included.
 .. [#grt] Propagated clocks and wires estimated from the global routes (0.3 on every layer, 30 congestion
    iterations). After the clock tree stage route-01 read -0.058 ns and route-02 +0.038 ns.
 .. [#logic] Logic area of the synthesized netlist, without ABC's buffers, ties, pads and SRAMs.
@@ -184,6 +197,8 @@ DRC markers, and the standard-cell area of the last database. A stage that was n
      - route-01: global routing overflows west of the row buffers
    * - route-02
      - route-02: west channel, global routing nearly clean, timing lost to long wires
+   * - route-03
+     - route-03: first routed and sealed chip, far from clean
 
 The synthesis of synth-01 is the one that trial-01 placed, and ``synth-01/cells_live_labels_128.txt``
 holds its cell counts.

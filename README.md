@@ -6,15 +6,15 @@ neighbouring hits on a 133 MHz core clock and sends one 48-bit record per cluste
 port. Registers are reached over SPI, a memory BIST controller tests the ten SRAM macros, and six scan
 chains share data pins. The chip is one flat design, `fcls_chip`, with its 68-pad ring.
 
-![Placed chip after the west channel was added, run route-02](runs/route-02/placed.png)
+![Routed chip with its Metal5 wiring, run route-03](runs/route-03/routed.png)
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 4b6a5be, and the flow is written through
-clock trees, global and detailed routing, decap and filler, and the final views. Run route-02 reached global
-routing with 38 overflows and far from timing (WNS -10.056 ns on the global routes), so detailed routing,
-the GDS and the whole sign-off run have not been reached. What is not met yet is listed with its reason in
-`signoff/pending`.
+The design is not signed off. The RTL is frozen at commit 4b6a5be. Run route-03 took it through every
+stage of the flow to a routed GDS with seal ring, bond pads and fill, and through a whole `signoff run`.
+The route is far from clean: detailed routing stopped after two iterations with 31,404 violations, 95% of
+them on Metal2, and setup misses by up to 20 ns where the lookup's wires go around the SRAM rows. Every
+miss of that run is listed with its figure in `signoff/pending`, and runs/route-03.rst gives the causes.
 
 RTL freeze: the RTL at commit 4b6a5be and the outline that 53% utilization gave are fixed (die 2150 x 2800
 um, 6,020,000 um²; core 1300.32 x 1954.26 um, 2,541,163 um²; runs trial-07 and route-02). Both areas are
@@ -28,37 +28,39 @@ lock,design,bench,coverage,mutants` on the bench at commit 28d1856.
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock, setup | 7.5 ns | WNS +0.141 ns at detailed placement, +0.038 ns after the clock tree, -10.056 ns on the global routes | route-02 |
-| hold | 50 ps uncertainty, fast corner | +0.008 ns after the clock tree, -0.591 ns on the global routes | route-02 |
-| labeler pass (DR-11) | one pass in one core cycle | +0.156 ns after the clock tree, -3.418 ns on the global routes | route-02 |
+| core clock, setup | 7.5 ns | WNS -0.016 ns at detailed placement, -0.064 ns after the clock tree, -5.685 ns on the global routes after slew repair, -19.988 ns routed (func, slow corner, sign-off) | route-03 |
+| hold | 50 ps uncertainty, fast corner | +0.041 ns after the clock tree, -0.239 ns on the global routes, -0.140 ns routed at the fast corner and -1.205 ns at the slow one (func, sign-off) | route-03 |
+| labeler pass (DR-11) | one pass in one core cycle | +0.173 ns after the clock tree, -1.050 ns on the global routes, -4.303 ns routed (flow's report) | route-03 |
 | throughput | `cycles_per_hit_x100` at most 400 | 297 | bench, workload run |
 | losses in the workload | `lost_hits` 0 | 0 | bench, workload run |
 | close to first record (DR-4) | 16 core cycles to the record register | at most 225.0 ns at the pins against a 232.5 ns bound | bench, window run |
 | coverage | 90% of lines and branches | 99.6% of lines (1,639 of 1,646), 99.2% of branches (586 of 591) | bench at 28d1856 |
 | mutants | 85% of 30, 70% of 20 in control logic | 26 of 30, 15 of 20 | bench at 28d1856 |
 | size | about 32,000 cells, LIVE_LABELS 64 to 128 | 68,743 logic cells at 128 labels; 61,214 at 64, the setting chosen | synth-01, trial-07 |
-| utilization | 53% of the core left by the SRAMs and the keep-out | 53.0% at the floorplan, 58.5% after placement | route-02 |
-| outline | rectangular, fixed at RTL freeze | die 2150 x 2800 um, core 1300.32 x 1954.26 um | route-02 |
-| pads, keep-out, macros, scan | plan's sides and order, 300 um keep-out, R0/MX, 80 um channels, six balanced chains | all 14 floorplan checks pass; chains of 1426 to 1427 flip-flops | route-02 |
-| spare cells | groups of at least 1.5% of instances, none farther than 150 um | 1,540 cells in 140 groups on a 140 um grid; not measured on a final database | route-02 |
-| global routing | no overflow | 38, at the row buffers' east edge | route-02 |
-| static IR drop | 1.6% per rail at the workload's and at scan shift power | not measured (no routed database) | none |
-| tx clock-to-out (DR-12) | 12 ns into 10 pF | not measured (no routed database) | none |
-| antenna, DRC, LVS, density | zero violations, no waiver | not run (no detailed routing) | none |
+| utilization | 53% of the core left by the SRAMs and the keep-out | 53.0% at the floorplan, 58.5% after placement | route-03 |
+| outline | rectangular, fixed at RTL freeze | die 2150 x 2800 um, core 1300.32 x 1954.26 um | route-03 |
+| pads, keep-out, macros, scan | plan's sides and order, 300 um keep-out, R0/MX, 80 um channels, six balanced chains | all 14 floorplan checks pass; chains of 1426 to 1427 flip-flops, shifted through on the final netlist | route-03 |
+| spare cells | groups of at least 1.5% of instances, none farther than 150 um | 1,540 free gates, 1.95% of 79,089 instances, worst cell 135.1 um from a group | route-03 |
+| global routing | no overflow | 0 after 27 extra iterations | route-03 |
+| static IR drop | 1.6% per rail at the workload's and at scan shift power | scan shift (44.8 mW in the core): 0.480% on VDD, 0.628% on VSS; the workload's not measured (bit-blasted netlist ports) | route-03 |
+| tx clock-to-out (DR-12) | 12 ns into 10 pF | output setup -0.373 ns on spi_miso (func, slow); the other 17 outputs meet their budgets | route-03 |
+| antenna, DRC, LVS, density | zero violations, no waiver | 31,404 routing violations after two iterations, 34 antenna nets; DRC and LVS fail on them | route-03 |
 
 Closed: the specification, interface and review documents; the full RTL, frozen; the reference model and its
-cases; the chip testbench (eleven runs, all passing), its coverage and its mutant bar; the flow through
-placement, spare cells and clock trees, with timing met after the clock tree; the routing, finishing and
-view stages as scripts; the project's own gate-level simulations and layout checks with their
-failing-input runs; `make signoff`; the CI test command.
+cases; the chip testbench (eleven runs, all passing), its coverage and its mutant bar; every stage of the
+flow from synthesis to the GDS; the hand-off views; the project's own gate-level simulations and layout
+checks, which pass on route-03's final netlist and database, with their failing-input runs; `make signoff`;
+the CI test command.
 
-Open: global routing in route-02 left 38 overflows and long detours between lookup cells in different bands
-(runs/route-02.rst), so the flow needs timing repair on the global routes and a placement of the lookup that
-respects the SRAM rows before detailed routing. Detailed routing, antenna repair after it, the GDS with
-seal ring, bond pads and fill, the hand-off views and the whole sign-off run have not been reached, and
-every check that needs them stands in `signoff/pending`, with the project's own scripts that need the final
-netlist or database. The size is about twice the plan's 32,000 cells (doc/specification.rst gives the
-breakdown and the cause), so the die is set by the core rather than the pads.
+Open: the routed layout of route-03 is far from clean, and the whole sign-off run lists its misses in
+`signoff/pending`. Metal2 is crowded past what the detailed router can clear (31,404 violations after two
+iterations, runs/route-03.rst), and the lookup's logic is spread over bands that no wire can join straight
+across the SRAM rows, which costs about 20 ns on its worst path. The hold repair stage on the routed
+database is written and has run only on a stand-in database, so the final stage does not take it yet. The
+synthesis and final netlists carry bit-blasted ports, so sign-off's gate-level simulation, power and IR
+drop cannot bind the testbench to them. The size is about twice the plan's 32,000 cells
+(doc/specification.rst gives the breakdown and the cause), so the die is set by the core rather than the
+pads.
 
 ## Known weaknesses
 
@@ -87,13 +89,19 @@ These were found by tests, probes or reasoning and are not fixed:
 - The bench's crossing-count check after `rst_n` takes the second `clk_port` edge after release as crossing 0,
   which follows from the two-flop reset synchronizer but is not stated by the specification; its receiver
   overflow check has about 15 crossings of margin against the row buffer clear.
-- The core supply straps have had no DRC, and IR drop, at the workload's or at scan shift power, is not
-  measured, since no routed database exists yet.
+- The core supply straps have passed no DRC, since the routed GDS of route-03 fails the decks on its
+  routing violations, and the workload's IR drop is not measured.
 - The placer puts lookup cells that share nets in different bands between the SRAM rows, and estimates those
-  nets as straight lines across the rows. The routes go around the rows, which costs about 10 ns on the
-  worst lookup paths (route-02).
+  nets as straight lines across the rows. The routes go around the rows, which costs 5.7 ns on the global
+  routes after slew repair and 20 ns routed on the worst lookup paths (route-03).
+- Detailed routing stops after two iterations, so that a pass reaches the GDS; route-03's Metal2 held 95%
+  of the violations left, with the global route's Metal2 at 35.5% of its derated capacity.
+- No timing repair runs after the clock tree: on global routes each inserted cell reroutes its nets at once
+  and the repair stalled, and the hold repair stage on the routed database is not yet in the chain.
+- The project's own scan, BIST and four-state simulations pass on route-03's final netlist, which is a
+  netlist-level result: the layout's Metal2 shorts do not show in it.
 - The SRAM clock pins hang on register-tree leaves chosen by distance alone, up to 156 um from the leaf's
-  other loads (route-02), and the tree builder clocks the clock gates from a tree of their own, about 1.5 ns
+  other loads (route-02; route-03 up to 124 um), and the tree builder clocks the clock gates from a tree of their own, about 1.5 ns
   ahead of the registers.
 
 There is one sign-off level, `fcls_chip`, so flat timing across a hierarchy does not apply. The SDC sets no
@@ -135,7 +143,7 @@ fails. The scan shift and memory BIST logs in `build/gls/` are hand-off delivera
 | memory BIST simulation | every SRAM reported passing by the BIST controller on the final netlist | `make gls-bist` | `make gls-bist-fault` |
 | four-state simulation (Icarus) | no control output unknown after reset | `make gls-xprop` | `make gls-xprop-fault` |
 | scan shift IR drop | static drop at scan shift power, fed at the core supply pads, at most 1.6% | `make check-scan-ir` | `make check-scan-ir-fault` |
-| spare cells | at least 1.5% of instances, none farther than 150 um from any cell | `make check-spares` | `make check-spares-fault` |
+| spare cells | groups of at least 1.5% of instances, none farther than 150 um | 1,540 free gates, 1.95% of 79,089 instances, worst cell 135.1 um from a group | route-03 |
 | fill | decap or filler in every empty core site | `make check-fill` | `make check-fill-fault` |
 | floorplan and scan | utilization around the SRAMs and the keep-out, pads, macros, chains, layers | `make check-floorplan` | `make check-floorplan-fault` |
 
