@@ -117,7 +117,9 @@ Sign-off
 --------
 
 The whole run (``signoff run signoff/fcls_chip.toml -j 8``, patience 3) on the final database and GDS
-found, in the checks it had finished when this record was written::
+did not end within this pass. After 38 minutes it had judged 27 checks, and the kit's DRC decks
+(density, extra rules, tiled run) and LVS extraction were still running; the run ends with the pass, so
+its verdict is not known. The checks that had ended found, among others::
 
   setup/func/slow_1p08V_125C: -19.988 ns, merge_set to cand_match[4]; 5277 of 18042 endpoints miss
   hold/func/fast_1p32V_m40C:  -0.13992 ns, ev_ext[77] to bist_fail[5]/SCD; 54 of 17987 endpoints miss
@@ -126,12 +128,20 @@ found, in the checks it had finished when this record was written::
   electrical slew/func/slow: 3019 pins over; capacitance: 604 pins over
   antenna: 34 nets, worst ratio 335.68 (at most 200)
   gatesim, power, ir: the final netlist lacks the RTL's ports rx0_data ... tx_data
+  routing: 9114 shorts; rule violations 15592 Short and 10118 Metal_Spacing on Metal2, 1009 Short on Metal3
 
-The last three come from the synthesis script's ``splitnets -ports``, which leaves every bus port as
-single escaped bits in both netlists. The placement, structure, macro, equivalence and corner checks pass.
+Many of the Metal2 shorts and spacing violations are signal wires against VDD or VSS, and some lie
+between the core and the pads (x 348 to 425 um), which this pass did not examine further. The gate-level
+simulation, power and IR drop misses come from the synthesis script's ``splitnets -ports``, which leaves every bus port as
+single escaped bits in both netlists. The constraint, SDC, exception, coverage, bench and mutant checks
+pass. The placement, structure, macro, equivalence and corner checks failed only on pending rows under
+which nothing failed any more, and those rows are gone.
 
 Next steps
 ----------
+
+- Start the whole sign-off run as soon as the GDS exists, and give its DRC and LVS the time they need
+  (more than 40 minutes on this chip).
 
 - Synthesis without ``splitnets -ports``, so that the workload and the gate-level benches bind to the
   netlists.
