@@ -11,10 +11,11 @@ chains share data pins. The chip is one flat design, `fcls_chip`, with its 68-pa
 ## Status
 
 The design is not signed off. The RTL is frozen at commit 4b6a5be. Run route-03 took it through every
-stage of the flow to a routed GDS with seal ring, bond pads and fill, and through a whole `signoff run`.
+stage of the flow to a routed GDS with seal ring, bond pads and fill, and into a whole `signoff run`,
+which had judged 27 checks when the pass ended, with the kit's DRC and LVS still running.
 The route is far from clean: detailed routing stopped after two iterations with 31,404 violations, 95% of
 them on Metal2, and setup misses by up to 20 ns where the lookup's wires go around the SRAM rows. Every
-miss of that run is listed with its figure in `signoff/pending`, and runs/route-03.rst gives the causes.
+miss that the run reported is listed with its figure in `signoff/pending`, and runs/route-03.rst gives the causes.
 
 RTL freeze: the RTL at commit 4b6a5be and the outline that 53% utilization gave are fixed (die 2150 x 2800
 um, 6,020,000 um²; core 1300.32 x 1954.26 um, 2,541,163 um²; runs trial-07 and route-02). Both areas are
@@ -52,8 +53,8 @@ flow from synthesis to the GDS; the hand-off views; the project's own gate-level
 checks, which pass on route-03's final netlist and database, with their failing-input runs; `make signoff`;
 the CI test command.
 
-Open: the routed layout of route-03 is far from clean, and the whole sign-off run lists its misses in
-`signoff/pending`. Metal2 is crowded past what the detailed router can clear (31,404 violations after two
+Open: the routed layout of route-03 is far from clean, its sign-off run did not reach the end of DRC and
+LVS, and the misses it reported are in `signoff/pending`. Metal2 is crowded past what the detailed router can clear (31,404 violations after two
 iterations, runs/route-03.rst), and the lookup's logic is spread over bands that no wire can join straight
 across the SRAM rows, which costs about 20 ns on its worst path. The hold repair stage on the routed
 database is written and has run only on a stand-in database, so the final stage does not take it yet. The
