@@ -46,7 +46,6 @@ opt_clean -purge
 # constants
 setundef -zero
 hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
-splitnets -ports
 opt_clean -purge
 check -assert
 
