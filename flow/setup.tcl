@@ -64,14 +64,16 @@ proc read_constraints {} {
   # scan moves the port and SPI domains onto clk_core, so scan_en never meets their functional clocks
   set_false_path -from [get_ports scan_en] -to [get_clocks {clk_port spi_sclk}]
 
-  # Shift paths that change domain through a lockup latch, or start at a scan input pad, are timed in
-  # the scan mode alone: here they would read as functional crossings.
+  # Shift paths that change domain through a lockup latch, or start at a scan input pad, are timed for
+  # setup in the scan mode alone: here they would read as functional crossings. Their hold stays, since
+  # sign-off's functional mode times it (route-03: rx0_data to a row buffer's scan input missed hold by
+  # 1.2 ns at the slow corner, where the flow had left the path out).
   set shift_inputs [get_pins -quiet */SCD]
   if {[llength $shift_inputs]} {
     foreach from [all_clocks] {
       foreach to [all_clocks] {
         if {$from ne $to} {
-          set_false_path -from $from -to $to -through $shift_inputs
+          set_false_path -setup -from $from -to $to -through $shift_inputs
         }
       }
     }
