@@ -5,6 +5,58 @@ set ::clock_tree_built 1
 read_constraints
 global_connect
 
+# The pad ring's supplies are fed where their bond pads join their own pads: each IOVDD and IOVSS pad gets
+# a block pin of its net on the TopMetal2 part of the pad's supply pin at that edge, as the core supplies
+# have theirs on their pads.
+set block [ord::get_db_block]
+set top_layer [[ord::get_db_tech] findLayer TopMetal2]
+foreach {master_name pin_name net_name sig_type} {sg13g2_IOPadIOVdd iovdd IOVDD POWER sg13g2_IOPadIOVss iovss IOVSS GROUND} {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "no net $net_name"
+  }
+  set bterm [$block findBTerm $net_name]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net $net_name]
+    $bterm setSigType $sig_type
+    $bterm setIoType INOUT
+    $bterm setSpecial
+  }
+  set pins 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} {
+      continue
+    }
+    set iterm [$inst findITerm $pin_name]
+    if {[$iterm getNet] ne $net} {
+      error "[$inst getName]/$pin_name is not on $net_name"
+    }
+    # the smallest TopMetal2 shape of the pin is the one at the bond pad's edge
+    set best ""
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      if {$layer ne $top_layer} {
+        continue
+      }
+      set area [expr {double([$rect dx]) * [$rect dy]}]
+      if {$best eq "" || $area < [lindex $best 0]} {
+        set best [list $area [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      }
+    }
+    if {$best eq ""} {
+      error "[$inst getName]/$pin_name has no TopMetal2 shape"
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $top_layer {*}[lrange $best 1 4]
+    $bpin setPlacementStatus FIRM
+    incr pins
+  }
+  if {$pins == 0} {
+    error "no $master_name pad for $net_name"
+  }
+  puts "$net_name: block pins on $pins pads"
+}
+
 save_stage 6_final
 write_def $out/6_final.def
 write_verilog $out/6_final.v
