@@ -114,6 +114,13 @@ modes = ["scan"]
 reason = "scan drives every reset from rst_n directly through the synchronizer bypass, timed as a clocked input"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi.*", "spi_miso_out"]
+modes = ["func", "bist"]
+reason = "the SPI shift logic has no reset synchronizer, since spi_sclk only runs inside a transfer: rst_n clears it asynchronously, and it starts again only with the next frame (specification, Clocks and crossings)"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func", "bist"]
@@ -121,9 +128,15 @@ reason = "chip reset, asserted asynchronously and released through a reset synch
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core.port_soft_reset", "u_core.core_hold"]
+from = ["u_core.port_soft_reset"]
 modes = ["func", "bist"]
 reason = "soft resets from clk_core registers into the reset synchronizers of their domains"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_core_reset_sync.second_stage", "u_core.u_port_reset_sync.second_stage"]
+modes = ["func", "bist"]
+reason = "every FIFO between the domains is emptied on both sides when either side is reset: each side's synchronized reset clears the reset synchronizer of the FIFO's other side, which releases it on its own clock (specification, Resets)"
 
 # outline fixed at RTL freeze
 [[goal]]
