@@ -54,11 +54,9 @@ global_route -congestion_iterations 100 -congestion_report_file [report_file 5_2
   -verbose
 
 # Repair on the global routes. Placement saw straight wires across the SRAM rows, which no wire can take
-# on Metal1 to Metal5, so nets between bands are longer here than the placer estimated. Slew, capacitance
-# and fanout are repaired between incremental global routes. Timing is not: with global-route parasitics
-# every inserted cell reroutes its nets at once, and hold repair placed 4 delay cells in 5 minutes with
-# 280 endpoints to go (route-03), while setup repair on route-02's routes had not finished its first step
-# in 20 minutes. Hold and setup are repaired after detailed routing instead, on extracted parasitics.
+# on Metal1 to Metal5, so nets between bands are longer here than the placer estimated (route-03: WNS
+# -0.064 ns after the clock tree, -11.276 ns on the global routes, with weak cells driving wires around
+# the rows). Slew, capacitance and fanout are repaired first, between incremental global routes.
 estimate_parasitics -global_routing
 report_summary [report_file 5_2_route_global_before_repair.txt]
 write_db [report_file 5_2_route_global_unrepaired.odb]
@@ -66,6 +64,35 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file [report_file 5_2_route_global_congestion_design.rpt]
+
+# Setup and hold are repaired on the global routes' parasitics, written out and read back, so that the
+# nets that the repair leaves alone keep them. The nets that it changes get placement estimates, since
+# with global-route estimates every change reroutes its nets at once (route-03: hold repair placed 4
+# delay cells in 5 minutes). Placement estimates read such a net short, so each round starts again from
+# the new global routes. On route-03's global routes, one round took WNS from -9.03 ns to -3.92 ns once
+# the changed nets were routed again, with weak cells still driving long wires.
+for {set round 1} {$round <= 3} {incr round} {
+  estimate_parasitics -global_routing -spef_file [report_file 5_2_route_global_repair.spef]
+  set wns [sta::worst_slack_cmd max]
+  set hold [sta::worst_slack_cmd min]
+  puts "repair round $round: WNS [format %.3f [expr {$wns * 1e9}]] ns,\
+    hold [format %.3f [expr {$hold * 1e9}]] ns on the global routes"
+  if {$wns >= 0 && $hold >= 0} {
+    break
+  }
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner [report_file 5_2_route_global_repair_$corner.spef]
+  }
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+  repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
+  detailed_placement
+  global_route -end_incremental -congestion_report_file [report_file 5_2_route_global_congestion_timing.rpt]
+}
+foreach corner {slow fast} {
+  file delete [report_file 5_2_route_global_repair_$corner.spef]
+}
 
 # antennas
 repair_antennas $diode_cell -iterations 5 -ratio_margin 20
