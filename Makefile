@@ -3,11 +3,13 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 
-# runs repeat exactly only at one thread count: every run of the flow uses 8
+# runs repeat exactly only at one thread count: every run of the flow uses 8, and detailed routing, which
+# is most of the run and runs alone, 12
 THREADS ?= 8
+ROUTE_THREADS ?= 12
 OUT ?= build/flow
 RTL_FILES ?= rtl/fcls_pkg.sv $(filter-out rtl/fcls_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-export THREADS RTL_FILES
+export THREADS ROUTE_THREADS RTL_FILES
 export FLOW_OUT := $(OUT)
 export FLOW_SDC ?= constraints/func.sdc
 export TMPDIR := /tmp
