@@ -116,26 +116,44 @@ The gate-level runs see the netlist, not the layout, so the Metal2 shorts do not
 Sign-off
 --------
 
-The whole run (``signoff run signoff/fcls_chip.toml -j 8``, patience 3) on the final database and GDS
-did not end within this pass. After 38 minutes it had judged 27 checks, and the kit's DRC decks
-(density, extra rules, tiled run) and LVS extraction were still running; the run ends with the pass, so
-its verdict is not known. The checks that had ended found, among others::
+The first whole run (``signoff run signoff/fcls_chip.toml -j 8``, patience 3), started in the pass that
+made the GDS, ended after it: its report reads FAIL, with the DRC decks and LVS done, and fails on the
+pending rows that were stale when it started. A second whole run on the same database and GDS
+(``-j 4 --record``, the configuration and pending list at commit 8a15aca) took 2 hours 4 minutes and ended
+OPEN: 16 checks pass, and gatesim, crossings, grid, routing, antenna, power, ir, drc, lvs, parasitics,
+slack, clocks and electrical fail only on items that the pending list names. It wrote 14 figures to
+runs/signoff.csv. Its report excerpt is route-03/signoff_whole.txt; among its misses::
 
   setup/func/slow_1p08V_125C: -19.988 ns, merge_set to cand_match[4]; 5277 of 18042 endpoints miss
   hold/func/fast_1p32V_m40C:  -0.13992 ns, ev_ext[77] to bist_fail[5]/SCD; 54 of 17987 endpoints miss
   hold/func/slow_1p08V_125C:  -1.2053 ns, rx0_data[5] to a row buffer's clear_addr[2]/SCD
+  hold/scan/slow_1p08V_125C:  -3.8165 ns, rx2_data[0] to g_rx[2].u_rx.data_in[0]; 94 of 26594 miss
+  removal/scan/slow_1p08V_125C: -3.0482 ns, rst_n to the port reset synchronizer; 57 of 8560 miss
   clocks slew/typ: 417.52 ps (at most 150) on 503 of 8563 clock pins
   electrical slew/func/slow: 3019 pins over; capacitance: 604 pins over
   antenna: 34 nets, worst ratio 335.68 (at most 200)
   gatesim, power, ir: the final netlist lacks the RTL's ports rx0_data ... tx_data
-  routing: 9114 shorts; rule violations 15592 Short and 10118 Metal_Spacing on Metal2, 1009 Short on Metal3
+  routing: 9114 shorts; rule violations 15592 Short and 10118 Metal_Spacing on Metal2
+  drc: M1.b 80654, M1.e 25452, M2.b 7595, NW.b1 255, pSD.c 263, TV2.a 20, TV2.b 40, M2.j and
+       the Metal2 to Metal5 filler coverage rules, Pad.fR_* (recommended exit lengths) 68 to 92 each
+  lvs: 131560 and 45891 faults at the two SRAM masters' edges, 3324 shorts
 
-Many of the Metal2 shorts and spacing violations are signal wires against VDD or VSS, and some lie
-between the core and the pads (x 348 to 425 um), which this pass did not examine further. The gate-level
-simulation, power and IR drop misses come from the synthesis script's ``splitnets -ports``, which leaves every bus port as
-single escaped bits in both netlists. The constraint, SDC, exception, coverage, bench and mutant checks
-pass. The placement, structure, macro, equivalence and corner checks failed only on pending rows under
-which nothing failed any more, and those rows are gone.
+Reading the markers against the layout:
+
+- The Metal1 follow-pins run the core's full width, straight across all ten SRAMs, since the rows do
+  (route-03's DEF holds 32 follow-pins across each SRAM row). The M1.b and M1.e markers lie inside the
+  SRAM rows, and LVS's faults at the macros' edges are these rails touching the macros' own Metal1.
+- The well and implant markers (NW.*, NBL.b, pSD.c, M1.c1) sit on the SRAMs' edges (x 1339.1 to 1339.4
+  um, y 981.9 to 983.0 um), where filler and decap stand in the rows right against the macros.
+- TV2.a and TV2.b sit at x 350 to 356 um, on one core supply pad's strap, whose TopMetal1 to TopMetal2 via
+  array the grid stage draws itself.
+- The scan-mode hold and removal misses come from tester inputs with no minimum delay against a clock
+  tree of about 3 ns, which the flow never repairs, since it times the functional mode alone.
+
+Many of the Metal2 shorts and spacing violations are signal wires against VDD or VSS. The gate-level
+simulation, power and IR drop misses come from the synthesis script's ``splitnets -ports``, which leaves
+every bus port as single escaped bits in both netlists. The constraint, SDC, exception, coverage, bench
+and mutant checks pass.
 
 Next steps
 ----------
