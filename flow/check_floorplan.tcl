@@ -25,6 +25,37 @@ proc overlaps {a b} {
   return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
 }
 
+# Whether a routed wire has a segment, via or patch inside a box: the decoder's points, joined in order
+# within each path.
+proc wire_enters {wire box} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set previous ""
+  while {1} {
+    set op [$decoder next]
+    if {$op == 12} {
+      return 0
+    }
+    if {$op == 4 || $op == 5} {
+      lassign [$decoder getPoint] x y
+      if {$previous eq ""} {
+        set segment [list $x $y $x $y]
+      } else {
+        lassign $previous px py
+        set segment [list [expr {min($x, $px)}] [expr {min($y, $py)}] [expr {max($x, $px)}] [expr {max($y, $py)}]]
+      }
+      lassign $segment x0 y0 x1 y1
+      if {[overlaps [list [expr {$x0 - 1}] [expr {$y0 - 1}] [expr {$x1 + 1}] [expr {$y1 + 1}]] $box]} {
+        return 1
+      }
+      set previous [list $x $y]
+    } elseif {$op <= 3} {
+      # a new path, junction, short or virtual wire starts
+      set previous ""
+    }
+  }
+}
+
 set core [$block getCoreArea]
 set core_box [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
 set die [$block getDieArea]
@@ -44,7 +75,8 @@ foreach inst [$block getInsts] {
     lappend pads [list $side [scan $index %d] $signal $inst]
   } elseif {[$master getName] eq "sg13g2_Corner"} {
     lappend corners $inst
-  } elseif {[$master isCore]} {
+  } elseif {[$master isCore] && ![string match FILL_* [$inst getName]]} {
+    # decap and filler from the routing stage are left out: they fill what placement left empty
     set cell_area [expr {$cell_area + [$master getWidth] * double([$master getHeight])}]
   }
 }
@@ -111,12 +143,10 @@ foreach net [$block getNets] {
       }
     }
   }
+  # routed wiring, segment by segment, since the wire's bounding box does not reach Tcl
   set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set box [$wire getBBox]
-    if {$box ne "NULL" && [overlaps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $keepout_box]} {
-      lappend intruders "[$net getName] route"
-    }
+  if {$wire ne "NULL" && [wire_enters $wire $keepout_box]} {
+    lappend intruders "[$net getName] route"
   }
 }
 result keepout_empty [expr {![llength $intruders]}] \
