@@ -101,7 +101,10 @@ pass -4.303 ns, with 151,210 cells including decap and filler. Its first attempt
 which takes no Liberty cells to remove (STA-0100), so the power netlist now keeps decap and filler. The GDS
 stage merged the kit's cells, 68 bond pads, the seal ring and the tiled fill in 200 seconds.
 
-The project's own scripts passed on the final netlist and database (logs in route-03/)::
+The project's gate-level simulations, scan IR drop, spare-cell and fill checks passed on the final netlist
+and database (logs in route-03/). The floorplan check did not: on the final database it stopped at its
+keep-out item (a routed wire's bounding box reaches Tcl as an unusable handle) after reading 0.917 placed
+utilization with filler counted, which route-04 mended::
 
   chain 0 to 5: 256 bits after exactly 1427, 1427, 1427, 1427, 1426 and 1426 cycles   SCAN PASS
   macros 0 to 9 pass                                                                  BIST
