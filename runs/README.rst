@@ -159,10 +159,20 @@ DRC markers, and the standard-cell area of the last database. A stage that was n
      - 0
      - 31,404 [#drt]_
      - 1,755,563 [#filled]_
+   * - route-04
+     - 4b6a5be
+     - GDS, sign-off run
+     - -16.495 [#signoff]_
+     - TNS_R04 [#signoff]_
+     - -0.293 [#signoff]_
+     - 0
+     - 13 [#drt]_
+     - 1,755,563 [#filled]_
 
 .. [#signoff] Sign-off's own timing of the routed layout at the slow corner (setup) and the fast corner
    (hold), func mode, with extracted parasitics.
-.. [#drt] Violations that detailed routing left after its two iterations, not a deck's count.
+.. [#drt] Violations that detailed routing left after its last iteration (two in route-03, five in
+   route-04), not a deck's count.
 .. [#filled] All standard cells of the final database, decap and filler included.
 .. [#grt] Propagated clocks and wires estimated from the global routes (0.3 on every layer, 30 congestion
    iterations). After the clock tree stage route-01 read -0.058 ns and route-02 +0.038 ns.
@@ -199,6 +209,8 @@ DRC markers, and the standard-cell area of the last database. A stage that was n
      - route-02: west channel, global routing nearly clean, timing lost to long wires
    * - route-03
      - route-03: first routed and sealed chip, far from clean
+   * - route-04
+     - route-04: bus ports, timing repair on the global routes, five routing iterations
 
 The synthesis of synth-01 is the one that trial-01 placed, and ``synth-01/cells_live_labels_128.txt``
 holds its cell counts.

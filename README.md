@@ -6,16 +6,17 @@ neighbouring hits on a 133 MHz core clock and sends one 48-bit record per cluste
 port. Registers are reached over SPI, a memory BIST controller tests the ten SRAM macros, and six scan
 chains share data pins. The chip is one flat design, `fcls_chip`, with its 68-pad ring.
 
-![Routed chip with its Metal5 wiring, run route-03](runs/route-03/routed.png)
+![Routed chip with its Metal5 wiring, run route-04](runs/route-04/routed.png)
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 4b6a5be. Run route-03 took it through every
-stage of the flow to a routed GDS with seal ring, bond pads and fill, and into a whole `signoff run`,
-which had judged 27 checks when the pass ended, with the kit's DRC and LVS still running.
-The route is far from clean: detailed routing stopped after two iterations with 31,404 violations, 95% of
-them on Metal2, and setup misses by up to 20 ns where the lookup's wires go around the SRAM rows. Every
-miss that the run reported is listed with its figure in `signoff/pending`, and runs/route-03.rst gives the causes.
+The design is not signed off. The RTL is frozen at commit 4b6a5be. Run route-04 took it through every
+stage of the flow to a routed GDS with seal ring, bond pads and fill, and through a whole `signoff run`,
+SIGNOFF_VERDICT Detailed routing ended with 13 violations after five iterations. Setup misses by up to
+16.5 ns on paths that the RTL sends across the SRAM rows in one cycle, and the scan mode's tester
+inputs miss hold and removal by up to 4.8 ns. Every miss of the run is listed with its figure in
+`signoff/pending`, and runs/route-04.rst gives the causes. A whole run on route-03's layout also ended
+(SIGNOFF OPEN, runs/route-03.rst).
 
 RTL freeze: the RTL at commit 4b6a5be and the outline that 53% utilization gave are fixed (die 2150 x 2800
 um, 6,020,000 um²; core 1300.32 x 1954.26 um, 2,541,163 um²; runs trial-07 and route-02). Both areas are
@@ -29,39 +30,40 @@ lock,design,bench,coverage,mutants` on the bench at commit 28d1856.
 
 | target | specification | result | run |
 |---|---|---|---|
-| core clock, setup | 7.5 ns | WNS -0.016 ns at detailed placement, -0.064 ns after the clock tree, -5.685 ns on the global routes after slew repair, -19.988 ns routed (func, slow corner, sign-off) | route-03 |
-| hold | 50 ps uncertainty, fast corner | +0.041 ns after the clock tree, -0.239 ns on the global routes, -0.140 ns routed at the fast corner and -1.205 ns at the slow one (func, sign-off) | route-03 |
-| labeler pass (DR-11) | one pass in one core cycle | +0.173 ns after the clock tree, -1.050 ns on the global routes, -4.303 ns routed (flow's report) | route-03 |
+| core clock, setup | 7.5 ns | WNS +0.150 ns at detailed placement, +0.006 ns after the clock tree, -6.375 ns on the global routes after repair, -16.495 ns routed (func, slow corner, sign-off) | route-04 |
+| hold | 50 ps uncertainty, fast corner | +0.043 ns after the clock tree, +0.005 ns on the global routes after repair; routed -0.293 ns at the fast corner and -0.682 ns at the slow one (func, sign-off), -4.093 ns in the scan mode (slow) | route-04 |
+| labeler pass (DR-11) | one pass in one core cycle | +0.185 ns after the clock tree, -0.222 ns on the global routes, -3.559 ns routed (flow's report) | route-04 |
 | throughput | `cycles_per_hit_x100` at most 400 | 297 | bench, workload run |
 | losses in the workload | `lost_hits` 0 | 0 | bench, workload run |
 | close to first record (DR-4) | 16 core cycles to the record register | at most 225.0 ns at the pins against a 232.5 ns bound | bench, window run |
 | coverage | 90% of lines and branches | 99.6% of lines (1,639 of 1,646), 99.2% of branches (586 of 591) | bench at 28d1856 |
 | mutants | 85% of 30, 70% of 20 in control logic | 26 of 30, 15 of 20 | bench at 28d1856 |
-| size | about 32,000 cells, LIVE_LABELS 64 to 128 | 68,743 logic cells at 128 labels; 61,214 at 64, the setting chosen | synth-01, trial-07 |
-| utilization | 53% of the core left by the SRAMs and the keep-out | 53.0% at the floorplan, 58.5% after placement | route-03 |
-| outline | rectangular, fixed at RTL freeze | die 2150 x 2800 um, core 1300.32 x 1954.26 um | route-03 |
-| pads, keep-out, macros, scan | plan's sides and order, 300 um keep-out, R0/MX, 80 um channels, six balanced chains | all 14 floorplan checks pass; chains of 1426 to 1427 flip-flops, shifted through on the final netlist | route-03 |
-| spare cells | groups of at least 1.5% of instances, none farther than 150 um | 1,540 free gates, 1.95% of 79,089 instances, worst cell 135.1 um from a group | route-03 |
-| global routing | no overflow | 0 after 27 extra iterations | route-03 |
-| static IR drop | 1.6% per rail at the workload's and at scan shift power | scan shift (44.8 mW in the core): 0.480% on VDD, 0.628% on VSS; the workload's not measured (bit-blasted netlist ports) | route-03 |
-| tx clock-to-out (DR-12) | 12 ns into 10 pF | output setup -0.373 ns on spi_miso (func, slow); the other 17 outputs meet their budgets | route-03 |
-| antenna, DRC, LVS, density | zero violations, no waiver | 31,404 routing violations after two iterations, 34 antenna nets; DRC and LVS fail on them | route-03 |
+| size | about 32,000 cells, LIVE_LABELS 64 to 128 | 68,743 logic cells at 128 labels; 61,214 at 64, the setting chosen, and 61,076 with the bus ports kept | synth-01, trial-07, route-04 |
+| utilization | 53% of the core left by the SRAMs and the keep-out | 53.0% at the floorplan, 58.4% after placement, 65.0% routed without decap and filler | route-04 |
+| outline | rectangular, fixed at RTL freeze | die 2150 x 2800 um, core 1300.32 x 1954.26 um | route-04 |
+| pads, keep-out, macros, scan | plan's sides and order, 300 um keep-out, R0/MX, 80 um channels, six balanced chains | all 14 floorplan checks pass on the final database; chains of 1426 to 1427 flip-flops, shifted through on the final netlist | route-04 |
+| spare cells | groups of at least 1.5% of instances, none farther than 150 um | 1,540 free gates, 1.93% of 79,669 instances, worst cell 137.8 um from a group | route-04 |
+| global routing | no overflow | 0 after 27 extra iterations | route-04 |
+| static IR drop | 1.6% per rail at the workload's and at scan shift power | scan shift (45.2 mW in the core): 0.501% on VDD, 0.641% on VSS; workload (sign-off, IR_WORKLOAD) | route-04 |
+| tx clock-to-out (DR-12) | 12 ns into 10 pF | output setup -0.649 ns on tx_data[12] (func, slow); 4 of the 18 outputs miss | route-04 |
+| antenna, DRC, LVS, density | zero violations, no waiver | 13 routing violations after five iterations, 55 antenna nets; DRC_LVS | route-04 |
 
 Closed: the specification, interface and review documents; the full RTL, frozen; the reference model and its
 cases; the chip testbench (eleven runs, all passing), its coverage and its mutant bar; every stage of the
 flow from synthesis to the GDS; the hand-off views; the project's own gate-level simulations and layout
-checks, which pass on route-03's final netlist and database, with their failing-input runs; `make signoff`;
+checks, which pass on route-04's final netlist and database, with their failing-input runs; `make signoff`;
 the CI test command.
 
-Open: the routed layout of route-03 is far from clean, its sign-off run did not reach the end of DRC and
-LVS, and the misses it reported are in `signoff/pending`. Metal2 is crowded past what the detailed router can clear (31,404 violations after two
-iterations, runs/route-03.rst), and the lookup's logic is spread over bands that no wire can join straight
-across the SRAM rows, which costs about 20 ns on its worst path. The hold repair stage on the routed
-database is written and has run only on a stand-in database, so the final stage does not take it yet. The
-synthesis and final netlists carry bit-blasted ports, so sign-off's gate-level simulation, power and IR
-drop cannot bind the testbench to them. The size is about twice the plan's 32,000 cells
-(doc/specification.rst gives the breakdown and the cause), so the die is set by the core rather than the
-pads.
+Open: the misses of route-04's sign-off run in `signoff/pending`. The worst setup paths carry the
+timebase's crossing count and the lookup's bank words to all eight banks' sweep logic in one cycle, and
+bank 5 lies across the SRAM rows from them (runs/route-04.rst); the flow's repair on the global routes
+reads those wires short, and the routed wires are longer still. The flow repairs the functional mode
+alone, so the scan mode's tester inputs miss hold and removal. The follow-pins and the filler of the rows
+that run under and against the SRAMs come from rows that the floorplan never cuts at the macros; the
+final stage cuts the rails, and the rest waits for a floorplan that cuts the rows. The hold repair stage
+on the routed database stops at its first repair (EST-0104), so the final stage does not take it. The size
+is about twice the plan's 32,000 cells (doc/specification.rst gives the breakdown and the cause), so the
+die is set by the core rather than the pads.
 
 ## Known weaknesses
 
@@ -90,20 +92,33 @@ These were found by tests, probes or reasoning and are not fixed:
 - The bench's crossing-count check after `rst_n` takes the second `clk_port` edge after release as crossing 0,
   which follows from the two-flop reset synchronizer but is not stated by the specification; its receiver
   overflow check has about 15 crossings of margin against the row buffer clear.
-- The core supply straps have passed no DRC, since the routed GDS of route-03 fails the decks on its
-  routing violations, and the workload's IR drop is not measured.
-- The placer puts lookup cells that share nets in different bands between the SRAM rows, and estimates those
-  nets as straight lines across the rows. The routes go around the rows, which costs 5.7 ns on the global
-  routes after slew repair and 20 ns routed on the worst lookup paths (route-03).
-- Detailed routing stops after two iterations, so that a pass reaches the GDS; route-03's Metal2 held 95%
-  of the violations left, with the global route's Metal2 at 35.5% of its derated capacity.
-- No timing repair runs after the clock tree: on global routes each inserted cell reroutes its nets at once
-  and the repair stalled, and the hold repair stage on the routed database is not yet in the chain.
-- The project's own scan, BIST and four-state simulations pass on route-03's final netlist, which is a
-  netlist-level result: the layout's Metal2 shorts do not show in it.
+- One core supply pad's strap breaks TopVia2 width and spacing (TV2.a, TV2.b in route-03's DRC, at x 350
+  to 356 um), where the grid stage draws its own via array between TopMetal1 and TopMetal2.
+- The rows that end against an SRAM's top or bottom edge share their outer rail with the macro's edge. That
+  rail is cut at the macro and has no via along it, so those cells are fed through their own rails from the
+  rows' ends: the workload's drop on VSS, 2.149% against 1.6%, sits on such a row under bank 6 (route-04).
+- The placer puts cells that share nets in different bands between the SRAM rows, and estimates those nets
+  as straight lines across the rows. The routes go around the rows: after three rounds of repair on the
+  global routes the worst path misses by 6.4 ns there and by 16.5 ns routed (route-04), since the repair
+  estimates the nets it changes from placement.
+- Detailed routing stops after five iterations; route-04 left 13 violations on Metal2, three of them
+  signal wires shorted to VDD or VSS, and 55 nets over the antenna ratio, since no antenna repair runs
+  after detailed routing.
+- No repair runs on the routed database: the hold repair stage stops at its first repair with EST-0104
+  (inconsistent parasitics state) on route-04's database, also when a session of its own extracts the
+  parasitics. The flow repairs the functional mode alone, so the scan mode's tester inputs miss hold and
+  removal by up to 4.8 ns.
+- The project's own scan, BIST and four-state simulations pass on route-04's final netlist, which is a
+  netlist-level result: the layout's three shorts do not show in it.
 - The SRAM clock pins hang on register-tree leaves chosen by distance alone, up to 156 um from the leaf's
-  other loads (route-02; route-03 up to 124 um), and the tree builder clocks the clock gates from a tree of their own, about 1.5 ns
-  ahead of the registers.
+  other loads (route-02; route-04 up to 154 um), and the tree builder clocks the clock gates from a tree
+  of their own, about 1.5 ns ahead of the registers.
+- The tree builder has no slew target and the flow loads no typical corner, so 473 clock pins read over
+  150 ps at the typical corner once routed (worst 710 ps at tx_data_out[8]), where placement estimates
+  read one pin over (207 ps).
+- Sign-off's functional mode times the scan inputs' paths from rx0_data into the first flip-flops' scan
+  inputs across clk_port and clk_core, which the functional constraints leave without an exception: setup
+  misses by 8.6 ns there at the typical and fast corners.
 
 There is one sign-off level, `fcls_chip`, so flat timing across a hierarchy does not apply. The SDC sets no
 slew limit on clock paths, so no clock-tree slew script of our own is needed; `signoff` judges the slew of
@@ -127,12 +142,15 @@ The test command is `make ci`, which `.ci/run` calls. It runs, in this order:
 
 `make` builds the chip through detailed placement and draws it. Each stage saves its database in
 `build/flow/` and is redone only when the content of its inputs changes. `THREADS` sets the thread count
-(8 by default, the count of every recorded run, since runs repeat exactly only at a fixed count). The later
-stages are `make cts`, `route_global` (global routing, slew and capacitance repair, antenna repair), `route`
-(decap, filler, detailed routing and antenna repair), `eco` (hold repair on the routed database with
-extracted parasitics, and routing of the changed nets, which `final` does not take yet), `final` (database, DEF, netlist, parasitics),
-`views` (abstract, timing model per corner, constraints) and `gds` (the kit's cells with the routed wiring,
-bond pads, seal ring and fill).
+(8 by default) and `ROUTE_THREADS` that of detailed routing (12 by default), the counts of every recorded
+run, since runs repeat exactly only at a fixed count. The later stages are `make cts`, `route_global`
+(global routing; slew, capacitance, setup and hold repair on the global routes; antenna repair), `route`
+(decap, filler and five iterations of detailed routing), `eco` (hold repair on the routed database with
+extracted parasitics, and routing of the changed nets, which `final` does not take: on route-04's routed
+database it stops at its first repair with EST-0104), `final` (database with the follow-pins cut at the
+SRAMs and block pins for the pad ring's supplies, DEF, netlist, parasitics), `views` (abstract, timing
+model per corner, constraints) and `gds` (the kit's cells with the routed wiring, bond pads, seal ring
+and fill).
 
 `make signoff` rebuilds the chip from a clean checkout to GDS, runs `signoff run signoff/fcls_chip.toml`
 on it, and then the project's own scripts, each with its failing-input run, and fails where any of them
@@ -144,7 +162,7 @@ fails. The scan shift and memory BIST logs in `build/gls/` are hand-off delivera
 | memory BIST simulation | every SRAM reported passing by the BIST controller on the final netlist | `make gls-bist` | `make gls-bist-fault` |
 | four-state simulation (Icarus) | no control output unknown after reset | `make gls-xprop` | `make gls-xprop-fault` |
 | scan shift IR drop | static drop at scan shift power, fed at the core supply pads, at most 1.6% | `make check-scan-ir` | `make check-scan-ir-fault` |
-| spare cells | groups of at least 1.5% of instances, none farther than 150 um | 1,540 free gates, 1.95% of 79,089 instances, worst cell 135.1 um from a group | route-03 |
+| spare cells | groups of at least 1.5% of instances, none farther than 150 um | 1,540 free gates, 1.93% of 79,669 instances, worst cell 137.8 um from a group | route-04 |
 | fill | decap or filler in every empty core site | `make check-fill` | `make check-fill-fault` |
 | floorplan and scan | utilization around the SRAMs and the keep-out, pads, macros, chains, layers | `make check-floorplan` | `make check-floorplan-fault` |
 
