@@ -163,7 +163,7 @@ DRC markers, and the standard-cell area of the last database. A stage that was n
      - 4b6a5be
      - GDS, sign-off run
      - -16.495 [#signoff]_
-     - TNS_R04 [#signoff]_
+     - -10,100 [#signoff]_
      - -0.293 [#signoff]_
      - 0
      - 13 [#drt]_

@@ -1,10 +1,10 @@
 route-04: bus ports, timing repair on the global routes, five routing iterations
 ================================================================================
 
-Run route-04 took the frozen RTL (the files of commit 4b6a5be, unchanged since, in the checkout that ran the
-flow) from synthesis to the GDS and a whole
-sign-off run, at 8 threads and 12 for detailed routing. The flow changed from route-03 in six places, each
-from a report of route-03 or of a trial on its databases:
+Run route-04 took the frozen RTL (the files of commit 4b6a5be, unchanged since, in the checkout that ran
+the flow) from synthesis to the GDS and a whole sign-off run, at 8 threads and 12 for detailed routing.
+The flow changed from route-03 in seven places, each from a report of route-03 or of a trial on its
+databases:
 
 - Synthesis keeps the RTL's bus ports. Yosys ``splitnets -ports`` had left each bus bit as an escaped
   port of its own, and sign-off's gate-level simulation, power and IR drop stopped on them.
@@ -14,6 +14,8 @@ from a report of route-03 or of a trial on its databases:
   written as SPEF and read back over placement estimates, so that only changed nets are estimated afresh.
   A trial on route-03's global-route database took WNS from -9.03 ns to -3.92 ns in one round.
 - Detailed routing runs five iterations at 12 threads, where route-03 ran two at 8.
+- The final stage cuts the Metal1 follow-pins at the SRAMs, which they crossed (route-03's DRC and LVS
+  markers inside and at the edges of the macros).
 - The final stage gives IOVDD and IOVSS block pins on their pads' TopMetal2 supply pin at the bond pad's
   edge, three pads each, since the grid check wants every supply net fed.
 - The configuration lists the SPI's raw reset and the FIFOs' cross resets as crossings and drops the
@@ -101,12 +103,12 @@ minutes, 5 of them for pin access::
   Metal Spacing        7
   Short                6
 
-The first three iterations read as route-03's two did, and the fourth cleared 97% of what was left: route-03,
-stopped after two iterations, had not reached the point where the router converges. Four of the six
-shorts are signal wires against VDD or VSS on Metal2, at (1345.4, 937.3), (1383.3, 1122.5) and (1269.5,
-1194.3) um; the rest lie in the lookup's band north of bank 2 (775 to 790 um, 2205 to 2209 um). The
-routed wiring is 6.37 m long (Metal2 1.71 m, Metal3 2.14 m, Metal4 1.30 m, Metal5 1.22 m) with 659,330
-vias. The antenna check after routing finds 55 nets (61 pins) over the ratio; antenna repair after
+The first two iterations read as route-03's did (54,372 and 31,404), and the third little better; the
+fourth cleared 97% of what was left and the fifth all but 13. Route-03, stopped after two iterations, had
+not reached the point where the router converges. The six shorts are three signal nets against VDD or VSS on Metal2, two markers each, at
+(1345.4, 937.3), (1383.3, 1122.5) and (1269.5, 1194.3) um; the spacing markers lie at the second of these
+and in band N between banks 0 and 2 (775 to 790 um, 2205 to 2209 um). The routed wiring is 6.37 m long
+(Metal2 1.71 m, Metal3 2.14 m, Metal4 1.30 m, Metal5 1.22 m) with 659,330 vias. The antenna check after routing finds 55 nets (61 pins) over the ratio; antenna repair after
 routing is not in this run.
 
 Final database, GDS and own scripts
@@ -132,14 +134,72 @@ The project's own scripts on the final netlist and database (logs and reports in
   fill: 0 empty core sites
   floorplan: 14 of 14 items pass (0.650 placed utilization without decap and filler)
 
-Each failing-input run (two chains swapped, a stuck SRAM bit, the spi_miso flip-flop without its reset, ten times the scan
-load, too few and too distant spares, a removed filler, a macro turned R180) failed as it must. The
-floorplan check first stopped on this database, as it had on route-03's, and was mended in this pass.
+Each failing-input run (two chains swapped, a stuck SRAM bit, the spi_miso flip-flop without its reset,
+ten times the scan load, too few and too distant spares, a removed filler, a macro turned R180) failed as
+it must. The floorplan check first stopped on this database, as it had on route-03's, and was mended in
+this pass.
 
 Sign-off
 --------
 
-SIGNOFF_RESULT
+The whole run (``signoff run signoff/fcls_chip.toml -j 8 --record``, patience 3) on the final database
+and GDS took 77 minutes, DRC the longest at 75. It ended SIGNOFF FAIL with 18 checks passing: gatesim,
+power and parasitics failed only on their pending rows, under which nothing failed any more, and those rows
+are gone; routing, antenna, ir, drc, lvs, slack, clocks and electrical failed on pending items, whose rows
+now carry this run's figures. It wrote 15 figures to runs/signoff.csv. Its excerpt is
+route-04/signoff_whole.txt. Against route-03's whole run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - route-03
+     - route-04
+   * - setup, func, slow (ns)
+     - -19.988
+     - -16.495
+   * - hold, func, fast / slow (ns)
+     - -0.140 / -1.205
+     - -0.293 / -0.682
+   * - hold and removal, scan, slow (ns)
+     - -3.817 / -3.048
+     - -4.093 / -4.800
+   * - gate-level runs on both netlists
+     - could not bind
+     - 22 of 22 pass
+   * - workload power
+     - not run
+     - 124.3 mW (clock 54.6 mW), 165 us of workload
+   * - workload IR drop, VSS / VDD
+     - not run
+     - 2.149% (limit 1.6%) / within the limit
+   * - crossings, grid
+     - 12 of 16, 9 of 11
+     - all pass
+   * - router markers, shorts
+     - 31,404 in the flow, 9,114 shorts
+     - 13, 3 shorts with VDD or VSS
+   * - antenna nets
+     - 34
+     - 55 (worst ratio 628.46, a clock leaf net)
+   * - clock-pin slew at typical
+     - 417.52 ps on 503 pins
+     - 710.47 ps on 473 pins
+   * - DRC M1.b / M1.e
+     - 80,654 / 25,452
+     - 11,875 / 3,462
+   * - LVS faults at the SRAMs' edges, shorts
+     - 177,451, 3,324
+     - 22,945, 2
+
+The remaining M1.b, M1.e and LVS edge faults lie on the cluster table, which the 32 rails of the sliver
+still cross. The well and implant markers (859) sit against the SRAMs' edges where filler and decap stand,
+TV2.a and TV2.b on one core supply pad's strap, and the Metal2 to Metal5 coverage rules fail in 33 windows
+of 800 um. The routing check also lists the 52 signal ports on TopMetal2: each sits on its pad's bond-pad
+pin, while no routed wire runs above Metal5. The functional mode's setup at the typical and fast corners
+misses by 8.6 ns on paths from rx0_data into scan inputs across clk_port and clk_core, whose hold the flow
+now repairs and whose setup no exception covers. The scan mode's misses grew, since the flow still times
+the functional mode alone.
 
 Next steps
 ----------

@@ -12,11 +12,12 @@ chains share data pins. The chip is one flat design, `fcls_chip`, with its 68-pa
 
 The design is not signed off. The RTL is frozen at commit 4b6a5be. Run route-04 took it through every
 stage of the flow to a routed GDS with seal ring, bond pads and fill, and through a whole `signoff run`,
-SIGNOFF_VERDICT Detailed routing ended with 13 violations after five iterations. Setup misses by up to
-16.5 ns on paths that the RTL sends across the SRAM rows in one cycle, and the scan mode's tester
-inputs miss hold and removal by up to 4.8 ns. Every miss of the run is listed with its figure in
-`signoff/pending`, and runs/route-04.rst gives the causes. A whole run on route-03's layout also ended
-(SIGNOFF OPEN, runs/route-03.rst).
+which ended SIGNOFF FAIL only on three pending rows that this run's fixes had emptied: gate-level
+simulation, power and parasitics now pass, and those rows are gone. Detailed routing ended with 13
+violations after five iterations. Setup misses by up to 16.5 ns on paths that the RTL sends across the
+SRAM rows in one cycle, and the scan mode's tester inputs miss hold and removal by up to 4.8 ns. Every
+miss of the run is listed with its figure in `signoff/pending`, and runs/route-04.rst gives the
+causes. A whole run on route-03's layout also ended (SIGNOFF OPEN, runs/route-03.rst).
 
 RTL freeze: the RTL at commit 4b6a5be and the outline that 53% utilization gave are fixed (die 2150 x 2800
 um, 6,020,000 um²; core 1300.32 x 1954.26 um, 2,541,163 um²; runs trial-07 and route-02). Both areas are
@@ -44,9 +45,9 @@ lock,design,bench,coverage,mutants` on the bench at commit 28d1856.
 | pads, keep-out, macros, scan | plan's sides and order, 300 um keep-out, R0/MX, 80 um channels, six balanced chains | all 14 floorplan checks pass on the final database; chains of 1426 to 1427 flip-flops, shifted through on the final netlist | route-04 |
 | spare cells | groups of at least 1.5% of instances, none farther than 150 um | 1,540 free gates, 1.93% of 79,669 instances, worst cell 137.8 um from a group | route-04 |
 | global routing | no overflow | 0 after 27 extra iterations | route-04 |
-| static IR drop | 1.6% per rail at the workload's and at scan shift power | scan shift (45.2 mW in the core): 0.501% on VDD, 0.641% on VSS; workload (sign-off, IR_WORKLOAD) | route-04 |
+| static IR drop | 1.6% per rail at the workload's and at scan shift power | scan shift (45.2 mW in the core): 0.501% on VDD, 0.641% on VSS; workload (sign-off, 124.3 mW): 2.149% on VSS, over the limit, where a row ends against bank 6; VDD within it | route-04 |
 | tx clock-to-out (DR-12) | 12 ns into 10 pF | output setup -0.649 ns on tx_data[12] (func, slow); 4 of the 18 outputs miss | route-04 |
-| antenna, DRC, LVS, density | zero violations, no waiver | 13 routing violations after five iterations, 55 antenna nets; DRC_LVS | route-04 |
+| antenna, DRC, LVS, density | zero violations, no waiver | 13 routing violations after five iterations, 55 antenna nets; DRC 16,660 markers (11,875 M1.b and 3,462 M1.e on the cluster table), LVS 22,945 faults at the edges of the 256x48 SRAM master, which the cluster table and record queue use, and 2 shorts | route-04 |
 
 Closed: the specification, interface and review documents; the full RTL, frozen; the reference model and its
 cases; the chip testbench (eleven runs, all passing), its coverage and its mutant bar; every stage of the
@@ -92,8 +93,8 @@ These were found by tests, probes or reasoning and are not fixed:
 - The bench's crossing-count check after `rst_n` takes the second `clk_port` edge after release as crossing 0,
   which follows from the two-flop reset synchronizer but is not stated by the specification; its receiver
   overflow check has about 15 crossings of margin against the row buffer clear.
-- One core supply pad's strap breaks TopVia2 width and spacing (TV2.a, TV2.b in route-03's DRC, at x 350
-  to 356 um), where the grid stage draws its own via array between TopMetal1 and TopMetal2.
+- One core supply pad's strap breaks TopVia2 width and spacing (TV2.a, TV2.b in route-03's and route-04's
+  DRC, at x 350 to 356 um), where the grid stage draws its own via array between TopMetal1 and TopMetal2.
 - The rows that end against an SRAM's top or bottom edge share their outer rail with the macro's edge. That
   rail is cut at the macro and has no via along it, so those cells are fed through their own rails from the
   rows' ends: the workload's drop on VSS, 2.149% against 1.6%, sits on such a row under bank 6 (route-04).
