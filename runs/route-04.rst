@@ -105,11 +105,12 @@ minutes, 5 of them for pin access::
 
 The first two iterations read as route-03's did (54,372 and 31,404), and the third little better; the
 fourth cleared 97% of what was left and the fifth all but 13. Route-03, stopped after two iterations, had
-not reached the point where the router converges. The six shorts are three signal nets against VDD or VSS on Metal2, two markers each, at
-(1345.4, 937.3), (1383.3, 1122.5) and (1269.5, 1194.3) um; the spacing markers lie at the second of these
-and in band N between banks 0 and 2 (775 to 790 um, 2205 to 2209 um). The routed wiring is 6.37 m long
-(Metal2 1.71 m, Metal3 2.14 m, Metal4 1.30 m, Metal5 1.22 m) with 659,330 vias. The antenna check after routing finds 55 nets (61 pins) over the ratio; antenna repair after
-routing is not in this run.
+not reached the point where the router converges. The six shorts are three signal nets against VDD or VSS
+on Metal2, two markers each, at (1345.4, 937.3), (1383.3, 1122.5) and (1269.5, 1194.3) um; the spacing
+markers lie at the second of these and in band N between banks 0 and 2 (775 to 790 um, 2205 to 2209 um).
+The routed wiring is 6.37 m long (Metal2 1.71 m, Metal3 2.14 m, Metal4 1.30 m, Metal5 1.22 m) with
+659,330 vias. The antenna check after routing finds 55 nets (61 pins) over the ratio; antenna repair
+after routing is not in this run.
 
 Final database, GDS and own scripts
 -----------------------------------
