@@ -779,14 +779,14 @@ the logic behind it is in reset.
 
 In traffic the resets act as follows.
 
-- A core soft reset discards the hits in the pipeline and in the receiver FIFOs, every live cluster and
-  every queued record. A record already in the serializer is finished. Hits that reach a receiver while the
-  core is in reset are discarded and not counted. A receiver FIFO leaves the reset two ``clk_port`` edges
-  after the core, through its synchronizer, and takes frames one cycle later, so a frame that ends in those
-  three ``clk_port`` cycles after the release still counts as ending in reset. The crossing count keeps
-  running, so after the row buffer clear the chip takes hits again in the right windows without a
-  ``bcr``. Crossings up to ``C - L`` at the release are closed, and hits of those crossings are late. During the clear the receiver FIFOs fill
-  and hits beyond their depth are counted as lost.
+- A core soft reset discards the hits in the pipeline and in the receiver FIFOs, every live cluster and every
+  queued record. A record already in the serializer is finished. Hits that reach a receiver while the core is
+  in reset are discarded and not counted. A receiver FIFO leaves the reset two ``clk_port`` edges after the
+  core, through its synchronizer, and takes frames one cycle later, so a frame that ends in those three
+  ``clk_port`` cycles after the release still counts as ending in reset. The crossing count keeps running, so
+  after the row buffer clear the chip takes hits again in the right windows without a ``bcr``. Crossings up to
+  ``C - L`` at the release are closed, and hits of those crossings are late. During the clear the receiver
+  FIFOs fill and hits beyond their depth are counted as lost.
 - A port soft reset discards frames in progress, the hits in the receiver FIFOs, the records in the port
   FIFO and the record in the serializer, and holds ``tx_data`` and ``tx_frame`` at 0. The record queue keeps
   its records and sends them after the release. The crossing count and the window closes continue, so
