@@ -7,6 +7,11 @@ set_dont_use $synth_dont_use
 set_routing_layers -signal $min_signal_layer-$max_signal_layer
 estimate_parasitics -placement
 
+# high-fanout nets as balanced trees in place of the resizer's chains (see flow/fanout_trees.tcl)
+source flow/fanout_trees.tcl
+rebuild_fanout_trees 8 $fanout_tree_buffer
+estimate_parasitics -placement
+
 # slew, capacitance and fanout, one tie cell per load, then legal rows
 repair_design -slew_margin 10 -cap_margin 10
 repair_tie_fanout -separation 5 [lindex $tie_low 0]/[lindex $tie_low 1]

@@ -1,0 +1,191 @@
+# Balanced buffer trees for nets of high fanout.
+#
+# The resizer meets the Liberty fanout limit of 8 by chaining buffers: each buffer drives seven loads and
+# the next buffer. On route-08's global placement u_core.u_mbist.pin_data reached its 354 loads through up
+# to 13 buffers in a chain, and u_core.u_lookup.cmp_bottom its 138 through 11, where a tree of fanout 8
+# needs 3. With the hold delay in front of it, the chain to the cluster table's A_BIST_DIN pins was the
+# worst path of route-08's global routing stage (-1.066 ns, 28 levels).
+#
+# rebuild_fanout_trees takes every net whose buffers make a tree deeper than a balanced tree of fanout
+# $fanout by more than one level, removes those buffers, and builds the tree again from the leaves up:
+# the loads are cut by location into groups of at most $fanout, each group gets a buffer at its centre,
+# and the buffers' inputs are grouped the same way until the driver has at most $fanout loads. Clock nets,
+# nets to or from ports and buffers that are fixed in place are left alone. Detailed placement legalizes
+# the new buffers, and repair sizes them and adds repeaters on long wires.
+
+proc fanout_tree_buffer {inst} {
+  set master [$inst getMaster]
+  if {![string match sg13g2_buf_* [$master getName]]} {
+    return 0
+  }
+  return [expr {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}}]
+}
+
+proc fanout_tree_is_clock {net} {
+  if {[$net getSigType] eq "CLOCK"} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# {loads depth buffers nets} of the tree below net: loads are the input pins of the cells that are not
+# tree buffers
+proc fanout_tree_walk {net depth} {
+  set loads {}
+  set deepest $depth
+  set buffers {}
+  set nets {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {![fanout_tree_buffer $inst]} {
+      lappend loads $iterm
+      continue
+    }
+    set next [[$inst findITerm X] getNet]
+    lappend buffers $inst
+    if {$next eq "NULL"} {
+      continue
+    }
+    if {[llength [$next getBTerms]] || [fanout_tree_is_clock $next]} {
+      # a buffer into a port or a clock pin stays as it is, and counts as a load
+      lappend loads $iterm
+      set buffers [lrange $buffers 0 end-1]
+      continue
+    }
+    lappend nets $next
+    lassign [fanout_tree_walk $next [expr {$depth + 1}]] below_loads below_depth below_buffers below_nets
+    lappend loads {*}$below_loads
+    lappend buffers {*}$below_buffers
+    lappend nets {*}$below_nets
+    set deepest [expr {max($deepest, $below_depth)}]
+  }
+  return [list $loads $deepest $buffers $nets]
+}
+
+proc fanout_tree_point {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# cuts items {iterm x y} into count groups of nearly equal size, each along its longer side
+proc fanout_tree_split {items count} {
+  if {$count <= 1} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $items]
+  set first_count [expr {$count / 2}]
+  set first_size [expr {int(round(double([llength $items]) * $first_count / $count))}]
+  return [concat \
+    [fanout_tree_split [lrange $sorted 0 $first_size-1] $first_count] \
+    [fanout_tree_split [lrange $sorted $first_size end] [expr {$count - $first_count}]]]
+}
+
+proc rebuild_fanout_trees {fanout buffer_cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  if {$master eq "NULL"} {
+    error "no cell $buffer_cell"
+  }
+  set input_name [[lindex [lmap m [$master getMTerms] {expr {[$m getIoType] eq "INPUT" ? $m : [continue]}}] 0] getName]
+  # the roots: nets driven by a cell that is not a tree buffer
+  set roots {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getBTerms]] || [fanout_tree_is_clock $net]} {
+      continue
+    }
+    set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
+    if {[llength $drivers] != 1 || [fanout_tree_buffer [lindex $drivers 0]]} {
+      continue
+    }
+    lappend roots $net
+  }
+  set rebuilt 0
+  set removed 0
+  set added 0
+  set worst_before 0
+  set worst_after 0
+  set serial 0
+  foreach net $roots {
+    lassign [fanout_tree_walk $net 0] loads depth buffers nets
+    set count [llength $loads]
+    if {$count <= $fanout || ![llength $buffers]} {
+      continue
+    }
+    set balanced [expr {int(ceil(log($count) / log($fanout) - 1e-9))}]
+    if {$depth <= $balanced} {
+      continue
+    }
+    incr rebuilt
+    set worst_before [expr {max($worst_before, $depth)}]
+    # every load onto the root net, the old buffers and their nets away
+    set items {}
+    foreach iterm $loads {
+      lappend items [list $iterm {*}[fanout_tree_point $iterm]]
+    }
+    foreach iterm $loads {
+      $iterm disconnect
+    }
+    foreach inst $buffers {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+    foreach old $nets {
+      odb::dbNet_destroy $old
+    }
+    # levels from the loads up
+    set level 0
+    while {[llength $items] > $fanout} {
+      incr level
+      set groups {}
+      foreach group [fanout_tree_split $items [expr {($count + $fanout - 1) / $fanout}]] {
+        # rounding can leave a group one over
+        if {[llength $group] > $fanout} {
+          lappend groups {*}[fanout_tree_split $group 2]
+        } else {
+          lappend groups $group
+        }
+      }
+      set items {}
+      foreach group $groups {
+        incr serial
+        set buffer [odb::dbInst_create $block $master "fanout_tree_$serial"]
+        set branch [odb::dbNet_create $block "fanout_tree_net_$serial"]
+        [$buffer findITerm X] connect $branch
+        set sum_x 0
+        set sum_y 0
+        foreach item $group {
+          lassign $item iterm x y
+          $iterm connect $branch
+          incr sum_x $x
+          incr sum_y $y
+        }
+        set x [expr {$sum_x / [llength $group]}]
+        set y [expr {$sum_y / [llength $group]}]
+        $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $buffer setPlacementStatus PLACED
+        lappend items [list [$buffer findITerm $input_name] $x $y]
+        incr added
+      }
+      set count [llength $items]
+    }
+    foreach item $items {
+      [lindex $item 0] connect $net
+    }
+    set worst_after [expr {max($worst_after, $level)}]
+  }
+  puts "fanout trees: $rebuilt nets rebuilt, $removed buffers removed, $added added, deepest tree $worst_before -> $worst_after levels"
+  return $rebuilt
+}
