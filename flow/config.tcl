@@ -68,9 +68,6 @@ set setup_margin 0.15
 set hold_margin 0.05
 set wns_target -0.375
 
-# balanced trees of high-fanout nets, built before placement repair (flow/fanout_trees.tcl)
-set fanout_tree_buffer sg13g2_buf_4
-
 # spare cells: a group at every point of a square grid over the core, so that no cell is farther than
 # 150 um from one, with its inputs on a tie-low cell of its own
 set spare_pitch 140.0
