@@ -93,39 +93,60 @@ proc fanout_tree_split {items count} {
     [fanout_tree_split [lrange $sorted $first_size end] [expr {$count - $first_count}]]]
 }
 
-proc rebuild_fanout_trees {fanout buffer_cell} {
+# a buffer at x y that drives the pins of items {iterm x y}, as an item itself
+proc fanout_tree_add_buffer {master items x y} {
+  global fanout_tree_serial
+  incr fanout_tree_serial
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $buffer_cell]
-  if {$master eq "NULL"} {
-    error "no cell $buffer_cell"
+  set buffer [odb::dbInst_create $block $master "fanout_tree_$fanout_tree_serial"]
+  set branch [odb::dbNet_create $block "fanout_tree_net_$fanout_tree_serial"]
+  [$buffer findITerm X] connect $branch
+  foreach item $items {
+    [lindex $item 0] connect $branch
   }
-  set input_name [[lindex [lmap m [$master getMTerms] {expr {[$m getIoType] eq "INPUT" ? $m : [continue]}}] 0] getName]
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  return [list [$buffer findITerm A] $x $y]
+}
+
+proc rebuild_fanout_trees {fanout extra_levels macro_loads leaf_cell branch_cell} {
+  set block [ord::get_db_block]
+  foreach {kind cell} [list leaf $leaf_cell branch $branch_cell] {
+    set master($kind) [[ord::get_db] findMaster $cell]
+    if {$master($kind) eq "NULL"} {
+      error "no cell $cell"
+    }
+  }
   # the roots: nets driven by a cell that is not a tree buffer
   set roots {}
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getBTerms]] || [fanout_tree_is_clock $net]} {
       continue
     }
-    set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}]
-    if {[llength $drivers] != 1 || [fanout_tree_buffer [lindex $drivers 0]]} {
+    set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+    if {[llength $drivers] != 1 || [fanout_tree_buffer [[lindex $drivers 0] getInst]]} {
       continue
     }
-    lappend roots $net
+    lappend roots [list $net [lindex $drivers 0]]
   }
   set rebuilt 0
   set removed 0
   set added 0
   set worst_before 0
   set worst_after 0
-  set serial 0
-  foreach net $roots {
+  foreach root $roots {
+    lassign $root net driver_pin
     lassign [fanout_tree_walk $net 0] loads depth buffers nets
     set count [llength $loads]
     if {$count <= $fanout || ![llength $buffers]} {
       continue
     }
     set balanced [expr {int(ceil(log($count) / log($fanout) - 1e-9))}]
-    if {$depth <= $balanced} {
+    if {$depth <= $balanced + $extra_levels} {
+      continue
+    }
+    set into_macros [llength [lmap iterm $loads {expr {[[[$iterm getInst] getMaster] isBlock] ? 1 : [continue]}}]]
+    if {$into_macros < $macro_loads} {
       continue
     }
     incr rebuilt
@@ -149,6 +170,7 @@ proc rebuild_fanout_trees {fanout buffer_cell} {
     set level 0
     while {[llength $items] > $fanout} {
       incr level
+      set kind [expr {$level == 1 ? "leaf" : "branch"}]
       set groups {}
       foreach group [fanout_tree_split $items [expr {($count + $fanout - 1) / $fanout}]] {
         # rounding can leave a group one over
@@ -160,26 +182,26 @@ proc rebuild_fanout_trees {fanout buffer_cell} {
       }
       set items {}
       foreach group $groups {
-        incr serial
-        set buffer [odb::dbInst_create $block $master "fanout_tree_$serial"]
-        set branch [odb::dbNet_create $block "fanout_tree_net_$serial"]
-        [$buffer findITerm X] connect $branch
         set sum_x 0
         set sum_y 0
         foreach item $group {
-          lassign $item iterm x y
-          $iterm connect $branch
-          incr sum_x $x
-          incr sum_y $y
+          incr sum_x [lindex $item 1]
+          incr sum_y [lindex $item 2]
         }
         set x [expr {$sum_x / [llength $group]}]
         set y [expr {$sum_y / [llength $group]}]
-        $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-        $buffer setPlacementStatus PLACED
-        lappend items [list [$buffer findITerm $input_name] $x $y]
+        lappend items [fanout_tree_add_buffer $master($kind) $group $x $y]
         incr added
       }
       set count [llength $items]
+    }
+    # The top of the tree spans the net, so a weak driver would see all of it: a strong buffer at the
+    # driver takes it
+    if {[llength $items] > 1} {
+      lassign [fanout_tree_point $driver_pin] x y
+      set items [list [fanout_tree_add_buffer $master(branch) $items $x $y]]
+      incr added
+      incr level
     }
     foreach item $items {
       [lindex $item 0] connect $net

@@ -9,7 +9,7 @@ estimate_parasitics -placement
 
 # high-fanout nets as balanced trees in place of the resizer's chains (see flow/fanout_trees.tcl)
 source flow/fanout_trees.tcl
-rebuild_fanout_trees 8 sg13g2_buf_4
+rebuild_fanout_trees 8 1 2 sg13g2_buf_4 sg13g2_buf_8
 estimate_parasitics -placement
 
 # slew, capacitance and fanout, one tie cell per load, then legal rows
