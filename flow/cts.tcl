@@ -369,6 +369,17 @@ set_timing_mode scan
 foreach mux $test_clock_muxes {
   balance_branch [[$block findInst $mux] findITerm A1] X scan
 }
+
+# SPI output register
+# spi_miso has the 10 ns after the falling spi_sclk edge less 3 ns of uncertainty, and its pad takes
+# 4.4 ns of that into 10 pF (eco-04: -0.172 ns with the register 2.25 ns down the clock). The register
+# is clocked straight from the falling clock's mux, ahead of its branch's buffers.
+set miso_clock [[$block findInst {spi_miso_out$_DFF_PN0_}] findITerm CLK]
+set fall_root [[[$block findInst u_core.u_spi_fall_clock_mux.u_mux] findITerm X] getNet]
+set before [pin_arrival {spi_miso_out$_DFF_PN0_/CLK}]
+$miso_clock disconnect
+$miso_clock connect $fall_root
+puts "spi_miso_out: clock arrival [format %.3f $before] ns, now [format %.3f [pin_arrival {spi_miso_out$_DFF_PN0_/CLK}]] ns on [$fall_root getName]"
 report_modes "clock tree" $mode_report
 
 # constraints with the built tree: propagated clocks, and port budgets from the real arrivals
