@@ -374,6 +374,7 @@ foreach mux $test_clock_muxes {
 # spi_miso has the 10 ns after the falling spi_sclk edge less 3 ns of uncertainty, and its pad takes
 # 4.4 ns of that into 10 pF (eco-04: -0.172 ns with the register 2.25 ns down the clock). The register
 # is clocked straight from the falling clock's mux, ahead of its branch's buffers.
+set_timing_mode func
 set miso_clock [[$block findInst {spi_miso_out$_DFF_PN0_}] findITerm CLK]
 set fall_root [[[$block findInst u_core.u_spi_fall_clock_mux.u_mux] findITerm X] getNet]
 set before [pin_arrival {spi_miso_out$_DFF_PN0_/CLK}]
