@@ -146,7 +146,8 @@ proc rebuild_fanout_trees {fanout extra_levels macro_loads leaf_cell branch_cell
       continue
     }
     set into_macros [llength [lmap iterm $loads {expr {[[[$iterm getInst] getMaster] isBlock] ? 1 : [continue]}}]]
-    if {$into_macros < $macro_loads} {
+    set resets [llength [lmap iterm $loads {expr {[[$iterm getMTerm] getName] in {RESET_B SET_B} ? 1 : [continue]}}]]
+    if {$into_macros < $macro_loads && $resets < [llength $loads]} {
       continue
     }
     incr rebuilt
