@@ -1,17 +1,15 @@
-# Balanced buffer trees for nets of high fanout.
-#
-# The resizer meets the Liberty fanout limit of 8 by chaining buffers: each buffer drives seven loads and
-# the next buffer. On route-08's global placement u_core.u_mbist.pin_data reached its 354 loads through up
-# to 13 buffers in a chain, and u_core.u_lookup.cmp_bottom its 138 through 11, where a tree of fanout 8
-# needs 3. With the hold delay in front of it, the chain to the cluster table's A_BIST_DIN pins was the
-# worst path of route-08's global routing stage (-1.066 ns, 28 levels).
-#
-# rebuild_fanout_trees takes every net whose buffers make a tree deeper than a balanced tree of fanout
-# $fanout by more than one level, removes those buffers, and builds the tree again from the leaves up:
-# the loads are cut by location into groups of at most $fanout, each group gets a buffer at its centre,
-# and the buffers' inputs are grouped the same way until the driver has at most $fanout loads. Clock nets,
-# nets to or from ports and buffers that are fixed in place are left alone. Detailed placement legalizes
-# the new buffers, and repair sizes them and adds repeaters on long wires.
+# Balanced buffer trees for nets whose loads are alike
+
+# The resizer meets the Liberty fanout limit of 8 with chains, each buffer driving seven loads and the
+# next buffer, the loads with least slack first. On a net whose loads all have the same required time
+# that ordering means nothing, and later repairs only make it worse: on route-08, the BIST data bit
+# reached the SRAMs' A_BIST_DIN pins through 13 buffers behind a 1.2 ns hold delay (-1.066 ns at global
+# route, 28 levels), and the chip reset reached the BIST controller's 257 capture registers through
+# chains of buf_1 (eco-04: recovery -0.624 ns, slews to 2.07 ns). Such nets, into two or more SRAM pins
+# or into asynchronous set and reset pins alone, are rebuilt when their tree is more than one level
+# deeper than a balanced one: the loads are cut by location into groups of at most $fanout, each group
+# gets a buffer at its centre, and so on up to a strong buffer at the driver. Repair then sizes the tree
+# and buffers its long wires.
 
 proc fanout_tree_buffer {inst} {
   set master [$inst getMaster]
