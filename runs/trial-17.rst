@@ -1,5 +1,5 @@
 trial-17: balanced trees for alike loads and the SPI output register at its clock mux
-===================================================================================
+=====================================================================================
 
 Route-08's global routing stage ended at -1.066 ns on the BIST data bit ``u_mbist.pin_data``, and its
 routed database read -4.047 ns on the same path (``route-08.rst``). The path is a chain: at global placement
