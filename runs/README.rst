@@ -393,6 +393,15 @@ DRC markers, and the standard-cell area of the last database. A stage that was n
      - 5,086
      - n/a
      - 1,423,185
+   * - trial-17
+     - 0e7ffc4
+     - global routing with repair and antennas
+     - -0.260 [#grtend]_
+     - -1.1 [#grtend]_
+     - +0.052 [#grtend]_
+     - 0
+     - n/a
+     - 1,464,094
 
 .. [#signoff] Sign-off's own timing of the routed layout at the slow corner (setup) and the fast corner
    (hold), func mode, with extracted parasitics.
@@ -491,6 +500,8 @@ DRC markers, and the standard-cell area of the last database. A stage that was n
      - route-08: main with the wider channels and the labeler change, to global routing
    * - trial-16
      - trial-16: BIST compare at the macros, through global routing (not merged)
+   * - trial-17
+     - trial-17: balanced trees for alike loads and the SPI output register at its clock mux
 
 The synthesis of synth-01 is the one that trial-01 placed, and ``synth-01/cells_live_labels_128.txt``
 holds its cell counts.
