@@ -885,6 +885,16 @@ decoded write.
 The output pads are ``sg13g2_IOPadOut30mA`` cells, because a 4 mA pad alone takes 8.6 ns into the 10 pF
 load and would leave the 12 ns clock-to-out without margin.
 
+``spi_miso`` has the 10 ns from the falling ``spi_sclk`` edge to the master's sampling edge, less 3 ns of
+uncertainty, and its pad takes about 4.4 ns of that into 10 pF. Its output register is therefore clocked
+straight from the falling clock's mux, ahead of the branch's buffers, which saves about 0.4 ns of clock
+insertion (run trial-17).
+
+Nets whose loads all have the same required time (the BIST data and controls into the SRAM pins, and the
+reset nets) get balanced buffer trees at detailed placement. The resizer orders a net's loads by slack at
+placement and chains its buffers, which left the BIST data bit 13 buffers deep once hold repair had
+delayed its root (run route-08).
+
 Before routing starts, placed timing at the slow corner, with scan flip-flops, clock gates, OCV and
 uncertainty, must be within 5% of the period (worst slack no worse than -0.375 ns).
 
