@@ -196,6 +196,8 @@ foreach mode $repair_modes {
   set_timing_mode $mode [spef_script 5_4_eco_before]
   repair_mode $mode
 }
+puts "SRAM inputs given a diode again: [guard_sram_inputs sram_diode_eco]"
+global_connect
 
 # New and resized cells are legalized; every other cell stays where it is.
 set start [clock seconds]
