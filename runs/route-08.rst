@@ -1,11 +1,12 @@
-route-08: main with the wider channels and the labeler change, to global routing
-================================================================================
+route-08: main with the wider channels and the labeler change, routed
+======================================================================
 
 Run route-08 took a clean checkout of commit 40a5b9b (the RTL of keep-01 with the labeler change of
 trial-14, the floorplan of trial-15 and the repair stage of eco-04) through ``make signoff`` from an empty
 build folder, at the Makefile's thread counts (8, and 12 for detailed routing). It started at 01:33 UTC,
-saved the global routing stage's database at 03:31, and was stopped with the session in detailed routing,
-which has no database.
+saved the global routing stage's database at 03:31, and was stopped with the session in detailed routing.
+The next session resumed it from that database in the same build, since no input of those stages had
+changed (see `Detailed routing and the repair stage`_).
 
 .. list-table:: Flow figures, func mode, slow corner for setup and fast for hold, LEF wire estimates
    :header-rows: 1
@@ -55,4 +56,39 @@ every scan check met; 86,892 cells, 1,452,122 um². The worst paths run from the
 through buffers), a path that the BIST compare of trial-16 would give a register at the macro.
 
 What this shows: main's floorplan routes globally without overflow with the labeler change too, and the
-global routing stage ends about 1 ns short. Not run: detailed routing, the repair stage, sign-off.
+global routing stage ends about 1 ns short.
+
+Detailed routing and the repair stage
+-------------------------------------
+
+Detailed routing (12 threads) ended its first run with no violation in 79 minutes, with 5.27 m of wire.
+Antenna repair then took four rounds, each with a detailed routing run of 10 to 12 minutes: 41 nets over
+the ratio (89 diodes), 11 (23 diodes), 1 (2 diodes), then none. The stage's database was saved at 06:07.
+
+On the extracted routed database the repair stage read::
+
+  before ECO: setup slow -4.047 ns, hold slow 0.239 ns, setup fast 2.605 ns, hold fast 0.007 ns,
+  TNS -3835.1 ns, hold endpoints 0, slew 431, capacitance 78, fanout over 8 188
+
+with recovery at -0.510 ns in the func and BIST modes. The worst paths are the BIST data bit into the
+cluster table's ``A_BIST_DIN`` pins (-4.047 ns, 28 levels: the 13-buffer chain behind a 1.8 ns hold delay),
+the lookup's own paths and the core's into it (-3.68 ns), the BIST data into the banks (-3.54 ns), receiver
+1's reset into receiver 2 (-3.07 ns) and the labeler (-2.29 ns). Against the global routes' -1.066 ns the
+routed database lost about 3 ns: the stages before routing estimate wires with the technology LEF's values,
+about half the extracted capacitance (corr-01). The recovery misses run through chains of ``buf_1`` from the
+reset synchronizers.
+
+The stage repaired both modes (513 cells more, 2,197 nets to route again), routed the changed nets with no
+violation in 23 minutes, and then stopped in antenna repair::
+
+  antenna check 4: 1 nets over the ratio
+  Error: eco.tcl, 247 1 nets still break the antenna rule after 3 repair rounds (build/flow/5_4_eco_antenna.rpt)
+
+The net is bank 1's ``A_BIST_ADDR[1]``, behind a slew buffer that the stage's ``repair_design`` had put in
+front of the pin. The global routing stage gives every SRAM input a diode beside it, since the SRAMs'
+abstracts carry no antenna figures, and a repair that buffers such a net can leave the diode on the
+driver's side: 45 SRAM inputs had no diode on their net after the global routing stage's repair, and 102
+after the repair stage's (counted on the saved databases). The repair stage now gives each such input a
+diode again before it routes (commits 7cfa01d and 3d6cdb0); on this database that added 53 diodes and left no SRAM input
+without one. Not yet routed with that change at the time of writing.
+
