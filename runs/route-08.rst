@@ -86,9 +86,9 @@ violation in 23 minutes, and then stopped in antenna repair::
 
 The net is bank 1's ``A_BIST_ADDR[1]``, behind a slew buffer that the stage's ``repair_design`` had put in
 front of the pin. The global routing stage gives every SRAM input a diode beside it, since the SRAMs'
-abstracts carry no antenna figures, and a repair that buffers such a net can leave the diode on the
-driver's side: 45 SRAM inputs had no diode on their net after the global routing stage's repair, and 102
-after the repair stage's (counted on the saved databases). The repair stage now gives each such input a
-diode again before it routes (commits 7cfa01d and 3d6cdb0); on this database that added 53 diodes and left no SRAM input
+abstracts carry no antenna figures, and a repair that buffers such a net can leave the diode on the driver's
+side: 45 SRAM inputs had no diode on their net after the global routing stage's repair, and 102 after the
+repair stage's (counted on the saved databases). The repair stage now gives each such input a diode again
+before it routes (commits 7cfa01d and 3d6cdb0); on this database that added 53 diodes and left no SRAM input
 without one. Not yet routed with that change at the time of writing.
 
