@@ -90,5 +90,46 @@ abstracts carry no antenna figures, and a repair that buffers such a net can lea
 side: 45 SRAM inputs had no diode on their net after the global routing stage's repair, and 102 after the
 repair stage's (counted on the saved databases). The repair stage now gives each such input a diode again
 before it routes (commits 7cfa01d and 3d6cdb0); on this database that added 53 diodes and left no SRAM input
-without one. Not yet routed with that change at the time of writing.
+without one.
+
+The repair stage was then run again from the routed database with that change alone (main's
+``flow/eco.tcl`` at commit 3d6cdb0, whose other inputs equal route-08's). It repaired both modes as before
+(566 cells more, 2,204 nets to route again), routed them with no violation in 22 minutes and needed three
+antenna rounds (37, 7 and 2 nets over the ratio, 59, 15 and 2 diodes) before the fourth check found none.
+The stage took 83 minutes. On the new extraction::
+
+  after ECO: setup slow -5.724 ns, hold slow 0.246 ns, setup fast 2.058 ns, hold fast 0.051 ns,
+  TNS -420.7 ns, hold endpoints 0, slew 88, capacitance 25, fanout over 8 155
+
+.. list-table:: Routed database before and after the repair stage (func, slow corner for setup, fast for hold)
+   :header-rows: 1
+
+   * - Figure
+     - before
+     - after
+   * - setup WNS, TNS
+     - -4.047 ns, -3,835.1 ns
+     - -5.724 ns, -420.7 ns
+   * - recovery
+     - -0.510 ns
+     - -0.625 ns
+   * - output setup
+     - -0.263 ns
+     - -0.266 ns
+   * - hold (fast)
+     - +0.007 ns
+     - +0.051 ns
+   * - slew, capacitance pins
+     - 431, 78
+     - 88, 25
+   * - labeler
+     - -2.292 ns
+     - -1.552 ns
+
+The total miss fell to a ninth, but the worst path got worse: bank 6's neighbour flag ``near`` now ends a
+path whose last gate, a ``nor4_2``, drives 203 fF with a 2.64 ns slew (-5.724 ns, 20 levels from a bank's
+read capture register). The stage legalizes new and resized cells within 600 by 400 um of their place, so a
+cell that grew in a full row can land far from its loads; we have not yet measured how far this one moved.
+The next worst are the BIST controller's own paths (-2.438 ns), the lookup's (-2.115 ns) and the BIST data
+into the cluster table (-1.748 ns).
 
