@@ -39,11 +39,26 @@ Since release 1.0, main has changed in ways that no full run has yet taken to si
   under bank 0 (route-07; with the corrected wire estimates 498, trial-12). The channels are now 157.16 um
   and the band 138.26 um, and the cell that drives each SRAM input stands at its pin. Trial-15 routed
   that floorplan globally with no overflow and its repair reached +0.095 ns, but the stage ended at
-  -0.953 ns (bank 4's neighbour test, after the antenna step); route-08, main itself at 8 threads, also
-  routed globally with no overflow and ended the stage at -1.066 ns (the BIST data bit into the cluster
-  table's pins). Neither was routed in detail.
+  -0.953 ns (bank 4's neighbour test, after the antenna step). Route-08, main at commit 40a5b9b and 8
+  threads, also routed globally with no overflow and ended that stage at -1.066 ns (the BIST data bit into
+  the cluster table's pins). It then routed in detail with no violation, but its extracted routed database
+  read -4.047 ns (TNS -3,835 ns), about 3 ns below its global routes. Its repair stage first stopped in
+  antenna repair on an SRAM input whose diode a repair had left on the driver's side; with the fix below it
+  took TNS to -420.7 ns, slew pins from 431 to 88 and capacitance pins from 78 to 25, but WNS to -5.724 ns
+  on one gate that drives a long wire into bank 6's neighbour flag. Route-08 reached no sign-off run.
+- Nets whose loads all have the same required time (SRAM inputs, resets) now get balanced buffer trees at
+  placement in place of the resizer's chains, and the `spi_miso` output register is clocked from its clock
+  mux ahead of the tree (trial-17, merged). At the end of global routing that read -0.260 ns (route-08:
+  -1.066 ns), recovery +2.927 ns (+0.801 ns) and `spi_miso` +0.133 ns (-0.130 ns), with LEF estimates.
+- The repair stage on the routed database gives each SRAM input that a repair left without its diode a
+  new one before it routes (route-08: 102 such inputs, 53 diodes).
 - With the corrected wire estimates, placement reads the lookup's compare stage at -1.010 ns and the
   labeler at -0.709 ns (trial-12). The labeler's change (trial-14, +0.095 ns placed) is in main.
+- Trial-18 (not merged) sets the corrected wire estimates in every stage on main's floorplan and trees.
+  Its setup repair strung up to 60 `rebuffer` cells in a row on the register file's counter nets; with
+  such chains taken out and a second pass without buffering, placement read -0.238 ns and the labeler
+  +0.159 ns, and the clock tree stage -0.711 ns. It adds about 38,000 um² of buffers, so the placed
+  utilization reads 0.717 against the floorplan check's 0.70, and the CI flow would fail on it.
 - The repair stage on the routed database now repairs the func and scan modes as sign-off reads them and
   estimates the nets it changes with the corrected wire RC. On release-1.0's routed database (eco-04) it
   took setup from -3.156 to -1.613 ns and slew violations from 770 to 112, where eco-03 reached -2.738 ns
@@ -107,10 +122,12 @@ and gate-level simulation at sign-off; the hand-off views and `make handoff`; `m
 command.
 
 Open: the slack, electrical and DRC rows of `signoff/pending`, and the floorplan check's placed
-utilization. The next run is `make signoff` of main from synthesis. Before it can pass, the lookup's merge
-and compare stages, the cluster table into the emitter and the register file's event counters need fewer
-logic levels (trial-12 to trial-14, eco-04); the lookup's change of trial-13 waits for a test that kills
-its last new surviving mutant.
+utilization. Route-08 shows that repair on the LEF's wire estimates cannot close the routed chip, and
+trial-18 shows that the corrected estimates cost placed area that the floorplan check does not allow. The
+next step is to find that area (one tie cell per load, the spare cells, the placer's own buffering) or to
+show from a routed run that the core routes above 0.70, and then `make signoff` of main from synthesis with
+the corrected estimates. The lookup's merge and compare stages (trial-18's worst path at global placement,
+-1.510 ns) still wait for trial-13's change, whose last new surviving mutant needs a test.
 
 ## Known weaknesses
 
@@ -155,10 +172,17 @@ These were found by tests, probes, reviews or reasoning and are not fixed:
   review FR-6). The pad ring is part of the RTL, and the IR drop check measures the result.
 - The flow's wire estimates before routing take the technology LEF's capacitance, about half the
   extracted value, so placement and repair on the global routes see too little load: release-1.0 read
-  -0.122 ns on its global routes and -3.156 ns routed (corr-01). With estimates measured on route-05's
-  extraction, trial-11 and trial-12 overflowed in global routing, both on the narrower channels of that
-  time; the wider channels have not been tried with them. Only the repair stage on the routed database
-  uses them, for the nets it changes.
+  -0.122 ns on its global routes and -3.156 ns routed, and route-08 -1.066 and -4.047 ns (corr-01). With
+  estimates measured on route-05's extraction, trial-11 and trial-12 overflowed in global routing on the
+  narrower channels of that time; trial-18 places on the wide channels with them, over the placed
+  utilization limit, and had not finished global routing at the time of writing. Only the repair stage on
+  the routed database uses them, for the nets it changes.
+- With the corrected estimates, `repair_timing` strings long chains of `rebuffer` cells on the event
+  counters' nets (137 chained cells in trial-18). Trial-18's flow takes them out and repairs again without
+  buffering; main does not, since with the LEF's estimates route-08 held 3 to 37 such cells.
+- The repair stage on the routed database legalizes new and resized cells within 600 by 400 um, and in
+  route-08 a gate on bank 6's neighbour test ended up driving 203 fF (-5.724 ns after the stage, from
+  -4.047 ns). How far it moved is not measured.
 - Synthesis maps a plain compare or subtraction to a ripple chain (trial-13 found 28 levels of one path in
   one 14-bit compare), and the register file's 32-bit event counters take 38 levels from the emitter's
   record flag (-0.452 ns placed with the corrected estimates, trial-14; -1.254 ns routed in eco-04).
