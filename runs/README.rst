@@ -402,6 +402,15 @@ DRC markers, and the standard-cell area of the last database. A stage that was n
      - 0
      - n/a
      - 1,464,094
+   * - trial-18
+     - 0e7ffc4
+     - clock tree; global routing not finished at landing
+     - -0.711 [#cts]_
+     - -43.5 [#cts]_
+     - +0.050 [#cts]_
+     - n/a
+     - n/a
+     - 1,482,601
 
 .. [#signoff] Sign-off's own timing of the routed layout at the slow corner (setup) and the fast corner
    (hold), func mode, with extracted parasitics.
@@ -502,6 +511,8 @@ DRC markers, and the standard-cell area of the last database. A stage that was n
      - trial-16: BIST compare at the macros, through global routing (not merged)
    * - trial-17
      - trial-17: balanced trees for alike loads and the SPI output register at its clock mux
+   * - trial-18
+     - trial-18: the corrected wire estimates in every stage, with trial-17's trees (not merged)
 
 The synthesis of synth-01 is the one that trial-01 placed, and ``synth-01/cells_live_labels_128.txt``
 holds its cell counts.
