@@ -432,8 +432,9 @@ DRC markers, and the standard-cell area of the last database. A stage that was n
    iterations). After the clock tree stage route-01 read -0.058 ns and route-02 +0.038 ns.
 .. [#grtend] The global routing stage's own timing at its end, wires estimated from the global routes,
    after three rounds of repair and the antenna step.
-.. [#cts] After the clock tree stage, since global routing stopped before its repair; trial-12 with the
-   per-layer wire RC of corr-01, the others with the LEF's.
+.. [#cts] After the clock tree stage, since global routing stopped before its repair (trial-18: had not
+   finished when the table was written); trial-12 and trial-18 with the per-layer wire RC of corr-01, the
+   others with the LEF's.
 .. [#logic] Logic area of the synthesized netlist, without ABC's buffers, ties, pads and SRAMs.
 .. [#floorplan] Standard-cell area at the floorplan, scan flip-flops in, since the placed database of this
    run was not kept.

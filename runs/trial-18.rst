@@ -80,6 +80,7 @@ record. Branch trial-18 holds the flow of the third attempt.
 
 What this shows: on the wide channels the corrected estimates no longer stop the flow before global
 routing, and after placement and the clock tree they read within about 0.7 ns of timing, where trial-12
-read -1.010 ns at placement on the old floorplan. They cost about 2% of the free core area in buffers, which the
+read -1.010 ns at placement on the old floorplan. They cost about 2% of the free core area in buffers, which
+the
 floorplan check's placed utilization limit of 0.70 does not leave. The event counters' 38 levels are now
 the worst paths.
