@@ -75,10 +75,11 @@ register's clock arrived at 1.769 ns and, at the mux, 1.278 ns; its output still
 repair. The scan mode's hold repair took the functional recovery from +3.991 to +1.341 ns, as in route-08
 (+2.494 to +1.092 ns), through delays on the reset nets.
 
-The run was still in global routing when this record was written; its figures there are not in it. Branch trial-18 holds the flow of the third attempt.
+The run was still in global routing when this record was written; its figures there are not in it.
+Branch trial-18 holds the flow of the third attempt.
 
 What this shows: on the wide channels the corrected estimates no longer stop the flow before global routing,
-and after placement and the clock tree they read within about 0.7 ns of timing, where trial-12 read -1.010
-ns at placement on the old floorplan. They cost about 2% of the free core area in buffers, which the
+and after placement and the clock tree they read within about 0.7 ns of timing, where trial-12 read
+-1.010 ns at placement on the old floorplan. They cost about 2% of the free core area in buffers, which the
 floorplan check's placed utilization limit of 0.70 does not leave. The event counters' 38 levels are now the
 worst paths.
