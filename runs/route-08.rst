@@ -128,8 +128,8 @@ The stage took 83 minutes. On the new extraction::
 
 The total miss fell to a ninth, but the worst path got worse: bank 6's neighbour flag ``near`` now ends a
 path whose last gate, a ``nor4_2``, drives 203 fF with a 2.64 ns slew (-5.724 ns, 20 levels from a bank's
-read capture register). The stage legalizes new and resized cells within 600 by 400 um of their place, so a
-cell that grew in a full row can land far from its loads; we have not yet measured how far this one moved.
-The next worst are the BIST controller's own paths (-2.438 ns), the lookup's (-2.115 ns) and the BIST data
+read capture register). Neither that gate nor the flag register moved in the stage: they stand 302 um apart
+(the gate at y = 915 um, the register at y = 1,217 um) since placement. What made this path worse in the
+stage is not traced. The next worst are the BIST controller's own paths (-2.438 ns), the lookup's (-2.115 ns) and the BIST data
 into the cluster table (-1.748 ns).
 

@@ -45,7 +45,8 @@ Since release 1.0, main has changed in ways that no full run has yet taken to si
   read -4.047 ns (TNS -3,835 ns), about 3 ns below its global routes. Its repair stage first stopped in
   antenna repair on an SRAM input whose diode a repair had left on the driver's side; with the fix below it
   took TNS to -420.7 ns, slew pins from 431 to 88 and capacitance pins from 78 to 25, but WNS to -5.724 ns
-  on one gate that drives a long wire into bank 6's neighbour flag. Route-08 reached no sign-off run.
+  on a gate that drives a 300 um wire into bank 6's neighbour flag (not traced). Route-08 reached no full
+  sign-off run.
 - Nets whose loads all have the same required time (SRAM inputs, resets) now get balanced buffer trees at
   placement in place of the resizer's chains, and the `spi_miso` output register is clocked from its clock
   mux ahead of the tree (trial-17, merged). At the end of global routing that read -0.260 ns (route-08:
@@ -180,9 +181,9 @@ These were found by tests, probes, reviews or reasoning and are not fixed:
 - With the corrected estimates, `repair_timing` strings long chains of `rebuffer` cells on the event
   counters' nets (137 chained cells in trial-18). Trial-18's flow takes them out and repairs again without
   buffering; main does not, since with the LEF's estimates route-08 held 3 to 37 such cells.
-- The repair stage on the routed database legalizes new and resized cells within 600 by 400 um, and in
-  route-08 a gate on bank 6's neighbour test ended up driving 203 fF (-5.724 ns after the stage, from
-  -4.047 ns). How far it moved is not measured.
+- In route-08 the repair stage made the worst path worse (-4.047 to -5.724 ns), on bank 6's neighbour
+  test, whose last gate stands 302 um from the flag register it drives and did not move. The cause is not
+  traced.
 - Synthesis maps a plain compare or subtraction to a ripple chain (trial-13 found 28 levels of one path in
   one 14-bit compare), and the register file's 32-bit event counters take 38 levels from the emitter's
   record flag (-0.452 ns placed with the corrected estimates, trial-14; -1.254 ns routed in eco-04).
