@@ -133,3 +133,41 @@ read capture register). Neither that gate nor the flag register moved in the sta
 stage is not traced. The next worst are the BIST controller's own paths (-2.438 ns), the lookup's (-2.115 ns) and the BIST data
 into the cluster table (-1.748 ns).
 
+Sign-off of slack, electrical and parasitics
+--------------------------------------------
+
+The final stage then ran on the repair stage's database, and ``signoff run --only
+slack,electrical,parasitics`` (4 jobs, own output folder) read it (``route-08/signoff_subset.txt``):
+
+.. list-table:: Sign-off on route-08's final database against eco-04 (release-1.0's database, repaired)
+   :header-rows: 1
+
+   * - Item
+     - route-08
+     - eco-04
+   * - setup, func, slow corner
+     - -6.656 ns, 1,213 of 22,764 endpoints, -569.9 ns in all
+     - -2.039 ns, 767 endpoints
+   * - setup, func, typical corner
+     - -0.751 ns, 1 endpoint
+     - met
+   * - recovery, func and BIST, slow corner
+     - -1.023 ns (``rst_n`` into the SPI's ``command_next``), 15 endpoints
+     - -0.624 ns
+   * - ``spi_miso`` output setup
+     - -0.301 ns
+     - -0.172 ns
+   * - hold
+     - +0.080 ns
+     - +0.028 ns
+   * - slew and capacitance pins, slow corner
+     - 122 and 16
+     - 117 and 4
+   * - parasitics
+     - pass
+     - pass
+
+The worst path is the one on bank 6's neighbour flag. Sign-off's figures are worse than the flow's
+(-5.724 ns) on the same path; the SRAM pins over their slew and capacitance limits at the typical and
+fast corners are bank 4's and bank 6's, and the emitter queue's BIST address. Not run on this database:
+DRC, LVS, IR drop, antenna, routing, the GDS checks and the project's own scripts.
