@@ -377,13 +377,13 @@ DRC markers, and the standard-cell area of the last database. A stage that was n
      - 1,444,449
    * - route-08
      - 0e7ffc4
-     - global routing with repair and antennas; stopped in detailed routing
-     - -1.066 [#grtend]_
-     - -25.3 [#grtend]_
-     - +0.048 [#grtend]_
+     - routed, repair stage rerun with the diode guard, final stage, sign-off of slack, electrical, parasitics
+     - -6.656 [#signoff]_
+     - -569.9 [#signoff]_
+     - +0.080 [#signoff]_
      - 0
-     - n/a
-     - 1,452,122
+     - 0 [#drt]_
+     - 1,814,576 [#filled]_
    * - trial-16
      - 28519e3
      - global routing, stopped with GRT-0116
@@ -507,7 +507,7 @@ DRC markers, and the standard-cell area of the last database. A stage that was n
    * - trial-15
      - trial-15: wider bank channels and the SRAM input drivers at their pins
    * - route-08
-     - route-08: main with the wider channels and the labeler change, to global routing
+     - route-08: main with the wider channels and the labeler change, routed
    * - trial-16
      - trial-16: BIST compare at the macros, through global routing (not merged)
    * - trial-17
