@@ -45,8 +45,10 @@ Since release 1.0, main has changed in ways that no full run has yet taken to si
   read -4.047 ns (TNS -3,835 ns), about 3 ns below its global routes. Its repair stage first stopped in
   antenna repair on an SRAM input whose diode a repair had left on the driver's side; with the fix below it
   took TNS to -420.7 ns, slew pins from 431 to 88 and capacitance pins from 78 to 25, but WNS to -5.724 ns
-  on a gate that drives a 300 um wire into bank 6's neighbour flag (not traced). Route-08 reached no full
-  sign-off run.
+  on a gate that drives a 300 um wire into bank 6's neighbour flag (not traced). Sign-off of slack,
+  electrical and parasitics on its final database read setup -6.656 ns (1,213 endpoints), recovery
+  -1.023 ns, `spi_miso` -0.301 ns, hold +0.080 ns, and 122 slew and 16 capacitance pins; the other checks
+  were not run on it.
 - Nets whose loads all have the same required time (SRAM inputs, resets) now get balanced buffer trees at
   placement in place of the resizer's chains, and the `spi_miso` output register is clocked from its clock
   mux ahead of the tree (trial-17, merged). At the end of global routing that read -0.260 ns (route-08:
