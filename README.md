@@ -183,6 +183,8 @@ These were found by tests, probes, reviews or reasoning and are not fixed:
 - With the corrected estimates, `repair_timing` strings long chains of `rebuffer` cells on the event
   counters' nets (137 chained cells in trial-18). Trial-18's flow takes them out and repairs again without
   buffering; main does not, since with the LEF's estimates route-08 held 3 to 37 such cells.
+- The CI flow's placed utilization is 0.698 against the floorplan check's 0.70 with the balanced trees
+  (clean clone of main at c713afa, 8 threads), so a small change in placement or repair can fail it.
 - In route-08 the repair stage made the worst path worse (-4.047 to -5.724 ns), on bank 6's neighbour
   test, whose last gate stands 302 um from the flag register it drives and did not move. The cause is not
   traced.
