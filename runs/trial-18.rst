@@ -75,10 +75,13 @@ register's clock arrived at 1.769 ns and, at the mux, 1.278 ns; its output still
 repair. The scan mode's hold repair took the functional recovery from +3.991 to +1.341 ns, as in route-08
 (+2.494 to +1.092 ns), through delays on the reset nets.
 
-The run was still in global routing when this record was written; its figures there are not in it.
-Branch trial-18 holds the flow of the third attempt.
+The first global route took 6 extra iterations and left no overflow, with 7.11 m of wire (trial-17:
+6.99 m), where trial-11 and trial-12 had stopped or overflowed on the narrower channels. Before repair it
+read -2.294 ns (TNS -373.8 ns), the labeler -0.807 ns and hold -0.053 ns, on 88,631 cells and
+1,494,532 um². The run was still in the repair on the global routes when this record was written, and its
+later figures are not in it. Branch trial-18 holds the flow of the third attempt.
 
-What this shows: on the wide channels the corrected estimates no longer stop the flow before global routing,
+What this shows: on the wide channels the corrected estimates no longer stop the flow in global routing,
 and after placement and the clock tree they read within about 0.7 ns of timing, where trial-12 read
 -1.010 ns at placement on the old floorplan. They cost about 2% of the free core area in buffers, which the
 floorplan check's placed utilization limit of 0.70 does not leave. The event counters' 38 levels are now the
