@@ -60,8 +60,10 @@ Since release 1.0, main has changed in ways that no full run has yet taken to si
 - Trial-18 (not merged) sets the corrected wire estimates in every stage on main's floorplan and trees.
   Its setup repair strung up to 60 `rebuffer` cells in a row on the register file's counter nets; with
   such chains taken out and a second pass without buffering, placement read -0.238 ns and the labeler
-  +0.159 ns, and the clock tree stage -0.711 ns. It adds about 38,000 um² of buffers, so the placed
-  utilization reads 0.717 against the floorplan check's 0.70, and the CI flow would fail on it.
+  +0.159 ns, and the clock tree stage -0.711 ns. Its first global route had no overflow (7.11 m of wire)
+  and read -2.294 ns before repair; the repair on the global routes had not finished at the time of
+  writing. It adds about 38,000 um² of buffers, so the placed utilization reads 0.717 against the
+  floorplan check's 0.70, and the CI flow would fail on it.
 - The repair stage on the routed database now repairs the func and scan modes as sign-off reads them and
   estimates the nets it changes with the corrected wire RC. On release-1.0's routed database (eco-04) it
   took setup from -3.156 to -1.613 ns and slew violations from 770 to 112, where eco-03 reached -2.738 ns
@@ -177,8 +179,8 @@ These were found by tests, probes, reviews or reasoning and are not fixed:
   extracted value, so placement and repair on the global routes see too little load: release-1.0 read
   -0.122 ns on its global routes and -3.156 ns routed, and route-08 -1.066 and -4.047 ns (corr-01). With
   estimates measured on route-05's extraction, trial-11 and trial-12 overflowed in global routing on the
-  narrower channels of that time; trial-18 places on the wide channels with them, over the placed
-  utilization limit, and had not finished global routing at the time of writing. Only the repair stage on
+  narrower channels of that time; trial-18 places and routes globally on the wide channels with them,
+  with no overflow but over the placed utilization limit. Only the repair stage on
   the routed database uses them, for the nets it changes.
 - With the corrected estimates, `repair_timing` strings long chains of `rebuffer` cells on the event
   counters' nets (137 chained cells in trial-18). Trial-18's flow takes them out and repairs again without
