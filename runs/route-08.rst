@@ -129,8 +129,27 @@ The stage took 83 minutes. On the new extraction::
 The total miss fell to a ninth, but the worst path got worse: bank 6's neighbour flag ``near`` now ends a
 path whose last gate, a ``nor4_2``, drives 203 fF with a 2.64 ns slew (-5.724 ns, 20 levels from a bank's
 read capture register). Neither that gate nor the flag register moved in the stage: they stand 302 um apart
-(the gate at y = 915 um, the register at y = 1,217 um) since placement. What made this path worse in the
-stage is not traced. The next worst are the BIST controller's own paths (-2.438 ns), the lookup's (-2.115 ns) and the BIST data
+(the gate at y = 915 um, the register at y = 1,217 um) since placement.
+
+Traced after the run on the saved databases (OpenSTA on ``5_3_route.odb`` and ``5_4_eco.odb`` with the
+stage's own extractions, and the routed wire lengths that ``report_wire_length`` gives):
+
+* The path's cone lies in the channel of banks 4 and 5 (y = 665 to 915 um), while its start, bank 6's
+  read capture register, and its end, the flag, stand in front of bank 6's pins (y = 1,213 and 1,217 um).
+  Banks 5 and 6 stand back to back, so every net between the cone and the two registers routes around
+  the pair: the gate's net is 930 um routed for a pin span of 309 um. The path read -3.679 ns before the
+  stage.
+* The stage inserted a buffer after the first gate and resized gates on the path. Their nets lost their
+  wiring and were routed again around the pair, longer than before: 289 to 587 um and 228 to 578 um on
+  the first two gates' nets, and 0.112 to 0.202 pF on the capture register's output. The repair had
+  estimated these nets as straight lines across the macros and expected -2.106 ns at the endpoint.
+* The same holds outside this path: 114 nets of two or three pins on route-08's routed database have
+  more than 300 um of wire beyond their pin span.
+
+The cause is placement: the placer drew 236 of bank 6's 350 combinational cells and 52 of its
+flip-flops behind the pair (counted on the global placement's database). Trial-19 moves each bank's own
+cells that lie behind its macro stack into its channel before legalization.
+The next worst are the BIST controller's own paths (-2.438 ns), the lookup's (-2.115 ns) and the BIST data
 into the cluster table (-1.748 ns).
 
 Sign-off of slack, electrical and parasitics

@@ -45,7 +45,8 @@ Since release 1.0, main has changed in ways that no full run has yet taken to si
   read -4.047 ns (TNS -3,835 ns), about 3 ns below its global routes. Its repair stage first stopped in
   antenna repair on an SRAM input whose diode a repair had left on the driver's side; with the fix below it
   took TNS to -420.7 ns, slew pins from 431 to 88 and capacitance pins from 78 to 25, but WNS to -5.724 ns
-  on a gate that drives a 300 um wire into bank 6's neighbour flag (not traced). Sign-off of slack,
+  on bank 6's neighbour flag, whose cone the placer had drawn behind banks 5 and 6, so that the nets
+  that the stage changed were routed again around the pair (930 um for 309 um on the worst). Sign-off of slack,
   electrical and parasitics on its final database read setup -6.656 ns (1,213 endpoints), recovery
   -1.023 ns, `spi_miso` -0.301 ns, hold +0.080 ns, and 122 slew and 16 capacitance pins; the other checks
   were not run on it.
@@ -188,8 +189,10 @@ These were found by tests, probes, reviews or reasoning and are not fixed:
 - The CI flow's placed utilization is 0.698 against the floorplan check's 0.70 with the balanced trees
   (clean clone of main at c713afa, 8 threads), so a small change in placement or repair can fail it.
 - In route-08 the repair stage made the worst path worse (-4.047 to -5.724 ns), on bank 6's neighbour
-  test, whose last gate stands 302 um from the flag register it drives and did not move. The cause is not
-  traced.
+  test. The placer had drawn the test's cone behind banks 5 and 6, away from both its registers, and the
+  nets that the stage buffered or resized were routed again around the pair, about twice as long
+  (runs/route-08.rst). 114 nets of two or three pins on route-08's routed database carry more than 300 um
+  of wire beyond their pin span.
 - Synthesis maps a plain compare or subtraction to a ripple chain (trial-13 found 28 levels of one path in
   one 14-bit compare), and the register file's 32-bit event counters take 38 levels from the emitter's
   record flag (-0.452 ns placed with the corrected estimates, trial-14; -1.254 ns routed in eco-04).
