@@ -404,13 +404,13 @@ DRC markers, and the standard-cell area of the last database. A stage that was n
      - 1,464,094
    * - trial-18
      - 0e7ffc4
-     - clock tree; global routing not finished at landing
-     - -0.711 [#cts]_
-     - -43.5 [#cts]_
-     - +0.050 [#cts]_
+     - global routing, stopped in its third repair round with GRT-0013
+     - -1.062 [#grtround]_
+     - -94.6 [#grtround]_
+     - +0.052 [#grtround]_
+     - 0
      - n/a
-     - n/a
-     - 1,482,601
+     - 1,482,601 [#ctsarea]_
 
 .. [#signoff] Sign-off's own timing of the routed layout at the slow corner (setup) and the fast corner
    (hold), func mode, with extracted parasitics.
@@ -432,9 +432,12 @@ DRC markers, and the standard-cell area of the last database. A stage that was n
    iterations). After the clock tree stage route-01 read -0.058 ns and route-02 +0.038 ns.
 .. [#grtend] The global routing stage's own timing at its end, wires estimated from the global routes,
    after three rounds of repair and the antenna step.
-.. [#cts] After the clock tree stage, since global routing stopped before its repair (trial-18: had not
-   finished when the table was written); trial-12 and trial-18 with the per-layer wire RC of corr-01, the
-   others with the LEF's.
+.. [#cts] After the clock tree stage, since global routing stopped before its repair; trial-12 with the
+   per-layer wire RC of corr-01, the others with the LEF's.
+.. [#grtround] The global routing stage's own timing at the start of its third repair round, wires
+   estimated from the global routes with the per-layer wire RC of corr-01 (the round's TNS is the
+   resizer's endpoint figure).
+.. [#ctsarea] After the clock tree stage, the last saved database.
 .. [#logic] Logic area of the synthesized netlist, without ABC's buffers, ties, pads and SRAMs.
 .. [#floorplan] Standard-cell area at the floorplan, scan flip-flops in, since the placed database of this
    run was not kept.

@@ -78,8 +78,44 @@ repair. The scan mode's hold repair took the functional recovery from +3.991 to 
 The first global route took 6 extra iterations and left no overflow, with 7.11 m of wire (trial-17:
 6.99 m), where trial-11 and trial-12 had stopped or overflowed on the narrower channels. Before repair it
 read -2.294 ns (TNS -373.8 ns), the labeler -0.807 ns and hold -0.053 ns, on 88,631 cells and
-1,494,532 um². The run was still in the repair on the global routes when this record was written, and its
-later figures are not in it. Branch trial-18 holds the flow of the third attempt.
+1,494,532 um². Branch trial-18 holds the flow of the third attempt.
+
+The repair on the global routes was stopped with the session that started it. The next session resumed it
+from the clock tree stage's database in the same build (3 threads). Its rounds read, in the func mode at
+the slow corner on the global routes:
+
+.. list-table:: Repair rounds on the global routes
+   :header-rows: 1
+
+   * - Round
+     - setup on the global routes
+     - setup endpoints to repair (func)
+     - rebuffer cells in chains after the first pass
+   * - 1
+     - -2.143 ns
+     - 1,011
+     - 92
+   * - 2
+     - -1.236 ns
+     - 334
+     - 115
+   * - 3
+     - -1.062 ns
+     - 240
+     - 61
+
+The scan mode's hold on the global routes went from -1.667 ns to +0.180 ns in the first round and stayed
+met. In the third round the chain removal stopped the stage::
+
+  rebuffer cells in chains: 61
+  [ERROR GRT-0013] Net net49053 is not present in FastRouteCore structures when trying to merge with net net48731
+
+``remove_buffers`` merges each removed buffer's two nets, and here it ran inside the global router's
+incremental session (``global_route -start_incremental``), which did not hold one of them. The first two
+rounds had removed 92 and 115 chained cells in the same place without the error. No database of this
+stage was saved. The chains sat again on the register file's event counters (``records[2]`` was the last
+round's worst endpoint after its first pass, -0.772 ns).
+
 
 What this shows: on the wide channels the corrected estimates no longer stop the flow in global routing,
 and after placement and the clock tree they read within about 0.7 ns of timing, where trial-12 read

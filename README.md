@@ -62,8 +62,9 @@ Since release 1.0, main has changed in ways that no full run has yet taken to si
   Its setup repair strung up to 60 `rebuffer` cells in a row on the register file's counter nets; with
   such chains taken out and a second pass without buffering, placement read -0.238 ns and the labeler
   +0.159 ns, and the clock tree stage -0.711 ns. Its first global route had no overflow (7.11 m of wire)
-  and read -2.294 ns before repair; the repair on the global routes had not finished at the time of
-  writing. It adds about 38,000 um² of buffers, so the placed utilization reads 0.717 against the
+  and read -2.294 ns before repair. Its repair rounds on the global routes read -2.143, -1.236 and
+  -1.062 ns, and the third stopped with GRT-0013 when the chain removal merged nets inside the global
+  router's incremental session. It adds about 38,000 um² of buffers, so the placed utilization reads 0.717 against the
   floorplan check's 0.70, and the CI flow would fail on it.
 - The repair stage on the routed database now repairs the func and scan modes as sign-off reads them and
   estimates the nets it changes with the corrected wire RC. On release-1.0's routed database (eco-04) it
