@@ -411,6 +411,33 @@ DRC markers, and the standard-cell area of the last database. A stage that was n
      - 0
      - n/a
      - 1,482,601 [#ctsarea]_
+   * - trial-19
+     - 0e7ffc4
+     - clock tree, stopped in its repair (attempt 1)
+     - -2.178 [#place]_
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - trial-19b0
+     - 0e7ffc4
+     - detailed placement, then global routes without repair [#probe]_
+     - -1.081 [#probe]_
+     - -195.0 [#probe]_
+     - n/a
+     - n/a
+     - n/a
+     - 1,372,862
+   * - trial-19c
+     - 0e7ffc4
+     - detailed placement, then global routes without repair [#probe]_
+     - -2.031 [#probe]_
+     - -320.5 [#probe]_
+     - n/a
+     - n/a
+     - n/a
+     - 1,375,342
 
 .. [#signoff] Sign-off's own timing of the routed layout at the slow corner (setup) and the fast corner
    (hold), func mode, with extracted parasitics.
@@ -438,6 +465,11 @@ DRC markers, and the standard-cell area of the last database. A stage that was n
    estimated from the global routes with the per-layer wire RC of corr-01 (the round's TNS is the
    resizer's endpoint figure).
 .. [#ctsarea] After the clock tree stage, the last saved database.
+.. [#place] Detailed placement, func mode, placement estimates with the per-layer wire RC of corr-01.
+.. [#probe] 4 threads, per-layer wire RC of corr-01. The placed database routed globally by a script of
+   the run with the global routing stage's layer adjustments and no repair; timing on the global routes'
+   parasitics, func mode, ideal clocks. Trial-19b0 is trial-18's flow unchanged, trial-19c the third
+   attempt.
 .. [#logic] Logic area of the synthesized netlist, without ABC's buffers, ties, pads and SRAMs.
 .. [#floorplan] Standard-cell area at the floorplan, scan flip-flops in, since the placed database of this
    run was not kept.
@@ -517,6 +549,8 @@ DRC markers, and the standard-cell area of the last database. A stage that was n
      - trial-17: balanced trees for alike loads and the SPI output register at its clock mux
    * - trial-18
      - trial-18: the corrected wire estimates in every stage, with trial-17's trees (not merged)
+   * - trial-19, trial-19b0, trial-19c
+     - trial-19: each bank's own logic in front of its pins, three attempts (not merged)
 
 The synthesis of synth-01 is the one that trial-01 placed, and ``synth-01/cells_live_labels_128.txt``
 holds its cell counts.
