@@ -48,10 +48,10 @@ Commit 0ea9d86: the move of attempt 1, then ten rounds in which each moved cell 
 of its nets' other pins (nets of up to 16 pins), held inside its channel. On route-08's global placement
 this put bank 6's cone in the rows in front of its pins (y = 1,206 to 1,215 um).
 
-Attempt 3 (run trial-19c) and its baseline, trial-18's flow unchanged (run trial-19b0), ran from synthesis to detailed placement
-at 4 threads each, in builds of their own. Each placed database was then routed globally by a probe
-script, without repair: the global routing stage's layer adjustments (0.3 on Metal2 to Metal5), 100
-congestion iterations, timing on the global routes' parasitics in the func mode.
+Attempt 3 (run trial-19c) and its baseline, trial-18's flow unchanged (run trial-19b0), ran from
+synthesis to detailed placement at 4 threads each, in builds of their own. Each placed database was then
+routed globally by a probe script, without repair: the global routing stage's layer adjustments (0.3 on
+Metal2 to Metal5), 100 congestion iterations, timing on the global routes' parasitics in the func mode.
 
 .. list-table:: Attempt 3 against trial-18's flow, 4 threads, corrected wire estimates
    :header-rows: 1

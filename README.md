@@ -46,8 +46,8 @@ Since release 1.0, main has changed in ways that no full run has yet taken to si
   antenna repair on an SRAM input whose diode a repair had left on the driver's side; with the fix below it
   took TNS to -420.7 ns, slew pins from 431 to 88 and capacitance pins from 78 to 25, but WNS to -5.724 ns
   on bank 6's neighbour flag, whose cone the placer had drawn behind banks 5 and 6, so that the nets
-  that the stage changed were routed again around the pair (930 um for 309 um on the worst). Sign-off of slack,
-  electrical and parasitics on its final database read setup -6.656 ns (1,213 endpoints), recovery
+  that the stage changed were routed again around the pair (930 um for 309 um on the worst). Sign-off of
+  slack, electrical and parasitics on its final database read setup -6.656 ns (1,213 endpoints), recovery
   -1.023 ns, `spi_miso` -0.301 ns, hold +0.080 ns, and 122 slew and 16 capacitance pins; the other checks
   were not run on it.
 - Nets whose loads all have the same required time (SRAM inputs, resets) now get balanced buffer trees at
@@ -64,8 +64,12 @@ Since release 1.0, main has changed in ways that no full run has yet taken to si
   +0.159 ns, and the clock tree stage -0.711 ns. Its first global route had no overflow (7.11 m of wire)
   and read -2.294 ns before repair. Its repair rounds on the global routes read -2.143, -1.236 and
   -1.062 ns, and the third stopped with GRT-0013 when the chain removal merged nets inside the global
-  router's incremental session. It adds about 38,000 um² of buffers, so the placed utilization reads 0.717 against the
-  floorplan check's 0.70, and the CI flow would fail on it.
+  router's incremental session. It adds about 38,000 um² of buffers, so the placed utilization reads
+  0.717 against the floorplan check's 0.70, and the CI flow would fail on it.
+- Trial-19 (not merged) tried three ways to hold each bank's own cells in its channel: moved after global
+  placement, placement regions, and moved then drawn together. None helped: on the global routes of the
+  third, bank 6's sweep address read -2.031 ns against -1.081 ns without the move, since the gates that a
+  bank's read word shares with the BIST compare stay behind the macros (runs/trial-19.rst).
 - The repair stage on the routed database now repairs the func and scan modes as sign-off reads them and
   estimates the nets it changes with the corrected wire RC. On release-1.0's routed database (eco-04) it
   took setup from -3.156 to -1.613 ns and slew violations from 770 to 112, where eco-03 reached -2.738 ns
