@@ -79,8 +79,25 @@ set channel [open $constraints w]
 puts $channel "set_driving_cell sg13g2_buf_4"
 puts $channel "set_load 6.0"
 close $channel
-abc -liberty $stdcell_lib {*}$dont_use_args -constr $constraints -D $synth_clock_ps \
-  -script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
+set abc_script "+strash;dch;map -B 0.9;topo;stime -c;buffer -c;upsize -c;dnsize -c"
+
+# The register file's event counters are mapped on their own first. Mapped with the rest of the chip,
+# ABC met its delay target on them with a carry chain through all 32 bits, about 38 levels from the
+# step's register (7.6 ns unplaced at the slow corner, -0.2 to -2.1 ns after placement in trial-17 to
+# trial-19); mapped alone, the same logic takes about 2.2 ns.
+set counters {hits_taken busy_cycles lost_hits late_hits records evict_drops label_waits}
+set counter_flops [lmap name $counters {string cat c:u_core.u_spi.u_regfile. $name *}]
+set counter_select [lindex $counter_flops 0]
+foreach pattern [lrange $counter_flops 1 end] {
+  lappend counter_select $pattern %u
+}
+select -set counters {*}$counter_select {%ci*:-[Q,Q_N]}
+# every counter's 32 flip-flops, or synthesis stops
+select -assert-count [expr {[llength $counters] * 32}] {*}$counter_select t:sg13g2_*df* %i
+abc -liberty $stdcell_lib {*}$dont_use_args -constr $constraints -D $synth_clock_ps -script $abc_script @counters
+select -clear
+
+abc -liberty $stdcell_lib {*}$dont_use_args -constr $constraints -D $synth_clock_ps -script $abc_script
 opt_clean -purge
 
 # constants
