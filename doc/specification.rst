@@ -895,6 +895,10 @@ reset nets) get balanced buffer trees at detailed placement. The resizer orders 
 placement and chains its buffers, which left the BIST data bit 13 buffers deep once hold repair had
 delayed its root (run route-08).
 
+The register file's seven 32-bit event counters are mapped by ABC on their own before the rest of the
+chip. Mapped with the chip, ABC met its delay target, which has no wires, with a carry chain through all
+32 bits (7.6 ns of gates unplaced); alone, the same logic takes about 2.2 ns (run trial-20).
+
 Before routing starts, placed timing at the slow corner, with scan flip-flops, clock gates, OCV and
 uncertainty, must be within 5% of the period (worst slack no worse than -0.375 ns).
 
