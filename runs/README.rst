@@ -438,6 +438,15 @@ DRC markers, and the standard-cell area of the last database. A stage that was n
      - n/a
      - n/a
      - 1,375,342
+   * - trial-20
+     - cdd84f9
+     - detailed placement; clock tree and global routing at 4 threads
+     - +0.072 [#place]_
+     - 0.000 [#place]_
+     - +0.046 [#place]_
+     - n/a
+     - n/a
+     - 1,334,752
 
 .. [#signoff] Sign-off's own timing of the routed layout at the slow corner (setup) and the fast corner
    (hold), func mode, with extracted parasitics.
@@ -465,7 +474,8 @@ DRC markers, and the standard-cell area of the last database. A stage that was n
    estimated from the global routes with the per-layer wire RC of corr-01 (the round's TNS is the
    resizer's endpoint figure).
 .. [#ctsarea] After the clock tree stage, the last saved database.
-.. [#place] Detailed placement, func mode, placement estimates with the per-layer wire RC of corr-01.
+.. [#place] Detailed placement, func mode, placement estimates: trial-19 with the per-layer wire RC of
+   corr-01, trial-20 with the LEF's.
 .. [#probe] 4 threads, per-layer wire RC of corr-01. The placed database routed globally by a script of
    the run with the global routing stage's layer adjustments and no repair; timing on the global routes'
    parasitics, func mode, ideal clocks. Trial-19b0 is trial-18's flow unchanged, trial-19c the third
@@ -551,6 +561,8 @@ DRC markers, and the standard-cell area of the last database. A stage that was n
      - trial-18: the corrected wire estimates in every stage, with trial-17's trees (not merged)
    * - trial-19, trial-19b0, trial-19c
      - trial-19: each bank's own logic in front of its pins, three attempts (not merged)
+   * - trial-20
+     - trial-20: the event counters mapped on their own
 
 The synthesis of synth-01 is the one that trial-01 placed, and ``synth-01/cells_live_labels_128.txt``
 holds its cell counts.

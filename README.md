@@ -66,6 +66,10 @@ Since release 1.0, main has changed in ways that no full run has yet taken to si
   -1.062 ns, and the third stopped with GRT-0013 when the chain removal merged nets inside the global
   router's incremental session. It adds about 38,000 um² of buffers, so the placed utilization reads
   0.717 against the floorplan check's 0.70, and the CI flow would fail on it.
+- Synthesis maps the register file's seven event counters with ABC on their own before the rest of the
+  chip (trial-20, merged). Mapped with the chip, ABC met its delay target with a 32-bit carry chain, 7.6 ns
+  of gates from the event flag; alone, the same logic takes 2.2 ns. Placed on main's flow, no counter
+  path is among the worst 1,336 endpoints (main's CI run: 121 of them), with the same area.
 - Trial-19 (not merged) tried three ways to hold each bank's own cells in its channel: moved after global
   placement, placement regions, and moved then drawn together. None helped: on the global routes of the
   third, bank 6's sweep address read -2.031 ns against -1.081 ns without the move, since the gates that a
