@@ -203,8 +203,9 @@ These were found by tests, probes, reviews or reasoning and are not fixed:
   (runs/route-08.rst). 114 nets of two or three pins on route-08's routed database carry more than 300 um
   of wire beyond their pin span.
 - Synthesis maps a plain compare or subtraction to a ripple chain (trial-13 found 28 levels of one path in
-  one 14-bit compare), and the register file's 32-bit event counters take 38 levels from the emitter's
-  record flag (-0.452 ns placed with the corrected estimates, trial-14; -1.254 ns routed in eco-04).
+  one 14-bit compare). For the event counters (38 levels, -1.254 ns routed in eco-04) the cause is ABC's
+  mapping with the whole chip, and they are now mapped on their own (trial-20); the lookup's compares
+  and the cluster table's 41-level path are still mapped with the chip.
 - Trial-15's repair_design on the global routes legalized the whole chip 24 times for 115 buffers and took
   about 100 minutes, against 3 times and a few minutes in release-1.0.
 - The scan mode's hold repair after the clock tree left -1.676 ns (route-07) to -1.788 ns (trial-15) with
