@@ -213,8 +213,9 @@ These were found by tests, probes, reviews or reasoning and are not fixed:
 - The functional recovery misses are the SPI shift registers' resets, which come from `rst_n` through
   the frame clear, bounded by the 7.5 ns maximum delay from `rst_n`. In the scan mode the same paths are
   timed for removal against the test clock, which arrives 2 to 3 ns after its pin, and the scan mode's
-  hold repair meets that with delay on the same nets: on trial-18's clock tree stage the SPI's
-  `shift_out` resets went from +3.991 to +1.341 ns, and route-08's sign-off read -1.023 ns. No fix is in
+  hold repair meets that with delay on the same nets: on trial-18's clock tree stage the functional
+  recovery went from +3.991 to +1.341 ns, worst then on the SPI's `shift_out` resets, and route-08's
+  sign-off read -1.023 ns. No fix is in
   main; delay on the reset synchronizers' test inputs alone would not reach these registers.
 - The repair stage on the routed database reads the extraction from before its repair again at each mode
   switch, so nets that the func repair changed carry stale values while the scan mode is repaired
