@@ -440,13 +440,13 @@ DRC markers, and the standard-cell area of the last database. A stage that was n
      - 1,375,342
    * - trial-20
      - cdd84f9
-     - detailed placement; clock tree and global routing at 4 threads
-     - +0.072 [#place]_
-     - 0.000 [#place]_
-     - +0.046 [#place]_
+     - global routing with repair and antennas (clock tree and global routing at 4 threads)
+     - -1.082 [#grtend]_
+     - -2.0 [#grtend]_
+     - +0.053 [#grtend]_
+     - 0
      - n/a
-     - n/a
-     - 1,334,752
+     - 1,463,811
 
 .. [#signoff] Sign-off's own timing of the routed layout at the slow corner (setup) and the fast corner
    (hold), func mode, with extracted parasitics.
@@ -474,8 +474,7 @@ DRC markers, and the standard-cell area of the last database. A stage that was n
    estimated from the global routes with the per-layer wire RC of corr-01 (the round's TNS is the
    resizer's endpoint figure).
 .. [#ctsarea] After the clock tree stage, the last saved database.
-.. [#place] Detailed placement, func mode, placement estimates: trial-19 with the per-layer wire RC of
-   corr-01, trial-20 with the LEF's.
+.. [#place] Detailed placement, func mode, placement estimates with the per-layer wire RC of corr-01.
 .. [#probe] 4 threads, per-layer wire RC of corr-01. The placed database routed globally by a script of
    the run with the global routing stage's layer adjustments and no repair; timing on the global routes'
    parasitics, func mode, ideal clocks. Trial-19b0 is trial-18's flow unchanged, trial-19c the third

@@ -78,3 +78,22 @@ before this change):
 The worst paths at detailed placement are now the cluster table's (``execute_op`` to ``written_entry``,
 41 levels) and the lookup's (``out_rest[0]`` into the eviction buffer, 28 to 29 levels). The labeler and
 cluster table differ by placement alone, since their netlist did not change.
+
+Clock tree and global routing (4 threads, same build)
+-----------------------------------------------------
+
+The clock tree stage read +0.121 ns (``spi_miso`` +0.170 ns, recovery +2.028 ns before the scan mode's
+hold repair took it down, as in trial-18). The first global route had no overflow, with 6.98 m of wire.
+Its repair rounds read, in the func mode on the global routes: -1.232 ns before the first, then -0.645,
+-0.299 and +0.064 ns after each. After the antenna step (4 jumpers on 3 nets, 3 diodes) the stage's own
+report read -1.082 ns (TNS -2.0 ns), the labeler -0.054 ns, hold +0.053 ns and every scan check met, on
+86,826 cells and 1,463,811 um². Trial-17 (3 threads, main's RTL and flow without this change) ended the
+same stage at -0.260 ns.
+
+The stage's worst path is bank 5's neighbour test, ``test_row[1]`` to ``near`` (20 levels), which the
+counters do not touch. A fresh global route of the saved database by a probe script read -0.838 ns on it
+with parasitics estimated directly and -0.745 ns through the SPEF that the repair rounds read, so the
+1.1 ns between the last round and the stage's end comes mostly from how the router takes a few nets
+around the macros, not from the SPEF round trip. The path's nets carry 42 to 76 fF each, and its capture
+clock arrives 0.34 ns before its launch clock.
+
