@@ -82,8 +82,8 @@ cluster table differ by placement alone, since their netlist did not change.
 Clock tree and global routing (4 threads, same build)
 -----------------------------------------------------
 
-The clock tree stage read +0.121 ns (``spi_miso`` +0.170 ns, recovery +2.028 ns before the scan mode's
-hold repair took it down, as in trial-18). The first global route had no overflow, with 6.98 m of wire.
+The clock tree stage read +0.154 ns on register paths, +0.121 ns on ``spi_miso``'s output and +1.619 ns
+on recovery. The first global route had no overflow, with 6.98 m of wire.
 Its repair rounds read, in the func mode on the global routes: -1.232 ns before the first, then -0.645,
 -0.299 and +0.064 ns after each. After the antenna step (4 jumpers on 3 nets, 3 diodes) the stage's own
 report read -1.082 ns (TNS -2.0 ns), the labeler -0.054 ns, hold +0.053 ns and every scan check met, on
