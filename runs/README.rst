@@ -447,6 +447,24 @@ DRC markers, and the standard-cell area of the last database. A stage that was n
      - 0
      - n/a
      - 1,463,811
+   * - trial-21
+     - db54a8e
+     - detailed placement; clock tree and global routing at 4 threads
+     - -0.344 [#place]_
+     - -1.5 [#place]_
+     - +0.038 [#place]_
+     - n/a
+     - n/a
+     - 1,366,691
+   * - trial-22
+     - 0f59c7b
+     - detailed placement
+     - +0.135 [#placelef]_
+     - 0.000 [#placelef]_
+     - +0.044 [#placelef]_
+     - n/a
+     - n/a
+     - 1,357,735
 
 .. [#signoff] Sign-off's own timing of the routed layout at the slow corner (setup) and the fast corner
    (hold), func mode, with extracted parasitics.
@@ -475,6 +493,7 @@ DRC markers, and the standard-cell area of the last database. A stage that was n
    resizer's endpoint figure).
 .. [#ctsarea] After the clock tree stage, the last saved database.
 .. [#place] Detailed placement, func mode, placement estimates with the per-layer wire RC of corr-01.
+.. [#placelef] Detailed placement, func mode, placement estimates with the LEF's wire RC.
 .. [#probe] 4 threads, per-layer wire RC of corr-01. The placed database routed globally by a script of
    the run with the global routing stage's layer adjustments and no repair; timing on the global routes'
    parasitics, func mode, ideal clocks. Trial-19b0 is trial-18's flow unchanged, trial-19c the third
@@ -562,6 +581,10 @@ DRC markers, and the standard-cell area of the last database. A stage that was n
      - trial-19: each bank's own logic in front of its pins, three attempts (not merged)
    * - trial-20
      - trial-20: the event counters mapped on their own
+   * - trial-21
+     - trial-21: the corrected wire estimates with the counters mapped on their own (not merged)
+   * - trial-22
+     - trial-22: each unit's logic mapped on its own (not merged)
 
 The synthesis of synth-01 is the one that trial-01 placed, and ``synth-01/cells_live_labels_128.txt``
 holds its cell counts.
