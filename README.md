@@ -70,6 +70,11 @@ Since release 1.0, main has changed in ways that no full run has yet taken to si
   chip (trial-20, merged). Mapped with the chip, ABC met its delay target with a 32-bit carry chain, 7.6 ns
   of gates from the event flag; alone, the same logic takes 2.2 ns. Placed on main's flow, no counter
   path is among the worst 1,336 endpoints (main's CI run: 121 of them), with the same area.
+- Two placements over the floorplan check's 0.70 (not merged): the corrected estimates with the
+  counters change (trial-21) read -0.344 ns and TNS -1.5 ns after placement at 0.714, with 33,739 um² more
+  buffers than main's flow; mapping each unit's logic on its own (trial-22) needed no setup repair at
+  placement (+0.135 ns, the labeler +0.773 ns) for 31,636 um² more logic, at 0.710. No run has routed a
+  placement above 0.70 yet; route-08 went from 0.691 placed to 0.764 routed with no violation.
 - Trial-19 (not merged) tried three ways to hold each bank's own cells in its channel: moved after global
   placement, placement regions, and moved then drawn together. None helped: on the global routes of the
   third, bank 6's sweep address read -2.031 ns against -1.081 ns without the move, since the gates that a
