@@ -142,12 +142,15 @@ and gate-level simulation at sign-off; the hand-off views and `make handoff`; `m
 command.
 
 Open: the slack, electrical and DRC rows of `signoff/pending`, and the floorplan check's placed
-utilization. Route-08 shows that repair on the LEF's wire estimates cannot close the routed chip, and
-trial-18 shows that the corrected estimates cost placed area that the floorplan check does not allow. The
-next step is to find that area (one tie cell per load, the spare cells, the placer's own buffering) or to
-show from a routed run that the core routes above 0.70, and then `make signoff` of main from synthesis with
-the corrected estimates. The lookup's merge and compare stages (trial-18's worst path at global placement,
--1.510 ns) still wait for trial-13's change, whose last new surviving mutant needs a test.
+utilization. Route-08 shows that repair on the LEF's wire estimates cannot close the routed chip. Trial-21
+and trial-22 show that the corrected estimates (33,739 um² of buffers) and each unit's own mapping (31,636
+um² of logic) each need about 1.2 to 1.6 points of placed utilization that the floorplan check does not
+allow, and trial-19 that moving a bank's cells after placement does not take its logic out from behind the
+macros. The next step is a routed run of such a placement, to show whether the core routes above 0.70
+after placement, then `make signoff` of main from synthesis with the corrected estimates. The lookup's
+merge and compare stages still wait for trial-13's change: after its merge with main it catches 25 of 30
+mutants, one short of the bar, and its survivors need runs that the bench's 40 s do not hold (branch
+h-lookup, runs/trial-13.rst on that branch).
 
 ## Known weaknesses
 
