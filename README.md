@@ -149,8 +149,8 @@ allow, and trial-19 that moving a bank's cells after placement does not take its
 macros. The next step is a routed run of such a placement, to show whether the core routes above 0.70
 after placement, then `make signoff` of main from synthesis with the corrected estimates. The lookup's
 merge and compare stages still wait for trial-13's change: after its merge with main it catches 25 of 30
-mutants, one short of the bar, and its survivors need cases that the bench does not reach within its 40 s (branch
-h-lookup, runs/trial-13.rst on that branch).
+mutants, one short of the bar, and its survivors need cases that the bench does not reach within its
+40 s (branch h-lookup, runs/trial-13.rst on that branch).
 
 ## Known weaknesses
 
