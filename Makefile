@@ -93,7 +93,7 @@ $(OUT)/5_1_cts.odb: $(OUT)/5_1_cts.sha256
 cts: $(OUT)/5_1_cts.odb
 
 # routing
-$(eval $(call stamp,5_2_route_global,$(OUT)/5_1_cts.odb flow/route_global.tcl flow/bank_nets.tcl $(SDC_FILES) $(FLOW_COMMON)))
+$(eval $(call stamp,5_2_route_global,$(OUT)/5_1_cts.odb flow/route_global.tcl flow/bank_nets.tcl flow/antenna.tcl $(SDC_FILES) $(FLOW_COMMON)))
 $(OUT)/5_2_route_global.odb: $(OUT)/5_2_route_global.sha256
 	$(OPENROAD) flow/route_global.tcl 2>&1 | tee $(OUT)/5_2_route_global.log
 route_global: $(OUT)/5_2_route_global.odb

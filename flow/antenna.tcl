@@ -153,3 +153,61 @@ proc wire_misread {wire} {
   }
   return 0
 }
+
+# The SRAMs' abstracts carry no antenna figures, so check_antennas cannot see a net that crosses their
+# edge. A diode goes beside each SRAM input and, with all set, beside each gate that an SRAM drives. With
+# missing set, only SRAM inputs whose net has no diode get one: a repair that buffers such a net can leave
+# the diode on the driver's side (route-08: 102 SRAM inputs without one after the repair stage's repairs,
+# and bank 1's A_BIST_ADDR[1] still over the ratio after three antenna rounds). Returns the number added.
+proc add_sram_diodes {prefix mode} {
+  global diode_cell
+  if {$mode ni {all missing}} {
+    error "add_sram_diodes: mode $mode, all or missing expected"
+  }
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $diode_cell]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[$iterm isInputSignal]} {
+        set pins [list $iterm]
+      } elseif {$mode eq "all"} {
+        set pins [lsearch -all -inline -not -exact [$net getITerms] $iterm]
+      } else {
+        continue
+      }
+      if {$mode eq "missing"} {
+        set guarded 0
+        foreach pin [$net getITerms] {
+          if {[[$pin getInst] getMaster] eq $master} {
+            set guarded 1
+            break
+          }
+        }
+        if {$guarded} {
+          continue
+        }
+      }
+      foreach pin $pins {
+        if {![$pin isInputSignal]} {
+          continue
+        }
+        set diode [odb::dbInst_create $block $master ${prefix}_$added]
+        [$diode findITerm A] connect $net
+        set box [$pin getBBox]
+        $diode setLocation [$box xCenter] [$box yCenter]
+        $diode setPlacementStatus PLACED
+        incr added
+      }
+    }
+  }
+  return $added
+}
+

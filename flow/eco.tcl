@@ -170,45 +170,6 @@ proc spef_script {name} {
     }
   }} [report_file $name.spef]]
 }
-# The global routing stage puts a diode beside every SRAM input, since the SRAMs' abstracts carry no
-# antenna figures. A later repair that buffers such a net can leave the diode on the driver's side: on
-# route-08's database 102 SRAM inputs had none after the ECO's repairs, and antenna repair on the routed
-# wires could not clear bank 1's A_BIST_ADDR[1] behind a slew buffer in three rounds. Each SRAM input
-# whose net has no diode gets one beside it again. Returns the number added.
-proc guard_sram_inputs {prefix} {
-  global diode_cell
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $diode_cell]
-  set added 0
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} {
-        continue
-      }
-      set guarded 0
-      foreach pin [$net getITerms] {
-        if {[[$pin getInst] getMaster] eq $master} {
-          set guarded 1
-          break
-        }
-      }
-      if {$guarded} {
-        continue
-      }
-      set diode [odb::dbInst_create $block $master ${prefix}_$added]
-      [$diode findITerm A] connect $net
-      set box [$iterm getBBox]
-      $diode setLocation [$box xCenter] [$box yCenter]
-      $diode setPlacementStatus PLACED
-      incr added
-    }
-  }
-  return $added
-}
 
 set mode_report [report_file 5_4_eco_modes.txt]
 file delete $mode_report
@@ -236,7 +197,7 @@ foreach mode $repair_modes {
   set_timing_mode $mode [spef_script 5_4_eco_before]
   repair_mode $mode
 }
-puts "SRAM inputs given a diode again: [guard_sram_inputs sram_diode_eco]"
+puts "SRAM inputs given a diode again: [add_sram_diodes sram_diode_eco missing]"
 global_connect
 
 # New and resized cells are legalized; every other cell stays where it is.

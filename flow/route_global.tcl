@@ -1,5 +1,6 @@
 # Global routing with antenna repair, after diodes at the SRAMs' edges
 source flow/setup.tcl
+source flow/antenna.tcl
 load_stage 5_1_cts
 set ::clock_tree_built 1
 set_timing_mode func {}
@@ -8,39 +9,8 @@ file delete $mode_report
 set_dont_use $synth_dont_use
 set block [ord::get_db_block]
 
-# SRAM diodes
-# The SRAMs' abstracts carry no antenna figures, so check_antennas cannot see a net that crosses their
-# edge. Each SRAM input and each gate that an SRAM drives gets a diode beside it.
-set diode_master [[ord::get_db] findMaster $diode_cell]
-set diode_index 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    if {[$iterm isInputSignal]} {
-      set guarded [list $iterm]
-    } else {
-      set guarded [lsearch -all -inline -not -exact [$net getITerms] $iterm]
-    }
-    foreach pin $guarded {
-      if {![$pin isInputSignal]} {
-        continue
-      }
-      set diode [odb::dbInst_create $block $diode_master sram_diode_$diode_index]
-      incr diode_index
-      [$diode findITerm A] connect $net
-      set box [$pin getBBox]
-      $diode setLocation [$box xCenter] [$box yCenter]
-      $diode setPlacementStatus PLACED
-    }
-  }
-}
-puts "SRAM diodes: $diode_index"
+# SRAM diodes (see flow/antenna.tcl)
+puts "SRAM diodes: [add_sram_diodes sram_diode all]"
 global_connect
 # Legalization searches up to 600 um across and 400 um up and down. With the default window (500 sites,
 # 100 rows) route-07 stopped here with DPL-0036: 7 cluster table registers and 3 diodes found no site in
