@@ -465,6 +465,15 @@ DRC markers, and the standard-cell area of the last database. A stage that was n
      - n/a
      - n/a
      - 1,357,735
+   * - trial-23
+     - db54a8e
+     - detailed placement
+     - -0.252 [#place]_
+     - -151.7 [#place]_
+     - +0.045 [#place]_
+     - n/a
+     - n/a
+     - 1,381,682
 
 .. [#signoff] Sign-off's own timing of the routed layout at the slow corner (setup) and the fast corner
    (hold), func mode, with extracted parasitics.
@@ -585,6 +594,8 @@ DRC markers, and the standard-cell area of the last database. A stage that was n
      - trial-21: the corrected wire estimates with the counters mapped on their own (not merged)
    * - trial-22
      - trial-22: each unit's logic mapped on its own (not merged)
+   * - trial-23
+     - trial-23: the corrected wire estimates with the cluster table and lookup mapped on their own (not merged)
 
 The synthesis of synth-01 is the one that trial-01 placed, and ``synth-01/cells_live_labels_128.txt``
 holds its cell counts.
