@@ -42,3 +42,12 @@ By cell kind after detailed placement, trial-21 holds 126,582 um² of buffers ag
 with the LEF's estimates; logic gates (510,389 um²), flip-flops, spare and tie cells are about the same.
 The corrected estimates cost those 33,739 um² of buffers, and the placed utilization exceeds the floorplan
 check's 0.70.
+
+Clock tree and global routing (4 threads, same build)
+-----------------------------------------------------
+
+The clock tree stage read -0.429 ns (trial-18: -0.711 ns), ``spi_miso`` -0.090 ns and recovery +0.848 ns
+after the scan mode's hold repair. The first global route had no overflow, with 6.96 m of wire. After the
+stage's ``repair_design`` the global routes read -3.181 ns in the func mode (trial-18: -2.143 ns), and the
+run was stopped in the first repair round to land the session's work, so no database of this stage was
+saved and its worst paths were not read.

@@ -79,3 +79,11 @@ which 8,798 um² came back in fewer repair buffers, and no setup repair was need
 The placed utilization then exceeds the floorplan check's 0.70, so the change is not merged. Route-08, at
 0.691 after placement, read 0.759 after global routing and 0.764 after its repair stage, and routed with no
 violation at both; no run has yet routed a placement above 0.70.
+
+Clock tree and global routing (8 threads, same build)
+-----------------------------------------------------
+
+The clock tree stage read +0.022 ns, ``spi_miso`` +0.170 ns and recovery +2.028 ns. The first global route
+had no overflow, with 7.15 m of wire (trial-20: 6.98 m), at 0.710 placed. After the stage's
+``repair_design`` the global routes read -1.341 ns in the func mode (trial-20: -1.232 ns), and the run was
+stopped in the first repair round to land the session's work; no database of this stage was saved.
