@@ -74,7 +74,7 @@ $(OUT)/3_2_scan.odb: $(OUT)/3_2_scan.sha256
 	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(OUT)/3_2_scan.log
 scan: $(OUT)/3_2_scan.odb
 
-$(eval $(call stamp,4_place,$(OUT)/$(PLACE_FROM).odb flow/place.tcl flow/fanout_trees.tcl flow/spares.tcl $(SDC_FILES) $(FLOW_COMMON)))
+$(eval $(call stamp,4_place,$(OUT)/$(PLACE_FROM).odb flow/place.tcl flow/fanout_trees.tcl flow/spares.tcl flow/tie_cells.tcl $(SDC_FILES) $(FLOW_COMMON)))
 $(OUT)/4_place.odb: $(OUT)/4_place.sha256
 	PLACE_FROM=$(PLACE_FROM) $(OPENROAD) flow/place.tcl 2>&1 | tee $(OUT)/4_place.log
 place: $(OUT)/4_place.odb

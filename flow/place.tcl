@@ -12,10 +12,15 @@ source flow/fanout_trees.tcl
 rebuild_fanout_trees 8 1 2 sg13g2_buf_4 sg13g2_buf_8
 estimate_parasitics -placement
 
-# slew, capacitance and fanout, one tie cell per load, then legal rows
+# slew, capacitance and fanout, tie cells at their loads and shared by loads within 20 um (see
+# flow/tie_cells.tcl), then legal rows
 repair_design -slew_margin 10 -cap_margin 10
 repair_tie_fanout -separation 5 [lindex $tie_low 0]/[lindex $tie_low 1]
 repair_tie_fanout -separation 5 [lindex $tie_high 0]/[lindex $tie_high 1]
+source flow/tie_cells.tcl
+foreach tie [list [lindex $tie_low 0] [lindex $tie_high 0]] {
+  puts "$tie: [share_tie_cells $tie 20.0 8] cells removed, their loads on a shared cell"
+}
 source flow/spares.tcl
 detailed_placement
 estimate_parasitics -placement

@@ -218,6 +218,11 @@ These were found by tests, probes, reviews or reasoning and are not fixed:
   about 100 minutes, against 3 times and a few minutes in release-1.0.
 - The scan mode's hold repair after the clock tree left -1.676 ns (route-07) to -1.788 ns (trial-15) with
   11,186 endpoints found; release-1.0 met it there. Global routing repairs scan hold again.
+- The global placement does not repeat exactly at a fixed thread count. Two clean-clone CI runs on
+  this machine, of commits whose synthesized netlist and placement scripts are the same (0f59c7b and
+  f8d6c19, 8 threads), wrote different global placements (worst slack -0.028 and -0.287 ns), and trial-20
+  a third (-0.035 ns); the placed utilization then read 0.697, 0.700 and 0.698. The floorplan check's
+  0.70 lay inside that spread until the tie cells were shared (see flow/tie_cells.tcl).
 - The functional recovery misses are the SPI shift registers' resets, which come from `rst_n` through
   the frame clear, bounded by the 7.5 ns maximum delay from `rst_n`. In the scan mode the same paths are
   timed for removal against the test clock, which arrives 2 to 3 ns after its pin, and the scan mode's
@@ -270,7 +275,9 @@ The test command is `make ci`, which `.ci/run` calls. It runs, in this order:
 `make` builds the chip through detailed placement and draws it. Each stage saves its database in
 `build/flow/` and is redone only when the content of its inputs changes. `THREADS` sets the thread count
 (8 by default) and `ROUTE_THREADS` that of detailed routing (12 by default), the counts of every recorded
-run, since runs repeat exactly only at a fixed count. The later stages are:
+run, since runs repeat exactly only at a fixed count. Even at a fixed count the global placement does not
+repeat exactly: three runs of the same netlist and scripts at 8 threads wrote different databases (see
+Known weaknesses). The later stages are:
 
 | target | stage |
 |---|---|
