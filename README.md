@@ -70,6 +70,9 @@ Since release 1.0, main has changed in ways that no full run has yet taken to si
   chip (trial-20, merged). Mapped with the chip, ABC met its delay target with a 32-bit carry chain, 7.6 ns
   of gates from the event flag; alone, the same logic takes 2.2 ns. Placed on main's flow, no counter
   path is among the worst 1,336 endpoints (main's CI run: 121 of them), with the same area.
+- Placement shares tie cells among the loads within 20 um (flow/tie_cells.tcl): the floorplan check had
+  read 0.697 to 0.700 on identical inputs, since global placement does not repeat exactly, and reads
+  0.698 on the database that had read 0.700.
 - Two placements over the floorplan check's 0.70 (not merged): the corrected estimates with the
   counters change (trial-21) read -0.344 ns and TNS -1.5 ns after placement at 0.714, with 33,739 um² more
   buffers than main's flow; mapping each unit's logic on its own (trial-22) needed no setup repair at
