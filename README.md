@@ -72,7 +72,7 @@ Since release 1.0, main has changed in ways that no full run has yet taken to si
   path is among the worst 1,336 endpoints (main's CI run: 121 of them), with the same area.
 - Placement shares tie cells among the loads within 20 um (flow/tie_cells.tcl): the floorplan check had
   read 0.697 to 0.700 on identical inputs, since global placement does not repeat exactly, and reads
-  0.698 on the database that had read 0.700.
+  0.698 on the database that had read 0.700 and 0.695 in a clean-clone CI run of commit b4291c3.
 - Two placements over the floorplan check's 0.70 (not merged): the corrected estimates with the
   counters change (trial-21) read -0.344 ns and TNS -1.5 ns after placement at 0.714, with 33,739 um² more
   buffers than main's flow; mapping each unit's logic on its own (trial-22) needed no setup repair at
