@@ -49,11 +49,14 @@ set output_port [get_ports {tx_data* tx_frame}]
 set_output_delay -clock clk_port -max 13.0 $output_port
 set_output_delay -clock clk_port -min 0.0 $output_port
 
-# SPI on spi_sclk: 40% of the period for inputs and output. spi_cs_n clears the shift logic, so its
-# release before the first rising spi_sclk is timed as a recovery check.
-set spi_inputs [get_ports {spi_mosi spi_cs_n}]
-set_input_delay -clock spi_sclk -max 40.0 $spi_inputs
-set_input_delay -clock spi_sclk -min 0.0 $spi_inputs
+# SPI on spi_sclk: spi_mosi changes after the falling edge within 40% of the period and is sampled on the
+# next rising edge, so its budget is 10% of the period.
+set_input_delay -clock spi_sclk -clock_fall -max 40.0 [get_ports spi_mosi]
+set_input_delay -clock spi_sclk -clock_fall -min 0.0 [get_ports spi_mosi]
+# spi_cs_n falls at least half a period before the first rising edge. It clears the shift logic, so its
+# release is timed as a recovery check against that edge.
+set_input_delay -clock spi_sclk -max 50.0 [get_ports spi_cs_n]
+set_input_delay -clock spi_sclk -min 0.0 [get_ports spi_cs_n]
 set_output_delay -clock spi_sclk -max 40.0 [get_ports spi_miso]
 set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
 
@@ -93,24 +96,20 @@ set_false_path -hold -from [get_ports rst_n]
 # crossings into synchronizers
 set synchronizer_inputs [get_pins {*.first_stage*/D}]
 # Every two-flop synchronizer samples a foreign clock in its first stage (FIFO Gray pointers, the
-# timebase Gray state, SPI request and receiver drop toggles), so the delay is bounded to one core period.
+# timebase Gray state, SPI request and receiver drop toggles, and the other domain's reset at each FIFO
+# side and drop report), so the delay is bounded to one core period.
 set_max_delay 7.5 -ignore_clock_latency -to $synchronizer_inputs
 # A synchronizer's first stage may go metastable by design, so it has no hold check.
 set_false_path -hold -to $synchronizer_inputs
 
 # reset synchronizers
-set reset_clears [get_pins {*reset*.first_stage*/RESET_B *reset*.second_stage*/RESET_B}]
-# A reset synchronizer's clear comes from rst_n, a soft reset register on clk_core or the reset of a
-# FIFO's other side, asynchronous by design, so only its release time is bounded.
+set reset_clears [get_pins {*_reset_sync.first_stage*/RESET_B *_reset_sync.second_stage*/RESET_B}]
+# A reset synchronizer's clear comes from rst_n or a soft reset register on clk_core, asynchronous by
+# design, so only its release time is bounded.
 set_max_delay 7.5 -ignore_clock_latency -to $reset_clears
-# The clear's release is resolved by the synchronizer itself, so a clear from the other clock has no
-# removal check. A clear from a register of the synchronizer's own clock keeps its check. Synthesis
-# merges equal synchronizers, so the FIFOs' cross resets stand under the names of the first
-# receiver's FIFO writer reset (clk_port) and its core-side reset (clk_core).
-set port_clears [get_pins {*u_chip_port_reset_sync.*_stage*/RESET_B *u_port_reset_sync.*_stage*/RESET_B *g_rx*u_wr_reset.*_stage*/RESET_B}]
-set core_clears [get_pins {*u_chip_reset_sync.*_stage*/RESET_B *u_core_reset_sync.*_stage*/RESET_B *u_core_side_reset.*_stage*/RESET_B}]
-set_false_path -hold -from [get_clocks clk_core] -to $port_clears
-set_false_path -hold -from [get_clocks clk_port] -to $core_clears
+# The clear's release is resolved by the synchronizer itself, so the port reset's clear from the soft
+# reset register on clk_core has no removal check. The core reset's clear keeps its check.
+set_false_path -hold -from [get_clocks clk_core] -to [get_pins {*u_port_reset_sync.*_stage*/RESET_B}]
 
 # FIFO words: the receivers' written on clk_port and read on clk_core, the emitter's the other way
 set rx_fifo_words [get_cells {*g_rx*.storage*}]

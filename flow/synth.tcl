@@ -114,7 +114,7 @@ select -clear
 set rx_flops {c:u_core.g_rx*.u_rx.*}
 select -set receivers {*}$rx_flops {%ci*:-[Q,Q_N]}
 # each receiver's FIFO empty flag, or synthesis stops
-select -assert-count 4 {*}$rx_flops c:*.fifo_empty* %i t:sg13g2_*df* %i
+select -assert-count 4 {*}$rx_flops c:*.rd_none* %i t:sg13g2_*df* %i
 abc -liberty $stdcell_lib {*}$dont_use_args -constr $constraints -D $synth_clock_ps -script $abc_script @receivers
 select -clear
 

@@ -152,6 +152,7 @@ module fcls_core
   logic [EXT_W-1:0]     closed;
   logic                 close_req;
   logic                 close_more;
+  logic                 close_far;
   logic [EXT_W-1:0]     close_t;
   logic [7:0]           close_b8;
   logic                 close_ack;
@@ -169,6 +170,7 @@ module fcls_core
     .closed(closed),
     .close_req(close_req),
     .close_more(close_more),
+    .close_far(close_far),
     .close_t(close_t),
     .close_b8(close_b8),
     .close_ack(close_ack)
@@ -204,8 +206,10 @@ module fcls_core
     .crossing(crossing),
     .epoch_base(epoch_base),
     .closed(closed),
+    .window_latency(window_latency),
     .close_req(close_req),
     .close_more(close_more),
+    .close_far(close_far),
     .close_t(close_t),
     .close_b8(close_b8),
     .close_ack(close_ack),
@@ -473,11 +477,13 @@ module fcls_core
   );
 
   // Close-to-record latency bound (DR-4), for simulation only. A token issued while no hit is on its way from
-  // admission to the cluster table and no record is on its way from the labeler to the record register starts
-  // the count. If no other window releases a record before the token's snapshot in the labeler, and the
-  // snapshot finds a complete root, the window's first record must be in the record register at most 16 cycles
-  // after the token was issued. Hits are counted from their issue at admission to their hit operation in the
-  // cluster table, records from the release in the labeler to the record register.
+  // admission to the cluster table, no record is on its way from the labeler to the record register and no
+  // record waits in the record register for room in the port FIFO starts the count. If no other window
+  // releases a record before the token's snapshot in the labeler, and the snapshot finds a complete root, the
+  // window's first record must be in the record register at most 16 cycles after the token was issued. A
+  // window during which a record waits for the port FIFO, whose port side is held or has no clock, meets
+  // contention at the output and is left out. Hits are counted from their issue at admission to their hit
+  // operation in the cluster table, records from the release in the labeler to the record register.
 `ifndef SYNTHESIS
   localparam int LATENCY_BOUND = 16;
 
@@ -494,12 +500,14 @@ module fcls_core
   logic [15:0] window_first;
   logic [5:0]  window_cycles;
   logic        window_snapshot;
+  logic        output_waits;
 
   assign hit_issued = u_remap.take_hit;
   assign hit_executed = u_cluster_table.execute_fire & (u_cluster_table.execute_op.op == OP_HIT);
   assign record_release = u_labeler.release_load;
   assign record_load = u_emitter.record_free & (u_emitter.head_valid | u_emitter.bypass);
   assign window_snapshot = u_labeler.snapshot & (u_labeler.beat_before == window_before);
+  assign output_waits = u_emitter.record_valid & u_emitter.fifo_full;
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -516,13 +524,15 @@ module fcls_core
       records_released <= records_released + 16'(record_release);
       records_loaded <= records_loaded + 16'(record_load);
       if (!window_armed) begin
-        if (u_remap.take_token && hits_in_flight == '0 && records_released == records_loaded) begin
+        if (u_remap.take_token && hits_in_flight == '0 && records_released == records_loaded && !output_waits) begin
           window_armed <= 1'b1;
           window_has_record <= 1'b0;
           window_before <= close_t[7:0] - 8'd1;
           window_first <= records_released;
           window_cycles <= '0;
         end
+      end else if (output_waits) begin
+        window_armed <= 1'b0;
       end else begin
         if (window_cycles != '1) begin
           window_cycles <= window_cycles + 6'd1;

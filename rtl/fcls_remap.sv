@@ -1,12 +1,12 @@
 // Admission: arbitration of the four receivers, coordinate and crossing mapping, labels
 //
-// A round-robin pick takes one hit from the receiver FIFOs into a holding register. The next
-// cycle maps it to pixel and module coordinates and to its extended crossing, drops it if its
-// crossing is already closed, and otherwise reserves the labeler's offered label and queues
-// it for the lookup. A pending close request goes ahead of any hit and never waits for a
-// label, except that hits and tokens take turns while several tokens are owed. The output
-// queue holds two entries so that the decision does not wait on the lookup's ready in the
-// same cycle.
+// Each receiver's head hit gets its extended crossing in the cycle after it shows, from the count and
+// epoch base of that moment. A round-robin pick then takes one head into a holding register, which maps
+// it to pixel and module coordinates, drops it if its crossing is already closed, and otherwise reserves
+// the labeler's offered label and queues it for the lookup. A pending close request goes ahead of any
+// hit and never waits for a label, except that hits and tokens take turns while several tokens are owed,
+// and that a close waits for the hits of its own crossing that have already arrived. The output queue
+// holds two entries so that the decision does not wait on the lookup's ready in the same cycle.
 module fcls_remap
   import fcls_pkg::*;
 (
@@ -18,8 +18,10 @@ module fcls_remap
   input  logic [EXT_W-1:0] crossing,
   input  logic [EXT_W-1:0] epoch_base,
   input  logic [EXT_W-1:0] closed,
+  input  logic [LATENCY_W-1:0] window_latency,
   input  logic close_req,
   input  logic close_more,
+  input  logic close_far,
   input  logic [EXT_W-1:0] close_t,
   input  logic [7:0] close_b8,
   output logic close_ack,
@@ -43,10 +45,22 @@ module fcls_remap
   localparam logic [8:0] LAST_COLUMN = 9'd399;
   localparam logic [8:0] LAST_ROW = 9'd191;
 
+  // receiver heads
+  logic [7:0] epoch_offset;
+  logic [7:0] head_distance [4];
+  logic [3:0] head_valid;
+  logic [3:0] head_early;
+  logic [EXT_W-1:0] head_ext [4];
+  logic [3:0] head_ready;
+  logic [3:0] head_block;
+  logic [3:0] pick_from;
+
   // holding register
   logic held_valid;
   logic [1:0] held_port;
-  logic [HIT_W-1:0] held_hit;
+  logic [HIT_W-1:8] held_hit;
+  logic [EXT_W-1:0] held_ext;
+  logic held_early;
   logic [1:0] rr_next;
   logic pick_valid;
   logic [1:0] pick_port;
@@ -55,21 +69,20 @@ module fcls_remap
   // mapping
   logic [8:0] column;
   logic [8:0] row;
-  logic [7:0] stamp;
   logic [PCOL_W-1:0] map_pcol;
   logic [PROW_W-1:0] map_prow;
   logic [MCOL_W-1:0] map_mcol;
   logic [MROW_W-1:0] map_mrow;
   logic map_wide;
   logic map_tall;
-  logic [7:0] stamp_distance;
-  logic [EXT_W-1:0] map_ext;
-  logic [EXT_W-1:0] open_span;
+  logic [EXT_W-1:0] closed_distance;
   logic map_late;
   hit_t map_hit;
 
   // decision
   logic queue_room;
+  logic held_block;
+  logic close_held;
   logic token_before;
   logic hit_turn;
   logic token_first;
@@ -89,12 +102,48 @@ module fcls_remap
   logic queue_pop;
   logic queue_tail;
 
-  // round-robin pick, starting at the port after the one last served
+  // Extended crossing of each head, from the count and epoch base of the cycle in which it shows, so that
+  // a hit that waits for the other ports keeps the crossing and epoch it arrived in. A head is early when
+  // its crossing's close was not yet due then.
+  assign epoch_offset = crossing[7:0] - epoch_base[7:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid <= '0;
+      head_early <= '0;
+      for (int i = 0; i < 4; i++) begin
+        head_ext[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        if (rx_pop[i] || !rx_valid[i]) begin
+          head_valid[i] <= 1'b0;
+        end else if (!head_valid[i]) begin
+          head_valid[i] <= 1'b1;
+          head_early[i] <= head_distance[i] < 8'(window_latency);
+          head_ext[i] <= crossing - EXT_W'(head_distance[i]);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      head_distance[i] = epoch_offset - rx_hit[i][7:0];
+      head_ready[i] = head_valid[i] & rx_valid[i];
+      head_block[i] = head_ready[i] & head_early[i] & (head_ext[i] == close_t);
+    end
+  end
+
+  // round-robin pick, starting at the port after the one last served; a close that waits takes the
+  // heads of its own crossing first
+  assign pick_from = (close_held & ~held_block & (head_block != '0)) ? head_block : head_ready;
+
   always_comb begin
     pick_valid = 1'b0;
     pick_port = rr_next;
     for (int i = 3; i >= 0; i--) begin
-      if (rx_valid[2'(rr_next + 2'(i))]) begin
+      if (pick_from[2'(rr_next + 2'(i))]) begin
         pick_valid = 1'b1;
         pick_port = 2'(rr_next + 2'(i));
       end
@@ -115,12 +164,16 @@ module fcls_remap
       held_valid <= 1'b0;
       held_port <= '0;
       held_hit <= '0;
+      held_ext <= '0;
+      held_early <= 1'b0;
       rr_next <= '0;
     end else if (held_free) begin
       held_valid <= pick_valid;
       if (pick_valid) begin
         held_port <= pick_port;
-        held_hit <= rx_hit[pick_port];
+        held_hit <= rx_hit[pick_port][HIT_W-1:8];
+        held_ext <= head_ext[pick_port];
+        held_early <= head_early[pick_port];
         rr_next <= pick_port + 2'd1;
       end
     end
@@ -129,7 +182,6 @@ module fcls_remap
   // chip to pixel and module coordinates; chips 2 and 3 are turned by 180 degrees
   assign column = held_hit[29:21];
   assign row = held_hit[20:12];
-  assign stamp = held_hit[7:0];
 
   always_comb begin
     map_wide = 1'b0;
@@ -166,13 +218,9 @@ module fcls_remap
     map_tall = row == LAST_ROW;
   end
 
-  // stamp to extended crossing, and lateness against the newest closed crossing
-  always_comb begin
-    stamp_distance = crossing[7:0] - epoch_base[7:0] - stamp;
-    map_ext = crossing - EXT_W'(stamp_distance);
-    open_span = crossing - closed;
-    map_late = EXT_W'(stamp_distance) >= open_span;
-  end
+  // lateness against the newest closed crossing
+  assign closed_distance = closed - held_ext;
+  assign map_late = ~closed_distance[EXT_W-1];
 
   always_comb begin
     map_hit.pcol = map_pcol;
@@ -182,17 +230,21 @@ module fcls_remap
     map_hit.wide = map_wide;
     map_hit.tall = map_tall;
     map_hit.charge = held_hit[11:8];
-    map_hit.ext = map_ext;
+    map_hit.ext = held_ext;
     map_hit.label = free_label;
   end
 
   // Decision: a due close token goes first. While more than one token is owed, a held hit that can go
-  // takes every other turn, so that K stepping through a lowered latency does not age the hits waiting
-  // in the receivers. Such a hit is judged against the current K, and the tokens behind it only complete
-  // roots whose last crossing is older than its own.
+  // takes every other turn, so that K stepping through a lowered latency does not hold up the hits waiting
+  // in the receivers. A close also waits while an early hit of its own crossing has arrived and can go, so
+  // that a hit in time at the pins is not judged against its own close. A hit that waits for a label
+  // never holds a close back, and neither does one behind a backlog of 32 or more tokens, which only a
+  // stopped pipeline leaves. The tokens that pass a held hit only complete roots older than its crossing.
   assign queue_room = queue_count != 2'd2;
+  assign held_block = held_valid & held_early & (held_ext == close_t);
+  assign close_held = close_req & ~close_far & free_valid & (held_block | (head_block != '0));
   assign hit_turn = close_more & token_before & held_valid & (map_late | free_valid);
-  assign token_first = close_req & ~hit_turn;
+  assign token_first = close_req & ~hit_turn & ~close_held;
   assign take_token = queue_room & token_first;
   assign drop_late = queue_room & ~token_first & held_valid & map_late;
   assign take_hit = queue_room & ~token_first & held_valid & ~map_late & free_valid;
@@ -211,8 +263,7 @@ module fcls_remap
   assign close_ack = take_token;
   assign reserve = take_hit;
   assign reserve_label = free_label;
-  // E[7:0] is the stamp moved into the current epoch, which needs no crossing count
-  assign reserve_e8 = epoch_base[7:0] + stamp;
+  assign reserve_e8 = held_ext[7:0];
 
   // output queue
   assign queue_push = take_token | take_hit;

@@ -41,11 +41,14 @@ module fcls_rx
   logic drop;
 
   // drop report
-  logic both_port_rst_n;
-  logic both_core_rst_n;
+  logic core_running_at_port;
+  logic port_running_at_core;
+  logic port_open;
+  logic core_open;
   logic drop_toggle;
   logic drop_toggle_synced;
   logic drop_toggle_seen;
+  logic drop_seen;
 
   always_ff @(posedge clk_port or negedge port_rst_n) begin
     if (!port_rst_n) begin
@@ -105,55 +108,63 @@ module fcls_rx
 
   assign rx_valid = ~fifo_empty;
 
-  // Both ends of the drop toggle are cleared by either reset, so a reset of one domain alone
-  // never shows up as a drop on the other side.
-  fcls_reset_sync u_port_side_reset (
+  // Either reset clears both ends of the drop toggle, the other domain's through a synchronizer and
+  // synchronously, so that a reset of one domain alone never shows up as a drop on the other side.
+  fcls_sync #(.WIDTH(1)) u_port_side_reset (
     .clk(clk_port),
-    .rst_n(port_rst_n & rst_n),
-    .test_mode(test_mode),
-    .rst_n_out(both_port_rst_n)
+    .rst_n(port_rst_n),
+    .d(rst_n),
+    .q(core_running_at_port)
   );
 
-  fcls_reset_sync u_core_side_reset (
+  fcls_sync #(.WIDTH(1)) u_core_side_reset (
     .clk(clk),
-    .rst_n(port_rst_n & rst_n),
-    .test_mode(test_mode),
-    .rst_n_out(both_core_rst_n)
+    .rst_n(rst_n),
+    .d(port_rst_n),
+    .q(port_running_at_core)
   );
+
+  assign port_open = core_running_at_port | test_mode;
+  assign core_open = port_running_at_core | test_mode;
 
   // The FIFO holds wr_full through its reset and for one cycle after it, so a frame that ends in that
   // cycle is refused as in reset, not reported as a drop at a full FIFO.
-  always_ff @(posedge clk_port or negedge both_port_rst_n) begin
-    if (!both_port_rst_n) begin
+  always_ff @(posedge clk_port or negedge port_rst_n) begin
+    if (!port_rst_n) begin
       fifo_open <= 1'b0;
-    end else if (!fifo_full) begin
-      fifo_open <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk_port or negedge both_port_rst_n) begin
-    if (!both_port_rst_n) begin
       drop_toggle <= 1'b0;
-    end else if (drop) begin
-      drop_toggle <= ~drop_toggle;
+    end else if (!port_open) begin
+      fifo_open <= 1'b0;
+      drop_toggle <= 1'b0;
+    end else begin
+      if (!fifo_full) begin
+        fifo_open <= 1'b1;
+      end
+      if (drop) begin
+        drop_toggle <= ~drop_toggle;
+      end
     end
   end
 
   fcls_sync #(.WIDTH(1)) u_drop_sync (
     .clk(clk),
-    .rst_n(both_core_rst_n),
+    .rst_n(rst_n),
     .d(drop_toggle),
     .q(drop_toggle_synced)
   );
 
-  always_ff @(posedge clk or negedge both_core_rst_n) begin
-    if (!both_core_rst_n) begin
+  // the toggle cleared by a port reset passes the synchronizer as early as the reset, so the event is
+  // masked until the reset has passed its own
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       drop_toggle_seen <= 1'b0;
-      drop_event <= 1'b0;
+      drop_seen <= 1'b0;
     end else begin
       drop_toggle_seen <= drop_toggle_synced;
-      drop_event <= drop_toggle_synced ^ drop_toggle_seen;
+      drop_seen <= core_open & (drop_toggle_synced ^ drop_toggle_seen);
     end
   end
+
+  assign drop_event = drop_seen & core_open;
 
 endmodule

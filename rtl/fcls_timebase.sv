@@ -20,6 +20,7 @@ module fcls_timebase
   output logic [EXT_W-1:0] closed,
   output logic close_req,
   output logic close_more,
+  output logic close_far,
   output logic [EXT_W-1:0] close_t,
   output logic [7:0] close_b8,
   input  logic close_ack
@@ -84,9 +85,9 @@ module fcls_timebase
 
   // Newest closed crossing; a latency of 0 acts as 1. The request flags are registered from the count
   // and the next K, so that a close acknowledged in this cycle is not requested again in the next one.
-  // close_more marks a backlog of 2 to 31 tokens, as a lowered latency leaves. A longer one only follows
-  // a stopped pipeline, and admission then keeps hits back until K is near C again, because the labeler
-  // compares last crossings with the tokens on 8 bits.
+  // close_more marks a backlog of 2 to 31 tokens, as a lowered latency leaves. A longer one (close_far)
+  // only follows a stopped pipeline, and admission then keeps hits back until K is near C again, because
+  // the labeler compares last crossings with the tokens on 8 bits.
   assign latency = (window_latency == '0) ? EXT_W'(1) : EXT_W'(window_latency);
   assign closed_next = (close_req & close_ack) ? close_t : closed;
   assign close_distance = crossing - latency - closed_next;
@@ -97,6 +98,7 @@ module fcls_timebase
       closed <= '0;
       close_req <= 1'b0;
       close_more <= 1'b0;
+      close_far <= 1'b0;
     end else if (!closed_valid) begin
       closed_valid <= 1'b1;
       closed <= crossing - latency;
@@ -104,6 +106,7 @@ module fcls_timebase
       closed <= closed_next;
       close_req <= (close_distance != '0) & ~close_distance[EXT_W-1];
       close_more <= (close_distance > EXT_W'(1)) & (close_distance < EXT_W'(32));
+      close_far <= (close_distance >= EXT_W'(32)) & ~close_distance[EXT_W-1];
     end
   end
 

@@ -133,10 +133,10 @@ modes = ["func", "bist"]
 reason = "soft resets from clk_core registers into the reset synchronizers of their domains"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["u_core.u_core_reset_sync.second_stage", "u_core.u_port_reset_sync.second_stage"]
 modes = ["func", "bist"]
-reason = "every FIFO between the domains is emptied on both sides when either side is reset: each side's synchronized reset clears the reset synchronizer of the FIFO's other side, which releases it on its own clock (specification, Resets)"
+reason = "every FIFO between the domains, and each receiver's drop report, is emptied on both sides when either side is reset: each domain's synchronized reset passes a two-flop synchronizer on the other side's clock, which then clears that side at its own clock edges (specification, Resets)"
 
 # core outline fixed at RTL freeze (the die area is a locked goal)
 [[goal]]

@@ -34,10 +34,12 @@ module fcls_label_wait_tb;
   logic [EXT_W-1:0] window_gap;
   logic close_req;
   logic close_more;
+  logic close_far;
   logic close_ack;
   assign window_gap = crossing - EXT_W'(LATENCY) - closed;
   assign close_req = window_gap != '0 && !window_gap[EXT_W-1];
   assign close_more = window_gap >= EXT_W'(2) && window_gap <= EXT_W'(31);
+  assign close_far = window_gap >= EXT_W'(32) && !window_gap[EXT_W-1];
 
   // admission and labeler
   logic free_valid;
@@ -88,8 +90,10 @@ module fcls_label_wait_tb;
     .crossing(crossing),
     .epoch_base('0),
     .closed(closed),
+    .window_latency(LATENCY_W'(LATENCY)),
     .close_req(close_req),
     .close_more(close_more),
+    .close_far(close_far),
     .close_t(closed + EXT_W'(1)),
     .close_b8(8'd0),
     .close_ack(close_ack),
