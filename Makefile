@@ -24,7 +24,7 @@ SETTINGS := pdk=$(PDK_ROOT) sdc=$(FLOW_SDC) $(shell yosys -V) openroad=$(shell o
 export STAMP_SETTINGS := $(SETTINGS)
 
 .PHONY: all synth floorplan pads macros grid place_global scan place image cts route_global route_detail route eco final views signoff check-floorplan \
-  check-floorplan-fault ci-flow unit ci clean FORCE
+  check-floorplan-fault check-resets check-resets-fault ci-flow unit ci clean FORCE
 all: place image
 
 # stamp of a stage: $(1) stage, $(2) inputs
@@ -200,6 +200,23 @@ check-floorplan-fault: $(OUT)/$(CHECK_STAGE).odb
 	grep "FAIL macro_orientation_channels.*R180" $(OUT)/fault_check.log
 	grep "FAIL south_corridor" $(OUT)/fault_check.log
 	grep "FAIL signal_wiring_above_metal5" $(OUT)/fault_check.log
+
+# reset-domain crossings of the RTL in functional mode
+RESETS_OUT := build/reset_crossings
+check-resets:
+	python3 checks/reset_crossings.py --design design.json --out $(RESETS_OUT)
+
+# the same check on a small design with one such crossing must fail on exactly that one
+RESETS_FAULT_OUT := build/reset_crossings_fault
+check-resets-fault:
+	mkdir -p $(RESETS_FAULT_OUT)
+	if python3 checks/reset_crossings.py --top reset_crossing_fault --files checks/reset_crossing_fault.sv \
+	    --out $(RESETS_FAULT_OUT) > $(RESETS_FAULT_OUT)/report.txt; then \
+	  cat $(RESETS_FAULT_OUT)/report.txt; echo "check-resets passed the faulty design"; exit 1; fi
+	cat $(RESETS_FAULT_OUT)/report.txt
+	grep -A1 "^FINDING held (clk_b) -> sampled (clk_b)$$" $(RESETS_FAULT_OUT)/report.txt | grep -q "^  origin soft_reset (clk_a) -> " || \
+	  { echo "no finding from held to sampled by soft_reset"; exit 1; }
+	grep -q "^reset crossings: FAIL 1 finding;" $(RESETS_FAULT_OUT)/report.txt || { echo "not exactly one finding"; exit 1; }
 
 # what CI runs: the flow through global placement, with its own errors on loose constraints,
 # illegal macros and open supplies
