@@ -71,10 +71,13 @@ def run_yosys(top, files, liberty, constants, out):
         script += [f"delete -port w:{name}", f"connect -nounset -set {name} 1'b{value}"]
 
     # Enables and synchronous resets stay in front of D, so that a reset synchronizer stage keeps its
-    # constant D.
+    # constant D. Register arrays become flip-flops, since the memory cells carry no connection from a
+    # write to a read.
     script += [
         "opt_expr",
         "opt_clean",
+        "memory -nomap",
+        "memory_map",
         "opt_dff -nodffe -nosdff",
         "opt_expr",
         "opt_clean",
@@ -186,8 +189,7 @@ class Design:
                 self.flops[name] = cell
             elif kind.startswith("$_") and ("DFF" in kind or "DLATCH" in kind or "SR_" in kind):
                 unknown.add(kind)
-            elif kind.startswith("$dlatch") or kind.startswith("$adlatch") or kind in {"$sr", "$ff", "$mem",
-                                                                                        "$mem_v2"}:
+            elif kind.startswith(("$dlatch", "$adlatch", "$mem")) or kind in {"$sr", "$ff"}:
                 unknown.add(kind)
             elif kind.startswith("$"):
                 self.combinational[name] = cell
