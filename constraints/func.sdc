@@ -104,12 +104,9 @@ set_false_path -hold -to $synchronizer_inputs
 
 # reset synchronizers
 set reset_clears [get_pins {*_reset_sync.first_stage*/RESET_B *_reset_sync.second_stage*/RESET_B}]
-# A reset synchronizer's clear comes from rst_n or a soft reset register on clk_core, asynchronous by
-# design, so only its release time is bounded.
+# A reset synchronizer's clear comes from rst_n, asynchronous by design, or from a soft reset register of
+# its own clock, so its release time is bounded and a soft reset keeps its removal check.
 set_max_delay 7.5 -ignore_clock_latency -to $reset_clears
-# The clear's release is resolved by the synchronizer itself, so the port reset's clear from the soft
-# reset register on clk_core has no removal check. The core reset's clear keeps its check.
-set_false_path -hold -from [get_clocks clk_core] -to [get_pins {*u_port_reset_sync.*_stage*/RESET_B}]
 
 # FIFO words: the receivers' written on clk_port and read on clk_core, the emitter's the other way
 set rx_fifo_words [get_cells {*g_rx*.storage*}]

@@ -99,9 +99,21 @@ module fcls_core
     end
   end
 
+  // The port soft reset passes a synchronizer on clk_port before it asserts, so that it clears the port
+  // domain just after a clk_port edge: registers of that clock without the reset, such as the receivers'
+  // FIFO words, sample the registers that it clears.
+  logic port_hold;
+
+  fcls_sync #(.WIDTH(1)) u_port_hold_sync (
+    .clk(port_clk),
+    .rst_n(chip_port_rst_n),
+    .d(port_soft_reset),
+    .q(port_hold)
+  );
+
   // scan holds the soft resets off so that only rst_n resets the flip-flops
   assign core_reset_in_n = rst_n & ~(core_hold & ~test_mode);
-  assign port_reset_in_n = rst_n & ~(port_soft_reset & ~test_mode);
+  assign port_reset_in_n = rst_n & ~(port_hold & ~test_mode);
 
   fcls_reset_sync u_core_reset_sync (
     .clk(clk),

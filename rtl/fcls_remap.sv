@@ -1,12 +1,12 @@
 // Admission: arbitration of the four receivers, coordinate and crossing mapping, labels
 //
-// Each receiver's head hit gets its extended crossing in the cycle after it shows, from the count and
-// epoch base of that moment. A round-robin pick then takes one head into a holding register, which maps
-// it to pixel and module coordinates, drops it if its crossing is already closed, and otherwise reserves
-// the labeler's offered label and queues it for the lookup. A pending close request goes ahead of any
-// hit and never waits for a label, except that hits and tokens take turns while several tokens are owed,
-// and that a close waits for the hits of its own crossing that have already arrived. The output queue
-// holds two entries so that the decision does not wait on the lookup's ready in the same cycle.
+// Each receiver's head hit takes its crossing in the epoch of the cycle in which it shows, and keeps it.
+// A round-robin pick then moves one head into a holding register, which maps it to pixel and module
+// coordinates and to its extended crossing, drops it if its crossing is already closed, and otherwise
+// reserves the labeler's offered label and queues it for the lookup. A pending close request goes ahead
+// of any hit and never waits for a label, except that hits and tokens take turns while several tokens are
+// owed, and that a close waits for the hits of its own crossing that arrived before it was due. The output
+// queue holds two entries so that the decision does not wait on the lookup's ready in the same cycle.
 module fcls_remap
   import fcls_pkg::*;
 (
@@ -46,11 +46,11 @@ module fcls_remap
   localparam logic [8:0] LAST_ROW = 9'd191;
 
   // receiver heads
-  logic [7:0] epoch_offset;
+  logic [7:0] head_e8_next [4];
   logic [7:0] head_distance [4];
   logic [3:0] head_valid;
   logic [3:0] head_early;
-  logic [EXT_W-1:0] head_ext [4];
+  logic [7:0] head_e8 [4];
   logic [3:0] head_ready;
   logic [3:0] head_block;
   logic [3:0] pick_from;
@@ -59,7 +59,7 @@ module fcls_remap
   logic held_valid;
   logic [1:0] held_port;
   logic [HIT_W-1:8] held_hit;
-  logic [EXT_W-1:0] held_ext;
+  logic [7:0] held_e8;
   logic held_early;
   logic [1:0] rr_next;
   logic pick_valid;
@@ -75,7 +75,9 @@ module fcls_remap
   logic [MROW_W-1:0] map_mrow;
   logic map_wide;
   logic map_tall;
-  logic [EXT_W-1:0] closed_distance;
+  logic [7:0] stamp_distance;
+  logic [EXT_W-1:0] map_ext;
+  logic [EXT_W-1:0] open_span;
   logic map_late;
   hit_t map_hit;
 
@@ -102,17 +104,15 @@ module fcls_remap
   logic queue_pop;
   logic queue_tail;
 
-  // Extended crossing of each head, from the count and epoch base of the cycle in which it shows, so that
-  // a hit that waits for the other ports keeps the crossing and epoch it arrived in. A head is early when
-  // its crossing's close was not yet due then.
-  assign epoch_offset = crossing[7:0] - epoch_base[7:0];
-
+  // Each head's crossing in the current epoch, E[7:0] = (B[7:0] + s) mod 256, is taken in the cycle in which
+  // it shows, so that a hit that waits for the other ports keeps the epoch it arrived in. A head is early
+  // when its crossing's close was not yet due then.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= '0;
       head_early <= '0;
       for (int i = 0; i < 4; i++) begin
-        head_ext[i] <= '0;
+        head_e8[i] <= '0;
       end
     end else begin
       for (int i = 0; i < 4; i++) begin
@@ -121,17 +121,19 @@ module fcls_remap
         end else if (!head_valid[i]) begin
           head_valid[i] <= 1'b1;
           head_early[i] <= head_distance[i] < 8'(window_latency);
-          head_ext[i] <= crossing - EXT_W'(head_distance[i]);
+          head_e8[i] <= head_e8_next[i];
         end
       end
     end
   end
 
+  // With fewer than 32 tokens owed, T lies within 62 crossings of C, so the low byte tells T's own hits.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      head_distance[i] = epoch_offset - rx_hit[i][7:0];
+      head_e8_next[i] = epoch_base[7:0] + rx_hit[i][7:0];
+      head_distance[i] = crossing[7:0] - head_e8_next[i];
       head_ready[i] = head_valid[i] & rx_valid[i];
-      head_block[i] = head_ready[i] & head_early[i] & (head_ext[i] == close_t);
+      head_block[i] = head_ready[i] & head_early[i] & (head_e8[i] == close_t[7:0]);
     end
   end
 
@@ -164,7 +166,7 @@ module fcls_remap
       held_valid <= 1'b0;
       held_port <= '0;
       held_hit <= '0;
-      held_ext <= '0;
+      held_e8 <= '0;
       held_early <= 1'b0;
       rr_next <= '0;
     end else if (held_free) begin
@@ -172,7 +174,7 @@ module fcls_remap
       if (pick_valid) begin
         held_port <= pick_port;
         held_hit <= rx_hit[pick_port][HIT_W-1:8];
-        held_ext <= head_ext[pick_port];
+        held_e8 <= head_e8[pick_port];
         held_early <= head_early[pick_port];
         rr_next <= pick_port + 2'd1;
       end
@@ -218,9 +220,13 @@ module fcls_remap
     map_tall = row == LAST_ROW;
   end
 
-  // lateness against the newest closed crossing
-  assign closed_distance = closed - held_ext;
-  assign map_late = ~closed_distance[EXT_W-1];
+  // extended crossing, and lateness against the newest closed crossing
+  always_comb begin
+    stamp_distance = crossing[7:0] - held_e8;
+    map_ext = crossing - EXT_W'(stamp_distance);
+    open_span = crossing - closed;
+    map_late = EXT_W'(stamp_distance) >= open_span;
+  end
 
   always_comb begin
     map_hit.pcol = map_pcol;
@@ -230,7 +236,7 @@ module fcls_remap
     map_hit.wide = map_wide;
     map_hit.tall = map_tall;
     map_hit.charge = held_hit[11:8];
-    map_hit.ext = held_ext;
+    map_hit.ext = map_ext;
     map_hit.label = free_label;
   end
 
@@ -241,7 +247,7 @@ module fcls_remap
   // never holds a close back, and neither does one behind a backlog of 32 or more tokens, which only a
   // stopped pipeline leaves. The tokens that pass a held hit only complete roots older than its crossing.
   assign queue_room = queue_count != 2'd2;
-  assign held_block = held_valid & held_early & (held_ext == close_t);
+  assign held_block = held_valid & held_early & (held_e8 == close_t[7:0]);
   assign close_held = close_req & ~close_far & free_valid & (held_block | (head_block != '0));
   assign hit_turn = close_more & token_before & held_valid & (map_late | free_valid);
   assign token_first = close_req & ~hit_turn & ~close_held;
@@ -263,7 +269,7 @@ module fcls_remap
   assign close_ack = take_token;
   assign reserve = take_hit;
   assign reserve_label = free_label;
-  assign reserve_e8 = held_ext[7:0];
+  assign reserve_e8 = held_e8;
 
   // output queue
   assign queue_push = take_token | take_hit;

@@ -127,10 +127,10 @@ modes = ["func", "bist"]
 reason = "chip reset, asserted asynchronously and released through a reset synchronizer in each domain"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["u_core.port_soft_reset"]
 modes = ["func", "bist"]
-reason = "soft resets from clk_core registers into the reset synchronizers of their domains"
+reason = "the port soft reset bit of the register file, a clk_core register held for at least four clk_port periods, passes a two-flop synchronizer on clk_port before it clears the port domain (specification, Resets)"
 
 [[crossing]]
 scheme = "synchroniser"
