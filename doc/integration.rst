@@ -131,7 +131,7 @@ The sequence after power-up:
 1. Hold ``rst_n`` low and ``spi_cs_n`` high, start ``clk_core`` and ``clk_port``, and wait at least
    100 ns with both running.
 2. Release ``rst_n``. Each domain leaves reset through its own 2-flop synchronizer, and the core then
-   clears its row buffers (257 core cycles).
+   clears its row buffers (258 core cycles).
 3. Read ``ID`` over SPI, which returns ``0x46434C53``. Frames sent before the core has left ``rst_n`` are
    ignored, so a read then returns 0.
 4. Read ``STATUS`` until ``core_ready`` (bit 3) is 1. From then on the chip takes hits.

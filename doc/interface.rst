@@ -109,7 +109,8 @@ All figures are at the pins, against the clock at its pin, at the slow corner.
      - changes after the falling edge within 40% of the SPI period, sampled by the host on the rising edge
 
 ``spi_cs_n`` must fall at least half an SPI period before the first rising edge of ``spi_sclk`` and rise no
-earlier than half a period after the last falling edge.
+earlier than half a period after the last falling edge. ``spi_cs_n`` stays high for at least half an SPI
+period between frames.
 
 
 Readout ports
@@ -166,11 +167,11 @@ significant bit of each beat.
 For example, column 10, row 20, charge 3 and stamp 40 make the hit word ``0x1414328``, sent as the beats
 ``000001``, ``010000``, ``010100``, ``001100`` and ``101000``.
 
-``rx_frame`` is shared by all four ports, so their frames are aligned. A frame starts at every
-``rx_frame`` high and is complete at its fifth beat. If ``rx_frame`` is high again before the fifth beat,
-the unfinished frame is abandoned without being counted and a new frame starts. Beats after the fifth are
-ignored until ``rx_frame`` is high again. After a reset the receivers ignore the ports until the next
-``rx_frame`` high.
+A readout chip sends each pixel at most once per crossing. ``rx_frame`` is shared by all four ports, so their
+frames are aligned. A frame starts at every ``rx_frame`` high and is complete at its fifth beat. If
+``rx_frame`` is high again before the fifth beat, the unfinished frame is abandoned without being counted and
+a new frame starts. Beats after the fifth are ignored until ``rx_frame`` is high again. After a reset the
+receivers ignore the ports until the next ``rx_frame`` high.
 
 Idle and invalid frames
 -----------------------
@@ -197,13 +198,17 @@ crossing to the edge that samples the last beat of its frame:
 
 - A hit with ``a <= L - 3`` is never late, provided its receiver was not backed up and the chip was
   taking hits.
-- A hit with ``a >= L + 1`` is always late, unless ``window_latency`` has just been raised.
+- A hit with ``a >= L + 1`` is always late, unless ``window_latency`` has just been raised or a full
+  record queue has stopped the pipeline.
 - For ``a`` from ``L - 2`` to ``L`` the outcome depends on synchronizer phases and is not specified.
 
-For example, with ``L = 16`` a hit of crossing 100 whose last beat is sampled at edge 113 is always taken,
-and one whose last beat is sampled at edge 117 or later is always late.
+A readout chip sends a hit no earlier than its crossing, so ``a`` is at least 4; other stamps are
+forbidden. For example, with ``L = 16`` a hit of crossing 100 whose last beat is sampled at edge 113 is
+always taken, and one whose last beat is sampled at edge 117 or later is always late.
 
-A hit stamped before a ``bcr`` that reaches the chip after it is treated as a hit of the new epoch.
+A hit whose last beat is sampled three or more edges before the edge that samples ``bcr`` belongs to the
+old epoch, and one whose last beat is sampled at that edge or later to the new epoch. In between, the
+epoch depends on synchronizer phases.
 
 
 Module geometry
@@ -365,8 +370,8 @@ the letters FCLS.
 
 The SPI logic is held clear while ``rst_n`` is low and while ``spi_cs_n`` is high, so every frame starts
 fresh. The host must keep ``spi_cs_n`` high while ``rst_n`` is low. Until the core has left ``rst_n``, the
-chip ignores frames, so a write is lost and a read returns 0. The register file works during the soft
-resets and during BIST.
+chip ignores frames, so a write is lost and a read returns 0. A frame that starts after ``rst_n`` has risen
+is served. The register file works during the soft resets and during BIST.
 
 
 Registers
@@ -569,8 +574,9 @@ outcome.
    * - hit waiting for a free label while a close is due
      - the close goes first, then the waiting hit is judged against the new closed crossing
    * - hit and close in the same cycle
-     - the close token goes first, then the hit is judged against the new closed crossing, except while
-       2 to 31 closes are due (below)
+     - the close token goes first, then the hit is judged against the new closed crossing, except for a
+       hit of the closing crossing that arrived before its close was due (Fitzroy-CLS specification,
+       section Admission), which goes first, and while 2 to 31 closes are due (below)
    * - hits from several ports in the same cycle
      - taken round-robin, clusters and records do not depend on the order
    * - full record queue
@@ -605,6 +611,7 @@ outcome.
      - buffered until the clear is done, and counted as lost if its receiver buffer is full. Windows go
        on closing during the clear
    * - record in the serializer at a core reset
-     - sent in full
+     - sent in full, as is a record that the serializer takes at one of the next two ``clk_port`` edges
+       (three where a synchronizer resolves late). No other record leaves
    * - records in the port FIFO and serializer at a port reset
      - discarded, ``tx_data`` and ``tx_frame`` go to 0, the record queue keeps the rest

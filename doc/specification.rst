@@ -181,9 +181,15 @@ onto the extended count with
 ``d = (C - B - s) mod 256`` and ``E = (C - d) mod 16384``,
 
 so ``E`` is the latest crossing, not later than ``C``, whose number in the current epoch is ``s`` modulo
-256. For example, with ``C = 1000`` and ``B = 900`` a hit stamped 95 gets ``d = 5`` and ``E = 995``. A hit
-stamped before a ``bcr`` that reaches admission after the core has seen the ``bcr`` is mapped into the new
-epoch like any other.
+256. For example, with ``C = 1000`` and ``B = 900`` a hit stamped 95 gets ``d = 5`` and ``E = 995``.
+
+The mapping takes ``C`` and ``B`` of the core cycle in which the hit first shows at the head of its
+receiver FIFO, and the hit keeps its ``E`` while it waits for admission. That cycle begins two to three
+core cycles after the ``clk_port`` edge that writes the FIFO, which is the second edge after the one that
+samples the hit's last beat, and ``B`` takes a ``bcr`` two to three core cycles after the edge that samples
+it. A hit whose last beat is sampled three or more edges before that edge is therefore mapped
+into the old epoch, and one whose last beat is sampled at that edge or later into the new one, as
+Fitzroy-CLS interface, section Crossings and stamps, requires.
 
 The low byte needs no crossing count, because ``E[7:0] = (B[7:0] + s) mod 256``, and admission hands this
 byte to the labeler with the hit's label reservation. In the example it is ``(132 + 95) mod 256 = 227``,
@@ -213,28 +219,38 @@ and counted in ``late_hits`` and ``lost_hits``.
 Admission
 =========
 
-Admission (``fcls_remap``) serves the four receiver FIFOs round-robin, the pointer moving past the port
-just served, and keeps the hit it has picked in a holding register. There it computes the pixel and grid
-coordinates, the double-size flags, the extended crossing ``E`` and lateness. A late hit is dropped. A hit
-that is not late is issued to the lookup together with the label that the labeler offers (see `Labels`_),
-and when no label is free it stays in the holding register. Hits and tokens reach the lookup through a
-two-entry queue, so the decision never waits for the lookup's ready in the same cycle.
+Admission (``fcls_remap``) gives the hit at the head of each receiver FIFO its extended crossing ``E`` as
+soon as it shows (see `Extended crossing of a hit`_), and marks it early when ``d < L``, that is when the
+close of its crossing was not yet due. It serves the four heads round-robin, the pointer moving past the
+port just served, and keeps the hit it has picked in a holding register. There it computes the pixel and
+grid coordinates, the double-size flags and lateness. A late hit is dropped. A hit that is not late is
+issued to the lookup together with the label that the labeler offers (see `Labels`_), and when no label is
+free it stays in the holding register. Hits and tokens reach the lookup through a two-entry queue, so the
+decision never waits for the lookup's ready in the same cycle.
 
 A requested close normally goes first. Admission issues the token ahead of the held hit, and a token never
 waits for a label, so a hit waiting for a label never blocks a close. The held hit is then judged against
 the new ``K`` and dropped as late if its crossing has just closed. The token travels down the pipeline
 behind every hit admitted before it.
 
+The close of ``T`` waits while an early hit of crossing ``T`` stands in the holding register or at a
+receiver's head and a label is free. Admission then serves that hit first, the heads of crossing ``T``
+ahead of the others. The hits that complete at one ``clk_port`` edge reach the heads together but are
+served one at a time, over up to 30 core cycles, and without the wait a hit with ``a = L - 3`` at the pins
+would often be judged after its own close. A hit with ``a <= L - 3`` shows at its head at least two core
+cycles before the close of its crossing is requested, so it is early. A backlog of 32 or more tokens lifts
+the wait, as described below.
+
 A backlog of tokens is the exception. While 2 to 31 tokens are owed, as after ``window_latency`` has been
 lowered, a held hit that can go (it is late, or a label is free) takes every other turn, so tokens and hits
-alternate. Without the turns, every hit waiting in the receivers would age by one crossing per token and
-some would turn late. Such a hit is judged against ``K`` as it stands at that moment, and the tokens that
+alternate. Without the turns, the hits waiting in the receivers would wait for the whole backlog. Such a hit is judged against ``K`` as it stands at that moment, and the tokens that
 follow it complete only roots whose last crossing is older than the hit's own, so the records do not
 change. A backlog of 32 or more tokens only follows a stopped pipeline. Then hits are held back until it is
-below 32, because the labeler compares last crossings with the tokens on 8 bits.
+below 32, because the labeler compares last crossings with the tokens on 8 bits, and no close waits for an
+early hit.
 
 After any core reset the receivers offer no hit until the row buffer clear (see `Sweep and clear`_) is
-done, and the hits wait in the receiver FIFOs. Close tokens are issued during the clear as usual and pass
+done, and the hits wait in the receiver FIFOs, which map them only when the clear is done. Close tokens are issued during the clear as usual and pass
 the lookup, so ``K`` keeps step with ``C - L``. Admission also produces the events for the hit, busy cycle,
 late hit and label wait counters, which Fitzroy-CLS interface defines in section Counters.
 
@@ -606,27 +622,30 @@ receivers overflow and count lost hits.
 Close-to-record latency
 -----------------------
 
-When admission issues a close token while no hit is on its way from admission to the cluster table and
-no record is on its way from the labeler to the record register, the first record of that window must
-stand in the record register at most 16 core cycles after the cycle of issue. We share them out as about
-10 cycles for the token's way from admission to the cluster table and 6 from the token leaving the labeler
-to the record register, with the queue bypassed. Each hit ahead of the token adds its own passes and
-cluster table accesses, and its bank reads (seven cycles from grant to merge, see `Banks and the central
-logic`_). A token reads no bank, so the bank's registers are not on its way and the count is the same as
-before them: the testbench's window run measures at most 225.0 ns at the pins against the 232.5 ns below,
-and the assertion holds in every run.
+When admission issues a close token while no hit is on its way from admission to the cluster table, no
+record is on its way from the labeler to the record register and no record waits in the record register
+for room in the port FIFO, the first record of that window must stand in the record register at most 16
+core cycles after the cycle of issue. We share them out as about 10 cycles for the token's way from
+admission to the cluster table and 6 from the token leaving the labeler to the record register, with the
+queue bypassed. Each hit ahead of the token adds its own passes and cluster table accesses, and its bank
+reads (seven cycles from grant to merge, see `Banks and the central logic`_). A token reads no bank, so the
+bank's registers are not on its way. A record that waits for the port FIFO, while the port domain is held
+in reset or ``clk_port`` stands, meets contention at the output, where the bound does not apply.
 
 An immediate assertion in ``fcls_core`` (simulation only) checks the bound in every testbench run. It starts
 counting at a token issued under the condition above and applies when the token's snapshot in the labeler
-finds a complete root and no other window has released a record before it. It then requires the record to
-stand in the record register no later than 16 cycles after the cycle of issue.
+finds a complete root and no other window has released a record before it. It leaves out a window in
+which a record waits in the record register for the port FIFO, and otherwise requires the record to stand
+in the record register no later than 16 cycles after the cycle of issue.
 
-The port side then adds at most three ``clk_port`` cycles to ``tx_frame``, two for the FIFO's pointer
-synchronizer and one for the serializer. At the pins the window of crossing ``T`` closes with the
-``clk_port`` edge that begins crossing ``T + L``. The request reaches admission up to five core cycles
-later (a cycle of phase and two stages in the synchronizer, one to step ``C`` and one in the request
-register), so ``tx_frame`` rises at most ``21 x 7.5 + 3 x 25 = 232.5`` ns after that edge, and never earlier
-than two ``clk_port`` periods after it. The testbench measures this on quiet windows.
+The record register writes the port FIFO one core cycle after the record stands in it. The first
+``clk_port`` edge after the write comes up to one port period later and takes the Gray pointer into the
+synchronizer's first stage, the next edge into its second, the next registers the cleared empty flag, and
+the next sets ``tx_frame``. At the pins the window of crossing ``T`` closes with the ``clk_port`` edge that
+begins crossing ``T + L``. The request reaches admission up to five core cycles later (a cycle of phase and
+two stages in the synchronizer, one to step ``C`` and one in the request register), so on a quiet window
+``tx_frame`` rises at most ``22 x 7.5 + 4 x 25 = 265`` ns after that edge, and never earlier than two
+``clk_port`` periods after it. The testbench's window run measures this on quiet windows.
 
 
 Memories and access budgets
@@ -732,9 +751,12 @@ core period.
      - core to SPI
      - held in a register from the read in the core until the SPI logic loads it at the falling edge
        after the 16th rising edge, 8.5 SPI periods after the command byte
-   * - soft resets and resets of the other side
+   * - port soft reset
+     - core to port
+     - 2-flop synchronizer, then the port domain's reset synchronizer
+   * - resets of the other side, at each FIFO side and receiver drop report
      - core to port, port to core
-     - reset synchronizer, asynchronous assertion and synchronous release
+     - 2-flop synchronizer, then a synchronous clear
 
 The SPI shift logic has no reset synchronizer because ``spi_sclk`` only runs inside a transfer. It is
 cleared asynchronously while ``rst_n`` is low or ``spi_cs_n`` is high, and the release from ``spi_cs_n``
@@ -749,6 +771,15 @@ reset synchronizer in each of the core and port domains. Two soft reset bits in 
 datapath or the port domain alone. Every FIFO between two domains is emptied on both sides when either side
 is reset, and neither side transfers until both sides are out of reset. No port accepts a transfer while
 the logic behind it is in reset.
+
+A domain's reset clears its own registers asynchronously. It reaches the registers of another clock only
+through a 2-flop synchronizer on that clock, which clears them at a clock edge. The port soft reset bit,
+a register on ``clk_core``, likewise passes a 2-flop synchronizer on ``clk_port`` before it asserts the port
+domain's reset, so that the port domain is cleared just after a ``clk_port`` edge. A FIFO's side therefore
+shows empty or full from the second edge of its own clock after the other side's reset, and its pointers
+and flags change only at its own edges, since the registers that sample them are not cleared by the other
+reset. The FIFO words have no reset. The receivers' drop toggles and drop events are cleared the same
+way.
 
 .. list-table:: What each reset does alone
    :header-rows: 1
@@ -780,7 +811,9 @@ the logic behind it is in reset.
 In traffic the resets act as follows.
 
 - A core soft reset discards the hits in the pipeline and in the receiver FIFOs, every live cluster and every
-  queued record. A record already in the serializer is finished. Hits that reach a receiver while the core is
+  queued record. A record already in the serializer is finished. The port side sees the reset through
+  its synchronizer, so a record that the serializer takes at one of the next two ``clk_port`` edges (three
+  where the synchronizer resolves late) is sent in full too, and no record after it. Hits that reach a receiver while the core is
   in reset are discarded and not counted. A receiver FIFO leaves the reset two ``clk_port`` edges after the
   core, through its synchronizer, and takes frames one cycle later, so a frame that ends in those three
   ``clk_port`` cycles after the release still counts as ending in reset. The crossing count keeps running, so
