@@ -229,7 +229,7 @@ unit:
 # the test command: model, the cases regenerated unchanged, unit benches, the chip bench with its mutants, the flow through global
 # placement with its own errors, the early sign-off on the globally placed and stitched database, and
 # the floorplan check on the legalized database, since global placement leaves cells overlapping the
-# keep-out's edge until legalization
+# keep-out's edge until legalization, and the reset-crossing check of the RTL
 CI_OUT := build/ci
 ci:
 	python3 -m unittest discover -s model
@@ -241,7 +241,8 @@ ci:
 	$(MAKE) ci-flow $(OUT)/3_2_scan.odb
 	signoff run signoff/fcls_chip.toml --early $(OUT)/3_2_scan.odb -j $(THREADS) --out $(CI_OUT)/early
 	$(MAKE) check-floorplan check-floorplan-fault
-	@echo "7 passed, 0 failed"
+	$(MAKE) check-resets check-resets-fault
+	@echo "8 passed, 0 failed"
 
 # GDS with bond pads, seal ring and fill
 include flow/gds.mk
@@ -253,7 +254,7 @@ include checks/rules.mk
 # The whole sign-off: every check of signoff on the final database and GDS, then the project's own
 # scripts, each run even when one before it failed.
 SIGNOFF_OUT := build/signoff/fcls_chip
-OWN_CHECKS := gls gls-faults checks checks-fault check-floorplan check-floorplan-fault
+OWN_CHECKS := gls gls-faults checks checks-fault check-floorplan check-floorplan-fault check-resets check-resets-fault
 signoff: $(OUT)/6_final.gds views
 	status=0; \
 	signoff run signoff/fcls_chip.toml -j $(THREADS) --out $(SIGNOFF_OUT) || status=1; \

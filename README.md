@@ -294,13 +294,13 @@ These were found by tests, probes, reviews or reasoning and are not fixed:
 
 - A record's first crossing and span are exact only for clusters whose hits lie within 128 consecutive
   crossings.
-- Hits stamped just before a `bcr` that reach admission after it are mapped into the new epoch and are
-  usually dropped as late.
-- Isolated hits sent on all four ports at once, with the hit's crossing four edges before its last beat, are
-  counted late at `window_latency` 7, 8 and 9 (5, 4 and 1 of 12 hits), where the interface says a hit is
-  never late while the gap is at most the latency less 3. Either that rule needs a caveat for four ports
-  arriving together, or admission is slower than it allows. No run covers it; the reset run keeps its
-  latencies at 16 to 31.
+- A hit that waits at its receiver's head or in admission's holding register for more than 255 crossings
+  less its age, which only a stopped pipeline can cause, is mapped 256 crossings too late, because
+  admission keeps only the low byte of its crossing.
+- The hazard of a reset that settles within one clock period through flip-flops' asynchronous clears is
+  bounded by no constraint where that reset and the registers that sample its flip-flops share a clock
+  (the core soft reset into the counters, the port soft reset within the port domain). `make
+  check-resets` judges only crossings between clocks.
 - The output port carries at most 13.3 M records/s, so full-rate traffic stays lossless only while clusters
   average at least 2.4 hits; bursts of single-hit clusters are absorbed only up to the 256-entry record queue.
 - Label exhaustion cannot be reached from the pins with `window_latency` at most 31 and 64 labels, so its
@@ -420,7 +420,9 @@ The test command is `make ci`, which `.ci/run` calls. It runs, in this order:
 5. `signoff run signoff/fcls_chip.toml --early`, on the placed database;
 6. `make check-floorplan` on the detailed placement database (legalized and repaired), and
    `make check-floorplan-fault`, which shows that check failing on a copy with one macro turned, the south
-   receivers' input registers moved away from their corridor and a signal wire on TopMetal1.
+   receivers' input registers moved away from their corridor and a signal wire on TopMetal1;
+7. `make check-resets`, the reset-crossing check of the RTL, and `make check-resets-fault`, which shows it
+   failing on a small design with one such crossing.
 
 `make` builds the chip through detailed placement and draws it. Each stage saves its database in
 `build/flow/` and is redone only when the content of its inputs changes. `THREADS` sets the thread count
@@ -455,6 +457,7 @@ fails. The scan shift and memory BIST logs in `build/gls/` are hand-off delivera
 | spare cells | groups of at least 1.5% of instances, none farther than 150 um | `make check-spares` | `make check-spares-fault` |
 | fill | decap or filler in every empty core site | `make check-fill` | `make check-fill-fault` |
 | floorplan and scan | the frozen outline, keep-out, pads, macros, the south corridor, chains, routing layers and no routed wiring above Metal5 | `make check-floorplan` | `make check-floorplan-fault` |
+| reset crossings | no reset of one domain clears registers that a register of another clock samples without being cleared by it, in the RTL in functional mode (sign-off does not judge reset-domain crossings) | `make check-resets` | `make check-resets-fault` |
 
 The project needs these tools, as installed on the build machine: `signoff` (the project's sign-off
 command; only its SIGNOFF PASS counts as signed off), Yosys with `read_slang`, OpenROAD, Verilator 5,
