@@ -928,7 +928,7 @@ module fcls_tb;
         "bist": return 800.0;
         "shapes": return 600.0;
         "wrap": return 1000.0;
-        "window": return 1000.0;
+        "window": return 2000.0;
         "evict": return 2000.0;
         "bcr": return 900.0;
         "labels": return 700.0;

@@ -16,9 +16,138 @@
                                                  stamp_of(at_edge - $urandom_range(12, 0))));
     endfunction
 
+    // Clustered traffic. Each port sends chains, one cluster of 1 to 4 hits in consecutive frames in one column,
+    // rows r to r + 3, each chain followed by idle frames so that the port carries chain_rate hits per 100
+    // frames. The last hit of a chain is stamped chain_age_low to chain_age_high edges before its last beat,
+    // and the crossings step back by 0 or 1 towards the first hit, so the chain stays one cluster and no hit
+    // has an age a below 4, the smallest a readout chip sends. Chains lie on a lattice 4 columns and 5 rows
+    // apart, so no two of them meet.
+    typedef struct {
+      int column;
+      int row;
+      int charge;
+      int crossing;
+      int sampled;
+      realtime first_beat;
+      realtime last_beat;
+    } chain_hit_t;
+
+    bit traffic_chains = 1'b0;
+    int chain_rate = 70;
+    int chain_age_low = 10;
+    int chain_age_high = 13;
+    int chain_pool[4] = '{0, 0, 0, 0};
+    int chain_active[4] = '{-1, -1, -1, -1};
+    int chain_left[4] = '{0, 0, 0, 0};
+    int chain_gap[4] = '{0, 0, 0, 0};
+    int chain_column[4];
+    int chain_row[4];
+    int chain_stamps[4][4];
+    chain_hit_t chain_hits[4][$];
+    int chain_port[$];
+    int chain_start[$];
+    int chain_count[$];
+
+    function void chains_reset();
+      foreach (chain_hits[port]) chain_hits[port].delete();
+      chain_port.delete();
+      chain_start.delete();
+      chain_count.delete();
+      for (int port = 0; port < 4; port++) begin
+        chain_active[port] = -1;
+        chain_left[port] = 0;
+        chain_gap[port] = $urandom_range(3, 0);
+      end
+    endfunction
+
+    function void chain_place(int port, output int column, output int row);
+      int index;
+      index = chain_pool[port];
+      chain_pool[port] = index + 1;
+      column = 4 + 4 * (index % 95);
+      row = 2 + 5 * ((index / 95) % 37);
+    endfunction
+
+    // a new chain on port whose first frame has beat 0 sampled at edge at_edge
+    function void chain_begin(int port, int at_edge);
+      int length;
+      int limit;
+      int age;
+      age = $urandom_range(chain_age_high, chain_age_low);
+      limit = (age / 4 > 4) ? 4 : age / 4;
+      if (limit < 1) limit = 1;
+      length = $urandom_range(limit, 1);
+      chain_stamps[port][length-1] = at_edge + 4 + 5 * (length - 1) - age;
+      for (int i = length - 2; i >= 0; i--) begin
+        if (age - 5 >= 4 + 4 * i && $urandom_range(1, 0) == 1) begin
+          age = age - 5;
+          chain_stamps[port][i] = chain_stamps[port][i+1];
+        end else begin
+          age = age - 4;
+          chain_stamps[port][i] = chain_stamps[port][i+1] - 1;
+        end
+      end
+      chain_place(port, chain_column[port], chain_row[port]);
+      chain_active[port] = chain_port.size();
+      chain_left[port] = length;
+
+      // idle frames after the chain, up to twice the mean that chain_rate asks for
+      chain_gap[port] = $urandom_range((2 * length * (100 - chain_rate) + chain_rate / 2) / chain_rate, 0);
+      chain_port.push_back(port);
+      chain_start.push_back(chain_hits[port].size());
+      chain_count.push_back(0);
+    endfunction
+
+    function logic [127:0] chain_slot(int at_edge);
+      logic [127:0] slot;
+      chain_hit_t hit;
+      int id;
+      slot = IDLE_SLOT;
+      for (int port = 0; port < 4; port++) begin
+        if (!traffic_ports[port]) continue;
+        if (chain_left[port] == 0) begin
+          if (chain_gap[port] > 0) begin
+            chain_gap[port]--;
+            continue;
+          end
+          chain_begin(port, at_edge);
+        end
+        id = chain_active[port];
+        hit.column = chain_column[port];
+        hit.row = chain_row[port] + chain_count[id];
+        hit.charge = 1 + ((hit.column + hit.row + port) % 15);
+        hit.crossing = chain_stamps[port][chain_count[id]];
+        hit.sampled = at_edge + 4;
+        hit.first_beat = edge_time(at_edge);
+        hit.last_beat = edge_time(at_edge + 4);
+        chain_hits[port].push_back(hit);
+        chain_count[id] = chain_count[id] + 1;
+        chain_left[port] = chain_left[port] - 1;
+        slot = slot_with_hit(slot, port, hit_word(hit.column, hit.row, hit.charge, stamp_of(hit.crossing)));
+      end
+      return slot;
+    endfunction
+
+    function chain_hit_t chain_hit(int id, int index);
+      return chain_hits[chain_port[id]][chain_start[id] + index];
+    endfunction
+
+    // cluster of hits from to to of a chain
+    function cluster_t chain_cluster(int id, int from, int to);
+      cluster_t cluster;
+      chain_hit_t hit;
+      cluster = cluster_empty();
+      for (int i = from; i <= to; i++) begin
+        hit = chain_hit(id, i);
+        cluster = cluster_add(cluster, chain_port[id], hit.column, hit.row, hit.charge, hit.crossing);
+      end
+      return cluster;
+    endfunction
+
     // isolated hits are expected as records, random ones are not
     function logic [127:0] traffic_slot(int at_edge);
       logic [127:0] slot;
+      if (traffic_chains) return chain_slot(at_edge);
       slot = IDLE_SLOT;
       for (int port = 0; port < 4; port++) begin
         if (!traffic_ports[port]) continue;
@@ -1297,12 +1426,169 @@
       set_latency(16);
     endtask
 
+    // Lateness at its margin. A hit whose last beat is sampled a <= L - 3 edges after its crossing is never
+    // late (Fitzroy-CLS interface, section Crossings and stamps). After a bcr, with nothing else in flight, ten
+    // frames 20 crossings apart carry isolated hits stamped a edges before their last beat.
+    task late_margin(int latency, int age, logic [3:0] ports);
+      logic [127:0] slot;
+      logic [31:0] taken;
+      logic [31:0] late;
+      logic [31:0] lost;
+      int at;
+      int first;
+      int hits;
+      string what;
+      what = $sformatf("lateness at L = %0d, a = %0d, ports %b", latency, age, ports);
+      set_latency(latency);
+      wait_quiet(5);
+      clear_counters();
+      start_epoch();
+      first = records.size();
+      plan_start();
+      at = crossing + 10;
+      for (int f = 0; f < 10; f++) begin
+        slot = IDLE_SLOT;
+        for (int port = 0; port < 4; port++) begin
+          if (ports[port]) add_isolated(slot, port, at + 20 * f + 4 - age, 1'b1);
+        end
+        frame_plan[at + 20 * f] = slot;
+      end
+      hits = 10 * $countones(ports);
+      while (crossing < at + 184) wait_edge();
+      wait_records(first + hits, latency + 40, what);
+      wait_quiet(8);
+      plan_stop();
+      compare_exact(what, first);
+      reg_read(ADDR_HITS_TAKEN, taken);
+      reg_read(ADDR_LATE_HITS, late);
+      reg_read(ADDR_LOST_HITS, lost);
+      check_value({what, ": late hits"}, late, 0);
+      check_value({what, ": lost hits"}, lost, 0);
+      check_value({what, ": hits taken"}, taken, hits);
+    endtask
+
+    // A lowered latency. One write takes window_latency from 31 to 20 while every frame carries two isolated
+    // hits at a = 17, the new L - 3, on ports 0 and 3 or 1 and 2 in turn. The skipped crossings then close in
+    // quick succession, and a hit that waits behind their tokens must not turn late. The write lands 2 to 4
+    // core cycles after its 48th rising spi_sclk edge, which the pins do not show, so the train of 13 frames is
+    // moved over ten offsets against the first clk_port edge by which the write has surely landed.
+    task latency_drop_sweep();
+      logic [127:0] slot;
+      logic [47:0] in_bits;
+      logic [31:0] late_before;
+      logic [31:0] late_after;
+      logic [31:0] taken_before;
+      logic [31:0] taken_after;
+      realtime start;
+      realtime landed;
+      int landed_edge;
+      int last_edge;
+      int first;
+      int write_id;
+      int hits;
+      string what;
+      set_latency(31);
+      wait_quiet(5);
+      reg_read(ADDR_LATE_HITS, late_before);
+      reg_read(ADDR_HITS_TAKEN, taken_before);
+      hits = 0;
+      for (int offset = 0; offset < 10; offset++) begin
+        what = $sformatf("latency 31 lowered to 20, frames %0d edges after the write", offset);
+        set_latency(31);
+        wait_crossings(20);
+        first = records.size();
+        plan_start();
+        start = $realtime + 2.0 * SEQUENCER_POLL;
+        landed = start + 4795.0 + 4.0 * core_period;
+        landed_edge = crossing + int'($ceil((landed - last_port_edge) / PORT_PERIOD));
+        write_id = spi_write_at(start, ADDR_WINDOW_LATENCY, 32'd20, what);
+        window_latency = 20;
+        for (int f = -6; f <= 6; f++) begin
+          last_edge = landed_edge + offset + 5 * f;
+          slot = IDLE_SLOT;
+          for (int port = 0; port < 4; port++) begin
+            if ((port == 0 || port == 3) == (f % 2 == 0)) add_isolated(slot, port, last_edge - 17, 1'b1);
+          end
+          frame_plan[last_edge - 4] = slot;
+          hits += 2;
+        end
+        while (crossing < last_edge) wait_edge();
+        wait_records(first + 26, window_latency + 40, what);
+        wait_quiet(6);
+        plan_stop();
+        spi_wait(write_id, in_bits);
+        compare_exact(what, first);
+      end
+      reg_read(ADDR_LATE_HITS, late_after);
+      reg_read(ADDR_HITS_TAKEN, taken_after);
+      check_value("latency lowered from 31 to 20: late hits", late_after - late_before, 0);
+      check_value("latency lowered from 31 to 20: hits taken", taken_after - taken_before, hits);
+      set_latency(16);
+    endtask
+
+    // Clustered traffic at L = 20 on all four ports, 40 to 90 hits per 100 frames in chains of 2.5 hits on
+    // average, every hit at a = 4 to 17. Nothing may be late, and every chain leaves as one record.
+    task chain_lateness();
+      logic [31:0] taken;
+      logic [31:0] late;
+      logic [31:0] lost;
+      logic [31:0] counted;
+      int rates[4] = '{40, 60, 75, 90};
+      int first;
+      int hits;
+      string what;
+      what = "clustered traffic at L = 20";
+      set_latency(20);
+      chain_age_low = 12;
+      chain_age_high = 17;
+      wait_quiet(5);
+      clear_counters();
+      first = records.size();
+      chains_reset();
+      traffic_chains = 1'b1;
+      traffic_start(4'b1111, 1'b0);
+      foreach (rates[i]) begin
+        chain_rate = rates[i];
+        wait_crossings(250);
+      end
+      traffic_stop();
+      wait_slots_sent();
+      traffic_chains = 1'b0;
+      hits = 0;
+      foreach (chain_port[c]) begin
+        expect_cluster(chain_cluster(c, 0, chain_count[c] - 1));
+        hits += chain_count[c];
+      end
+      wait_records(first + chain_port.size(), window_latency + 40 + 3 * chain_port.size(), what);
+      wait_quiet(10);
+      compare_exact(what, first);
+      reg_read(ADDR_HITS_TAKEN, taken);
+      reg_read(ADDR_LATE_HITS, late);
+      reg_read(ADDR_LOST_HITS, lost);
+      reg_read(ADDR_RECORDS, counted);
+      $display("%s: %0d hits in %0d chains, taken %0d, late %0d, lost %0d", what, hits, chain_port.size(), taken,
+               late, lost);
+      check_value({what, ": late hits"}, late, 0);
+      check_value({what, ": lost hits"}, lost, 0);
+      check_value({what, ": hits taken"}, taken, hits);
+      check_value({what, ": records counted"}, counted, chain_port.size());
+      set_latency(16);
+    endtask
+
     task test_window();
       run_case("late", 1'b0);
       run_case("latency", 1'b0);
       bring_up(16, "window");
       dr4_latency();
       dr5_sweep();
+      late_margin(16, 13, 4'b1111);
+      late_margin(16, 12, 4'b1111);
+      late_margin(16, 11, 4'b1111);
+      late_margin(16, 13, 4'b0111);
+      late_margin(7, 4, 4'b1111);
+      late_margin(31, 28, 4'b1111);
+      latency_drop_sweep();
+      chain_lateness();
     endtask
 
     // eviction buffer and record queue
