@@ -55,6 +55,7 @@ module fcls_tb;
     bit epoch_valid = 1'b0;
     int bcr_edges[$];
     realtime last_port_edge = 0;
+    bit port_clock_on = 1'b1;
 
     // called at every rising clk_port edge with bcr as the chip samples it
     function void on_port_rise(logic bcr_pin);
@@ -1015,10 +1016,14 @@ module fcls_tb;
     forever #(clock_period / 2.0) clk_core = ~clk_core;
   end
 
+  // clk_port stops low while the bench asks, and starts again on the same 12.5 ns grid
   initial begin
     clk_port = 1'b0;
     #4.1;
-    forever #12.5 clk_port = ~clk_port;
+    forever begin
+      #12.5;
+      if (clk_port || bench.port_clock_on) clk_port = ~clk_port;
+    end
   end
 
   // readout ports and bcr, driven a little after each rising clk_port edge

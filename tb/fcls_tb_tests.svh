@@ -1575,6 +1575,57 @@
       set_latency(16);
     endtask
 
+    // clk_port stopped just after a close, with records waiting on the port side. A first close takes n
+    // isolated hits of crossing P and a second one a lone hit of crossing P + d. The output port sends a
+    // record every three crossings, so with d near 3n - 9 the second close comes as the first one's records
+    // fill the port FIFO and the serializer. clk_port stops low at the edge that closes P + d, for 1 to 30 us,
+    // and when it runs again every record must leave once and in order (and the close-to-record assertion in
+    // the core must hold).
+    task port_clock_stop_point(int count, int delay, realtime length);
+      logic [127:0] slot;
+      int at;
+      int first;
+      string what;
+      what = $sformatf("clk_port stopped for %0.0f us at the close of a lone hit %0d crossings after %0d others",
+                       length / 1000.0, delay, count);
+      wait_quiet(3);
+      first = records.size();
+      plan_start();
+      at = crossing + 8;
+      slot = IDLE_SLOT;
+      for (int port = 0; port < 4 && port < count; port++) add_isolated(slot, port, at, 1'b1);
+      frame_plan[at] = slot;
+      slot = IDLE_SLOT;
+      for (int port = 0; port < count - 4; port++) add_isolated(slot, port, at, 1'b1);
+      frame_plan[at + 5] = slot;
+      slot = IDLE_SLOT;
+      add_isolated(slot, 3, at + delay, 1'b1);
+      frame_plan[at + ((delay > 10) ? delay : 10)] = slot;
+      while (crossing < at + delay + 1 + window_latency) wait_edge();
+      port_clock_on = 1'b0;
+      #(length);
+      port_clock_on = 1'b1;
+      wait_records(first + count + 1, window_latency + 40, what);
+      wait_quiet(4);
+      plan_stop();
+      compare_exact(what, first);
+    endtask
+
+    // At L = 31 every hit is through the pipeline before its close, so the closes meet no hit in flight. Two
+    // of the twenty stops last 30 us, the others 1 us.
+    task port_clock_stops();
+      int index;
+      set_latency(31);
+      index = 0;
+      for (int count = 4; count <= 7; count++) begin
+        for (int delay = 3 * count - 11; delay <= 3 * count - 7; delay++) begin
+          port_clock_stop_point(count, delay, (index % 10 == 2) ? 30000.0 : 1000.0);
+          index++;
+        end
+      end
+      set_latency(16);
+    endtask
+
     task test_window();
       run_case("late", 1'b0);
       run_case("latency", 1'b0);
@@ -1589,6 +1640,7 @@
       late_margin(31, 28, 4'b1111);
       latency_drop_sweep();
       chain_lateness();
+      port_clock_stops();
     endtask
 
     // eviction buffer and record queue
