@@ -1933,6 +1933,58 @@
       set_latency(16);
     endtask
 
+    // The epoch of a hit at a bcr. A hit whose last beat is sampled three or more edges before the edge that
+    // samples bcr belongs to the old epoch (Fitzroy-CLS interface, section Crossings and stamps). At L = 31,
+    // twelve frames of four isolated hits at a = 6, frame f stamped 40 + 14 f crossings after the bcr before
+    // it, are each followed by a bcr three or four edges after their last beat. Every hit must be taken in the
+    // old epoch, and since its window closes in the new one, its record counts the first crossing back from
+    // the bcr (246 or 247).
+    task bcr_after_last_beat();
+      logic [127:0] slot;
+      logic [127:0] bcr_slot;
+      logic [31:0] taken_before;
+      logic [31:0] taken_after;
+      logic [31:0] late_before;
+      logic [31:0] late_after;
+      int stamp_edge;
+      int last_edge;
+      int bcr_edge;
+      int first;
+      string what;
+      what = "bcr 3 or 4 edges after the last beat";
+      set_latency(31);
+      wait_quiet(5);
+      reg_read(ADDR_HITS_TAKEN, taken_before);
+      reg_read(ADDR_LATE_HITS, late_before);
+      start_epoch();
+      first = records.size();
+      plan_start();
+      bcr_slot = IDLE_SLOT;
+      bcr_slot[120] = 1'b1;
+      for (int f = 0; f < 12; f++) begin
+        stamp_edge = epoch_base + 40 + 14 * f;
+        last_edge = stamp_edge + 6;
+        bcr_edge = last_edge + 3 + f % 2;
+        slot = IDLE_SLOT;
+        for (int port = 0; port < 4; port++) add_isolated(slot, port, stamp_edge, 1'b1);
+        frame_plan[last_edge - 4] = slot;
+        frame_plan[bcr_edge] = bcr_slot;
+        while (crossing < bcr_edge) wait_edge();
+        check(bcr_edges.size() != 0 && bcr_edges[$] == bcr_edge,
+              $sformatf("%s: bcr of frame %0d not sampled at edge %0d", what, f, bcr_edge));
+      end
+      wait_crossings(window_latency + 10);
+      wait_records(first + 48, 40, what);
+      wait_quiet(6);
+      plan_stop();
+      compare_exact(what, first);
+      reg_read(ADDR_HITS_TAKEN, taken_after);
+      reg_read(ADDR_LATE_HITS, late_after);
+      check_value({what, ": hits taken"}, taken_after - taken_before, 48);
+      check_value({what, ": late hits"}, late_after - late_before, 0);
+      set_latency(16);
+    endtask
+
     task test_bcr();
       counters_t start_counts;
       counters_t end_counts;
@@ -1959,6 +2011,7 @@
       read_counters(end_counts);
       check_value("DR-6: lost hits over the port soft reset", end_counts.lost_hits - start_counts.lost_hits, 0);
       bcr_after_burst(0);
+      bcr_after_last_beat();
     endtask
 
     // labels
