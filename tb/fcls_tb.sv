@@ -923,7 +923,7 @@ module fcls_tb;
       case (name)
         "workload": return 400.0;
         "spi": return 1200.0;
-        "resets": return 1500.0;
+        "resets": return 2200.0;
         "reset_min": return 2400.0;
         "reset_phases": return 4000.0;
         "bist": return 800.0;

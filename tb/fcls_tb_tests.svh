@@ -33,6 +33,7 @@
     } chain_hit_t;
 
     bit traffic_chains = 1'b0;
+    bit chains_held = 1'b0;
     int chain_rate = 70;
     int chain_age_low = 10;
     int chain_age_high = 13;
@@ -53,6 +54,7 @@
       chain_port.delete();
       chain_start.delete();
       chain_count.delete();
+      chains_held = 1'b0;
       for (int port = 0; port < 4; port++) begin
         chain_active[port] = -1;
         chain_left[port] = 0;
@@ -106,6 +108,7 @@
       for (int port = 0; port < 4; port++) begin
         if (!traffic_ports[port]) continue;
         if (chain_left[port] == 0) begin
+          if (chains_held) continue;
           if (chain_gap[port] > 0) begin
             chain_gap[port]--;
             continue;
@@ -126,6 +129,22 @@
         slot = slot_with_hit(slot, port, hit_word(hit.column, hit.row, hit.charge, stamp_of(hit.crossing)));
       end
       return slot;
+    endfunction
+
+    // a chain of one hit on port, sent in the frame whose beat 0 is sampled at edge at_edge
+    function void add_lone_chain(inout logic [127:0] slot, input int port, input int at_edge, input int hit_crossing);
+      chain_hit_t hit;
+      chain_place(port, hit.column, hit.row);
+      hit.charge = 1 + ((hit.column + hit.row + port) % 15);
+      hit.crossing = hit_crossing;
+      hit.sampled = at_edge + 4;
+      hit.first_beat = edge_time(at_edge);
+      hit.last_beat = edge_time(at_edge + 4);
+      chain_port.push_back(port);
+      chain_start.push_back(chain_hits[port].size());
+      chain_count.push_back(1);
+      chain_hits[port].push_back(hit);
+      slot = slot_with_hit(slot, port, hit_word(hit.column, hit.row, hit.charge, stamp_of(hit.crossing)));
     endfunction
 
     function chain_hit_t chain_hit(int id, int index);
@@ -661,6 +680,7 @@
       check_value("LOST_HITS over the port soft reset", end_counts.lost_hits - start_counts.lost_hits, 0);
       check_value("LATE_HITS over the port soft reset", end_counts.late_hits - start_counts.late_hits, 0);
       scan_visit();
+      for (int round = 0; round < 2; round++) port_reset_chains(round);
     endtask
 
     // resets at their minimum length, from random states, at every phase of a crossing
@@ -1206,6 +1226,214 @@
       release_driver();
       truncation_allowed = 1'b0;
       min_check(what, 1'b1);
+    endtask
+
+    // Port soft resets in clustered traffic. Four ports send chains at 40 to 90 hits per 100 frames, and the
+    // host sets the port soft reset RESETS_PER_ROUND times, holds it 5.2 to 11.2 us while the chains go on and
+    // clears it. Before each reset the chains pause for L + 60 crossings, so that the output port drains, and
+    // two lone hits 4 or 5 crossings apart follow. Both windows close while the reset holds, the second one
+    // while the first record waits for the port domain, and both records must leave after the release.
+    //
+    // A reset drops the hits in the receivers and every frame it meets, so a chain across its assertion or its
+    // release may leave a shorter record, and no hit of a frame inside it may reach one. A hit sampled 200 ns
+    // before the 48th rising spi_sclk edge of a setting write, or with beat 0 after a release (clearing
+    // write's 48th edge, SOFT_RESET_TAKES and two clk_port periods), must be taken. Each chain then leaves at
+    // most one record, a run of its hits that holds every hit that must be taken, the records in the order of
+    // their last crossing, none started while a reset held. A reset discards at most the five records of the
+    // port side (four in the port FIFO, one in the serializer), counted in RECORDS but never seen, and a chain
+    // that must leave a record may lack one only if its window closed before the next reset took hold.
+    localparam int RESETS_PER_ROUND = 5;
+
+    function int hit_kind(chain_hit_t hit, realtime set_landed[$], realtime clear_landed[$]);
+      int kind;
+      kind = 0;
+      foreach (set_landed[w]) begin
+        if (hit.last_beat > set_landed[w] + SOFT_RESET_TAKES && hit.first_beat < clear_landed[w]) return 2;
+        if (hit.last_beat >= set_landed[w] - 200.0 &&
+            hit.first_beat <= clear_landed[w] + SOFT_RESET_TAKES + 2.0 * PORT_PERIOD) kind = 1;
+      end
+      return kind;
+    endfunction
+
+    task port_reset_chains(int round);
+      logic [127:0] slot;
+      logic [47:0] record;
+      logic [47:0] in_bits;
+      logic [31:0] taken;
+      logic [31:0] late;
+      logic [31:0] lost;
+      logic [31:0] counted;
+      chain_hit_t hit;
+      int allowed[logic [47:0]];
+      int kind[$];
+      int latency;
+      int first;
+      int set_id;
+      int clear_id;
+      int lone_edge;
+      int gap;
+      int code;
+      int id;
+      int previous_last;
+      int received;
+      int shown;
+      int missing;
+      int sure_hits;
+      int maybe_hits;
+      int bad;
+      bit sure;
+      bit chain_seen[];
+      realtime hold;
+      realtime set_landed[$];
+      realtime clear_landed[$];
+      realtime close_time;
+      string what;
+
+      latency = 25 + $urandom_range(6, 0);
+      what = $sformatf("port soft resets in clustered traffic, round %0d at L = %0d", round, latency);
+      set_latency(latency);
+      chain_age_low = latency - 10;
+      chain_age_high = latency - 6;
+      chain_rate = 70;
+      wait_quiet(5);
+      clear_counters();
+      first = records.size();
+      chains_reset();
+      traffic_chains = 1'b1;
+      traffic_start(4'b1111, 1'b0);
+      for (int w = 0; w < RESETS_PER_ROUND; w++) begin
+        chain_rate = 40 + 10 * $urandom_range(5, 0);
+        hold = 5200.0 + 1000.0 * $urandom_range(6, 0);
+        gap = 4 + w % 2;
+
+        // the lone hits' frames start at edges lone_edge and lone_edge + 5 of the frame grid, and the setting
+        // write lands 18 edges after the first
+        wait_frame();
+        lone_edge = frame_crossing + 5 * 41;
+        set_landed.push_back(edge_time(lone_edge + 18) + 10.0);
+        set_id = spi_write_at(set_landed[w] - 4795.0, ADDR_CONTROL, CONTROL_PORT_RESET, {what, ": set"});
+        clear_id = spi_write_at(set_landed[w] + hold - 4795.0, ADDR_CONTROL, 32'h0, {what, ": release"});
+        while (crossing < lone_edge - latency - 60) wait_edge();
+        chains_held = 1'b1;
+        while (crossing < lone_edge - 8) wait_edge();
+        wait_frame();
+        check(frame_crossing == lone_edge - 5 && chain_left.sum() == 0,
+              $sformatf("%s: reset %0d, frame grid at edge %0d, not %0d", what, w, frame_crossing, lone_edge - 5));
+        slot = IDLE_SLOT;
+        add_lone_chain(slot, w % 4, lone_edge, lone_edge);
+        slot_queue.push_back(slot);
+        slot = IDLE_SLOT;
+        add_lone_chain(slot, (w + 1) % 4, lone_edge + 5, lone_edge + gap);
+        slot_queue.push_back(slot);
+        truncation_allowed = 1'b1;
+
+        // chains again once the reset holds, then the release
+        while (crossing < lone_edge + 30) wait_edge();
+        chains_held = 1'b0;
+        spi_wait(set_id, in_bits);
+        spi_wait(clear_id, in_bits);
+        clear_landed.push_back(frame_ended - 155.0);
+        wait_crossings(4);
+        truncation_allowed = 1'b0;
+      end
+      wait_crossings(80);
+      traffic_stop();
+      wait_slots_sent();
+      traffic_chains = 1'b0;
+      wait_crossings(window_latency + 10);
+      wait_quiet(10);
+
+      // hits that must be taken (0), may be (1) or must not be (2), and the records each chain may leave
+      sure_hits = 0;
+      maybe_hits = 0;
+      chain_seen = new[chain_port.size()];
+      foreach (chain_port[c]) begin
+        kind.delete();
+        for (int i = 0; i < chain_count[c]; i++) begin
+          kind.push_back(hit_kind(chain_hit(c, i), set_landed, clear_landed));
+          if (kind[i] == 0) sure_hits++;
+          if (kind[i] == 1) maybe_hits++;
+        end
+        chain_seen[c] = 1'b0;
+        for (int from = 0; from < chain_count[c]; from++) begin
+          for (int to = from; to < chain_count[c]; to++) begin
+            bad = 0;
+            for (int i = 0; i < chain_count[c]; i++) begin
+              if (i >= from && i <= to && kind[i] == 2) bad++;
+              if ((i < from || i > to) && kind[i] == 0) bad++;
+            end
+            if (bad == 0) begin
+              hit = chain_hit(c, to);
+              record = cluster_record(chain_cluster(c, from, to), epoch_at(hit.crossing + 1 + latency));
+              allowed[record] = 16 * c + to;
+            end
+          end
+        end
+      end
+
+      // records: allowed, one per chain, in order, none started while a reset held
+      received = 0;
+      shown = 0;
+      previous_last = -(1 << 30);
+      for (int r = first; r < records.size(); r++) begin
+        if (!allowed.exists(records[r])) begin
+          if (shown < 5) fail($sformatf("%s: record %s was never sent", what, record_text(records[r])));
+          shown++;
+          continue;
+        end
+        code = allowed[records[r]];
+        id = code / 16;
+        hit = chain_hit(id, code % 16);
+        if (chain_seen[id])
+          fail($sformatf("%s: record %s is a second one of its chain", what, record_text(records[r])));
+        if (hit.crossing < previous_last)
+          fail($sformatf("%s: record %s of last crossing %0d after one of crossing %0d", what, record_text(records[r]),
+                         hit.crossing, previous_last));
+        foreach (set_landed[w]) begin
+          if (record_times[r] > set_landed[w] + SOFT_RESET_TAKES && record_times[r] < clear_landed[w])
+            fail($sformatf("%s: record %s started %0.1f ns into reset %0d", what, record_text(records[r]),
+                           record_times[r] - set_landed[w], w));
+        end
+        chain_seen[id] = 1'b1;
+        previous_last = hit.crossing;
+        received++;
+      end
+      if (shown >= 5) fail($sformatf("%s: %0d records in all were never sent", what, shown));
+
+      // chains with a hit that must be taken and no record
+      missing = 0;
+      foreach (chain_port[c]) begin
+        sure = 1'b0;
+        for (int i = 0; i < chain_count[c]; i++) begin
+          if (hit_kind(chain_hit(c, i), set_landed, clear_landed) == 0) sure = 1'b1;
+        end
+        if (!sure || chain_seen[c]) continue;
+        missing++;
+        hit = chain_hit(c, chain_count[c] - 1);
+        close_time = hit.last_beat + PORT_PERIOD * (hit.crossing + 1 + latency - hit.sampled);
+        bad = 1;
+        foreach (set_landed[w]) begin
+          if (hit.last_beat < set_landed[w] && close_time <= set_landed[w] + SOFT_RESET_TAKES) bad = 0;
+        end
+        if (bad != 0 && missing <= 5)
+          fail($sformatf("%s: chain of %0d hits at port %0d column %0d row %0d left no record, closed after no reset",
+                         what, chain_count[c], chain_port[c], hit.column, hit.row - chain_count[c] + 1));
+      end
+
+      reg_read(ADDR_RECORDS, counted);
+      reg_read(ADDR_HITS_TAKEN, taken);
+      reg_read(ADDR_LATE_HITS, late);
+      reg_read(ADDR_LOST_HITS, lost);
+      $display("%s: %0d chains, %0d records, %0d counted, %0d chains short of a record, hits taken %0d of %0d to %0d",
+               what, chain_port.size(), received, counted, missing, taken, sure_hits, sure_hits + maybe_hits);
+      check(counted >= received + shown + missing && counted <= received + shown + 5 * RESETS_PER_ROUND,
+            $sformatf("%s: %0d records counted, %0d received, %0d chains without one, so %0d discarded by %0d resets",
+                      what, counted, received + shown, missing, counted - received - shown, RESETS_PER_ROUND));
+      check(taken >= sure_hits && taken <= sure_hits + maybe_hits,
+            $sformatf("%s: %0d hits taken, expected %0d to %0d", what, taken, sure_hits, sure_hits + maybe_hits));
+      check_value({what, ": late hits"}, late, 0);
+      check_value({what, ": lost hits"}, lost, 0);
+      set_latency(16);
     endtask
 
     task test_reset_phases();
