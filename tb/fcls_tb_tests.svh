@@ -16,9 +16,157 @@
                                                  stamp_of(at_edge - $urandom_range(12, 0))));
     endfunction
 
+    // Clustered traffic. Each port sends chains, one cluster of 1 to 4 hits in consecutive frames in one column,
+    // rows r to r + 3, each chain followed by idle frames so that the port carries chain_rate hits per 100
+    // frames. The last hit of a chain is stamped chain_age_low to chain_age_high edges before its last beat,
+    // and the crossings step back by 0 or 1 towards the first hit, so the chain stays one cluster and no hit
+    // has an age a below 4, the smallest a readout chip sends. Chains lie on a lattice 4 columns and 5 rows
+    // apart, so no two of them meet.
+    typedef struct {
+      int column;
+      int row;
+      int charge;
+      int crossing;
+      int sampled;
+      realtime first_beat;
+      realtime last_beat;
+    } chain_hit_t;
+
+    bit traffic_chains = 1'b0;
+    bit chains_held = 1'b0;
+    int chain_rate = 70;
+    int chain_age_low = 10;
+    int chain_age_high = 13;
+    int chain_pool[4] = '{0, 0, 0, 0};
+    int chain_active[4] = '{-1, -1, -1, -1};
+    int chain_left[4] = '{0, 0, 0, 0};
+    int chain_gap[4] = '{0, 0, 0, 0};
+    int chain_column[4];
+    int chain_row[4];
+    int chain_stamps[4][4];
+    chain_hit_t chain_hits[4][$];
+    int chain_port[$];
+    int chain_start[$];
+    int chain_count[$];
+
+    function void chains_reset();
+      foreach (chain_hits[port]) chain_hits[port].delete();
+      chain_port.delete();
+      chain_start.delete();
+      chain_count.delete();
+      chains_held = 1'b0;
+      for (int port = 0; port < 4; port++) begin
+        chain_active[port] = -1;
+        chain_left[port] = 0;
+        chain_gap[port] = $urandom_range(3, 0);
+      end
+    endfunction
+
+    function void chain_place(int port, output int column, output int row);
+      int index;
+      index = chain_pool[port];
+      chain_pool[port] = index + 1;
+      column = 4 + 4 * (index % 95);
+      row = 2 + 5 * ((index / 95) % 37);
+    endfunction
+
+    // a new chain on port whose first frame has beat 0 sampled at edge at_edge
+    function void chain_begin(int port, int at_edge);
+      int length;
+      int limit;
+      int age;
+      age = $urandom_range(chain_age_high, chain_age_low);
+      limit = (age / 4 > 4) ? 4 : age / 4;
+      if (limit < 1) limit = 1;
+      length = $urandom_range(limit, 1);
+      chain_stamps[port][length-1] = at_edge + 4 + 5 * (length - 1) - age;
+      for (int i = length - 2; i >= 0; i--) begin
+        if (age - 5 >= 4 + 4 * i && $urandom_range(1, 0) == 1) begin
+          age = age - 5;
+          chain_stamps[port][i] = chain_stamps[port][i+1];
+        end else begin
+          age = age - 4;
+          chain_stamps[port][i] = chain_stamps[port][i+1] - 1;
+        end
+      end
+      chain_place(port, chain_column[port], chain_row[port]);
+      chain_active[port] = chain_port.size();
+      chain_left[port] = length;
+
+      // idle frames after the chain, up to twice the mean that chain_rate asks for
+      chain_gap[port] = $urandom_range((2 * length * (100 - chain_rate) + chain_rate / 2) / chain_rate, 0);
+      chain_port.push_back(port);
+      chain_start.push_back(chain_hits[port].size());
+      chain_count.push_back(0);
+    endfunction
+
+    function logic [127:0] chain_slot(int at_edge);
+      logic [127:0] slot;
+      chain_hit_t hit;
+      int id;
+      slot = IDLE_SLOT;
+      for (int port = 0; port < 4; port++) begin
+        if (!traffic_ports[port]) continue;
+        if (chain_left[port] == 0) begin
+          if (chains_held) continue;
+          if (chain_gap[port] > 0) begin
+            chain_gap[port]--;
+            continue;
+          end
+          chain_begin(port, at_edge);
+        end
+        id = chain_active[port];
+        hit.column = chain_column[port];
+        hit.row = chain_row[port] + chain_count[id];
+        hit.charge = 1 + ((hit.column + hit.row + port) % 15);
+        hit.crossing = chain_stamps[port][chain_count[id]];
+        hit.sampled = at_edge + 4;
+        hit.first_beat = edge_time(at_edge);
+        hit.last_beat = edge_time(at_edge + 4);
+        chain_hits[port].push_back(hit);
+        chain_count[id] = chain_count[id] + 1;
+        chain_left[port] = chain_left[port] - 1;
+        slot = slot_with_hit(slot, port, hit_word(hit.column, hit.row, hit.charge, stamp_of(hit.crossing)));
+      end
+      return slot;
+    endfunction
+
+    // a chain of one hit on port, sent in the frame whose beat 0 is sampled at edge at_edge
+    function void add_lone_chain(inout logic [127:0] slot, input int port, input int at_edge, input int hit_crossing);
+      chain_hit_t hit;
+      chain_place(port, hit.column, hit.row);
+      hit.charge = 1 + ((hit.column + hit.row + port) % 15);
+      hit.crossing = hit_crossing;
+      hit.sampled = at_edge + 4;
+      hit.first_beat = edge_time(at_edge);
+      hit.last_beat = edge_time(at_edge + 4);
+      chain_port.push_back(port);
+      chain_start.push_back(chain_hits[port].size());
+      chain_count.push_back(1);
+      chain_hits[port].push_back(hit);
+      slot = slot_with_hit(slot, port, hit_word(hit.column, hit.row, hit.charge, stamp_of(hit.crossing)));
+    endfunction
+
+    function chain_hit_t chain_hit(int id, int index);
+      return chain_hits[chain_port[id]][chain_start[id] + index];
+    endfunction
+
+    // cluster of hits from to to of a chain
+    function cluster_t chain_cluster(int id, int from, int to);
+      cluster_t cluster;
+      chain_hit_t hit;
+      cluster = cluster_empty();
+      for (int i = from; i <= to; i++) begin
+        hit = chain_hit(id, i);
+        cluster = cluster_add(cluster, chain_port[id], hit.column, hit.row, hit.charge, hit.crossing);
+      end
+      return cluster;
+    endfunction
+
     // isolated hits are expected as records, random ones are not
     function logic [127:0] traffic_slot(int at_edge);
       logic [127:0] slot;
+      if (traffic_chains) return chain_slot(at_edge);
       slot = IDLE_SLOT;
       for (int port = 0; port < 4; port++) begin
         if (!traffic_ports[port]) continue;
@@ -532,6 +680,7 @@
       check_value("LOST_HITS over the port soft reset", end_counts.lost_hits - start_counts.lost_hits, 0);
       check_value("LATE_HITS over the port soft reset", end_counts.late_hits - start_counts.late_hits, 0);
       scan_visit();
+      for (int round = 0; round < 2; round++) port_reset_chains(round);
     endtask
 
     // resets at their minimum length, from random states, at every phase of a crossing
@@ -1079,6 +1228,214 @@
       min_check(what, 1'b1);
     endtask
 
+    // Port soft resets in clustered traffic. Four ports send chains at 40 to 90 hits per 100 frames, and the
+    // host sets the port soft reset RESETS_PER_ROUND times, holds it 5.2 to 11.2 us while the chains go on and
+    // clears it. Before each reset the chains pause for L + 60 crossings, so that the output port drains, and
+    // two lone hits 4 or 5 crossings apart follow. Both windows close while the reset holds, the second one
+    // while the first record waits for the port domain, and both records must leave after the release.
+    //
+    // A reset drops the hits in the receivers and every frame it meets, so a chain across its assertion or its
+    // release may leave a shorter record, and no hit of a frame inside it may reach one. A hit sampled 200 ns
+    // before the 48th rising spi_sclk edge of a setting write, or with beat 0 after a release (clearing
+    // write's 48th edge, SOFT_RESET_TAKES and two clk_port periods), must be taken. Each chain then leaves at
+    // most one record, a run of its hits that holds every hit that must be taken, the records in the order of
+    // their last crossing, none started while a reset held. A reset discards at most the five records of the
+    // port side (four in the port FIFO, one in the serializer), counted in RECORDS but never seen, and a chain
+    // that must leave a record may lack one only if its window closed before the next reset took hold.
+    localparam int RESETS_PER_ROUND = 5;
+
+    function int hit_kind(chain_hit_t hit, realtime set_landed[$], realtime clear_landed[$]);
+      int kind;
+      kind = 0;
+      foreach (set_landed[w]) begin
+        if (hit.last_beat > set_landed[w] + SOFT_RESET_TAKES && hit.first_beat < clear_landed[w]) return 2;
+        if (hit.last_beat >= set_landed[w] - 200.0 &&
+            hit.first_beat <= clear_landed[w] + SOFT_RESET_TAKES + 2.0 * PORT_PERIOD) kind = 1;
+      end
+      return kind;
+    endfunction
+
+    task port_reset_chains(int round);
+      logic [127:0] slot;
+      logic [47:0] record;
+      logic [47:0] in_bits;
+      logic [31:0] taken;
+      logic [31:0] late;
+      logic [31:0] lost;
+      logic [31:0] counted;
+      chain_hit_t hit;
+      int allowed[logic [47:0]];
+      int kind[$];
+      int latency;
+      int first;
+      int set_id;
+      int clear_id;
+      int lone_edge;
+      int gap;
+      int code;
+      int id;
+      int previous_last;
+      int received;
+      int shown;
+      int missing;
+      int sure_hits;
+      int maybe_hits;
+      int bad;
+      bit sure;
+      bit chain_seen[];
+      realtime hold;
+      realtime set_landed[$];
+      realtime clear_landed[$];
+      realtime close_time;
+      string what;
+
+      latency = 25 + $urandom_range(6, 0);
+      what = $sformatf("port soft resets in clustered traffic, round %0d at L = %0d", round, latency);
+      set_latency(latency);
+      chain_age_low = latency - 10;
+      chain_age_high = latency - 6;
+      chain_rate = 70;
+      wait_quiet(5);
+      clear_counters();
+      first = records.size();
+      chains_reset();
+      traffic_chains = 1'b1;
+      traffic_start(4'b1111, 1'b0);
+      for (int w = 0; w < RESETS_PER_ROUND; w++) begin
+        chain_rate = 40 + 10 * $urandom_range(5, 0);
+        hold = 5200.0 + 1000.0 * $urandom_range(6, 0);
+        gap = 4 + w % 2;
+
+        // the lone hits' frames start at edges lone_edge and lone_edge + 5 of the frame grid, and the setting
+        // write lands 18 edges after the first
+        wait_frame();
+        lone_edge = frame_crossing + 5 * 41;
+        set_landed.push_back(edge_time(lone_edge + 18) + 10.0);
+        set_id = spi_write_at(set_landed[w] - 4795.0, ADDR_CONTROL, CONTROL_PORT_RESET, {what, ": set"});
+        clear_id = spi_write_at(set_landed[w] + hold - 4795.0, ADDR_CONTROL, 32'h0, {what, ": release"});
+        while (crossing < lone_edge - latency - 60) wait_edge();
+        chains_held = 1'b1;
+        while (crossing < lone_edge - 8) wait_edge();
+        wait_frame();
+        check(frame_crossing == lone_edge - 5 && chain_left.sum() == 0,
+              $sformatf("%s: reset %0d, frame grid at edge %0d, not %0d", what, w, frame_crossing, lone_edge - 5));
+        slot = IDLE_SLOT;
+        add_lone_chain(slot, w % 4, lone_edge, lone_edge);
+        slot_queue.push_back(slot);
+        slot = IDLE_SLOT;
+        add_lone_chain(slot, (w + 1) % 4, lone_edge + 5, lone_edge + gap);
+        slot_queue.push_back(slot);
+        truncation_allowed = 1'b1;
+
+        // chains again once the reset holds, then the release
+        while (crossing < lone_edge + 30) wait_edge();
+        chains_held = 1'b0;
+        spi_wait(set_id, in_bits);
+        spi_wait(clear_id, in_bits);
+        clear_landed.push_back(frame_ended - 155.0);
+        wait_crossings(4);
+        truncation_allowed = 1'b0;
+      end
+      wait_crossings(80);
+      traffic_stop();
+      wait_slots_sent();
+      traffic_chains = 1'b0;
+      wait_crossings(window_latency + 10);
+      wait_quiet(10);
+
+      // hits that must be taken (0), may be (1) or must not be (2), and the records each chain may leave
+      sure_hits = 0;
+      maybe_hits = 0;
+      chain_seen = new[chain_port.size()];
+      foreach (chain_port[c]) begin
+        kind.delete();
+        for (int i = 0; i < chain_count[c]; i++) begin
+          kind.push_back(hit_kind(chain_hit(c, i), set_landed, clear_landed));
+          if (kind[i] == 0) sure_hits++;
+          if (kind[i] == 1) maybe_hits++;
+        end
+        chain_seen[c] = 1'b0;
+        for (int from = 0; from < chain_count[c]; from++) begin
+          for (int to = from; to < chain_count[c]; to++) begin
+            bad = 0;
+            for (int i = 0; i < chain_count[c]; i++) begin
+              if (i >= from && i <= to && kind[i] == 2) bad++;
+              if ((i < from || i > to) && kind[i] == 0) bad++;
+            end
+            if (bad == 0) begin
+              hit = chain_hit(c, to);
+              record = cluster_record(chain_cluster(c, from, to), epoch_at(hit.crossing + 1 + latency));
+              allowed[record] = 16 * c + to;
+            end
+          end
+        end
+      end
+
+      // records: allowed, one per chain, in order, none started while a reset held
+      received = 0;
+      shown = 0;
+      previous_last = -(1 << 30);
+      for (int r = first; r < records.size(); r++) begin
+        if (!allowed.exists(records[r])) begin
+          if (shown < 5) fail($sformatf("%s: record %s was never sent", what, record_text(records[r])));
+          shown++;
+          continue;
+        end
+        code = allowed[records[r]];
+        id = code / 16;
+        hit = chain_hit(id, code % 16);
+        if (chain_seen[id])
+          fail($sformatf("%s: record %s is a second one of its chain", what, record_text(records[r])));
+        if (hit.crossing < previous_last)
+          fail($sformatf("%s: record %s of last crossing %0d after one of crossing %0d", what, record_text(records[r]),
+                         hit.crossing, previous_last));
+        foreach (set_landed[w]) begin
+          if (record_times[r] > set_landed[w] + SOFT_RESET_TAKES && record_times[r] < clear_landed[w])
+            fail($sformatf("%s: record %s started %0.1f ns into reset %0d", what, record_text(records[r]),
+                           record_times[r] - set_landed[w], w));
+        end
+        chain_seen[id] = 1'b1;
+        previous_last = hit.crossing;
+        received++;
+      end
+      if (shown >= 5) fail($sformatf("%s: %0d records in all were never sent", what, shown));
+
+      // chains with a hit that must be taken and no record
+      missing = 0;
+      foreach (chain_port[c]) begin
+        sure = 1'b0;
+        for (int i = 0; i < chain_count[c]; i++) begin
+          if (hit_kind(chain_hit(c, i), set_landed, clear_landed) == 0) sure = 1'b1;
+        end
+        if (!sure || chain_seen[c]) continue;
+        missing++;
+        hit = chain_hit(c, chain_count[c] - 1);
+        close_time = hit.last_beat + PORT_PERIOD * (hit.crossing + 1 + latency - hit.sampled);
+        bad = 1;
+        foreach (set_landed[w]) begin
+          if (hit.last_beat < set_landed[w] && close_time <= set_landed[w] + SOFT_RESET_TAKES) bad = 0;
+        end
+        if (bad != 0 && missing <= 5)
+          fail($sformatf("%s: chain of %0d hits at port %0d column %0d row %0d left no record, closed after no reset",
+                         what, chain_count[c], chain_port[c], hit.column, hit.row - chain_count[c] + 1));
+      end
+
+      reg_read(ADDR_RECORDS, counted);
+      reg_read(ADDR_HITS_TAKEN, taken);
+      reg_read(ADDR_LATE_HITS, late);
+      reg_read(ADDR_LOST_HITS, lost);
+      $display("%s: %0d chains, %0d records, %0d counted, %0d chains short of a record, hits taken %0d of %0d to %0d",
+               what, chain_port.size(), received, counted, missing, taken, sure_hits, sure_hits + maybe_hits);
+      check(counted >= received + shown + missing && counted <= received + shown + 5 * RESETS_PER_ROUND,
+            $sformatf("%s: %0d records counted, %0d received, %0d chains without one, so %0d discarded by %0d resets",
+                      what, counted, received + shown, missing, counted - received - shown, RESETS_PER_ROUND));
+      check(taken >= sure_hits && taken <= sure_hits + maybe_hits,
+            $sformatf("%s: %0d hits taken, expected %0d to %0d", what, taken, sure_hits, sure_hits + maybe_hits));
+      check_value({what, ": late hits"}, late, 0);
+      check_value({what, ": lost hits"}, lost, 0);
+      set_latency(16);
+    endtask
+
     task test_reset_phases();
       bring_up(31, "reset_phases");
       spi_cuts();
@@ -1297,12 +1654,221 @@
       set_latency(16);
     endtask
 
+    // Lateness at its margin. A hit whose last beat is sampled a <= L - 3 edges after its crossing is never
+    // late (Fitzroy-CLS interface, section Crossings and stamps). After a bcr, with nothing else in flight, ten
+    // frames 20 crossings apart carry isolated hits stamped a edges before their last beat.
+    task late_margin(int latency, int age, logic [3:0] ports);
+      logic [127:0] slot;
+      logic [31:0] taken;
+      logic [31:0] late;
+      logic [31:0] lost;
+      int at;
+      int first;
+      int hits;
+      string what;
+      what = $sformatf("lateness at L = %0d, a = %0d, ports %b", latency, age, ports);
+      set_latency(latency);
+      wait_quiet(5);
+      clear_counters();
+      start_epoch();
+      first = records.size();
+      plan_start();
+      at = crossing + 10;
+      for (int f = 0; f < 10; f++) begin
+        slot = IDLE_SLOT;
+        for (int port = 0; port < 4; port++) begin
+          if (ports[port]) add_isolated(slot, port, at + 20 * f + 4 - age, 1'b1);
+        end
+        frame_plan[at + 20 * f] = slot;
+      end
+      hits = 10 * $countones(ports);
+      while (crossing < at + 184) wait_edge();
+      wait_records(first + hits, latency + 40, what);
+      wait_quiet(8);
+      plan_stop();
+      compare_exact(what, first);
+      reg_read(ADDR_HITS_TAKEN, taken);
+      reg_read(ADDR_LATE_HITS, late);
+      reg_read(ADDR_LOST_HITS, lost);
+      check_value({what, ": late hits"}, late, 0);
+      check_value({what, ": lost hits"}, lost, 0);
+      check_value({what, ": hits taken"}, taken, hits);
+    endtask
+
+    // A lowered latency. One write takes window_latency from 31 to 20 while every frame carries two isolated
+    // hits at a = 17, the new L - 3, on ports 0 and 3 or 1 and 2 in turn. The skipped crossings then close in
+    // quick succession, and a hit that waits behind their tokens must not turn late. The write lands 2 to 4
+    // core cycles after its 48th rising spi_sclk edge, which the pins do not show, so the train of 13 frames is
+    // moved over ten offsets against the first clk_port edge by which the write has surely landed.
+    task latency_drop_sweep();
+      logic [127:0] slot;
+      logic [47:0] in_bits;
+      logic [31:0] late_before;
+      logic [31:0] late_after;
+      logic [31:0] taken_before;
+      logic [31:0] taken_after;
+      realtime start;
+      realtime landed;
+      int landed_edge;
+      int last_edge;
+      int first;
+      int write_id;
+      int hits;
+      string what;
+      set_latency(31);
+      wait_quiet(5);
+      reg_read(ADDR_LATE_HITS, late_before);
+      reg_read(ADDR_HITS_TAKEN, taken_before);
+      hits = 0;
+      for (int offset = 0; offset < 10; offset++) begin
+        what = $sformatf("latency 31 lowered to 20, frames %0d edges after the write", offset);
+        set_latency(31);
+        wait_crossings(20);
+        first = records.size();
+        plan_start();
+        start = $realtime + 2.0 * SEQUENCER_POLL;
+        landed = start + 4795.0 + 4.0 * core_period;
+        landed_edge = crossing + int'($ceil((landed - last_port_edge) / PORT_PERIOD));
+        write_id = spi_write_at(start, ADDR_WINDOW_LATENCY, 32'd20, what);
+        window_latency = 20;
+        for (int f = -6; f <= 6; f++) begin
+          last_edge = landed_edge + offset + 5 * f;
+          slot = IDLE_SLOT;
+          for (int port = 0; port < 4; port++) begin
+            if ((port == 0 || port == 3) == (f % 2 == 0)) add_isolated(slot, port, last_edge - 17, 1'b1);
+          end
+          frame_plan[last_edge - 4] = slot;
+          hits += 2;
+        end
+        while (crossing < last_edge) wait_edge();
+        wait_records(first + 26, window_latency + 40, what);
+        wait_quiet(6);
+        plan_stop();
+        spi_wait(write_id, in_bits);
+        compare_exact(what, first);
+      end
+      reg_read(ADDR_LATE_HITS, late_after);
+      reg_read(ADDR_HITS_TAKEN, taken_after);
+      check_value("latency lowered from 31 to 20: late hits", late_after - late_before, 0);
+      check_value("latency lowered from 31 to 20: hits taken", taken_after - taken_before, hits);
+      set_latency(16);
+    endtask
+
+    // Clustered traffic at L = 20 on all four ports, 40 to 90 hits per 100 frames in chains of 2.5 hits on
+    // average, every hit at a = 4 to 17. Nothing may be late, and every chain leaves as one record.
+    task chain_lateness();
+      logic [31:0] taken;
+      logic [31:0] late;
+      logic [31:0] lost;
+      logic [31:0] counted;
+      int rates[4] = '{40, 60, 75, 90};
+      int first;
+      int hits;
+      string what;
+      what = "clustered traffic at L = 20";
+      set_latency(20);
+      chain_age_low = 12;
+      chain_age_high = 17;
+      wait_quiet(5);
+      clear_counters();
+      first = records.size();
+      chains_reset();
+      traffic_chains = 1'b1;
+      traffic_start(4'b1111, 1'b0);
+      foreach (rates[i]) begin
+        chain_rate = rates[i];
+        wait_crossings(250);
+      end
+      traffic_stop();
+      wait_slots_sent();
+      traffic_chains = 1'b0;
+      hits = 0;
+      foreach (chain_port[c]) begin
+        expect_cluster(chain_cluster(c, 0, chain_count[c] - 1));
+        hits += chain_count[c];
+      end
+      wait_records(first + chain_port.size(), window_latency + 40 + 3 * chain_port.size(), what);
+      wait_quiet(10);
+      compare_exact(what, first);
+      reg_read(ADDR_HITS_TAKEN, taken);
+      reg_read(ADDR_LATE_HITS, late);
+      reg_read(ADDR_LOST_HITS, lost);
+      reg_read(ADDR_RECORDS, counted);
+      $display("%s: %0d hits in %0d chains, taken %0d, late %0d, lost %0d", what, hits, chain_port.size(), taken,
+               late, lost);
+      check_value({what, ": late hits"}, late, 0);
+      check_value({what, ": lost hits"}, lost, 0);
+      check_value({what, ": hits taken"}, taken, hits);
+      check_value({what, ": records counted"}, counted, chain_port.size());
+      set_latency(16);
+    endtask
+
+    // clk_port stopped just after a close, with records waiting on the port side. A first close takes n
+    // isolated hits of crossing P and a second one a lone hit of crossing P + d. The output port sends a
+    // record every three crossings, so with d near 3n - 9 the second close comes as the first one's records
+    // fill the port FIFO and the serializer. clk_port stops low at the edge that closes P + d, for 1 to 30 us,
+    // and when it runs again every record must leave once and in order (and the close-to-record assertion in
+    // the core must hold).
+    task port_clock_stop_point(int count, int delay, realtime length);
+      logic [127:0] slot;
+      int at;
+      int first;
+      string what;
+      what = $sformatf("clk_port stopped for %0.0f us at the close of a lone hit %0d crossings after %0d others",
+                       length / 1000.0, delay, count);
+      wait_quiet(3);
+      first = records.size();
+      plan_start();
+      at = crossing + 8;
+      slot = IDLE_SLOT;
+      for (int port = 0; port < 4 && port < count; port++) add_isolated(slot, port, at, 1'b1);
+      frame_plan[at] = slot;
+      slot = IDLE_SLOT;
+      for (int port = 0; port < count - 4; port++) add_isolated(slot, port, at, 1'b1);
+      frame_plan[at + 5] = slot;
+      slot = IDLE_SLOT;
+      add_isolated(slot, 3, at + delay, 1'b1);
+      frame_plan[at + ((delay > 10) ? delay : 10)] = slot;
+      while (crossing < at + delay + 1 + window_latency) wait_edge();
+      port_clock_on = 1'b0;
+      #(length);
+      port_clock_on = 1'b1;
+      wait_records(first + count + 1, window_latency + 40, what);
+      wait_quiet(4);
+      plan_stop();
+      compare_exact(what, first);
+    endtask
+
+    // At L = 31 every hit is through the pipeline before its close, so the closes meet no hit in flight. Two
+    // of the twenty stops last 30 us, the others 1 us.
+    task port_clock_stops();
+      int index;
+      set_latency(31);
+      index = 0;
+      for (int count = 4; count <= 7; count++) begin
+        for (int delay = 3 * count - 11; delay <= 3 * count - 7; delay++) begin
+          port_clock_stop_point(count, delay, (index % 10 == 2) ? 30000.0 : 1000.0);
+          index++;
+        end
+      end
+      set_latency(16);
+    endtask
+
     task test_window();
       run_case("late", 1'b0);
       run_case("latency", 1'b0);
       bring_up(16, "window");
       dr4_latency();
       dr5_sweep();
+      late_margin(16, 13, 4'b1111);
+      late_margin(16, 12, 4'b1111);
+      late_margin(16, 11, 4'b1111);
+      late_margin(16, 13, 4'b0111);
+      late_margin(7, 4, 4'b1111);
+      late_margin(31, 28, 4'b1111);
+      latency_drop_sweep();
+      chain_lateness();
+      port_clock_stops();
     endtask
 
     // eviction buffer and record queue
@@ -1595,6 +2161,58 @@
       set_latency(16);
     endtask
 
+    // The epoch of a hit at a bcr. A hit whose last beat is sampled three or more edges before the edge that
+    // samples bcr belongs to the old epoch (Fitzroy-CLS interface, section Crossings and stamps). At L = 31,
+    // twelve frames of four isolated hits at a = 6, frame f stamped 40 + 14 f crossings after the bcr before
+    // it, are each followed by a bcr three or four edges after their last beat. Every hit must be taken in the
+    // old epoch, and since its window closes in the new one, its record counts the first crossing back from
+    // the bcr (246 or 247).
+    task bcr_after_last_beat();
+      logic [127:0] slot;
+      logic [127:0] bcr_slot;
+      logic [31:0] taken_before;
+      logic [31:0] taken_after;
+      logic [31:0] late_before;
+      logic [31:0] late_after;
+      int stamp_edge;
+      int last_edge;
+      int bcr_edge;
+      int first;
+      string what;
+      what = "bcr 3 or 4 edges after the last beat";
+      set_latency(31);
+      wait_quiet(5);
+      reg_read(ADDR_HITS_TAKEN, taken_before);
+      reg_read(ADDR_LATE_HITS, late_before);
+      start_epoch();
+      first = records.size();
+      plan_start();
+      bcr_slot = IDLE_SLOT;
+      bcr_slot[120] = 1'b1;
+      for (int f = 0; f < 12; f++) begin
+        stamp_edge = epoch_base + 40 + 14 * f;
+        last_edge = stamp_edge + 6;
+        bcr_edge = last_edge + 3 + f % 2;
+        slot = IDLE_SLOT;
+        for (int port = 0; port < 4; port++) add_isolated(slot, port, stamp_edge, 1'b1);
+        frame_plan[last_edge - 4] = slot;
+        frame_plan[bcr_edge] = bcr_slot;
+        while (crossing < bcr_edge) wait_edge();
+        check(bcr_edges.size() != 0 && bcr_edges[$] == bcr_edge,
+              $sformatf("%s: bcr of frame %0d not sampled at edge %0d", what, f, bcr_edge));
+      end
+      wait_crossings(window_latency + 10);
+      wait_records(first + 48, 40, what);
+      wait_quiet(6);
+      plan_stop();
+      compare_exact(what, first);
+      reg_read(ADDR_HITS_TAKEN, taken_after);
+      reg_read(ADDR_LATE_HITS, late_after);
+      check_value({what, ": hits taken"}, taken_after - taken_before, 48);
+      check_value({what, ": late hits"}, late_after - late_before, 0);
+      set_latency(16);
+    endtask
+
     task test_bcr();
       counters_t start_counts;
       counters_t end_counts;
@@ -1621,6 +2239,7 @@
       read_counters(end_counts);
       check_value("DR-6: lost hits over the port soft reset", end_counts.lost_hits - start_counts.lost_hits, 0);
       bcr_after_burst(0);
+      bcr_after_last_beat();
     endtask
 
     // labels
