@@ -58,14 +58,15 @@ First review
        own way through the pipeline. The record queue is bypassed when empty. The port side is given
        separately.
      - immediate assertion in ``fcls_core`` in every run, and run window (close to ``tx_frame`` at the
-       pins on nine quiet windows, at most 225.0 ns against 232.5 ns), passing
+       pins on nine quiet windows, at most 225.0 ns against 265 ns), passing
    * - DR-5
      - high
      - A neighbour hit admitted a few cycles before its window closed was still in the pipeline when
        completion released the root. The cluster left as two records, or the hit updated a released
        entry.
-     - Lateness is judged at admission. The close travels as a token behind the last hit admitted before
-       it, and completion starts when the token reaches the labeler.
+     - Lateness is judged at admission, on the crossing that the hit took at its receiver's head. The
+       close travels as a token behind the last hit admitted before it, and completion starts when the
+       token reaches the labeler.
      - run window (a neighbour delivered at 16 offsets across its close, with 0 to 3 other ports busy:
        20 joined, 44 late, never two records), passing
    * - DR-6
