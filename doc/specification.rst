@@ -645,7 +645,8 @@ the next sets ``tx_frame``. At the pins the window of crossing ``T`` closes with
 begins crossing ``T + L``. The request reaches admission up to five core cycles later (a cycle of phase and
 two stages in the synchronizer, one to step ``C`` and one in the request register), so on a quiet window
 ``tx_frame`` rises at most ``22 x 7.5 + 4 x 25 = 265`` ns after that edge, and never earlier than two
-``clk_port`` periods after it. The testbench's window run measures this on quiet windows.
+``clk_port`` periods after it. The testbench's window run measures this on quiet windows, at most 225.0 ns
+(bench at commit b61cff0).
 
 
 Memories and access budgets

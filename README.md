@@ -240,7 +240,7 @@ figures rest on the kit's Liberty views of the macros.
 | bank nets through routing (design review FR-1) | placement's estimates hold | global routes 1.06 to 1.24 times the placer's estimate, bank 7's 1.43 (route-09; release-1.0: 1.05 to 1.43, route-04: 1.07 to 2.69) |
 | throughput | `cycles_per_hit_x100` at most 400 | 296 |
 | losses in the workload | `lost_hits` 0 | 0 |
-| close to first record (DR-4) | 16 core cycles to the record register | at most 225.0 ns at the pins against a 232.5 ns bound (bench at 464a579, window run; RTL unchanged since) |
+| close to first record (DR-4) | 16 core cycles to the record register | at most 225.0 ns at the pins against the 265 ns bound (bench at b61cff0, window run); the simulation assertion holds in every run, with a held or stopped port side left out |
 | coverage | 90% of lines and branches | 99.6% of lines, 99.2% of branches |
 | mutants | 85% of 30, 70% of 20 in control logic | 86.7% (26 of 30), 80% (16 of 20) |
 | size | about 32,000 cells, LIVE_LABELS 64 to 128 | 65,997 logic cells and 10,378 flip-flops at 64 labels |
