@@ -221,7 +221,15 @@ to bank 5's sweep across the SRAM rows), and clocks the SPI output register from
 sign-off timed its paths at half a cycle there. Commit 1c49a07 stops the receivers from counting a frame
 as lost in the cycle after their FIFO's reset, for the bench's reset run. Release 1.0 carries both.
 Commit 6c81f95 keeps each bank's register copies apart in synthesis (keep-01), and commit 0e7ffc4 cuts
-the labeler's logic depth with the same outputs in every cycle (trial-14); both are in main only.
+the labeler's logic depth with the same outputs in every cycle (trial-14); both are in main only. Commits
+9899365 and ed34b4b mend four faults that the bench's new checks show on the RTL before them: admission
+now takes each hit's crossing and epoch when it reaches its receiver's head, and a close waits for the
+early hits of its own crossing, so hits with `a <= L - 3` are never late and hits three edges before a
+`bcr` stay in the old epoch; each FIFO side and drop report sees the other domain's reset only through a
+synchronizer on its own clock, and the port soft reset passes one on `clk_port` before it asserts; the
+close-to-record assertion leaves out windows whose record waits for the port FIFO. Commit 170d341 times
+`spi_mosi` from the falling `spi_sclk` edge and `spi_cs_n` by its own rule. Every layout figure in this
+README that names a run before route-12 is of the RTL and constraints before these commits.
 
 Targets against results. A figure marked route-10 is from that run (route-09's stages up to global routing
 at commit 3de5bd3, then the routing, repair and final stages of commit c8a29b4; sign-off of its final
