@@ -1412,22 +1412,29 @@
     // holds its next command for the bank, a waiting write included, which must reach the bank a cycle
     // later. Only a backlog keeps one bank busy that long, after a core soft reset as above. Two ports hit
     // bank b in their own half, at columns 2 to 98 of its band: three reads and a write each, 4 cycles of
-    // the bank per hit, as fast as admission issues them. With CLAIM_WAITING or one more frames waiting in
-    // the receivers the bank is busy for about 70 cycles after the clear, and the claim ends that run, with a
-    // write waiting in 13 of the 16 backlogs, at least one per bank (seen with a probe that the bench does
-    // not keep). Each port sends pairs: hit A, and its neighbour B in the next column three frames (six
-    // writes) later, with A's stamp. B reads A's column from the bank, past the lookup's history of four
-    // writes, so a write of A lost or put off in a claimed cycle splits the pair into two records.
-    localparam int CLAIM_WAITING = 5;
+    // the bank per hit. With CLAIM_WAITING frames waiting in the receivers the bank is busy from the end of
+    // the clear until past the claim, and its writes come every fourth cycle. The core reset is released at
+    // the same phase of both clocks every time, so the claim falls on the same cycle of that pattern in
+    // every backlog. The four backlogs of a bank carry 0 to 3 short pairs, each of which moves the writes
+    // one cycle earlier against the claim, so one of the four has a write waiting in the claimed cycle
+    // whatever the lookup's latency. Each port sends pairs: hit A, and its neighbour B in the next column
+    // three frames (six writes) later, with A's stamp. B reads A's column from the bank, past the lookup's
+    // history of four writes, so a write of A lost in a claimed cycle splits the pair into two records.
+    // Frames 6 to 8, whose writes come around the claim, carry A hits only.
+    localparam int CLAIM_WAITING = 7;
     localparam int CLAIM_FRAMES = 30;
     localparam int CLAIM_GROUP = 3;
-    localparam int CLAIM_ROUNDS = 2;
+    localparam int CLAIM_ROUNDS = 4;
+    localparam int CLAIM_CLEAR = 78;
 
-    // pixel of pair j on a port that writes bank b: ports 1 and 2 for banks 0 to 3, ports 0 and 3 for 4 to 7
-    function void claim_pixel(int bank, int port, int j, bit second, output int column, output int row);
+    // pixel of pair j on a port that writes bank b: ports 1 and 2 for banks 0 to 3, ports 0 and 3 for 4 to 7.
+    // A short pair takes the band's first two columns in a row of its own, with B in the first, so that B
+    // reads column p - 1 in another bank and takes three cycles of bank b instead of four.
+    function void claim_pixel(int bank, int port, int j, bit second, bit short_pair, output int column,
+                              output int row);
       int offset;
-      offset = 2 + 4 * (j % 24) + (second ? 1 : 0);
-      row = 2 + 3 * ((j / 24) % 62);
+      offset = short_pair ? (second ? 0 : 1) : 2 + 4 * j + (second ? 1 : 0);
+      row = short_pair ? 5 + 3 * j : 2;
       case (port)
         0: column = 100 * (bank - 4) + offset;
         1: column = 100 * bank + offset;
@@ -1436,11 +1443,12 @@
       endcase
     endfunction
 
-    task claim_round(int bank, int round, int waiting, inout int hits);
+    task claim_round(int bank, int round, inout int hits);
       logic [127:0] slot;
-      int landing;
-      int first_frame;
-      int idle_slots;
+      logic [47:0] in_bits;
+      int release_edge;
+      int start_edge;
+      int clear_id;
       int at_edge[CLAIM_FRAMES];
       int column;
       int row;
@@ -1455,46 +1463,50 @@
       what = $sformatf("claim bank %0d round %0d", bank, round);
       first = records.size();
       reg_write(ADDR_CONTROL, CONTROL_CORE_RESET);
-      hold_driver();
-      reg_write(ADDR_CONTROL, 32'h0);
-      landing = crossing - int'(($realtime - frame_ended + 155.0) / PORT_PERIOD);
-      first_frame = crossing + 2;
-      // the clear ends about 78 crossings after the landing, and the last waiting frame ends 5 before that
-      idle_slots = (landing + 78 - 5 * waiting - first_frame - 4) / 5;
-      if (idle_slots < 0) idle_slots = 0;
+      plan_start();
+
+      // Three clk_port periods are ten of clk_core, so a release edge that is a multiple of three gives the
+      // same phase of both clocks in every backlog.
+      release_edge = crossing + 200;
+      while (release_edge % 3 != 0) release_edge++;
+      clear_id = spi_write_at(edge_time(release_edge) - 12.0 - 4795.0, ADDR_CONTROL, 32'h0, {what, ": release"});
+
+      // the last waiting frame ends 5 crossings before the clear does
+      start_edge = release_edge + CLAIM_CLEAR - 5 * CLAIM_WAITING - 4;
+
       // A frame is taken as it arrives, or 2.4 crossings (8 cycles) after the one before while the bank is
       // the limit. Each pair is stamped 8 crossings before its first hit is taken.
       for (int f = 0; f < CLAIM_FRAMES; f++) begin
-        arrive = first_frame + 5 * (idle_slots + f) + 4;
-        taken = landing + 78 + (24 * f) / 10;
+        arrive = start_edge + 5 * f + 4;
+        taken = release_edge + CLAIM_CLEAR + (24 * f) / 10;
         if (arrive > taken) taken = arrive;
         at_edge[f] = ((f % (2 * CLAIM_GROUP)) < CLAIM_GROUP) ? taken - 8 : at_edge[f - CLAIM_GROUP];
       end
-      for (int s = 0; s < idle_slots; s++) slot_queue.push_back(IDLE_SLOT);
       for (int f = 0; f < CLAIM_FRAMES; f++) begin
         slot = IDLE_SLOT;
         pair = CLAIM_GROUP * (f / (2 * CLAIM_GROUP)) + (f % CLAIM_GROUP);
         second = (f % (2 * CLAIM_GROUP)) >= CLAIM_GROUP;
         for (int port = 0; port < 4; port++) begin
           if ((bank < 4) != (port == 1 || port == 2)) continue;
-          claim_pixel(bank, port, pair + CLAIM_FRAMES * round, second, column, row);
+          claim_pixel(bank, port, pair, second, port % 2 == 0 && pair < round, column, row);
           charge = 1 + ((column + row + port) % 15);
           slot = slot_with_hit(slot, port, hit_word(column, row, charge, stamp_of(at_edge[f])));
           hits++;
           if (!second) pairs[port % 2][pair] = cluster_add(cluster_empty(), port, column, row, charge, at_edge[f]);
           else expect_cluster(cluster_add(pairs[port % 2][pair], port, column, row, charge, at_edge[f]));
         end
-        slot_queue.push_back(slot);
+        frame_plan[start_edge + 5 * f] = slot;
       end
-      release_driver();
-      wait_core_ready(what);
-      wait_slots_sent();
+      while (crossing < start_edge + 5 * CLAIM_FRAMES + 5) wait_edge();
       wait_records(first + CLAIM_FRAMES, window_latency + 40 + 6 * CLAIM_FRAMES, what);
       wait_quiet(12);
+      plan_stop();
+      spi_wait(clear_id, in_bits);
+      if (in_bits !== 48'd0) fail({what, ": spi_miso not 0 during the release"});
       compare_exact(what, first);
     endtask
 
-    // every bank, CLAIM_ROUNDS backlogs of two lengths each, then the counters over all of them
+    // every bank, with 0 to 3 short pairs, then the counters over all the backlogs
     task claim_bursts();
       counters_t start_counts;
       counters_t end_counts;
@@ -1504,7 +1516,7 @@
       read_counters(start_counts);
       hits = 0;
       for (int bank = 0; bank < 8; bank++) begin
-        for (int round = 0; round < CLAIM_ROUNDS; round++) claim_round(bank, round, CLAIM_WAITING + round % 2, hits);
+        for (int round = 0; round < CLAIM_ROUNDS; round++) claim_round(bank, round, hits);
       end
       read_counters(end_counts);
       $display("claim: %0d hits sent, taken %0d, lost %0d, late %0d, records %0d, evict drops %0d", hits,
