@@ -250,7 +250,7 @@ figures rest on the kit's Liberty views of the macros.
 | losses in the workload | `lost_hits` 0 | 0 |
 | close to first record (DR-4) | 16 core cycles to the record register | at most 225.0 ns at the pins against the 265 ns bound (bench at b61cff0, window run); the simulation assertion holds in every run, with a held or stopped port side left out |
 | coverage | 90% of lines and branches | 99.6% of lines, 99.2% of branches |
-| mutants | 85% of 30, 70% of 20 in control logic | 86.7% (26 of 30), 80% (16 of 20) |
+| mutants | 85% of 30, 70% of 20 in control logic | 86.7% (26 of 30), 85% (17 of 20), clean-clone CI of a528340 |
 | size | about 32,000 cells, LIVE_LABELS 64 to 128 | 65,997 logic cells and 10,378 flip-flops at 64 labels |
 | utilization | 53% of the core left by the SRAMs and the keep-out | 61.0% at the floorplan (registered bank boundaries, 1,817 flip-flops more than the frozen RTL); 73.6% placed and repaired on the final database, over the floorplan check's 70% of the time (now 73%) |
 | outline | rectangular, fixed at RTL freeze | die 2150 x 2800 um, core 1300.32 x 1954.26 um |
@@ -312,10 +312,11 @@ These were found by tests, probes, reviews or reasoning and are not fixed:
 - The output port carries at most 13.3 M records/s, so full-rate traffic stays lossless only while clusters
   average at least 2.4 hits; bursts of single-hit clusters are absorbed only up to the 256-entry record queue.
 - Label exhaustion cannot be reached from the pins with `window_latency` at most 31 and 64 labels, so its
-  handling is tested by the unit testbench alone (`make unit`). Eight mutants survive the chip bench (26 of
-  30 caught); tb/README.rst gives the reason for each, and none of the equivalence arguments is proved.
-- The bench's claim check relies on the row buffer clear lasting about 78 crossings and on one hit per four
-  cycles, and its `bcr` check on 108 to 112 fill frames; a change of those rates can leave the checks
+  handling is tested by the unit testbench alone (`make unit`). Seven mutants survive the chip bench (26 of
+  30 and 17 of 20 caught); tb/README.rst gives the reason for each, and none of the equivalence arguments
+  is proved.
+- The bench's claim check relies on the row buffer clear's length and on the bank's first 68 busy cycles
+  after it (tb/README.rst, Sweep claims), and its `bcr` check on 108 to 112 fill frames; a change of those rates can leave the checks
   passing with nothing in them. The bench takes about 35 s of its 40 s budget (40 s seen on a loaded
   machine).
 - The evict run fills the eviction buffer from a receiver backlog after a core soft reset. Its hit stamps are
