@@ -184,12 +184,14 @@ so ``E`` is the latest crossing, not later than ``C``, whose number in the curre
 256. For example, with ``C = 1000`` and ``B = 900`` a hit stamped 95 gets ``d = 5`` and ``E = 995``.
 
 The mapping takes ``C`` and ``B`` of the core cycle in which the hit first shows at the head of its
-receiver FIFO, and the hit keeps its ``E`` while it waits for admission. That cycle begins two to three
-core cycles after the ``clk_port`` edge that writes the FIFO, which is the second edge after the one that
-samples the hit's last beat, and ``B`` takes a ``bcr`` two to three core cycles after the edge that samples
-it. A hit whose last beat is sampled three or more edges before that edge is therefore mapped
-into the old epoch, and one whose last beat is sampled at that edge or later into the new one, as
-Fitzroy-CLS interface, section Crossings and stamps, requires.
+receiver FIFO. That cycle begins two to three core cycles after the ``clk_port`` edge that writes the FIFO,
+which is the second edge after the one that samples the hit's last beat, and ``B`` takes a ``bcr`` two to
+three core cycles after the edge that samples it. A hit whose last beat is sampled three or more edges
+before the edge that samples ``bcr`` is therefore mapped into the old epoch, and one whose last beat is
+sampled at that edge or later into the new one, as Fitzroy-CLS interface, section Crossings and stamps,
+requires. Admission keeps the low byte ``E[7:0]`` from that cycle while the hit waits and forms ``E`` from
+it when the hit is picked. A hit that waits there for more than ``255 - d`` crossings, which only a stopped
+pipeline can cause, is therefore mapped 256 crossings too late.
 
 The low byte needs no crossing count, because ``E[7:0] = (B[7:0] + s) mod 256``, and admission hands this
 byte to the labeler with the hit's label reservation. In the example it is ``(132 + 95) mod 256 = 227``,
@@ -243,16 +245,17 @@ the wait, as described below.
 
 A backlog of tokens is the exception. While 2 to 31 tokens are owed, as after ``window_latency`` has been
 lowered, a held hit that can go (it is late, or a label is free) takes every other turn, so tokens and hits
-alternate. Without the turns, the hits waiting in the receivers would wait for the whole backlog. Such a hit is judged against ``K`` as it stands at that moment, and the tokens that
-follow it complete only roots whose last crossing is older than the hit's own, so the records do not
-change. A backlog of 32 or more tokens only follows a stopped pipeline. Then hits are held back until it is
-below 32, because the labeler compares last crossings with the tokens on 8 bits, and no close waits for an
-early hit.
+alternate. Without the turns, the hits waiting in the receivers would wait for the whole backlog. Such a hit
+is judged against ``K`` as it stands at that moment, and the tokens that follow it complete only roots whose
+last crossing is older than the hit's own, so the records do not change. A backlog of 32 or more tokens only
+follows a stopped pipeline. Then hits are held back until it is below 32, because the labeler compares last
+crossings with the tokens on 8 bits, and no close waits for an early hit.
 
-After any core reset the receivers offer no hit until the row buffer clear (see `Sweep and clear`_) is
-done, and the hits wait in the receiver FIFOs, which map them only when the clear is done. Close tokens are issued during the clear as usual and pass
-the lookup, so ``K`` keeps step with ``C - L``. Admission also produces the events for the hit, busy cycle,
-late hit and label wait counters, which Fitzroy-CLS interface defines in section Counters.
+After any core reset the receivers offer no hit until the row buffer clear (see `Sweep and clear`_) is done,
+and the hits wait in the receiver FIFOs, which map them only when the clear is done. Close tokens are issued
+during the clear as usual and pass the lookup, so ``K`` keeps step with ``C - L``. Admission also produces the
+events for the hit, busy cycle, late hit and label wait counters, which Fitzroy-CLS interface defines in
+section Counters.
 
 
 Lookup, row buffers and eviction buffer
@@ -812,15 +815,15 @@ way.
 In traffic the resets act as follows.
 
 - A core soft reset discards the hits in the pipeline and in the receiver FIFOs, every live cluster and every
-  queued record. A record already in the serializer is finished. The port side sees the reset through
-  its synchronizer, so a record that the serializer takes at one of the next two ``clk_port`` edges (three
-  where the synchronizer resolves late) is sent in full too, and no record after it. Hits that reach a receiver while the core is
-  in reset are discarded and not counted. A receiver FIFO leaves the reset two ``clk_port`` edges after the
-  core, through its synchronizer, and takes frames one cycle later, so a frame that ends in those three
-  ``clk_port`` cycles after the release still counts as ending in reset. The crossing count keeps running, so
-  after the row buffer clear the chip takes hits again in the right windows without a ``bcr``. Crossings up to
-  ``C - L`` at the release are closed, and hits of those crossings are late. During the clear the receiver
-  FIFOs fill and hits beyond their depth are counted as lost.
+  queued record. A record already in the serializer is finished. The port side sees the reset through its
+  synchronizer, so a record that the serializer takes at one of the next two ``clk_port`` edges (three where
+  the synchronizer resolves late) is sent in full too, and no record after it. Hits that reach a receiver
+  while the core is in reset are discarded and not counted. A receiver FIFO leaves the reset two ``clk_port``
+  edges after the core, through its synchronizer, and takes frames one cycle later, so a frame that ends in
+  those three ``clk_port`` cycles after the release still counts as ending in reset. The crossing count keeps
+  running, so after the row buffer clear the chip takes hits again in the right windows without a ``bcr``.
+  Crossings up to ``C - L`` at the release are closed, and hits of those crossings are late. During the clear
+  the receiver FIFOs fill and hits beyond their depth are counted as lost.
 - A port soft reset discards frames in progress, the hits in the receiver FIFOs, the records in the port
   FIFO and the record in the serializer, and holds ``tx_data`` and ``tx_frame`` at 0. The record queue keeps
   its records and sends them after the release. The crossing count and the window closes continue, so
