@@ -22,12 +22,21 @@ proc repair_antennas_in_rounds {report drc_report diode_rounds jumper_rounds rer
     }
     set start [clock seconds]
     remove_fillers
+    # A dont_touch net takes no diode (ODB-0373), and route-12's spare tie net spare_9_2_low broke the
+    # rule on Metal4 (207.18 against 200), so the spare gates' tie nets are free during the repair alone.
+    set tie_nets [get_nets -quiet spare_*_low]
+    if {[llength $tie_nets]} {
+      unset_dont_touch $tie_nets
+    }
     if {$round <= $diode_rounds} {
       set method diodes
       repair_antennas $diode_cell -ratio_margin 20
     } else {
       set method jumpers
       repair_antennas $diode_cell -ratio_margin 20 -jumper_only
+    }
+    if {[llength $tie_nets]} {
+      set_dont_touch $tie_nets
     }
     place_finish_cells
     puts "antenna repair $round ($method): [expr {[clock seconds] - $start}] s"
