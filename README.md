@@ -6,7 +6,7 @@ neighbouring hits on a 133 MHz core clock and sends one 48-bit record per cluste
 port. Registers are reached over SPI, a memory BIST controller tests the ten SRAM macros, and six scan
 chains share data pins. The chip is one flat design, `fcls_chip`, with its 68-pad ring.
 
-![Routed chip with its Metal5 wiring (run trial-32)](runs/trial-32/routed.png)
+![Routed chip with its Metal5 wiring, before the repair stage (run route-12)](runs/route-12/routed.png)
 
 ## Status
 
@@ -207,6 +207,12 @@ Since release 1.0, main has changed in ways that no full run has yet taken to si
   antenna rounds on bank 6's `A_BIST_ADDR[0]` net at its SRAM pin, 215.59 against 200 on Metal3 after
   every round. The repair takes such a net's wiring out and the router routes it whole with its diode,
   but the diode does not end up on the pin's Metal3 piece; the cause is not traced (runs/route-09.rst).
+- Route-12 takes the mended RTL and the SPI constraints of commit 170d341 through the flow
+  (runs/route-12.rst). Synthesis reads 2,062 um² and 42 flip-flops above the RTL before the mends; the
+  placed utilization is 0.727. The flow read -0.156 ns at detailed placement, -0.073 ns after the clock
+  tree stage and -1.527 ns at the end of global routing (no overflow), on the BIST controller's address
+  and then on the timebase's close request, which now runs through the close's wait for early hits (48
+  levels). `spi_mosi` from the falling edge reads +5.02 ns at placement.
 - Not merged: the lookup's shallower merge and compare stages (trial-13: -0.301 ns placed with the
   corrected estimates, but 25 of 30 mutants caught, 26 needed) and the BIST compare at each macro
   (trial-16: more overflow at global routing, and the mutant bar missed).
