@@ -60,7 +60,8 @@ set_input_delay -clock spi_sclk -min 0.0 [get_ports spi_cs_n]
 # The output registers run on the falling edge. In mode 0 spi_sclk is low between frames, so the first
 # falling edge of a frame comes half a period after the first rising edge and a whole period after
 # spi_cs_n's release, not at the falling edge that the periodic clock puts at the release itself. Their
-# recovery check therefore moves to the falling edge one period later, and their removal check stays.
+# recovery check therefore moves to the falling edge one period later, and their removal check stays. The
+# chip testbench checks in every frame that the first falling edge comes a period or more after the release.
 set spi_fall_clears [get_pins -of_objects [get_cells {u_core.u_spi.shift_out* spi_miso_out*}] -filter "lib_pin_name == RESET_B"]
 set_multicycle_path 2 -setup -end -from [get_ports spi_cs_n] -to $spi_fall_clears
 set_multicycle_path 1 -hold -end -from [get_ports spi_cs_n] -to $spi_fall_clears

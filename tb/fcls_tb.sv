@@ -1052,6 +1052,39 @@ module fcls_tb;
 
   always @(negedge clk_port) bench.on_port_fall(tx_frame, tx_data);
   always @(posedge tx_frame) bench.on_tx_frame_rise();
+  // The functional constraints move the recovery of spi_cs_n into the falling-edge SPI registers to the
+  // falling edge a whole period after the release (mode 0). Every frame must keep to that: spi_cs_n falls
+  // at least half a period before the first rising spi_sclk edge and a period before the first falling one.
+  realtime cs_fall_time = 0;
+  bit cs_rise_due = 1'b0;
+  bit cs_fall_due = 1'b0;
+
+  always @(negedge spi_cs_n) begin
+    cs_fall_time = $realtime;
+    cs_rise_due = 1'b1;
+    cs_fall_due = 1'b1;
+  end
+
+  always @(posedge spi_sclk) begin
+    if (spi_cs_n === 1'b0 && cs_rise_due) begin
+      cs_rise_due = 1'b0;
+      if ($realtime - cs_fall_time < 50.0) begin
+        bench.fail($sformatf("first rising spi_sclk %0.1f ns after spi_cs_n fell, less than half a period",
+                             $realtime - cs_fall_time));
+      end
+    end
+  end
+
+  always @(negedge spi_sclk) begin
+    if (spi_cs_n === 1'b0 && cs_fall_due) begin
+      cs_fall_due = 1'b0;
+      if ($realtime - cs_fall_time < 100.0) begin
+        bench.fail($sformatf("first falling spi_sclk %0.1f ns after spi_cs_n fell, less than a period",
+                             $realtime - cs_fall_time));
+      end
+    end
+  end
+
   // spi_cs_n clears spi_miso in the same time step, so the monitor looks 10 ps later
   always @(spi_miso or spi_cs_n) begin
     #0.01;
