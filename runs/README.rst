@@ -629,6 +629,15 @@ DRC markers, and the standard-cell area of the last database. A stage that was n
      - 0
      - 0 [#drt]_
      - 1,520,709
+   * - route-12
+     - 170d341 (antenna stages: 2160ccc)
+     - final database; sign-off of slack, electrical, clocks, parasitics, routing, antenna, crossings and the constraints
+     - -1.322 [#signoff]_
+     - -7.567 [#signoff]_
+     - -0.002 [#signoff]_
+     - 0
+     - 0 [#drt]_
+     - 1,814,576 [#filled]_
 
 .. [#signoff] Sign-off's own timing of the routed layout at the slow corner (setup) and the fast corner
    (hold), func mode, with extracted parasitics.
@@ -788,6 +797,8 @@ DRC markers, and the standard-cell area of the last database. A stage that was n
      - trial-32 and trial-33: the repair stage timed as sign-off times, clock tree fixes and clock delays
    * - route-11
      - route-11: trial-31's global routes through main's routing stages, 8 threads
+   * - route-12
+     - route-12: the mended admission, reset crossings and SPI constraints through the flow
 
 The synthesis of synth-01 is the one that trial-01 placed, and ``synth-01/cells_live_labels_128.txt``
 holds its cell counts.

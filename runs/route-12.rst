@@ -1,15 +1,14 @@
 route-12: the mended admission, reset crossings and SPI constraints through the flow
 =====================================================================================
 
-Route-12 is ``make final`` of commit 170d341, and from its antenna stage on of commit 2160ccc (below), at
-the Makefile's thread counts (8, and 12 for detailed
-routing), in a checkout of its own. Its RTL is main's after the admission, reset-crossing and assertion
-mends (commits 9899365 and ed34b4b), and its constraints time ``spi_mosi`` from the falling ``spi_sclk``
-edge and ``spi_cs_n`` by its own rule (170d341). A first start at commit 2369248 placed the chip with
-``spi_cs_n``'s input delay alone; its detailed placement read -4.892 ns on the recovery of the SPI
-output registers (below), so it was stopped in the clock tree stage and the run began again from global
-placement with the multicycle of 170d341. The machine also ran the bench's mutant runs and a clean-clone
-CI run (8 threads) beside the stages up to global routing.
+Route-12 is ``make final`` of commit 170d341, and from its antenna stage on of commit 2160ccc (below), at the
+Makefile's thread counts (8, and 12 for detailed routing), in a checkout of its own. Its RTL is main's after
+the admission, reset-crossing and assertion mends (commits 9899365 and ed34b4b), and its constraints time
+``spi_mosi`` from the falling ``spi_sclk`` edge and ``spi_cs_n`` by its own rule (170d341). A first start at
+commit 2369248 placed the chip with ``spi_cs_n``'s input delay alone; its detailed placement read -4.892 ns on
+the recovery of the SPI output registers (below), so it was stopped in the clock tree stage and the run began
+again from global placement with the multicycle of 170d341. The machine also ran the bench's mutant runs and a
+clean-clone CI run (8 threads) beside the stages up to global routing.
 
 Synthesis
 ---------
@@ -145,6 +144,73 @@ violation (498 s and 469 s), and it wrote the routed database.
 
 .. image:: route-12/routed.png
    :alt: route-12's routed database after antenna repair (flow/image.py on its DEF)
+
+Repair stage
+------------
+
+``make eco`` read the extracted routed database, with sign-off's capacitance scale, at -2.449 ns (TNS
+-136.1 ns), hold -0.060 ns at the fast corner, and 97 slew, 25 capacitance and 193 fanout pins over. The
+falling SPI clock's inverter was already ``inv_8`` and no register clock pin stood on a branch net. Setup
+repair reached -0.281 ns on its estimates, 15 registers took a delay cell in front of their clock pin
+(the lookup's candidate match, the timebase's ``close_req`` and ``close_more``, the BIST address among
+them), and the second repair +0.012 ns, with hold +0.050 ns. The changed cells' legalization moved one
+199.3 um. The changed nets routed again with no violation (662 s), and the antenna rounds left 13, 1 and
+then 0 nets (554 s and 445 s of routing). Extracted again, the database read:
+
+.. list-table:: The repair stage, func mode, extracted with sign-off's scale
+   :header-rows: 1
+
+   * - 
+     - Setup WNS (ns)
+     - TNS (ns)
+     - Hold, fast (ns)
+     - Slew, capacitance, fanout pins
+   * - before repair
+     - -2.449
+     - -136.1
+     - -0.060 (7 endpoints)
+     - 97, 25, 193
+   * - after repair
+     - -1.422
+     - -12.5
+     - -0.031 (1 endpoint)
+     - 65, 24, 160
+
+The estimates' +0.012 ns against -1.422 ns once routed is the gap that trial-32 traced to legalization
+moving resized cells far; it was not traced on this run.
+
+Final database and sign-off
+---------------------------
+
+The final stage read -1.422 ns (TNS -15.3 ns) on bank 4's neighbour flag from the BIST data register
+``bank_bist_dout[119]`` (13 levels), then the BIST controller's address (-1.364 ns) and bank 7's clear into
+its SRAM's read enable (-1.047 ns), hold -0.031 ns at the fast corner, the labeler pass -0.125 ns, with
+145,441 cells (filler and decap included). Admission's paths read +0.101 ns and more. Then
+``signoff run signoff/fcls_chip.toml --only slack,electrical,clocks,parasitics,routing,antenna,crossings,sdc,constrained,exceptions -j 8``
+ran on its final database in a folder of its own (excerpt ``route-12/signoff_subset.txt``):
+
+- slack: setup -1.322 ns in the func and bist modes at the slow corner, bank 4's neighbour flag from
+  ``bank_bist_dout[119]``, 24 of 22,856 endpoints missing by 7.567 ns in all (route-10: -0.917 ns, 142
+  endpoints, 27.77 ns). Hold misses by 0.002 ns on one endpoint at the fast corner in every mode,
+  ``bank_bist_dout[61]`` into the scan input of ``u_mbist.address[7]``, the register that the repair stage
+  gave a clock delay cell. ``spi_mosi`` from the falling edge meets its setup by +2.686 ns (into
+  ``u_spi.read_addr[0]``), and ``spi_miso`` its output setup by +0.426 ns.
+- electrical: 46 slew pins at the slow corner (worst the ``test_mode`` pad's core pin, 2.01 ns against
+  1.2 ns, then bank 4's ``A_BIST_DIN[14]``), 13 at the typical and 7 at the fast corner, and 6 capacitance
+  pins at the slow corner (worst bank 7's ``cmd_addr[7]`` register, 353.1 fF against 300 fF); route-10: 77
+  and 9.
+- clocks passes: no clock pin over 150 ps (route-10: 3 pins, trial-32: 1).
+- crossings passes on the final netlist with the new synchronizers of the resets and of the port soft
+  reset, 18 of 18 items.
+- routing, antenna, parasitics, sdc, constrained and exceptions pass. The exceptions check names the
+  multicycle of ``spi_cs_n`` (constraints/func.sdc) as one that needs the project's proof or assertion;
+  the chip testbench checks its premise in every SPI frame (commit c17b8ba).
+
+The project's own checks on the final database: the floorplan check passes (placed utilization 0.727,
+0.790 of the same area in the final database), and the four-state simulation and the scan shift
+simulation pass on the final netlist. The layout checks and the memory BIST simulation are recorded
+below where they finished. Not run: sign-off's DRC, LVS, power, IR, gate-level simulation, equivalence,
+structure, levels, goals, faults and record checks, and ``make gds``.
 
 Probe
 -----

@@ -207,12 +207,20 @@ Since release 1.0, main has changed in ways that no full run has yet taken to si
   antenna rounds on bank 6's `A_BIST_ADDR[0]` net at its SRAM pin, 215.59 against 200 on Metal3 after
   every round. The repair takes such a net's wiring out and the router routes it whole with its diode,
   but the diode does not end up on the pin's Metal3 piece; the cause is not traced (runs/route-09.rst).
-- Route-12 takes the mended RTL and the SPI constraints of commit 170d341 through the flow
-  (runs/route-12.rst). Synthesis reads 2,062 um² and 42 flip-flops above the RTL before the mends; the
-  placed utilization is 0.727. The flow read -0.156 ns at detailed placement, -0.073 ns after the clock
-  tree stage and -1.527 ns at the end of global routing (no overflow), on the BIST controller's address
-  and then on the timebase's close request, which now runs through the close's wait for early hits (48
-  levels). `spi_mosi` from the falling edge reads +5.02 ns at placement.
+- Route-12 takes the mended RTL and the SPI constraints of commit 170d341 through the flow, its antenna
+  stages with the fix of commit 2160ccc (runs/route-12.rst). Synthesis reads 2,062 um² and 42 flip-flops
+  above the RTL before the mends, and the placed utilization is 0.727. The flow read -0.156 ns at detailed
+  placement, -0.073 ns after the clock tree stage and -1.527 ns at the end of global routing (no
+  overflow). Detailed routing reached 0 violations after five iterations (5.16 m of wire), and antenna
+  repair left 30, 4 and then 0 nets, once the spare gates' tie nets, which are dont_touch, could take a
+  diode (ODB-0373 had stopped the first attempt). The repair stage took the extracted routed database
+  from -2.449 ns (TNS -136.1 ns) to -1.422 ns (TNS -12.5 ns), with 15 clock delay cells. Sign-off of
+  slack, electrical, clocks, parasitics, routing, antenna, crossings, sdc, constrained and exceptions on
+  its final database: setup -1.322 ns on 24 endpoints (bank 4's neighbour flag from the BIST data
+  register), hold -0.002 ns on one endpoint at the fast corner, `spi_mosi` +2.686 ns and `spi_miso`
+  +0.426 ns, 46 slew and 6 capacitance pins at the slow corner; clocks (no pin over 150 ps), crossings
+  and the others pass. Sign-off's DRC, LVS, power, IR, gate-level, equivalence and structure checks and
+  `make gds` have not run on it.
 - Not merged: the lookup's shallower merge and compare stages (trial-13: -0.301 ns placed with the
   corrected estimates, but 25 of 30 mutants caught, 26 needed) and the BIST compare at each macro
   (trial-16: more overflow at global routing, and the mutant bar missed).
@@ -237,7 +245,10 @@ close-to-record assertion leaves out windows whose record waits for the port FIF
 `spi_mosi` from the falling `spi_sclk` edge and `spi_cs_n` by its own rule. Every layout figure in this
 README that names a run before route-12 is of the RTL and constraints before these commits.
 
-Targets against results. A figure marked route-10 is from that run (route-09's stages up to global routing
+Targets against results. A figure marked route-12 is from that run (the mended RTL and the SPI constraints
+of commit 170d341 through the flow, its antenna stages at commit 2160ccc, then sign-off of slack,
+electrical, clocks, parasitics, routing, antenna, crossings, sdc, constrained and exceptions on its final
+database); it is the only run of the RTL and constraints as they stand. A figure marked route-10 is from that run (route-09's stages up to global routing
 at commit 3de5bd3, then the routing, repair and final stages of commit c8a29b4; sign-off of its final
 database); a figure marked trial-32 is from that run (route-10's routed database through the repair and
 final stages of commit b01548f, then sign-off of slack, electrical, clocks, parasitics, routing and
@@ -248,8 +259,8 @@ figures rest on the kit's Liberty views of the macros.
 
 | target | specification | result |
 |---|---|---|
-| core clock, setup | 7.5 ns | route-10: -0.917 ns (func and bist), 142 of 22,766 endpoints missing by 27.77 ns in all; +2.369 ns typical, +3.546 ns fast; scan mode met (+15.679 ns). Flow: -0.255 ns at detailed placement, -1.081 ns at the end of global routing, -1.857 ns routed before repair, -0.737 ns after the repair stage. Trial-32: -1.730 ns, 145 endpoints, on bank 6's neighbour flag, whose resized gate the repair stage's legalization moved 249 um. Release-1.0: -3.731 ns, 4,775 endpoints |
-| hold | 50 ps uncertainty, fast corner | route-10: met in every mode at every corner, +0.040 ns worst (removal +0.029 ns, scan mode) |
+| core clock, setup | 7.5 ns | route-12: -1.322 ns (func and bist), 24 of 22,856 endpoints missing by 7.567 ns in all, on bank 4's neighbour flag from the BIST data register; flow -0.156 ns at detailed placement, -1.527 ns at the end of global routing, -2.449 ns routed before repair, -1.422 ns after the repair stage. Route-10: -0.917 ns (func and bist), 142 of 22,766 endpoints missing by 27.77 ns in all; +2.369 ns typical, +3.546 ns fast; scan mode met (+15.679 ns). Flow: -0.255 ns at detailed placement, -1.081 ns at the end of global routing, -1.857 ns routed before repair, -0.737 ns after the repair stage. Trial-32: -1.730 ns, 145 endpoints, on bank 6's neighbour flag, whose resized gate the repair stage's legalization moved 249 um. Release-1.0: -3.731 ns, 4,775 endpoints |
+| hold | 50 ps uncertainty, fast corner | route-12: -0.002 ns on one endpoint in every mode (`bank_bist_dout[61]` into the scan input of a BIST address register that the repair stage gave a clock delay cell). Route-10: met in every mode at every corner, +0.040 ns worst (removal +0.029 ns, scan mode) |
 | labeler pass (DR-11) | one pass in one core cycle | route-10: +0.114 ns on the final database (flow's report), +0.171 ns at detailed placement (route-09). Release-1.0: -2.222 ns routed |
 | bank nets through routing (design review FR-1) | placement's estimates hold | global routes 1.06 to 1.24 times the placer's estimate, bank 7's 1.43 (route-09; release-1.0: 1.05 to 1.43, route-04: 1.07 to 2.69) |
 | throughput | `cycles_per_hit_x100` at most 400 | 296 |
@@ -261,16 +272,17 @@ figures rest on the kit's Liberty views of the macros.
 | utilization | 53% of the core left by the SRAMs and the keep-out | 61.0% at the floorplan (registered bank boundaries, 1,817 flip-flops more than the frozen RTL); 73.6% placed and repaired on the final database, over the floorplan check's 70% of the time (now 73%) |
 | outline | rectangular, fixed at RTL freeze | die 2150 x 2800 um, core 1300.32 x 1954.26 um |
 | pads, keep-out, macros, scan | plan's sides and order, 300 um keep-out, R0/MX, channels, six balanced chains | every other item of the floorplan check passes on the final database (outline, keep-out, pads, 96.68 um channels, south corridor, chains, no routed wiring above Metal5); chains of 1,730 and 1,729 flip-flops with nine lockup latches, each headed by a `clk_port` flip-flop, shifted through on the final netlist |
-| global routing | no overflow | 0 (route-09, whose global routes route-10 took) |
+| global routing | no overflow | route-12: 0. Route-09, whose global routes route-10 took: 0 |
 | static IR drop | 1.6% per rail at the workload's and at scan shift power | workload (sign-off, 133.7 mW): 1.110% on VDD, 0.884% on VSS; scan shift (own script): 0.503% on VDD, 0.408% on VSS |
-| clock slew | 150 ps at every clock pin | route-10: 208.97 ps at the typical corner on `tx_data_out[8]`'s clock pin, 3 of 10,934 pins over, on branch nets of the port clock's tree. Trial-32 (route-10's routed database through the repair stage of commit b01548f): 155.95 ps on `spi_miso_out`'s clock pin, 1 pin over. Release-1.0: 124.4 ps, 0 of 10,387 |
+| clock slew | 150 ps at every clock pin | route-12: no pin over (sign-off's clocks check passes). Route-10: 208.97 ps at the typical corner on `tx_data_out[8]`'s clock pin, 3 of 10,934 pins over, on branch nets of the port clock's tree. Trial-32 (route-10's routed database through the repair stage of commit b01548f): 155.95 ps on `spi_miso_out`'s clock pin, 1 pin over. Release-1.0: 124.4 ps, 0 of 10,387 |
 | clock skew at the ports | 0.75 ns (clk_port), 1.2 ns (scan) | route-10: 0.156 ns and 0.563 ns |
-| tx clock-to-out (DR-12) | 12 ns into 10 pF | route-10: tx outputs met; `spi_miso` output setup -0.090 ns. Trial-32: every output met, `spi_miso` +0.353 ns |
-| antenna | zero violations after routing | route-10: 0 (48, 4, 0 nets in the routing stage's rounds; 14, 1, 0 in the repair stage's) |
-| routing | no violation | route-10: 0 after six iterations, 5.37 m of wire; sign-off's routing check passes |
+| tx clock-to-out (DR-12) | 12 ns into 10 pF | route-12: every output met, `spi_miso` +0.426 ns. Route-10: tx outputs met; `spi_miso` output setup -0.090 ns. Trial-32: every output met, `spi_miso` +0.353 ns |
+| SPI inputs | `spi_mosi` changes within 40% of the period after the falling edge, `spi_cs_n` falls half a period before the first rising edge | route-12: `spi_mosi` setup +2.686 ns at the slow corner, `spi_cs_n` recovery met; the multicycle of `spi_cs_n` into the falling-edge registers rests on the bench's check of every frame |
+| antenna | zero violations after routing | route-12: 0 (30, 4, 0 nets in the routing stage's rounds; 13, 1, 0 in the repair stage's). Route-10: 0 (48, 4, 0 nets in the routing stage's rounds; 14, 1, 0 in the repair stage's) |
+| routing | no violation | route-12: 0 after five iterations, 5.16 m of wire; sign-off's routing check passes. Route-10: 0 after six iterations, 5.37 m of wire; sign-off's routing check passes |
 | LVS | clean, no waiver | route-10: clean (23 items) |
 | DRC, density | clean, no waiver | route-10: passes (3 of 3 items, sign-off's DRC check run on its own); every deck's report holds 0 markers but the wells deck's 520 NW.b1, all inside four SRAMs, which sign-off checks as black boxes. Release-1.0: 1 marker, M2Fil.h in one 800 um window |
-| slew and capacitance | Liberty limits | route-10: 77 slew and 9 capacitance pins over at the slow corner, 9 slew pins at the typical. Trial-32: 68 and 14 at the slow corner. Release-1.0: 896 and 63 |
+| slew and capacitance | Liberty limits | route-12: 46 slew and 6 capacitance pins over at the slow corner, 13 slew pins at the typical and 7 at the fast. Route-10: 77 slew and 9 capacitance pins over at the slow corner, 9 slew pins at the typical. Trial-32: 68 and 14 at the slow corner. Release-1.0: 896 and 63 |
 | parasitics | every net extracted | route-10: passes. Release-1.0: 2 of 81,315 nets split by extraction (spare tie nets), fixed since (eco-03) |
 
 Closed: the specification, interface, review and integration documents, the pad list and bonding plan; the
