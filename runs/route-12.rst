@@ -206,11 +206,25 @@ ran on its final database in a folder of its own (excerpt ``route-12/signoff_sub
   multicycle of ``spi_cs_n`` (constraints/func.sdc) as one that needs the project's proof or assertion;
   the chip testbench checks its premise in every SPI frame (commit c17b8ba).
 
-The project's own checks on the final database: the floorplan check passes (placed utilization 0.727,
-0.790 of the same area in the final database), and the four-state simulation and the scan shift
-simulation pass on the final netlist. The layout checks and the memory BIST simulation are recorded
-below where they finished. Not run: sign-off's DRC, LVS, power, IR, gate-level simulation, equivalence,
-structure, levels, goals, faults and record checks, and ``make gds``.
+Two more sign-off runs on the same database, each in a folder of its own:
+
+- gatesim passes, 24 of 24 items: every bench run on the synthesized and on the final netlist, from
+  random starts and from all ones (``route-12/signoff_gatesim.txt``).
+- size and structure pass, and rtl fails (``route-12/signoff_logic.txt``, 331 s): 3,623 of 10,601
+  registers' next states are not proved, and 10 inputs of the record queue's SRAM. Its list
+  (``points.txt``) names 24 registers that differ, namely the write sides' synchronized read pointers
+  (``rd_gray_at_wr``) of all five FIFOs, the beat counts of receivers 1 to 3 and of the serializer, and
+  admission's head flags, and 330 registers of the RTL and 95 of the netlist that have no partner, among
+  them the FIFOs' read pointers and the write pointers that synthesis names after their synchronizers'
+  input (``u_wr_pointer_sync.d``). The rest are registers downstream of these. On route-10's final
+  database, of the RTL before the mends, the same check passed (3,386 s). The cause is not traced; the
+  gate-level runs above pass. The check stands open in ``signoff/pending``.
+
+The project's own checks on the final database all pass (``route-12/own_checks.txt``): the floorplan check
+(placed utilization 0.727, 0.790 of the same area in the final database), the scan shift IR drop (0.525% on
+VDD and 0.439% on VSS), the spare cells and the fill, and the four-state, scan shift and memory BIST
+simulations on the final netlist. Their failing-input runs were not run on it. Not run: sign-off's DRC,
+LVS, power, IR, equiv, levels, goals, faults and record checks, and ``make gds``.
 
 Probe
 -----

@@ -219,8 +219,11 @@ Since release 1.0, main has changed in ways that no full run has yet taken to si
   its final database: setup -1.322 ns on 24 endpoints (bank 4's neighbour flag from the BIST data
   register), hold -0.002 ns on one endpoint at the fast corner, `spi_mosi` +2.686 ns and `spi_miso`
   +0.426 ns, 46 slew and 6 capacitance pins at the slow corner; clocks (no pin over 150 ps), crossings
-  and the others pass. Sign-off's DRC, LVS, power, IR, gate-level, equivalence and structure checks and
-  `make gds` have not run on it.
+  and the others pass. Sign-off's gatesim (every bench run on both netlists), size and structure checks
+  pass, and its rtl check fails: 3,623 registers' next states are not proved against the RTL, starting from
+  the FIFOs' pointers, which it finds without a partner or different (route-10 passed it); the cause is not
+  traced. The project's own checks pass on the final database. Sign-off's DRC, LVS, power, IR and equiv
+  checks and `make gds` have not run on it.
 - Not merged: the lookup's shallower merge and compare stages (trial-13: -0.301 ns placed with the
   corrected estimates, but 25 of 30 mutants caught, 26 needed) and the BIST compare at each macro
   (trial-16: more overflow at global routing, and the mutant bar missed).
