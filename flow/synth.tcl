@@ -24,8 +24,25 @@ yosys proc
 setattr -set fcls_kept_register 1 w:* a:keep %i %ci1 t:\$*dff* %i %co1 w:* a:keep %i %i
 setattr -set keep 1 w:* a:keep %i %ci1 t:\$*dff* %i
 
-# generic synthesis, flat
-synth -top $top -flatten -noabc
+# Registers that the RTL keeps apart stay apart, so that the netlist's registers pair one for one with the
+# RTL's: opt_merge would join equal chains of different units (the FIFOs' reset synchronizers with the
+# receivers' own, the four receivers' samplers of the shared rx_frame), and a merged register drives the
+# other units' logic in the netlist from a register of one unit. Each synchronizer's flip-flops and each
+# receiver's frame sampler therefore carry keep.
+select -set kept_apart {c:$driver$*_sync.first_stage} {c:$driver$*_sync.q} {c:$driver$*_reset.first_stage} \
+  {c:$driver$*_reset.q} {c:$driver$*.u_rx.frame_in}
+tee -q -o $out/1_synth_kept_apart.txt select -list @kept_apart
+set channel [open $out/1_synth_kept_apart.txt]
+set kept_apart [llength [lsearch -all -inline -not [split [read $channel] "\n"] {}]]
+close $channel
+puts "registers kept apart: $kept_apart cells"
+if {$kept_apart == 0} {
+  error "no synchronizer or frame sampler register found to keep apart"
+}
+setattr -set keep 1 @kept_apart
+
+# generic synthesis, flat; no state machine is recoded, so that each state register keeps the RTL's encoding
+synth -top $top -flatten -noabc -nofsm
 opt -purge
 
 # registers are named after their outputs, so that equivalence finds them
