@@ -41,8 +41,12 @@ if {$kept_apart == 0} {
 }
 setattr -set keep 1 @kept_apart
 
-# generic synthesis, flat; no state machine is recoded, so that each state register keeps the RTL's encoding
-synth -top $top -flatten -noabc -nofsm
+# The serializer's beat count keeps the RTL's encoding: recoded as a state machine, it had no partner in
+# the rtl check.
+setattr -set fsm_encoding {"none"} w:u_core.u_emitter.beats_left
+
+# generic synthesis, flat
+synth -top $top -flatten -noabc
 opt -purge
 
 # registers are named after their outputs, so that equivalence finds them
