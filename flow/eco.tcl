@@ -176,6 +176,49 @@ proc unroute_changed_nets {before after} {
   return $changed
 }
 
+# A pad's core pin that drives its loads across the core gets a buffer at the core's edge beside it, once:
+# the buffer's output takes every load. Returns 1 if it added the buffer.
+proc buffer_pad_input {pad_name pin_name cell_name} {
+  set block [ord::get_db_block]
+  set pad [$block findInst $pad_name]
+  if {$pad eq "NULL"} {
+    error "no pad $pad_name"
+  }
+  set pin [$pad findITerm $pin_name]
+  set net [$pin getNet]
+  set master [[ord::get_db] findMaster $cell_name]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 1 && [[[lindex $loads 0] getInst] getMaster] eq $master} {
+    return 0
+  }
+  set core [$block getCoreArea]
+  set box [$pin getBBox]
+  set inset [ord::microns_to_dbu 10]
+  set x [expr {max([$core xMin] + $inset, min([$core xMax] - $inset, ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core yMin] + $inset, min([$core yMax] - $inset, ([$box yMin] + [$box yMax]) / 2))}]
+  # the net's routes end at pins that it no longer has: it is routed again with the new net
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  set buffer [odb::dbInst_create $block $master ${pad_name}_core_buffer]
+  set buffered [odb::dbNet_create $block ${pad_name}_core_buffered]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return 1
+}
+
 # Extracted parasitics for a mode switch, over placement estimates for nets that a repair has changed
 proc spef_script {name} {
   return [list apply {{spef} {
@@ -213,6 +256,12 @@ if {[move_branch_sinks $cts_cluster_size $cts_cluster_diameter] || $resized} {
   puts "clock nets changed: [unroute_changed_nets $before [net_signatures]]"
   read_extracted 5_4_eco_clock_fixes
   set repair_spef 5_4_eco_clock_fixes
+}
+# The test_mode pad's core pin drives the core through a strong buffer at the core's edge beside the pad.
+# Its net is under case analysis in every mode, which the resizer takes as a constant and leaves alone
+# (route-12: 2.01 ns at the pad's core pin against the pad's 1.2 ns limit).
+if {[buffer_pad_input u_pad_n_08_test_mode p2c sg13g2_buf_16]} {
+  puts "test_mode pad's core pin: buffered at the core's edge"
 }
 # The functional and scan modes as sign-off reads them, one after the other, each on the extraction with
 # placement estimates for the nets that a repair before has changed; the BIST mode's paths are a subset of
