@@ -122,10 +122,10 @@ result outline [expr {$outline eq $frozen && [$die xMin] == 0 && [$die yMin] == 
   "die and core $outline um, frozen at $frozen um; standard cells [format %.3f $floorplan_utilization] of the\
   area left by the macros and the keep-out at the floorplan ($core_utilization at RTL freeze)"
 # The limit is the highest placed utilization that a run has routed without violation, rounded up:
-# trial-27 placed at 0.721 (0.786 of the same area after its global routing stage) and routed with no
-# violation after five iterations. 0.70 was set before any placement above it had been routed.
-result utilization_placed [expr {$placed_utilization <= 0.73}] \
-  "[format %.3f $placed_utilization] after placement and repair, at most 0.73"
+# route-14 placed at 0.731 and routed with no violation (trial-27 at 0.721, route-12 at 0.727). 0.70 was
+# set before any placement above it had been routed.
+result utilization_placed [expr {$placed_utilization <= 0.74}] \
+  "[format %.3f $placed_utilization] after placement and repair, at most 0.74"
 
 # keep-out: northeast corner of the core, blocked for cells and every routing layer, and empty
 set blocked 0
