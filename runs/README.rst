@@ -638,7 +638,49 @@ DRC markers, and the standard-cell area of the last database. A stage that was n
      - 0
      - 0 [#drt]_
      - 1,814,576 [#filled]_
+   * - trial-34
+     - route-12's routed database, repair steps of 17c00c3 with scripts outside the tree, 3 and 4 threads
+     - legalization of the repair stage, timed on estimates; not routed
+     - -1.720 [#legal]_
+     - -149.1 [#legal]_
+     - +0.050 [#legal]_
+     - 0
+     - n/a
+     - n/a
+   * - eco-05
+     - route-12's routed database, repair stage of 641a403, 4 threads
+     - repaired and routed database; not a sign-off run
+     - -1.534 [#ecoend]_
+     - -12.6 [#ecoend]_
+     - -0.024 [#ecoend]_
+     - 0
+     - 0 [#drt]_
+     - n/a
+   * - route-13
+     - fc8b0a2, placement of edbce65 and c6bed78
+     - global routing, stopped with overflow
+     - -0.742 [#ctsown]_
+     - -228.195 [#ctsown]_
+     - +0.050 [#ctsown]_
+     - 41
+     - n/a
+     - 1,530,780 [#ctsarea]_
+   * - route-14
+     - 8b08fca (main's 25366f4)
+     - detailed routing (0 violations); stopped in antenna repair
+     - -0.963 [#grtend]_
+     - -388.430 [#grtend]_
+     - +0.026 [#grtend]_
+     - 0
+     - 0 [#drt]_
+     - 1,520,859
 
+.. [#ecoend] The repair stage's own timing of its routed result with the flow's extraction, func mode,
+   slow corner for setup and fast for hold; not a sign-off run.
+.. [#ctsown] The clock tree stage's own timing at its end, since global routing stopped, propagated clocks
+   and placement estimates, func mode.
+.. [#legal] The repair stage's own estimates right after its legalization of the repaired cells, func
+   mode, slow corner for setup and fast for hold; the repair before it had read +0.012 ns.
 .. [#signoff] Sign-off's own timing of the routed layout at the slow corner (setup) and the fast corner
    (hold), func mode, with extracted parasitics.
 .. [#drt] Violations that detailed routing left after its last iteration (two in route-03, five in
@@ -799,6 +841,12 @@ DRC markers, and the standard-cell area of the last database. A stage that was n
      - route-11: trial-31's global routes through main's routing stages, 8 threads
    * - route-12
      - route-12: the mended admission, reset crossings and SPI constraints through the flow
+   * - route-13, trial-34
+     - route-13: synthesis with each unit's registers kept apart, and a placement with room beside each cell
+   * - eco-05
+     - eco-05: the test_mode pad's core pin buffered in the repair stage
+   * - route-14
+     - route-14: main's synthesis with each unit's registers kept apart, through global routing
 
 The synthesis of synth-01 is the one that trial-01 placed, and ``synth-01/cells_live_labels_128.txt``
 holds its cell counts.

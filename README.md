@@ -133,10 +133,10 @@ Since release 1.0, main has changed in ways that no full run has yet taken to si
   sign-off has run since.
 - Mapping the receivers' logic on its own (trial-29) took the FIFO empty flags from 10.3 to 6.4 ns
   unplaced and placement to +0.146 ns with the LEF's estimates.
-- The floorplan check's placed utilization limit is 0.73, the highest placed utilization routed without
-  violation (trial-27, 0.721) rounded up. Its 0.70 had been set before any placement above it was
-  routed, and it had kept the corrected estimates (trial-18, trial-21, trial-24: 0.714 to 0.721) out of
-  main.
+- The floorplan check's placed utilization limit is 0.74, the highest placed utilization routed without
+  violation (route-14, 0.731) rounded up; it had been 0.73 from trial-27's 0.721. Its first 0.70 had
+  been set before any placement above it was routed, and it had kept the corrected estimates (trial-18,
+  trial-21, trial-24: 0.714 to 0.721) out of main.
 - Route-09, `make signoff` of main with all of the above, placed at 0.728, read -0.217 ns after the
   clock tree stage, -1.260 ns on its first global routes (trial-27: -2.391 ns) and -1.081 ns at the end
   of that stage, with no overflow, and routed in detail with no violation after nine iterations
@@ -221,9 +221,38 @@ Since release 1.0, main has changed in ways that no full run has yet taken to si
   +0.426 ns, 46 slew and 6 capacitance pins at the slow corner; clocks (no pin over 150 ps), crossings
   and the others pass. Sign-off's gatesim (every bench run on both netlists), size and structure checks
   pass, and its rtl check fails: 3,623 registers' next states are not proved against the RTL, starting from
-  the FIFOs' pointers, which it finds without a partner or different (route-10 passed it); the cause is not
-  traced. The project's own checks pass on the final database. Sign-off's DRC, LVS, power, IR and equiv
+  the FIFOs' pointers, which it finds without a partner or different (route-10 passed it); the cause is
+  in the next item. The project's own checks pass on the final database. Sign-off's DRC, LVS, power, IR and equiv
   checks and `make gds` have not run on it.
+- Route-12's synthesis had merged registers that the RTL keeps apart in different units: the five FIFOs'
+  reset synchronizers with each other and with the receivers' own (32 flip-flops of the RTL without one
+  of their own) and three of the four receivers' samplers of the shared `rx_frame`; it had also recoded
+  the serializer's beat count as a state machine (runs/route-13.rst). Its equiv check passes (the final
+  netlist is the synthesized one), and its rtl check fails alike on its floorplan database. Synthesis now
+  keeps every synchronizer's flip-flops and each receiver's frame sampler apart (`keep` on 78 cells; it
+  stops if it finds none) and leaves the beat count's encoding (commits 1043d46 and 25366f4). The rtl
+  check passes on the floorplan databases of route-13 and route-14 (7 of 7 items; 32 compare points, the
+  receiver FIFOs' words without reset, rest on random cycles). No final database of this synthesis has
+  been checked.
+- Route-12's repair stage legalized its new and resized cells with every other cell held, in rows that
+  routing had filled to 99%, and moved cells up to 199.3 um: its own estimates read +0.012 ns before
+  legalization and -1.720 ns after (trial-34, runs/route-13.rst), which is how the routed database came to
+  -1.422 ns. Repairing again after each legalization gained and lost the same again; freeing the cells
+  within 40 by 20 um or 20 by 8 um found no legal placement; and a second pass of the stage on its own
+  result stopped with GRT-0703. Route-13 placed with one site of room beside each cell so that the
+  repair would find room near its cells: with route-13's netlist that placed at 0.734 and its first
+  global route ended with 41 overflowing edges (8.36 m of wire), so the run stopped and the room is not
+  in main. The legalization of the repair stage is unchanged, and its far moves stay open.
+- The repair stage now gives the `test_mode` pad's core pin a strong buffer at the core's edge beside the
+  pad (commit 8956720). The net is under case analysis in every mode, so no repair reached it (route-12:
+  2.01 ns against the pad's 1.2 ns). Eco-05, that stage on route-12's routed database at 4 threads, ran
+  to its end with 0 routing violations and 0 antenna nets; the flow's slew report on its extraction no
+  longer lists the pin, and setup read -1.534 ns (runs/eco-05.rst). No final stage or sign-off ran on it.
+- Route-14 takes main's synthesis (commit 25366f4) through route-12's flow (runs/route-14.rst): the flow
+  read -0.050 ns at detailed placement (placed utilization 0.731), -0.113 ns after the clock tree stage
+  and -0.963 ns at the end of global routing, with no overflow (7.00 m of wire), and detailed routing
+  reached 0 violations after nine iterations (58,535 to 0), 5.29 m of wire. The session ended before its antenna, repair and final stages; no sign-off
+  has run on it.
 - Not merged: the lookup's shallower merge and compare stages (trial-13: -0.301 ns placed with the
   corrected estimates, but 25 of 30 mutants caught, 26 needed) and the BIST compare at each macro
   (trial-16: more overflow at global routing, and the mutant bar missed).
@@ -272,7 +301,7 @@ figures rest on the kit's Liberty views of the macros.
 | coverage | 90% of lines and branches | 99.6% of lines, 99.2% of branches |
 | mutants | 85% of 30, 70% of 20 in control logic | 86.7% (26 of 30), 85% (17 of 20), clean-clone CI of a528340 |
 | size | about 32,000 cells, LIVE_LABELS 64 to 128 | 65,997 logic cells and 10,378 flip-flops at 64 labels |
-| utilization | 53% of the core left by the SRAMs and the keep-out | 61.0% at the floorplan (registered bank boundaries, 1,817 flip-flops more than the frozen RTL); 73.6% placed and repaired on the final database, over the floorplan check's 70% of the time (now 73%) |
+| utilization | 53% of the core left by the SRAMs and the keep-out | 61.0% at the floorplan (registered bank boundaries, 1,817 flip-flops more than the frozen RTL); 73.6% placed and repaired on the final database, over the floorplan check's 70% of the time (now 74%). Route-14: 64.4% at the floorplan, 73.1% placed |
 | outline | rectangular, fixed at RTL freeze | die 2150 x 2800 um, core 1300.32 x 1954.26 um |
 | pads, keep-out, macros, scan | plan's sides and order, 300 um keep-out, R0/MX, channels, six balanced chains | every other item of the floorplan check passes on the final database (outline, keep-out, pads, 96.68 um channels, south corridor, chains, no routed wiring above Metal5); chains of 1,730 and 1,729 flip-flops with nine lockup latches, each headed by a `clk_port` flip-flop, shifted through on the final netlist |
 | global routing | no overflow | route-12: 0. Route-09, whose global routes route-10 took: 0 |
@@ -372,10 +401,9 @@ These were found by tests, probes, reviews or reasoning and are not fixed:
   counters' nets (137 chained cells in trial-18). Trial-18's flow takes them out and repairs again without
   buffering, and so does main now; a round of the global routing stage took out 79 to 124 of them in
   trial-27, whose rounds did not converge.
-- The CI flow's placed utilization reads 0.725 against the floorplan check's 0.73 (clean clone of main at
-  f98c13c, 8 threads, WNS -0.137 ns placed). That is above the highest placement routed so far
-  (trial-27, 0.721), on which the 0.73 rests, and 0.005 below the limit, while global placement varies by
-  about 0.003 from run to run; the receivers' own mapping added the difference to trial-27.
+- The CI flow's placed utilization reads 0.736 against the floorplan check's 0.74 (clean clone of the tree
+  of this README's synthesis and limit, 8 threads), above route-14's routed 0.731 on the same tree, since
+  global placement varies by about 0.005 from run to run. No placement above 0.731 has been routed.
 - In route-08 the repair stage made the worst path worse (-4.047 to -5.724 ns), on bank 6's neighbour
   test. The placer had drawn the test's cone behind banks 5 and 6, away from both its registers, and the
   nets that the stage buffered or resized were routed again around the pair, about twice as long
