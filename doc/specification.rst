@@ -205,10 +205,19 @@ The window latency ``L`` is the register ``window_latency`` (5 bits, reset value
 
 The timebase keeps the newest closed crossing ``K`` (14 bits). In the first cycle after the core datapath
 leaves reset, ``K := C - L``. From then on, whenever ``(C - L - K) mod 16384`` lies in 1 to 8191, the
-timebase requests the close of ``T = K + 1`` and passes ``T`` and the epoch base ``B[7:0]`` along with it.
-Admission turns the request into a close token and acknowledges it, and ``K := T``. The request comes from
-a register, computed with the ``K`` that follows a close acknowledged in the same cycle, so a close is never
-requested twice and the long path from ``window_latency`` stays out of admission's cycle.
+timebase requests the close of ``T = K + 1`` and passes ``T`` along with the epoch base ``B[7:0]`` in force
+when that close fell due. Admission turns the request into a close token and acknowledges it, and
+``K := T``. The request comes from a register, computed with the ``K`` that follows a close acknowledged in
+the same cycle, so a close is never requested twice and the long path from ``window_latency`` stays out of
+admission's cycle.
+
+A close can wait after it falls due: admission holds it for the early hits of its own crossing, and a
+lowered latency leaves a backlog. So at each backward step of ``C`` the timebase records the closes owed
+at that moment, up to ``C - L`` before the step, together with the base before the step. Their tokens
+carry the recorded base until the last of them is acknowledged, or until no close is owed, as after a
+raised latency, and every later token carries the current ``B[7:0]``. One record is kept: if a second
+``bcr`` arrives while closes owed at the first are still waiting, those closes take the base of the epoch
+between the two.
 
 ``K`` therefore only advances, one crossing per token. Raising ``L`` in traffic pauses the closes until
 ``C - L`` catches up with ``K``, so a closed crossing never reopens. Lowering ``L`` leaves a backlog of one
@@ -488,6 +497,8 @@ the token stands in its beat register, unless it has to wait. The token waits in
 Hits admitted after the previous token have crossings of ``T`` or later, so their roots are not complete
 and the token does not wait for their passes. The set leaves out the roots of a pass still waiting in the
 pass register and every root that a fired pass has touched while its last crossing is still on the way.
+A root stays touched until the pass that touched it last has written its last crossing, so a second pass on
+the same root that fires before the first one's write keeps the root out of the set.
 
 The age test is kept in a flip-flop per label (``aged``), so that the set is taken from registers and
 not from 64 subtractors. Every beat load sets each label's flag from the new beat's ``T[7:0]`` and
@@ -610,7 +621,9 @@ changes a record field. The bit layout is given in Fitzroy-CLS interface, sectio
 
 The first crossing and the span are exact only for clusters whose hits lie within 128 consecutive
 crossings. A cluster whose hits precede a ``bcr`` but which closes after the core has seen it reports its
-first crossing relative to the new epoch. Ten crossings before the ``bcr`` then read as 246.
+first crossing relative to the new epoch. Ten crossings before the ``bcr`` then read as 246. The close of
+a window counts at the crossing at which it falls due, ``C - L`` reaching ``T``, and not when its token
+issues, which can be later (see `Admission`_).
 
 
 Emitter

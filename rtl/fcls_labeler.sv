@@ -370,8 +370,9 @@ module fcls_labeler
   // Completion: live roots whose last crossing is T - 1 or older. Every hit between the token before and this
   // one has a crossing of T or later, so a root that one of its passes touched is not complete even while its
   // last crossing is still on the way through the update stage; touched marks such roots from the pass until
-  // that write. A pass that fired before the token before may belong to a hit of crossing T - 1, so such a
-  // pass must have written its last crossing first; older marks these passes in the root and update stages.
+  // the write of the last pass on them. A pass that fired before the token before may belong to a hit of
+  // crossing T - 1, so such a pass must have written its last crossing first; older marks these passes in the
+  // root and update stages.
   logic                 snapshot;
   logic                 root_older;
   logic                 update_older;
@@ -513,7 +514,8 @@ module fcls_labeler
     end
   end
 
-  // roots touched by a fired pass whose last crossing is not yet written
+  // roots touched by a fired pass whose last crossing is not yet written: a write of the root's last
+  // crossing clears the flag only when no later pass on the same root waits in the root stage
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       touched <= '0;
@@ -521,7 +523,7 @@ module fcls_labeler
       for (int i = 0; i < LIVE_LABELS; i++) begin
         if (pass_fire && !pass_release && smaller_root == LABEL_W'(i)) begin
           touched[i] <= 1'b1;
-        end else if (update_bit[i]) begin
+        end else if (update_bit[i] && !(root_valid && root_small == LABEL_W'(i))) begin
           touched[i] <= 1'b0;
         end
       end

@@ -4,7 +4,8 @@
 // backward when bcr is high, so exactly one bit changes per crossing. The core side
 // synchronizes it and counts one crossing per step seen, in either direction, and a backward
 // step also starts a new epoch. The newest closed crossing K follows the count at the window
-// latency, one close token at a time, and only ever advances.
+// latency, one close token at a time, and only ever advances. Each close carries the epoch base in force
+// when it fell due, however long its token then waits.
 module fcls_timebase
   import fcls_pkg::*;
 (
@@ -44,6 +45,9 @@ module fcls_timebase
   logic [EXT_W-1:0] closed_next;
   logic [EXT_W-1:0] close_distance;
   logic closed_valid;
+  logic owed_valid;
+  logic [EXT_W-1:0] owed_last;
+  logic [7:0] owed_b8;
 
   // port side
   always_ff @(posedge clk_port or negedge chip_port_rst_n) begin
@@ -111,6 +115,28 @@ module fcls_timebase
   end
 
   assign close_t = closed + EXT_W'(1);
-  assign close_b8 = epoch_base[7:0];
+
+  // A backward step records the closes owed at that moment, up to C - L before the step, with the base
+  // before it. Those closes fell due in the old epoch, so their tokens take the recorded base until the
+  // last of them is acknowledged or until no close is owed, as after a raised latency; every later close
+  // falls due in the current epoch. A second backward step
+  // while closes of the first are still owed records the base between the two for all of them.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      owed_valid <= 1'b0;
+      owed_last <= '0;
+      owed_b8 <= '0;
+    end else if (!closed_valid) begin
+      owed_valid <= 1'b0;
+    end else if (step_backward) begin
+      owed_valid <= (close_distance != '0) & ~close_distance[EXT_W-1];
+      owed_last <= crossing - latency;
+      owed_b8 <= epoch_base[7:0];
+    end else if ((close_distance == '0) | close_distance[EXT_W-1] | (close_req & close_ack & (close_t == owed_last))) begin
+      owed_valid <= 1'b0;
+    end
+  end
+
+  assign close_b8 = owed_valid ? owed_b8 : epoch_base[7:0];
 
 endmodule
