@@ -381,14 +381,6 @@ their causes, under Known weaknesses, and sign-off's report gives every miss of 
    * - The output port carries at most 13.3 million records per second
      - At full rate, clusters must average at least 2.4 hits. Bursts of single-hit clusters beyond the
        256-entry record queue stop the pipeline, and hits are lost at the receivers (``LOST_HITS``)
-   * - Hits stamped just before a ``bcr`` that reach admission after it are mapped into the new epoch
-     - They are usually dropped as late and counted in ``LATE_HITS``, so a ``bcr`` in traffic loses a few
-       hits
-   * - Isolated hits sent on all four ports at once, with the hit's crossing four ``clk_port`` edges
-       before its last beat, were counted late at ``window_latency`` 7, 8 and 9 in one probe (5, 4 and 1
-       of 12 hits), where Fitzroy-CLS interface says a hit is never late while the gap is at most the
-       latency less 3
-     - Such hits are dropped and counted in ``LATE_HITS``. No test covers the case
    * - A record's first crossing and span are exact only for clusters within 128 consecutive crossings
      - Clusters spanning more crossings report a wrong first crossing and span
    * - Near a full eviction buffer the chip can drop an entry that the reference model would keep
@@ -404,3 +396,9 @@ their causes, under Known weaknesses, and sign-off's report gives every miss of 
    * - The evict run's stamps are set to the admission rate seen in the RTL, five branches are not
        covered, and the bench's receiver overflow check has about 15 crossings of margin
      - None on the chip's behaviour. They limit what the tests show
+
+Release-1.0 alone has two more weaknesses, which the design no longer has. Hits stamped just before a
+``bcr`` that reach admission after it are mapped into the new epoch and usually dropped as late, so a
+``bcr`` in traffic loses a few hits. Isolated hits sent on all four ports at once, with the hit's crossing
+four ``clk_port`` edges before its last beat, were counted late at ``window_latency`` 7, 8 and 9 in one
+probe (5, 4 and 1 of 12 hits). Both are counted in ``LATE_HITS``.
