@@ -2227,6 +2227,83 @@
       set_latency(16);
     endtask
 
+    // The epoch of a close that admission holds back. A cluster whose newest hit is in crossing X closes at
+    // edge X + 1 + L, and its first crossing is the stamp in the epoch in force then (Fitzroy-CLS interface,
+    // sections Clusters and Records), so a bcr sampled two or more edges after that edge leaves it in the
+    // old epoch. At L = 16 a frame of four isolated hits of crossing T (stamp 83 to 85) has its last beat
+    // at edge T + 13, a = L - 3, and admission holds the close of T until all four are taken, which delays
+    // the close of T + 1 (edge T + 17) behind it. A bcr follows at edge T + 19 to T + 22. Every record must
+    // give first crossing 83 to 85. The frames cover the three phases of clk_port against clk_core, and
+    // each one's records are compared on their own.
+    task bcr_after_close();
+      logic [127:0] slot;
+      logic [127:0] bcr_slot;
+      counters_t start_counts;
+      counters_t end_counts;
+      int stamp_edge;
+      int bcr_edge;
+      int first;
+      int length;
+      string what;
+      set_latency(16);
+      wait_quiet(5);
+      read_counters(start_counts);
+      start_epoch();
+      plan_start();
+      bcr_slot = IDLE_SLOT;
+      bcr_slot[120] = 1'b1;
+
+      for (int phase = 0; phase < 3; phase++) begin
+        for (int offset = 19; offset <= 22; offset++) begin
+          stamp_edge = epoch_base + 83;
+          while (stamp_edge % 3 != phase) stamp_edge++;
+          bcr_edge = stamp_edge + offset;
+          what = $sformatf("bcr %0d edges after the crossing of a held close, phase %0d", offset, phase);
+          first = records.size();
+          slot = IDLE_SLOT;
+          for (int port = 0; port < 4; port++) add_isolated(slot, port, stamp_edge, 1'b1);
+          frame_plan[stamp_edge + 9] = slot;
+          frame_plan[bcr_edge] = bcr_slot;
+          while (crossing < bcr_edge) wait_edge();
+          check(bcr_edges.size() != 0 && bcr_edges[$] == bcr_edge,
+                $sformatf("%s: bcr not sampled at edge %0d", what, bcr_edge));
+          wait_records(first + 4, 40, what);
+          wait_quiet(6);
+          compare_exact(what, first);
+        end
+      end
+
+      // Base steps. Only a close still owed when the core sees the bcr takes the old epoch's base byte from
+      // the record kept at the bcr, which the frames above make at T + 19 and phases 0 and 1. Nine more such
+      // frames follow, frame i in an epoch of 2^i crossings modulo 256, so consecutive old bases differ by
+      // 2^i. Adding 2^i always flips bit i, so every bit of the kept base byte is 1 in one frame and 0 in
+      // another, whatever the chip's own count.
+      for (int step = 0; step < 9; step++) begin
+        length = (step < 8) ? (1 << step) : 102;
+        while (length < 60 || (epoch_base + length - 19) % 3 == 2) length += (step < 8) ? 256 : 1;
+        stamp_edge = epoch_base + length - 19;
+        bcr_edge = stamp_edge + 19;
+        what = $sformatf("bcr 19 edges after the crossing of a held close, epoch of %0d crossings", length);
+        first = records.size();
+        slot = IDLE_SLOT;
+        for (int port = 0; port < 4; port++) add_isolated(slot, port, stamp_edge, 1'b1);
+        frame_plan[stamp_edge + 9] = slot;
+        frame_plan[bcr_edge] = bcr_slot;
+        while (crossing < bcr_edge) wait_edge();
+        check(bcr_edges.size() != 0 && bcr_edges[$] == bcr_edge,
+              $sformatf("%s: bcr not sampled at edge %0d", what, bcr_edge));
+        wait_records(first + 4, 40, what);
+        wait_quiet(6);
+        compare_exact(what, first);
+      end
+
+      plan_stop();
+      read_counters(end_counts);
+      check_value("bcr after a held close: hits taken", end_counts.hits_taken - start_counts.hits_taken, 84);
+      check_value("bcr after a held close: late hits", end_counts.late_hits - start_counts.late_hits, 0);
+      check_value("bcr after a held close: lost hits", end_counts.lost_hits - start_counts.lost_hits, 0);
+    endtask
+
     task test_bcr();
       counters_t start_counts;
       counters_t end_counts;
@@ -2254,6 +2331,7 @@
       check_value("DR-6: lost hits over the port soft reset", end_counts.lost_hits - start_counts.lost_hits, 0);
       bcr_after_burst(0);
       bcr_after_last_beat();
+      bcr_after_close();
     endtask
 
     // labels

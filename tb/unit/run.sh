@@ -6,7 +6,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${UNIT_OUT:-$root/build/unit}
 mkdir -p "$out"
 
-for bench in fcls_label_wait_tb; do
+for bench in fcls_label_wait_tb fcls_label_release_tb; do
   verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wwarn-PINMISSING -Werror-PINMISSING --top-module "$bench" \
     --Mdir "$out/$bench" -o "$bench" \
     "$root/rtl/fcls_pkg.sv" "$root/rtl/fcls_remap.sv" "$root/rtl/fcls_labeler.sv" \
