@@ -469,7 +469,8 @@ The test command is `make ci`, which `.ci/run` calls. It runs, in this order:
 
 1. `python3 -m unittest discover -s model`, the reference model's own tests, and `python3 model/gen_cases.py`,
    whose output must equal the committed cases;
-2. `make unit`, the unit testbench of admission and labeler (label exhaustion);
+2. `make unit`, the unit testbenches of admission and labeler (label exhaustion) and of the labeler alone
+   (two passes on one root in consecutive cycles);
 3. `signoff run signoff/fcls_chip.toml --only lock,design,bench,mutants,coverage`, the testbench on the
    RTL, its mutants and its coverage;
 4. `make ci-flow`, synthesis, floorplan, pads, macros, power grid, global placement and scan stitching, which
