@@ -95,8 +95,12 @@ foreach corner {slow fast} {
 }
 set_timing_mode func {}
 
-# antennas
+# Antennas. The repair legalizes between its rounds but not after its last one, whose diodes can
+# overlap a cell (route-15: one overlap), so they are legalized here with their nets routed again.
 repair_antennas $diode_cell -iterations 5 -ratio_margin 20
+global_route -start_incremental
+detailed_placement -max_displacement $legal_window
+global_route -end_incremental -congestion_report_file [report_file 5_2_route_global_congestion_antenna.rpt]
 check_antennas -report_file [report_file 5_2_route_global_antenna.rpt]
 global_connect
 check_placement
