@@ -260,7 +260,7 @@ Since release 1.0, main has changed in ways that no full run has yet taken to si
 RTL freeze: the RTL at commit 4b6a5be and the outline that 53% utilization gave are fixed (die 2150 x 2800
 um, 6,020,000 um²; core 1300.32 x 1954.26 um, 2,541,163 um²; runs trial-07 and route-02). The die area is
 a locked goal and the core area a goal in `signoff/fcls_chip.toml`, and the floorplan takes the outline as
-given. The RTL changed four times since, each for a reason from a report or a test. Commit 5211e41 puts a
+given. The RTL has changed since, each time for a reason from a report or a test. Commit 5211e41 puts a
 register on both sides of every signal between a row buffer bank and the central logic, with the neighbour
 test of a bank's word in the bank, for route-04's worst routed paths (-16.5 ns from the lookup's bank words
 to bank 5's sweep across the SRAM rows), and clocks the SPI output register from `clk_core` in scan, since
@@ -274,8 +274,13 @@ early hits of its own crossing, so hits with `a <= L - 3` are never late and hit
 `bcr` stay in the old epoch; each FIFO side and drop report sees the other domain's reset only through a
 synchronizer on its own clock, and the port soft reset passes one on `clk_port` before it asserts; the
 close-to-record assertion leaves out windows whose record waits for the port FIFO. Commit 170d341 times
-`spi_mosi` from the falling `spi_sclk` edge and `spi_cs_n` by its own rule. Every layout figure in this
-README that names a run before route-12 is of the RTL and constraints before these commits.
+`spi_mosi` from the falling `spi_sclk` edge and `spi_cs_n` by its own rule. Commit 551e9c0 gives each
+close the epoch base in force when it fell due, so that a `bcr` seen while admission holds the close back
+leaves the record's first crossing in the old epoch, and keeps a labeler root out of completion until the
+last pass on it has written its last crossing; the bench's `bcr` run and the unit testbench
+`fcls_label_release_tb` fail on the RTL before it (tb/README.rst). Every layout figure in this README that
+names a run before route-12 is of the RTL and constraints before the commits from 9899365 on, and every
+one that names a run before route-15 is of the RTL before 551e9c0.
 
 Targets against results. A figure marked route-12 is from that run (the mended RTL and the SPI constraints
 of commit 170d341 through the flow, its antenna stages at commit 2160ccc, then sign-off of slack,
@@ -299,7 +304,7 @@ figures rest on the kit's Liberty views of the macros.
 | losses in the workload | `lost_hits` 0 | 0 |
 | close to first record (DR-4) | 16 core cycles to the record register | at most 225.0 ns at the pins against the 265 ns bound (bench at b61cff0, window run); the simulation assertion holds in every run, with a held or stopped port side left out |
 | coverage | 90% of lines and branches | 99.6% of lines, 99.2% of branches |
-| mutants | 85% of 30, 70% of 20 in control logic | 86.7% (26 of 30), 85% (17 of 20), clean-clone CI of a528340 |
+| mutants | 85% of 30, 70% of 20 in control logic | 86.7% (26 of 30), 85% (17 of 20), clean-clone CI of 7192826 |
 | size | about 32,000 cells, LIVE_LABELS 64 to 128 | 65,997 logic cells and 10,378 flip-flops at 64 labels |
 | utilization | 53% of the core left by the SRAMs and the keep-out | 61.0% at the floorplan (registered bank boundaries, 1,817 flip-flops more than the frozen RTL); 73.6% placed and repaired on the final database, over the floorplan check's 70% of the time (now 74%). Route-14: 64.4% at the floorplan, 73.1% placed |
 | outline | rectangular, fixed at RTL freeze | die 2150 x 2800 um, core 1300.32 x 1954.26 um |
@@ -352,6 +357,10 @@ These were found by tests, probes, reviews or reasoning and are not fixed:
 
 - A record's first crossing and span are exact only for clusters whose hits lie within 128 consecutive
   crossings.
+- The timebase keeps one record of the closes owed at a `bcr`. If a second `bcr` reaches the core while
+  closes owed at the first still wait for their tokens (two `bcr` a few crossings apart while admission
+  holds a close, or during a lowered latency's backlog), those closes take the base of the epoch between the two, and their records'
+  first crossings count from it. No test drives that case.
 - A hit that waits at its receiver's head or in admission's holding register for more than 255 crossings
   less its age, which only a stopped pipeline can cause, is mapped 256 crossings too late, because
   admission keeps only the low byte of its crossing.
