@@ -95,15 +95,33 @@ foreach corner {slow fast} {
 }
 set_timing_mode func {}
 
-# Antennas. The repair legalizes between its rounds but not after its last one, whose diodes can
-# overlap a cell (route-15: one overlap), so they are legalized here with their nets routed again.
+# Antennas. The repair's last round places its diodes without legalizing them, and legalization does
+# not move a cell that is not plain PLACED: route-15's stage stopped at the placement check with one
+# overlap, which a legalization after the repair did not move. Every cell that the repair added is
+# therefore set to PLACED and legalized, with its net routed again.
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] 1
+}
 repair_antennas $diode_cell -iterations 5 -ratio_margin 20
+set unplaced 0
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]] && [$inst getPlacementStatus] ne "PLACED"} {
+    $inst setPlacementStatus PLACED
+    incr unplaced
+  }
+}
+puts "antenna repair: [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added, $unplaced of them not PLACED"
 global_route -start_incremental
 detailed_placement -max_displacement $legal_window
 global_route -end_incremental -congestion_report_file [report_file 5_2_route_global_congestion_antenna.rpt]
 check_antennas -report_file [report_file 5_2_route_global_antenna.rpt]
 global_connect
-check_placement
+# a failing check leaves its database for a look at the cells that it names
+if {[catch {check_placement -verbose} message]} {
+  write_db [report_file 5_2_route_global_failed.odb]
+  error "placement check after antenna repair: $message"
+}
 
 estimate_parasitics -global_routing
 report_modes "global routing stage" $mode_report {estimate_parasitics -global_routing}
