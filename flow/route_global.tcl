@@ -95,10 +95,12 @@ foreach corner {slow fast} {
 }
 set_timing_mode func {}
 
-# Antennas. The repair's last round places its diodes without legalizing them, and legalization does
-# not move a cell that is not plain PLACED: route-15's stage stopped at the placement check with one
-# overlap, which a legalization after the repair did not move. Every cell that the repair added is
-# therefore set to PLACED and legalized, with its net routed again.
+# Antennas. The repair's last round places its diodes without legalizing them. Legalization never moves
+# a FIRM cell, and the SRAM input drivers, the SRAM diodes and the corridor's input registers stand FIRM
+# side by side, so one that a repair has resized can overlap a FIRM neighbour for good. Route-15's stage
+# stopped at the placement check with one overlap that a legalization after the repair did not move. So
+# the repair's cells and the FIRM core cells are legalized here, free to move, and the FIRM ones are
+# fixed again after.
 set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] 1
@@ -112,9 +114,19 @@ foreach inst [$block getInsts] {
   }
 }
 puts "antenna repair: [expr {[llength [$block getInsts]] - [dict size $cells_before]}] cells added, $unplaced of them not PLACED"
+set firm_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] isCore]} {
+    $inst setPlacementStatus PLACED
+    lappend firm_cells $inst
+  }
+}
 global_route -start_incremental
 detailed_placement -max_displacement $legal_window
 global_route -end_incremental -congestion_report_file [report_file 5_2_route_global_congestion_antenna.rpt]
+foreach inst $firm_cells {
+  $inst setPlacementStatus FIRM
+}
 check_antennas -report_file [report_file 5_2_route_global_antenna.rpt]
 global_connect
 # a failing check leaves its database for a look at the cells that it names
