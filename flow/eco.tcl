@@ -278,21 +278,31 @@ reconnect_sram_diodes 65
 puts "SRAM inputs given a diode again: [add_sram_diodes sram_diode_eco missing]"
 global_connect
 
-# New and resized cells are legalized; every other cell stays where it is.
+# New and resized cells are legalized; every other cell stays where it is. Legalization never moves a FIRM
+# cell, so a resized FIRM one (an SRAM input driver) is freed for it and fixed again after, since it could
+# overlap its FIRM neighbour for good (route-15's global routing stage).
 set start [clock seconds]
 set locked {}
+set firm_resized {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+  set unchanged [expr {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]}]
+  if {[$inst getPlacementStatus] eq "PLACED" && $unchanged} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
+  } elseif {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] isCore] && !$unchanged} {
+    $inst setPlacementStatus PLACED
+    lappend firm_resized $inst
   }
 }
+puts "legalization: [llength $firm_resized] resized FIRM cells free to move"
 # the window of global routing's legalization (route-07 needed it in rows filled to 98%)
 detailed_placement -max_displacement {600 400}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+foreach inst $firm_resized {
+  $inst setPlacementStatus FIRM
 }
 # Should the check find a fault, all cells are legalized once more, each free to move within a small
 # window (trial-33's first run stopped here with one overlap and one padding fault among 469 cells).
