@@ -6,7 +6,7 @@ neighbouring hits on a 133 MHz core clock and sends one 48-bit record per cluste
 port. Registers are reached over SPI, a memory BIST controller tests the ten SRAM macros, and six scan
 chains share data pins. The chip is one flat design, `fcls_chip`, with its 68-pad ring.
 
-![Routed chip with its Metal5 wiring, before the repair stage (run route-12)](runs/route-12/routed.png)
+![Routed chip with its Metal5 wiring, before antenna repair and the repair stage (run route-15)](runs/route-15/routed.png)
 
 ## Status
 
@@ -253,6 +253,16 @@ Since release 1.0, main has changed in ways that no full run has yet taken to si
   and -0.963 ns at the end of global routing, with no overflow (7.00 m of wire), and detailed routing
   reached 0 violations after nine iterations (58,535 to 0), 5.29 m of wire. The session ended before its antenna, repair and final stages; no sign-off
   has run on it.
+- Route-15 takes the RTL of 551e9c0 through main's flow (runs/route-15.rst): 68,978 logic cells, placed
+  utilization 0.726, -0.093 ns at detailed placement and -0.114 ns after the clock tree stage. Its global
+  routing stage stopped twice at the placement check with one overlap, since legalization never moves a
+  FIRM cell and a repair had resized a FIRM SRAM input driver into its FIRM neighbour. The global routing
+  and repair stages now free such cells for their legalization (commits 1306d05 and 85270f7), and the
+  third attempt ended the stage at -1.142 ns (TNS -1,228.5 ns) on the lookup's eviction path, with no
+  overflow. Detailed routing reached 0 violations after six iterations (5.22 m of
+  wire), antenna repair left 34, 1 and then 0 nets, and the repair stage's extraction of the routed
+  database read -0.808 ns (TNS -454.1 ns) on the labeler and hold -0.001 ns before any repair (route-12:
+  -2.449 ns). The session ended in the repair stage, so no final database or sign-off of route-15 exists.
 - Not merged: the lookup's shallower merge and compare stages (trial-13: -0.301 ns placed with the
   corrected estimates, but 25 of 30 mutants caught, 26 needed) and the BIST compare at each macro
   (trial-16: more overflow at global routing, and the mutant bar missed).
