@@ -191,8 +191,8 @@ CHECK_PLACED := $(if $(filter-out 4_place,$(CHECK_STAGE)),$(OUT)/4_place_summary
 check-floorplan: $(OUT)/$(CHECK_STAGE).odb
 	PLACED_SUMMARY=$(CHECK_PLACED) CHECK_DB=$(OUT)/$(CHECK_STAGE).odb $(OPENROAD) flow/check_floorplan.tcl
 
-# the same check on a copy with one macro turned R180, the south receivers away from their corridor and
-# a signal wire on TopMetal1 must fail on each
+# the same check on a copy with one macro turned R180, the south receivers away from their corridor, a
+# signal wire on TopMetal1 and two north pads swapped must fail on each
 check-floorplan-fault: $(OUT)/$(CHECK_STAGE).odb
 	CHECK_STAGE=$(CHECK_STAGE) $(OPENROAD) flow/floorplan_fault.tcl > $(OUT)/fault_floorplan.log 2>&1
 	if PLACED_SUMMARY=$(CHECK_PLACED) CHECK_DB=$(OUT)/fault_floorplan.odb $(OPENROAD) flow/check_floorplan.tcl > $(OUT)/fault_check.log 2>&1; then \
@@ -200,6 +200,7 @@ check-floorplan-fault: $(OUT)/$(CHECK_STAGE).odb
 	grep "FAIL macro_orientation_channels.*R180" $(OUT)/fault_check.log
 	grep "FAIL south_corridor" $(OUT)/fault_check.log
 	grep "FAIL signal_wiring_above_metal5" $(OUT)/fault_check.log
+	grep "FAIL pads_n.*out of order" $(OUT)/fault_check.log
 
 # reset-domain crossings of the RTL in functional mode
 RESETS_OUT := build/reset_crossings

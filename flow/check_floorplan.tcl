@@ -72,7 +72,9 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
     lappend macros $inst
-  } elseif {[regexp {^u_pad_([nesw])_(\d+)_(.+)$} [$inst getName] -> side index signal]} {
+  } elseif {[$master isPad] && [regexp {^u_pad_([nesw])_(\d+)_(.+)$} [$inst getName] -> side index signal]} {
+    # a pad cell by its LEF class; a core cell named after its pad (the repair stage's buffer beside the
+    # test_mode pad) is a standard cell
     lappend pads [list $side [scan $index %d] $signal $inst]
   } elseif {[$master getName] eq "sg13g2_Corner"} {
     lappend corners $inst

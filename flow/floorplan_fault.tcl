@@ -1,5 +1,6 @@
 # Bad input for the floorplan check: a copy of the chip with one row buffer turned R180, the receivers
-# of the south ports moved to the west edge, and a signal wire on TopMetal1
+# of the south ports moved to the west edge, a signal wire on TopMetal1, and the first two north pads
+# swapped
 source flow/setup.tcl
 load_stage $::env(CHECK_STAGE)
 set block [ord::get_db_block]
@@ -36,5 +37,23 @@ $encoder addPoint [expr {[$core xMin] + 100000}] [expr {[$core yMin] + 100000}]
 $encoder addPoint [expr {[$core xMin] + 200000}] [expr {[$core yMin] + 100000}]
 $encoder end
 puts "net fault_upper_wire routed on TopMetal1"
+
+set north {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isPad] && [regexp {^u_pad_n_(\d+)_} [$inst getName] -> index]} {
+    lappend north [list [scan $index %d] $inst]
+  }
+}
+lassign [lsort -index 0 -integer $north] first second
+set first [lindex $first 1]
+set second [lindex $second 1]
+set first_x [[$first getBBox] xMin]
+set second_x [[$second getBBox] xMin]
+foreach {inst x} [list $first $second_x $second $first_x] {
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x [[$inst getBBox] yMin]
+  $inst setPlacementStatus FIRM
+}
+puts "pads [$first getName] and [$second getName] swapped"
 
 write_db $out/fault_floorplan.odb
