@@ -23,7 +23,7 @@ SDC_FILES := $(sort $(wildcard constraints/*.sdc) $(FLOW_SDC))
 SETTINGS := pdk=$(PDK_ROOT) sdc=$(FLOW_SDC) $(shell yosys -V) openroad=$(shell openroad -version 2>/dev/null)
 export STAMP_SETTINGS := $(SETTINGS)
 
-.PHONY: all synth floorplan pads macros grid place_global scan place image cts route_global route_detail route eco final views signoff check-floorplan \
+.PHONY: all synth floorplan pads macros grid place_global scan place image cts route_global route_detail route eco size final views signoff check-floorplan \
   check-floorplan-fault check-resets check-resets-fault ci-flow unit ci clean FORCE
 all: place image
 
@@ -116,8 +116,14 @@ $(OUT)/5_4_eco.odb: $(OUT)/5_4_eco.sha256
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(OUT)/5_4_eco.log
 eco: $(OUT)/5_4_eco.odb
 
+# sizing in place of the cells that still miss, their nets routed again
+$(eval $(call stamp,5_5_size,$(OUT)/5_4_eco.odb flow/eco_size.tcl flow/antenna.tcl flow/antenna_rounds.tcl flow/corner_spef.tcl $(SDC_FILES) $(FLOW_COMMON)))
+$(OUT)/5_5_size.odb: $(OUT)/5_5_size.sha256
+	$(OPENROAD) flow/eco_size.tcl 2>&1 | tee $(OUT)/5_5_size.log
+size: $(OUT)/5_5_size.odb
+
 # final database, netlist, DEF and parasitics
-$(eval $(call stamp,6_final,$(OUT)/5_4_eco.odb flow/final.tcl flow/corner_spef.tcl $(SDC_FILES) $(FLOW_COMMON)))
+$(eval $(call stamp,6_final,$(OUT)/5_5_size.odb flow/final.tcl flow/corner_spef.tcl $(SDC_FILES) $(FLOW_COMMON)))
 $(OUT)/6_final.odb: $(OUT)/6_final.sha256
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(OUT)/6_final.log
 final: $(OUT)/6_final.odb

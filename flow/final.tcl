@@ -1,7 +1,7 @@
 # Final database, netlist and layout views, and the routed timing from extracted parasitics
 source flow/setup.tcl
 source flow/corner_spef.tcl
-load_stage 5_4_eco
+load_stage 5_5_size
 set ::clock_tree_built 1
 read_constraints
 global_connect
