@@ -675,14 +675,14 @@ DRC markers, and the standard-cell area of the last database. A stage that was n
      - 0 [#drt]_
      - 1,520,859
    * - route-15
-     - 551e9c0, global routing stage of 1306d05
-     - antenna repair (0 violations, 0 antenna nets); stopped in the repair stage
-     - -1.142 [#grtend]_
-     - -1,228.547 [#grtend]_
-     - +0.048 [#grtend]_
+     - 551e9c0; global routing stage of 1306d05, repair stage of 85270f7, sizing and final stages of fcbdf79
+     - final database and GDS; whole sign-off
+     - -0.147 [#signoff]_
+     - -0.264 [#signoff]_
+     - +0.049 [#signoff]_
      - 0
      - 0 [#drt]_
-     - 1,522,543
+     - 1,814,576 [#filled]_
 
 .. [#ecoend] The repair stage's own timing of its routed result with the flow's extraction, func mode,
    slow corner for setup and fast for hold; not a sign-off run.
@@ -857,7 +857,7 @@ DRC markers, and the standard-cell area of the last database. A stage that was n
    * - route-14
      - route-14: main's synthesis with each unit's registers kept apart, through global routing
    * - route-15
-     - route-15: the RTL of 551e9c0 through the flow, with FIRM cells freed for legalization
+     - route-15: the RTL of 551e9c0 through the flow and the sizing stage to a whole sign-off
 
 The synthesis of synth-01 is the one that trial-01 placed, and ``synth-01/cells_live_labels_128.txt``
 holds its cell counts.
