@@ -5,9 +5,13 @@
 // synchronizes it and counts one crossing per step seen, in either direction, and a backward
 // step also starts a new epoch. The newest closed crossing K follows the count at the window
 // latency, one close token at a time, and only ever advances. Each close carries the epoch base in force
-// when it fell due, however long its token then waits.
+// when it fell due, however long its token then waits and however many epochs start meanwhile.
 module fcls_timebase
   import fcls_pkg::*;
+#(
+  parameter int OWED_SLOTS = 64,
+  localparam int SLOT_W = $clog2(OWED_SLOTS)
+)
 (
   input  logic clk_port,
   input  logic chip_port_rst_n,
@@ -45,9 +49,27 @@ module fcls_timebase
   logic [EXT_W-1:0] closed_next;
   logic [EXT_W-1:0] close_distance;
   logic closed_valid;
-  logic owed_valid;
-  logic [EXT_W-1:0] owed_last;
-  logic [7:0] owed_b8;
+  logic [LATENCY_W-1:0] latency_used;
+  logic [LATENCY_W-1:0] latency_next;
+  logic latency_change;
+  logic latency_raised;
+  logic [EXT_W-1:0] owed_count;
+  logic owed_any;
+  logic [EXT_W-1:0] step_due;
+  logic [EXT_W-1:0] step_span;
+  logic [OWED_SLOTS-1:0] due_at_start;
+  logic change_valid;
+  logic [7:0] change_old_last;
+  logic [7:0] change_new_last;
+  logic [LATENCY_W-1:0] change_latency;
+  logic [7:0] change_base;
+  logic [7:0] due_before_new;
+  logic [7:0] head_after_old;
+  logic [7:0] head_after_new;
+  logic head_in_batch;
+  logic head_start;
+  logic [LATENCY_W-1:0] head_latency;
+  logic [7:0] head_base;
 
   // port side
   always_ff @(posedge clk_port or negedge chip_port_rst_n) begin
@@ -87,26 +109,37 @@ module fcls_timebase
     end
   end
 
-  // Newest closed crossing; a latency of 0 acts as 1. The request flags are registered from the count
-  // and the next K, so that a close acknowledged in this cycle is not requested again in the next one.
+  // Newest closed crossing; a latency of 0 acts as 1. A new latency is taken only in a cycle without a
+  // crossing step, so that the closes falling due at a step all fall due under one latency. The request
+  // flags are registered from the count, the next K and the next latency, so that a close acknowledged in
+  // this cycle is not requested again in the next one, and a raised latency withdraws a request at once.
   // close_more marks a backlog of 2 to 31 tokens, as a lowered latency leaves. A longer one (close_far)
   // only follows a stopped pipeline, and admission then keeps hits back until K is near C again, because
   // the labeler compares last crossings with the tokens on 8 bits.
   assign latency = (window_latency == '0) ? EXT_W'(1) : EXT_W'(window_latency);
+  assign latency_change = closed_valid & ~(step_forward | step_backward) &
+                          (latency[LATENCY_W-1:0] != latency_used);
+  assign latency_raised = latency[LATENCY_W-1:0] > latency_used;
+  assign latency_next = latency_change ? latency[LATENCY_W-1:0] : latency_used;
   assign closed_next = (close_req & close_ack) ? close_t : closed;
-  assign close_distance = crossing - latency - closed_next;
+  assign close_distance = crossing - EXT_W'(latency_next) - closed_next;
+  assign owed_count = crossing - EXT_W'(latency_used) - closed;
+  assign owed_any = (owed_count != '0) & ~owed_count[EXT_W-1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       closed_valid <= 1'b0;
+      latency_used <= '0;
       closed <= '0;
       close_req <= 1'b0;
       close_more <= 1'b0;
       close_far <= 1'b0;
     end else if (!closed_valid) begin
       closed_valid <= 1'b1;
+      latency_used <= latency[LATENCY_W-1:0];
       closed <= crossing - latency;
     end else begin
+      latency_used <= latency_next;
       closed <= closed_next;
       close_req <= (close_distance != '0) & ~close_distance[EXT_W-1];
       close_more <= (close_distance > EXT_W'(1)) & (close_distance < EXT_W'(32));
@@ -116,27 +149,79 @@ module fcls_timebase
 
   assign close_t = closed + EXT_W'(1);
 
-  // A backward step records the closes owed at that moment, up to C - L before the step, with the base
-  // before it. Those closes fell due in the old epoch, so their tokens take the recorded base until the
-  // last of them is acknowledged or until no close is owed, as after a raised latency; every later close
-  // falls due in the current epoch. A second backward step
-  // while closes of the first are still owed records the base between the two for all of them.
+  // Base of each owed close. One bit per owed crossing, indexed by its low bits, marks a close that fell
+  // due at a backward step, and so at the first crossing of an epoch, C = T + L. Its base is T + L. Any
+  // other close fell due in the epoch of the close before it, or, when none was owed, in the current one,
+  // and head_base holds that base. A step marks the close it makes due only while at most OWED_SLOTS are
+  // owed, because more only follow a stopped pipeline. An acknowledged close clears its bit.
+  assign step_due = crossing + EXT_W'(1) - EXT_W'(latency_used);
+  assign step_span = step_due - closed;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      owed_valid <= 1'b0;
-      owed_last <= '0;
-      owed_b8 <= '0;
+      due_at_start <= '0;
     end else if (!closed_valid) begin
-      owed_valid <= 1'b0;
-    end else if (step_backward) begin
-      owed_valid <= (close_distance != '0) & ~close_distance[EXT_W-1];
-      owed_last <= crossing - latency;
-      owed_b8 <= epoch_base[7:0];
-    end else if ((close_distance == '0) | close_distance[EXT_W-1] | (close_req & close_ack & (close_t == owed_last))) begin
-      owed_valid <= 1'b0;
+      due_at_start <= '0;
+    end else begin
+      if (close_req & close_ack) begin
+        due_at_start[close_t[SLOT_W-1:0]] <= 1'b0;
+      end
+      if ((step_forward | step_backward) & (step_span != '0) & (step_span <= EXT_W'(OWED_SLOTS))) begin
+        due_at_start[step_due[SLOT_W-1:0]] <= step_backward;
+      end
     end
   end
 
-  assign close_b8 = owed_valid ? owed_b8 : epoch_base[7:0];
+  // A latency change is recorded while closes it found owed, or made due, still wait. Those owed before it
+  // fell due under the old latency, up to C - L for the higher of the two. Those a lowered latency makes
+  // due at once fell due in the current epoch, together with the close before them, and a raised latency
+  // can leave stale bits on their crossings, so their bits are ignored. A raised latency also leaves a gap
+  // of crossings before the next close falls due, in which epochs can start, so change_base follows the
+  // base until that close falls due and then passes it on at the last recorded close.
+  assign due_before_new = change_new_last - (crossing[7:0] - 8'(latency_used));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      change_valid <= 1'b0;
+      change_old_last <= '0;
+      change_new_last <= '0;
+      change_latency <= '0;
+      change_base <= '0;
+    end else if (latency_change) begin
+      change_valid <= 1'b1;
+      change_old_last <= crossing[7:0] - 8'(latency_raised ? latency[LATENCY_W-1:0] : latency_used);
+      change_new_last <= crossing[7:0] - 8'(latency[LATENCY_W-1:0]);
+      change_latency <= latency_used;
+      change_base <= epoch_base[7:0];
+    end else begin
+      if (!owed_any | (close_req & close_ack & (close_t[7:0] == change_new_last))) begin
+        change_valid <= 1'b0;
+      end
+      if (!due_before_new[7]) begin
+        change_base <= epoch_base[7:0];
+      end
+    end
+  end
+
+  assign head_after_old = change_old_last - close_t[7:0];
+  assign head_after_new = change_new_last - close_t[7:0];
+  assign head_in_batch = change_valid & head_after_old[7] & ~head_after_new[7];
+  assign head_start = due_at_start[close_t[SLOT_W-1:0]] & ~head_in_batch;
+  assign head_latency = (change_valid & ~head_after_old[7]) ? change_latency : latency_used;
+  assign close_b8 = head_start ? close_t[7:0] + 8'(head_latency) : head_base;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_base <= '0;
+    end else if (!closed_valid) begin
+      head_base <= epoch_base[7:0];
+    end else if (close_req & close_ack & change_valid & (close_t[7:0] == change_new_last)) begin
+      head_base <= change_base;
+    end else if (close_req & close_ack) begin
+      head_base <= close_b8;
+    end else if (!owed_any) begin
+      head_base <= epoch_base[7:0];
+    end
+  end
 
 endmodule
