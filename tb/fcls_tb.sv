@@ -931,7 +931,7 @@ module fcls_tb;
         "wrap": return 1000.0;
         "window": return 2000.0;
         "evict": return 2000.0;
-        "bcr": return 1000.0;
+        "bcr": return 2200.0;
         "labels": return 700.0;
         default: return 100.0;
       endcase

@@ -2304,6 +2304,137 @@
       check_value("bcr after a held close: lost hits", end_counts.lost_hits - start_counts.lost_hits, 0);
     endtask
 
+    // Closes owed over several bcr. At L = 31, eleven isolated hits of crossings T, T + 2, ..., T + 20 on the
+    // four ports in turn, each 4 to 8 edges old at its last beat, are followed by a write of WINDOW_LATENCY = 5
+    // whose 48th rising spi_sclk edge comes 2 ns after edge T + 32. The write leaves about 26 closes owed at
+    // once, and every window of the round falls due with it. The bcr come from edge T + 34 or T + 37 on, while
+    // the backlog is still being worked off, so every record must count its first crossing in the epoch
+    // before the first bcr (Fitzroy-CLS specification, sections Records and Window close).
+    localparam int OWED_HITS = 11;
+
+    task owed_closes_round(int first_offset, int gap, int count, int phase, inout int rounds, inout int wrong);
+      logic [127:0] slot;
+      logic [47:0] in_bits;
+      logic [47:0] expected[OWED_HITS];
+      cluster_t clusters[OWED_HITS];
+      int bcr_at[$];
+      int base_edge;
+      int hit_edge;
+      int frame_edge;
+      int due_edge;
+      int slot_edge;
+      int write_id;
+      int first;
+      int column;
+      int row;
+      int charge;
+      bit seen;
+      string what;
+      what = $sformatf("bcr at T + %0d", first_offset);
+      if (count == 2) what = {what, $sformatf(" and T + %0d", first_offset + gap)};
+      if (count > 2) what = {what, $sformatf(" to T + %0d", first_offset + count - 1)};
+      what = {what, $sformatf(" over closes owed after a latency drop, phase %0d", phase)};
+      set_latency(31);
+      wait_quiet(5);
+      first = records.size();
+      plan_start();
+
+      // A bcr edge a multiple of 256 after the old one would give the wrong base byte the right value.
+      base_edge = crossing + 180;
+      while (base_edge % 3 != phase) base_edge++;
+      forever begin
+        bcr_at.delete();
+        bcr_at.push_back(base_edge + first_offset);
+        for (int i = 1; i < count; i++) bcr_at.push_back(base_edge + first_offset + gap + i - 1);
+        seen = 1'b0;
+        foreach (bcr_at[i]) if ((bcr_at[i] - epoch_base) % 256 == 0) seen = 1'b1;
+        if (!seen) break;
+        base_edge += 3;
+      end
+
+      // hit k goes into the first frame whose last beat comes at least 4 edges after its crossing
+      for (int k = 0; k < OWED_HITS; k++) begin
+        hit_edge = base_edge + 2 * k;
+        frame_edge = base_edge + 5 * ((2 * k + 4) / 5);
+        if (!frame_plan.exists(frame_edge)) frame_plan[frame_edge] = IDLE_SLOT;
+        next_pixel(k % 4, column, row);
+        charge = 1 + ((column + row + k) % 15);
+        frame_plan[frame_edge] = slot_with_hit(frame_plan[frame_edge], k % 4,
+                                               hit_word(column, row, charge, stamp_of(hit_edge)));
+        clusters[k] = cluster_add(cluster_empty(), k % 4, column, row, charge, hit_edge);
+      end
+
+      // consecutive bcr edges share an idle frame
+      slot_edge = -100;
+      foreach (bcr_at[i]) begin
+        if (bcr_at[i] >= slot_edge + 5) begin
+          slot_edge = bcr_at[i];
+          frame_plan[slot_edge] = IDLE_SLOT;
+        end
+        slot = frame_plan[slot_edge];
+        slot[120 + bcr_at[i] - slot_edge] = 1'b1;
+        frame_plan[slot_edge] = slot;
+      end
+
+      write_id = spi_write_at(edge_time(base_edge + 32) + 2.0 - 4795.0, ADDR_WINDOW_LATENCY, 32'd5, what);
+      window_latency = 5;
+      while (crossing < bcr_at[$]) wait_edge();
+      foreach (bcr_at[i]) begin
+        seen = 1'b0;
+        foreach (bcr_edges[j]) if (bcr_edges[j] == bcr_at[i]) seen = 1'b1;
+        check(seen, $sformatf("%s: bcr not sampled at edge %0d", what, bcr_at[i]));
+      end
+
+      // each window falls due at L = 31 or when the write lands, before the core's step to T + 34
+      for (int k = 0; k < OWED_HITS; k++) begin
+        due_edge = clusters[k].last + 1 + 31;
+        if (due_edge > base_edge + 33) due_edge = base_edge + 33;
+        expected[k] = cluster_record(clusters[k], epoch_at(due_edge));
+        expect_record(clusters[k].last, expected[k]);
+      end
+      wait_records(first + OWED_HITS, 60, what);
+      wait_quiet(6);
+      plan_stop();
+      spi_wait(write_id, in_bits);
+      for (int r = first; r < records.size(); r++) begin
+        seen = 1'b0;
+        foreach (expected[k]) if (records[r] == expected[k]) seen = 1'b1;
+        if (!seen) wrong++;
+      end
+      compare_exact(what, first);
+      rounds++;
+    endtask
+
+    // 30 rounds: one bcr, two bcr 1 to 3 edges apart and runs of 4 to 6, from T + 37 and T + 34, at the three
+    // phases of clk_port against clk_core
+    task bcr_over_owed_closes();
+      counters_t start_counts;
+      counters_t end_counts;
+      int rounds;
+      int wrong;
+      int hits;
+      rounds = 0;
+      wrong = 0;
+      read_counters(start_counts);
+      for (int phase = 0; phase < 3; phase++) begin
+        owed_closes_round(37, 1, 1, phase, rounds, wrong);
+        for (int gap = 1; gap <= 3; gap++) owed_closes_round(37, gap, 2, phase, rounds, wrong);
+        for (int count = 4; count <= 6; count++) owed_closes_round(37, 1, count, phase, rounds, wrong);
+        owed_closes_round(34, 1, 1, phase, rounds, wrong);
+        owed_closes_round(34, phase + 1, 2, phase, rounds, wrong);
+        owed_closes_round(34, 1, phase + 4, phase, rounds, wrong);
+      end
+      set_latency(16);
+      read_counters(end_counts);
+      hits = OWED_HITS * rounds;
+      $display("bcr over owed closes: %0d rounds, %0d records, %0d not expected", rounds, hits, wrong);
+      check_value("bcr over owed closes: records not expected", wrong, 0);
+      check_value("bcr over owed closes: hits taken", end_counts.hits_taken - start_counts.hits_taken, hits);
+      check_value("bcr over owed closes: late hits", end_counts.late_hits - start_counts.late_hits, 0);
+      check_value("bcr over owed closes: lost hits", end_counts.lost_hits - start_counts.lost_hits, 0);
+      check_value("bcr over owed closes: records counted", end_counts.records - start_counts.records, hits);
+    endtask
+
     task test_bcr();
       counters_t start_counts;
       counters_t end_counts;
@@ -2332,6 +2463,7 @@
       bcr_after_burst(0);
       bcr_after_last_beat();
       bcr_after_close();
+      bcr_over_owed_closes();
     endtask
 
     // labels
