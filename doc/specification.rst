@@ -209,19 +209,39 @@ timebase requests the close of ``T = K + 1`` and passes ``T`` along with the epo
 when that close fell due. Admission turns the request into a close token and acknowledges it, and
 ``K := T``. The request comes from a register, computed with the ``K`` that follows a close acknowledged in
 the same cycle, so a close is never requested twice and the long path from ``window_latency`` stays out of
-admission's cycle.
-
-A close can wait after it falls due: admission holds it for the early hits of its own crossing, and a
-lowered latency leaves a backlog. So at each backward step of ``C`` the timebase records the closes owed
-at that moment, up to ``C - L`` before the step, together with the base before the step. Their tokens
-carry the recorded base until the last of them is acknowledged, or until no close is owed, as after a
-raised latency, and every later token carries the current ``B[7:0]``. One record is kept: if a second
-``bcr`` arrives while closes owed at the first are still waiting, those closes take the base of the epoch
-between the two.
+admission's cycle. The timebase takes a new ``window_latency`` in the first core cycle without a step of
+``C``, so that every close made due by one step falls due under one ``L``.
 
 ``K`` therefore only advances, one crossing per token. Raising ``L`` in traffic pauses the closes until
-``C - L`` catches up with ``K``, so a closed crossing never reopens. Lowering ``L`` leaves a backlog of one
-token for each skipped crossing, which admission works off as described in `Admission`_.
+``C - L`` catches up with ``K``, so a closed crossing never reopens, and a close that was due but not yet
+acknowledged falls due again when ``C - L`` reaches it. Lowering ``L`` leaves a backlog of one token for
+each skipped crossing, which admission works off as described in `Admission`_.
+
+A close can wait after it falls due, because admission holds it for the early hits of its own crossing
+and a lowered latency leaves a backlog, and ``bcr`` can start any number of epochs in the meantime. While
+``L`` stays the same, each step of ``C`` makes one close due, the close of ``T`` at ``C = T + L``. When
+that step is backward, the close falls due at the first crossing of a new epoch and its base is ``T + L``.
+Otherwise it falls due in the epoch of the close of ``T - 1``. The timebase therefore keeps one bit for
+each of the next 64 closes, set when the close fell due at a backward step, and passes the base on from
+each token to the next. While no close is owed, the base it passes on follows ``B``.
+
+For example, take ``L = 5`` with the closes of 98 to 102 owed at ``C = 107``, and ``bcr`` at two
+consecutive edges, so that ``C`` steps back to 108 and to 109 and each step starts an epoch. The close of
+103 falls due at 108 and carries base 108, the close of 104 carries 109, and the closes of 98 to 102 carry
+the base in force before the first ``bcr``.
+
+A change of ``L`` breaks the pattern of one close per step, so the timebase records it while a close it
+found owed, or made due, still waits. A close owed before the change fell due under the old ``L``, and
+its base, when its bit is set, is ``T`` plus the old ``L``. A lowered ``L`` makes several closes due in
+one cycle, and they carry the base of the close before them. A raised ``L`` leaves crossings in which no
+close falls due and epochs can start, so the record keeps ``B`` as it stands when the next close falls
+due.
+
+Both the bits and the record have limits. A close that falls due at a backward step behind 64 or more
+owed closes carries the base of the close before it, and a second change of ``L`` while a close owed at the
+first still waits can give that close a wrong base. Neither can happen while the
+pipeline moves, because a backlog of more than 31 tokens only follows a stopped pipeline and one SPI
+write takes at least 4.8 us, or 192 crossings.
 
 A hit is late when ``E <= K``, which admission computes as ``d >= (C - K) mod 16384``. Late hits are dropped
 and counted in ``late_hits`` and ``lost_hits``.
@@ -623,7 +643,7 @@ The first crossing and the span are exact only for clusters whose hits lie withi
 crossings. A cluster whose hits precede a ``bcr`` but which closes after the core has seen it reports its
 first crossing relative to the new epoch. Ten crossings before the ``bcr`` then read as 246. The close of
 a window counts at the crossing at which it falls due, ``C - L`` reaching ``T``, and not when its token
-issues, which can be later (see `Admission`_).
+issues, which can be later (see `Window close`_ and `Admission`_).
 
 
 Emitter

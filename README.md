@@ -63,6 +63,7 @@ given. The RTL has changed since, each time for a report or a failing test:
 | 170d341 | `spi_mosi` timed from the falling `spi_sclk` edge and `spi_cs_n` by its own rule (constraints) |
 | 1043d46, 25366f4 | synthesis keeps every synchronizer's flip-flops and each receiver's frame sampler apart, and leaves the serializer's beat count as written |
 | 551e9c0 | each close carries the epoch base in force when it fell due; a labeler root stays touched while a later pass on it waits in the root stage |
+| 9ae0cc8 | each close keeps the epoch base in force when it fell due over any number of `bcr` while it waits, and a new `window_latency` is taken in a cycle without a crossing step |
 
 Release 1.0 carries the first two. The bench's checks that fail on the RTL before each mend are listed in
 tb/README.rst.
@@ -113,10 +114,10 @@ These were found by tests, probes, reviews or reasoning and are not fixed:
 
 - A record's first crossing and span are exact only for clusters whose hits lie within 128 consecutive
   crossings.
-- The timebase keeps one record of the closes owed at a `bcr`. If a second `bcr` reaches the core while
-  closes owed at the first still wait for their tokens (two `bcr` a few crossings apart while admission
-  holds a close, or during a lowered latency's backlog), those closes take the base of the epoch between the two, and their records'
-  first crossings count from it. No test drives that case.
+- The timebase marks the closes that fall due at a backward step for 64 owed closes at most, and records
+  one change of `window_latency` at a time. Behind a stopped pipeline, a close that falls due at a `bcr`
+  behind 64 or more owed closes, or one that waits through two changes of `window_latency`, can carry a
+  wrong epoch base (Fitzroy-CLS specification, section Window close). No test drives either case.
 - A hit that waits at its receiver's head or in admission's holding register for more than 255 crossings
   less its age, which only a stopped pipeline can cause, is mapped 256 crossings too late, because
   admission keeps only the low byte of its crossing.
