@@ -237,11 +237,12 @@ one cycle, and they carry the base of the close before them. A raised ``L`` leav
 close falls due and epochs can start, so the record keeps ``B`` as it stands when the next close falls
 due.
 
-Both the bits and the record have limits. A close that falls due at a backward step behind 64 or more
-owed closes carries the base of the close before it, and a second change of ``L`` while a close owed at the
-first still waits can give that close a wrong base. Neither can happen while the
-pipeline moves, because a backlog of more than 31 tokens only follows a stopped pipeline and one SPI
-write takes at least 4.8 us, or 192 crossings.
+Both the bits and the record have limits. A close that falls due at a backward step behind 64 or more owed
+closes carries the base of the close before it, and a second change of ``L`` while a close owed at the first
+still waits can give that close a wrong base. Neither can happen while the pipeline moves. A lowered latency
+leaves at most 30 closes owed, and a held close waits at most 30 core cycles, about ten crossings, so that 64
+are owed only behind a stopped pipeline. One SPI write takes at least 4.8 us, or 192 crossings, so that only a
+stopped pipeline keeps a close waiting through two changes.
 
 A hit is late when ``E <= K``, which admission computes as ``d >= (C - K) mod 16384``. Late hits are dropped
 and counted in ``late_hits`` and ``lost_hits``.
