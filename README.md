@@ -10,16 +10,17 @@ chains share data pins. The chip is one flat design, `fcls_chip`, with its 68-pa
 
 ## Status
 
-Fitzroy-CLS is not signed off. Its layout is run route-15 (runs/route-15.rst): `make final` of main at
+Fitzroy-CLS is not signed off. The last finished layout is run route-15 (runs/route-15.rst), of the RTL and
+constraints of commit 551e9c0, with its records at commit 1bb8791. It lacks the timebase change of commit
+9ae0cc8 (the RTL table below), which no finished layout carries yet. Route-15 is `make final` of main at
 commit fcbdf79 at the Makefile's thread counts, then `make gds views`, then `signoff run
-signoff/fcls_chip.toml`. Its RTL and constraints are those of commit 551e9c0, which carries every mend up
-to it (the RTL table below); its stages up to the repair stage ran at earlier commits whose scripts for
-those stages are the same at fcbdf79 (runs/route-15.rst), and the sign-off read `signoff/pending` as it
-stands here. No ECO script or metal patch outside the flow was applied: the layout
-is the flow's own, and every stage that built it is in main. Sign-off of its final database and GDS
-ended SIGNOFF OPEN with 26 checks passed, among them DRC, LVS, routing, antenna, IR drop, power,
-crossings, equivalence, rtl, gate-level simulation, the testbench, coverage and mutants, and with hold
-met in every mode at every corner. These items stay open:
+signoff/fcls_chip.toml`. Its stages up to the repair stage ran at earlier commits whose scripts for those
+stages are the same at fcbdf79 (runs/route-15.rst), and the sign-off read `signoff/pending` as it stands
+here. No ECO script or metal patch outside the flow was applied: the layout is the flow's own, and every
+stage that built it is in main. Sign-off of its final database and GDS ended SIGNOFF OPEN with 26 checks
+passed, among them DRC, LVS, routing, antenna, IR drop, power, crossings, equivalence, rtl, gate-level
+simulation, the testbench, coverage and mutants, and with hold met in every mode at every corner. These
+items stay open:
 
 - slack: setup -0.147 ns at the slow corner on 2 of 22,989 endpoints (0.264 ns in all), on the cluster
   table's path of 38 levels from `execute_op[68]` into `written_entry[26]`, which synthesis maps with the
@@ -70,7 +71,7 @@ tb/README.rst.
 
 Targets against results. Every layout figure is from route-15 (sign-off's report on its final database
 unless the row says otherwise), and the testbench figures are from sign-off's bench, coverage and
-mutants checks of the same run. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 3% setup
+mutants checks on commit 1615701, which read the same as those of route-15's sign-off. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 3% setup
 uncertainty, scan flip-flops and the clock gates in; hold is at the fast corner. The SRAM figures rest on
 the kit's Liberty views of the macros.
 
