@@ -85,8 +85,16 @@ proc output_registers {macro} {
         }
       }
     }
+    # Each cell is kept once, in the order found. lsort would order the handles, which are memory
+    # addresses, and the placement then changed from run to run.
+    set unique {}
+    foreach inst $cells {
+      if {$inst ni $unique} {
+        lappend unique $inst
+      }
+    }
     set box [$iterm getBBox]
-    lappend groups [list [expr {([$box xMin] + [$box xMax]) / 2}] [lsort -unique $cells]]
+    lappend groups [list [expr {([$box xMin] + [$box xMax]) / 2}] $unique]
   }
   return [lsort -integer -index 0 $groups]
 }
