@@ -683,6 +683,24 @@ DRC markers, and the standard-cell area of the last database. A stage that was n
      - 0
      - 0 [#drt]_
      - 1,814,576 [#filled]_
+   * - trial-35
+     - 9ae0cc8
+     - clock tree stage; stopped in global routing when the placement fix of 700ce63 made runs repeat
+     - -0.319 [#ctsown]_
+     - -177.107 [#ctsown]_
+     - +0.050 [#ctsown]_
+     - n/a
+     - n/a
+     - 1,527,698 [#ctsarea]_
+   * - route-16
+     - 9ae0cc8, flow of 700ce63
+     - final database and GDS; whole sign-off
+     - -1.166 [#signoff]_
+     - -285.2 [#signoff]_
+     - +0.024 [#signoff]_
+     - 0
+     - 0 [#drt]_
+     - 1,814,576 [#filled]_
 
 .. [#ecoend] The repair stage's own timing of its routed result with the flow's extraction, func mode,
    slow corner for setup and fast for hold; not a sign-off run.
@@ -858,6 +876,8 @@ DRC markers, and the standard-cell area of the last database. A stage that was n
      - route-14: main's synthesis with each unit's registers kept apart, through global routing
    * - route-15
      - route-15: the RTL of 551e9c0 through the flow and the sizing stage to a whole sign-off
+   * - trial-35, route-16
+     - route-16: the timebase of 9ae0cc8 through the flow to a whole sign-off
 
 The synthesis of synth-01 is the one that trial-01 placed, and ``synth-01/cells_live_labels_128.txt``
 holds its cell counts.

@@ -6,43 +6,43 @@ neighbouring hits on a 133 MHz core clock and sends one 48-bit record per cluste
 port. Registers are reached over SPI, a memory BIST controller tests the ten SRAM macros, and six scan
 chains share data pins. The chip is one flat design, `fcls_chip`, with its 68-pad ring.
 
-![Final layout of run route-15: pad ring, SRAMs, standard cells and Metal5 wiring (red)](runs/route-15/final.png)
+![Final layout of run route-16: pad ring, SRAMs, standard cells and Metal5 wiring (red)](runs/route-16/final.png)
 
 ## Status
 
-Fitzroy-CLS is not signed off. The last finished layout is run route-15 (runs/route-15.rst), of the RTL and
-constraints of commit 551e9c0, with its records at commit 1bb8791. It lacks the timebase change of commit
-9ae0cc8 (the RTL table below), which no finished layout carries yet. Route-15 is `make final` of main at
-commit fcbdf79 at the Makefile's thread counts, then `make gds views`, then `signoff run
-signoff/fcls_chip.toml`. Its stages up to the repair stage ran at earlier commits whose scripts for those
-stages are the same at fcbdf79 (runs/route-15.rst), and the sign-off read `signoff/pending` as it stands
-here. No ECO script or metal patch outside the flow was applied: the layout is the flow's own, and every
-stage that built it is in main. Sign-off of its final database and GDS ended SIGNOFF OPEN with 26 checks
-passed, among them DRC, LVS, routing, antenna, IR drop, power, crossings, equivalence, rtl, gate-level
-simulation, the testbench, coverage and mutants, and with hold met in every mode at every corner. These
-items stay open:
+Fitzroy-CLS is not signed off. Its layout is run route-16 (runs/route-16.rst): `make final` of commit
+700ce63 at the Makefile's thread counts, then `make gds views`, then `signoff run signoff/fcls_chip.toml
+-j 12 --record`. Its RTL is that of commit 9ae0cc8, which carries every mend in the RTL table below. No ECO
+script or metal patch outside the flow was applied, and every stage that built the layout is in main.
+Sign-off of its final database and GDS ended SIGNOFF OPEN with 26 checks passed, among them DRC (3 of 3
+items), LVS (23 of 23), routing, antenna, IR drop, power (141.7 mW), crossings, equivalence, rtl, gate-level
+simulation, the testbench, coverage and mutants, with hold met in every mode at every corner (+0.024 ns
+worst). These items stay open:
 
-- slack: setup -0.147 ns at the slow corner on 2 of 22,989 endpoints (0.264 ns in all), on the cluster
-  table's path of 38 levels from `execute_op[68]` into `written_entry[26]`, which synthesis maps with the
-  chip;
-- electrical: 5 pins over the slew limit at the slow corner (bank 0's SRAM `A_ADDR[0]`, 0.701 ns against
-  0.595 ns) and 2 over the capacitance limit (the lookup's `cmd_wdata[20]` register, 348.2 fF against
-  300 fF);
-- clocks: one clock pin at 156.02 ps at the typical corner against 150 ps, `written_entry[1]` of the
-  cluster table, behind the clock delay cell that the repair stage put in front of it.
+- slack: setup -1.166 ns at the slow corner in the func and bist modes on 871 of 23,149 endpoints (285.2
+  ns in all), worst from the lookup's `claim_seen[2]` into `iss_bank_select[12]`;
+- electrical: 25 pins over the slew limit at the slow corner (the A0 input of `_160155_`, 2.879 ns against
+  2.507 ns) and 4 over the capacitance limit (5 in the scan mode; the lookup's `cmd_wdata[9]` register,
+  335.7 fF against 300 fF);
+- clocks: five clock pins over 150 ps at the typical corner, worst `u_lookup.iss_pend[3]` at 265.18 ps,
+  behind the clock delay cell that the repair stage put in front of it.
 
-Each stands as a row of `signoff/pending` with its cause. The record check wrote the run's figures to
-runs/signoff.csv.
+Each stands as a row of `signoff/pending` with its cause. The sign-off read the rows as they stood at
+700ce63, with the same keys and route-15's text, and the rows were then rewritten for route-16. The record
+check wrote the run's figures to runs/signoff.csv, and the excerpt of the report is runs/route-16/signoff.txt.
+
+Route-16 reads worse than route-15, the layout of the RTL of 551e9c0 without this mend (-0.147 ns on 2
+endpoints, 5 slew and 2 capacitance pins and one clock pin open). Its repair stage read -1.412 ns on the
+routed database and -1.572 ns after its repair, against an estimate of +0.015 ns, and the sizing stage then
+reached -1.307 ns on the flow's extraction. The cause of the larger loss was not traced.
 
 The project's own checks of `make signoff` (the gate-level simulations of scan, BIST and X propagation,
 the scan shift IR drop, spare cells and fill, the floorplan, the reset crossings, and each one's run on a
-faulty input) pass on route-15's final database (runs/route-15/own_checks.txt).
+faulty input) pass on route-16's final database (runs/route-16/own_checks.txt).
 
-Route-15's stages before the repair stage, and the repair stage's legalization of the cells that it
-changes, are described in runs/route-15.rst. The sizing stage (flow/eco_size.tcl) is a scripted ECO on
-the repaired, routed database: it gives cells on failing paths and drivers of pins over a limit a
-stronger cell of the same function only where the cell fits in free sites of its own row, so that no
-other cell moves, and routes their nets again.
+In the targets table below, the rows for setup, hold, slew and capacitance, clock slew, global and
+detailed routing, antenna, LVS and DRC give route-16's figures, and the other layout rows still give
+route-15's, since they were not rewritten for route-16.
 
 Release 1.0 is `make signoff` from a clean checkout of commit 1afcae4 (runs/release-1.0.rst,
 doc/release_notes.rst). Its sign-off ended SIGNOFF FAIL with 24 checks passed (setup -3.731 ns, 896 slew
@@ -69,16 +69,16 @@ given. The RTL has changed since, each time for a report or a failing test:
 Release 1.0 carries the first two. The bench's checks that fail on the RTL before each mend are listed in
 tb/README.rst.
 
-Targets against results. Every layout figure is from route-15 (sign-off's report on its final database
-unless the row says otherwise), and the testbench figures are from sign-off's bench, coverage and
+Targets against results. A row that names route-16 gives that run's figure (sign-off's report on its final
+database unless the row says otherwise), and every other layout figure is from route-15, and the testbench figures are from sign-off's bench, coverage and
 mutants checks on commit 1615701, which read the same as those of route-15's sign-off. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 3% setup
 uncertainty, scan flip-flops and the clock gates in; hold is at the fast corner. The SRAM figures rest on
 the kit's Liberty views of the macros.
 
 | target | specification | result |
 |---|---|---|
-| core clock, setup | 7.5 ns | -0.147 ns at the slow corner (func and bist), 2 of 22,989 endpoints missing by 0.264 ns in all, on the cluster table's `execute_op[68]` into `written_entry[26]`; +2.708 ns typical, +3.544 ns fast; scan mode met. Flow: -0.093 ns at detailed placement, -1.142 ns at the end of global routing, -0.808 ns routed before repair, -1.048 ns after the repair stage, -0.399 ns after the sizing stage |
-| hold | 50 ps uncertainty, fast corner | met in every mode at every corner, +0.049 ns worst at the fast corner |
+| core clock, setup | 7.5 ns | route-16: -1.166 ns at the slow corner (func and bist), 871 of 23,149 endpoints missing by 285.2 ns in all, worst `claim_seen[2]` into `iss_bank_select[12]` in the lookup; flow: -0.023 ns at detailed placement, -1.583 ns at the end of global routing, -1.412 ns routed before repair, -1.572 ns after the repair stage, -1.307 ns after the sizing stage |
+| hold | 50 ps uncertainty, fast corner | route-16: met in every mode at every corner, +0.024 ns worst |
 | labeler pass (DR-11) | one pass in one core cycle | no labeler path among the 2 failing endpoints at sign-off; -0.023 ns worst on the flow's extraction of the final database (the flow's Liberty files read below sign-off's), +0.123 ns at detailed placement |
 | bank nets through routing (design review FR-1) | placement's estimates hold | global routes 1.05 to 1.16 times the placer's estimate in banks 0 to 5 and 7, bank 6's 1.27 (the global routing stage's report) |
 | throughput | `cycles_per_hit_x100` at most 400 | 296 |
@@ -90,17 +90,17 @@ the kit's Liberty views of the macros.
 | utilization | 53% of the core left by the SRAMs and the keep-out | 64.1% at the floorplan (registered bank boundaries, kept register copies and synchronizers); 72.6% placed, under the floorplan check's 74%; 81.2% of the core on the final database (sign-off), clock tree, repair buffers, diodes and spare cells in |
 | outline | rectangular, fixed at RTL freeze | die 2150 x 2800 um, core 1300.32 x 1954.26 um |
 | pads, keep-out, macros, scan | plan's sides and order, 300 um keep-out, R0/MX, channels, six balanced chains | the floorplan check passes on the final database (outline, keep-out, pads, 138.26 um in front of the macros' pins, south corridor, no routed wiring above Metal5); six chains of 1,837 and 1,838 flip-flops with nine lockup latches, shifted through on the final netlist |
-| global routing | no overflow | 0 (6.90 m of wire) |
+| global routing | no overflow | route-16: 0 (7.45 m of wire) |
 | static IR drop | 1.6% per rail at the workload's and at scan shift power | workload (sign-off, 139.7 mW): 1.077% on VDD, 0.897% on VSS; scan shift (own script): 0.512% on VDD, 0.441% on VSS |
-| clock slew | 150 ps at every clock pin | one pin over: 156.02 ps at the typical corner on `written_entry[1]`'s clock pin, behind a clock delay cell; 1 of 11,036 pins |
+| clock slew | 150 ps at every clock pin | route-16: five pins over at the typical corner, worst 265.18 ps on `u_lookup.iss_pend[3]` behind a clock delay cell, of 11,120 pins |
 | clock skew at the ports | 0.75 ns (clk_port), 1.2 ns (scan) | 0.154 ns and 0.814 ns |
 | tx clock-to-out (DR-12) | 12 ns into 10 pF | every output met; `spi_miso` +0.424 ns |
 | SPI inputs | `spi_mosi` changes within 40% of the period after the falling edge, `spi_cs_n` falls half a period before the first rising edge | `spi_mosi` setup +3.354 ns at the slow corner, `spi_cs_n` recovery met; the multicycle of `spi_cs_n` into the falling-edge registers rests on the bench's check of every frame |
-| antenna | zero violations after routing | 0 (sign-off's antenna check; 34, 1, 0 nets in the routing stage's rounds, 14, 2, 0 in the repair stage's, 4, 1, 0 in the sizing stage's) |
-| routing | no violation | 0 violations, 0 of 87,214 signal nets open (sign-off's routing check); 5.24 m of wire |
-| LVS | clean, no waiver | clean (23 items) |
-| DRC, density | clean, no waiver | clean: 863 rules with the density deck, 3 of 3 items |
-| slew and capacitance | Liberty limits | 5 slew and 2 capacitance pins over at the slow corner, 1 capacitance pin at the typical corner |
+| antenna | zero violations after routing | route-16: 0 (sign-off's antenna check; 46, 1, 0 nets in the routing stage's rounds, 19, 2, 0 in the repair stage's, 0 in the sizing stage's) |
+| routing | no violation | route-16: 0 violations (sign-off's routing check passes); 5.81 m of wire |
+| LVS | clean, no waiver | route-16: clean (23 items) |
+| DRC, density | clean, no waiver | route-16: clean, 3 of 3 items with the density deck |
+| slew and capacitance | Liberty limits | route-16: 25 slew and 4 capacitance pins over at the slow corner (5 in the scan mode), 1 capacitance pin at the typical corner |
 | parasitics | every net extracted | passes at all three corners |
 
 Open: the items above. The repair stage's setup repair reaches its target on its own estimates, but its
