@@ -175,27 +175,34 @@ a core soft reset and through BIST.
 Extended crossing of a hit
 --------------------------
 
-A hit carries an 8-bit stamp ``s``, its crossing's number within the epoch modulo 256. Admission maps it
-onto the extended count with
+A hit carries an 8-bit stamp ``s``, its crossing's number within the epoch modulo 256. Its receiver maps
+it onto the extended count when it writes the hit into its FIFO. For that the port side of the timebase keeps
+the count's low 10 bits, ``Cp``, and the crossing's number in the current epoch, ``Np``. Both step at every
+``clk_port`` edge together with the Gray state, and ``Np`` restarts at 0 at a backward step, so ``Cp``
+holds the low bits of the value that ``C`` takes a few core cycles later and ``Np = (C - B) mod 256``. The
+core leaves ``rst_n`` first, so it sees every step. With
 
-``d = (C - B - s) mod 256`` and ``E = (C - d) mod 16384``,
+``d = (Np - s) mod 256`` and ``E[9:0] = (Cp - d) mod 1024``,
 
-so ``E`` is the latest crossing, not later than ``C``, whose number in the current epoch is ``s`` modulo
-256. For example, with ``C = 1000`` and ``B = 900`` a hit stamped 95 gets ``d = 5`` and ``E = 995``.
+``E`` is the latest crossing, not later than the count, whose number in the current epoch is ``s`` modulo
+256. For example, with ``C = 1000`` and an epoch that began at 900 (``Np = 100``) a hit stamped 95 gets ``d
+= 5`` and ``E = 995``.
 
-The mapping takes ``C`` and ``B`` of the core cycle in which the hit first shows at the head of its
-receiver FIFO. That cycle begins two to three core cycles after the ``clk_port`` edge that writes the FIFO,
-which is the second edge after the one that samples the hit's last beat, and ``B`` takes a ``bcr`` two to
-three core cycles after the edge that samples it. A hit whose last beat is sampled three or more edges
+The receiver writes a hit at the second ``clk_port`` edge after the one that samples its last beat, and
+``Cp`` and ``Np`` stand as the edge before left them. A hit whose last beat is sampled two or more edges
 before the edge that samples ``bcr`` is therefore mapped into the old epoch, and one whose last beat is
-sampled at that edge or later into the new one, as Fitzroy-CLS interface, section Crossings and stamps,
-requires. Admission keeps the low byte ``E[7:0]`` from that cycle while the hit waits and forms ``E`` from
-it when the hit is picked. A hit that waits there for more than ``255 - d`` crossings, which only a stopped
-pipeline can cause, is therefore mapped 256 crossings too late.
+sampled one edge before it or later into the new one, as Fitzroy-CLS interface, section Crossings and
+stamps, requires. A valid row fits 8 bits, so the FIFO word holds ``E[9:0]`` in place of the stamp with one
+bit more than the hit word.
 
-The low byte needs no crossing count, because ``E[7:0] = (B[7:0] + s) mod 256``, and admission hands this
-byte to the labeler with the hit's label reservation. In the example it is ``(132 + 95) mod 256 = 227``,
-the low byte of 995.
+Admission forms the full crossing from the low bits, ``E = C - ((C - E) mod 1024)``, so a hit keeps its
+crossing while it waits behind other hits in its FIFO or in admission's holding register, as long as its age
+``C - E`` stays below 1024. It is at most 255 when the hit is written. A hit waits longest behind a full FIFO
+under a sustained overload, when admission takes about one hit per three crossings from the four FIFOs, so
+about a hundred crossings, or after a core reset for the row buffer clear (about 77 crossings) on top. Both
+lie far below the 768 that would reach 1024. An assertion in the receiver checks a wait of at most 768
+crossings in every testbench run. Admission hands the low byte ``E[7:0]`` to the labeler with the hit's label
+reservation.
 
 Window close
 ------------
@@ -237,26 +244,26 @@ one cycle, and they carry the base of the close before them. A raised ``L`` leav
 close falls due and epochs can start, so the record keeps ``B`` as it stands when the next close falls
 due.
 
-Both the bits and the record have limits. A close that falls due at a backward step behind 64 or more owed
-closes carries the base of the close before it, and a second change of ``L`` while a close owed at the first
-still waits can give that close a wrong base. Neither can happen while the pipeline moves. A lowered latency
-leaves at most 30 closes owed, and a held close waits at most 30 core cycles, about ten crossings, so that 64
-are owed only behind a stopped pipeline. One SPI write takes at least 4.8 us, or 192 crossings, so that only a
-stopped pipeline keeps a close waiting through two changes.
+The 64 bits and the one record are enough because the pipeline never stops: admission keeps room in the
+record queue for every live label (see `Emitter`_), so the close tokens never wait for the output. A lowered
+latency leaves at most 30 closes owed, and a held close waits at most 30 core cycles, about ten crossings, so
+about 40 closes are owed at most, and the backlog is worked off within some tens of crossings. One SPI write
+takes at least 4.8 us, or 192 crossings, so no close waits through two changes of ``L``. Assertions in the
+timebase check both in every testbench run.
 
-A hit is late when ``E <= K``, which admission computes as ``d >= (C - K) mod 16384``. Late hits are dropped
-and counted in ``late_hits`` and ``lost_hits``.
+A hit is late when ``E <= K``, which admission computes as ``(C - E) mod 1024 >= (C - K) mod 16384``. Late
+hits are dropped and counted in ``late_hits`` and ``lost_hits``.
 
 
 Admission
 =========
 
-Admission (``fcls_remap``) gives the hit at the head of each receiver FIFO its extended crossing ``E`` as
-soon as it shows (see `Extended crossing of a hit`_), and marks it early when ``d < L``, that is when the
-close of its crossing was not yet due. It serves the four heads round-robin, the pointer moving past the
-port just served, and keeps the hit it has picked in a holding register. There it computes the pixel and
-grid coordinates, the double-size flags and lateness. A late hit is dropped. A hit that is not late is
-issued to the lookup together with the label that the labeler offers (see `Labels`_), and when no label is
+Admission (``fcls_remap``) takes the hit at the head of each receiver FIFO with the crossing ``E`` that its
+receiver gave it (see `Extended crossing of a hit`_), and marks it early when it shows with ``C - E < L``,
+that is while the close of its crossing is not yet due. It serves the four heads round-robin, the pointer
+moving past the port just served, and keeps the hit it has picked in a holding register. There it computes the
+pixel and grid coordinates, the double-size flags and lateness. A late hit is dropped. A hit that is not late
+is issued to the lookup together with the label that the labeler offers (see `Labels`_), and when no label is
 free it stays in the holding register. Hits and tokens reach the lookup through a two-entry queue, so the
 decision never waits for the lookup's ready in the same cycle.
 
@@ -277,15 +284,19 @@ A backlog of tokens is the exception. While 2 to 31 tokens are owed, as after ``
 lowered, a held hit that can go (it is late, or a label is free) takes every other turn, so tokens and hits
 alternate. Without the turns, the hits waiting in the receivers would wait for the whole backlog. Such a hit
 is judged against ``K`` as it stands at that moment, and the tokens that follow it complete only roots whose
-last crossing is older than the hit's own, so the records do not change. A backlog of 32 or more tokens only
-follows a stopped pipeline. Then hits are held back until it is below 32, because the labeler compares last
-crossings with the tokens on 8 bits, and no close waits for an early hit.
+last crossing is older than the hit's own, so the records do not change. A backlog of 32 or more tokens needs
+a lowered latency and a held close together. Then hits are held back until it is below 32, because the
+labeler compares last crossings with the tokens on 8 bits, and no close waits for an early hit.
+
+Hits are also held back, and no close waits for an early hit, while the record queue has no room for a
+record from every live label (see `Emitter`_). Tokens go on meanwhile, so a hit that waits past its close is
+dropped as late.
 
 After any core reset the receivers offer no hit until the row buffer clear (see `Sweep and clear`_) is done,
-and the hits wait in the receiver FIFOs, which map them only when the clear is done. Close tokens are issued
-during the clear as usual and pass the lookup, so ``K`` keeps step with ``C - L``. Admission also produces the
-events for the hit, busy cycle, late hit and label wait counters, which Fitzroy-CLS interface defines in
-section Counters.
+and the hits wait in the receiver FIFOs with the crossings they were written with, so those that wait past
+their close are late. Close tokens are issued during the clear as usual and pass the lookup, so ``K`` keeps
+step with ``C - L``. Admission also produces the events for the hit, busy cycle, late hit and label wait
+counters, which Fitzroy-CLS interface defines in section Counters.
 
 
 Lookup, row buffers and eviction buffer
@@ -409,8 +420,8 @@ counted in ``evict_drops`` and ``lost_hits``. This is how a column keeps hits th
 Every entry in the buffer has ``E >= K``, and ``K`` trails ``C`` by at most ``L`` crossings in steady
 traffic, so every entry and the hit that evicted it were admitted within the last ``L + 1`` crossings. At
 the ports' full rate of 0.8 hits per crossing and the largest latency, at most ``0.8 x 32 = 25.6`` entries
-are in use, below the 32 available. An overflow needs a backlog, for example receiver FIFOs that drain at
-once after a full record queue has stopped the pipeline.
+are in use, below the 32 available. An overflow needs ``K`` to trail ``C`` further, as the backlog of tokens
+after a lowered latency makes it.
 
 Sweep and clear
 ---------------
@@ -653,8 +664,15 @@ Emitter
 The emitter (``fcls_emitter``) writes records into the record queue, a 256x48 SRAM FIFO that is bypassed
 when empty. The record leaves the queue into the core-side record register, which writes a 4-entry
 Gray-pointer FIFO into the port domain. There the serializer sends beats 47:32, 31:16 and 15:0 on three
-consecutive ``clk_port`` cycles. If the queue is full, the cluster table holds, the pipeline stops, and the
-receivers overflow and count lost hits.
+consecutive ``clk_port`` cycles.
+
+Every live label can still end as one record. Admission therefore holds hits back while the records in the
+queue and the live labels together reach 240, which leaves 16 entries for the records on their way from the
+labeler and for the two cycles that the count and its register take. The queue never fills, so the cluster
+table and the close tokens behind it never wait for the output, and the window close keeps its bounds (see
+`Window close`_). Under a sustained overload the receivers fill instead, and their hits are lost there or,
+after waiting past their close, as late. An assertion in the emitter checks in every testbench run that the
+cluster table never finds the queue full.
 
 Close-to-record latency
 -----------------------

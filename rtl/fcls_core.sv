@@ -132,7 +132,9 @@ module fcls_core
   // receivers
   logic [5:0]       rx_data [4];
   logic [3:0]       rx_valid;
-  logic [HIT_W-1:0] rx_hit [4];
+  logic [RX_HIT_W-1:0] rx_hit [4];
+  logic [RX_EXT_W-1:0] port_crossing;
+  logic [7:0]       port_in_epoch;
   logic [3:0]       rx_pop;
   logic [3:0]       ev_rx_drop;
 
@@ -148,6 +150,8 @@ module fcls_core
       .clk(clk),
       .rst_n(core_rst_n),
       .test_mode(test_mode),
+      .port_crossing(port_crossing),
+      .port_in_epoch(port_in_epoch),
       .rx_frame(rx_frame),
       .rx_data(rx_data[k]),
       .rx_valid(rx_valid[k]),
@@ -160,7 +164,6 @@ module fcls_core
   // crossing count and window close
   logic [LATENCY_W-1:0] window_latency;
   logic [EXT_W-1:0]     crossing;
-  logic [EXT_W-1:0]     epoch_base;
   logic [EXT_W-1:0]     closed;
   logic                 close_req;
   logic                 close_more;
@@ -173,12 +176,13 @@ module fcls_core
     .clk_port(port_clk),
     .chip_port_rst_n(chip_port_rst_n),
     .bcr(bcr),
+    .port_crossing(port_crossing),
+    .port_in_epoch(port_in_epoch),
     .clk(clk),
     .chip_rst_n(chip_rst_n),
     .rst_n(core_rst_n),
     .window_latency(window_latency),
     .crossing(crossing),
-    .epoch_base(epoch_base),
     .closed(closed),
     .close_req(close_req),
     .close_more(close_more),
@@ -209,6 +213,24 @@ module fcls_core
 
   assign rx_offered = rx_valid & {4{core_ready}};
 
+  // Every live label can still end as one record. Admission holds hits back while the record queue has no
+  // room for all of them and for the records on their way, so the queue never fills and the close tokens
+  // never wait for it. The margin covers those records and the two cycles of this register and the count.
+  localparam int RECORD_QUEUE = 256;
+  localparam int RECORD_MARGIN = 16;
+
+  logic [LABEL_W:0] labels_live;
+  logic [8:0]       records_queued;
+  logic             hits_hold;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      hits_hold <= 1'b0;
+    end else begin
+      hits_hold <= 10'(records_queued) + 10'(labels_live) >= 10'(RECORD_QUEUE - RECORD_MARGIN);
+    end
+  end
+
   fcls_remap u_remap (
     .clk(clk),
     .rst_n(core_rst_n),
@@ -216,7 +238,6 @@ module fcls_core
     .rx_hit(rx_hit),
     .rx_pop(rx_pop),
     .crossing(crossing),
-    .epoch_base(epoch_base),
     .closed(closed),
     .window_latency(window_latency),
     .close_req(close_req),
@@ -225,6 +246,7 @@ module fcls_core
     .close_t(close_t),
     .close_b8(close_b8),
     .close_ack(close_ack),
+    .hits_hold(hits_hold),
     .free_valid(free_valid),
     .free_label(free_label),
     .reserve(reserve),
@@ -315,6 +337,7 @@ module fcls_core
     .reserve(reserve),
     .reserve_label(reserve_label),
     .reserve_e8(reserve_e8),
+    .labels_live(labels_live),
     .lk_valid(lk_valid),
     .lk_ready(lk_ready),
     .lk_token(lk_token),
@@ -378,6 +401,7 @@ module fcls_core
     .rec_valid(rec_valid),
     .rec_ready(rec_ready),
     .rec_data(rec_data),
+    .queued(records_queued),
     .tx_data(emit_data),
     .tx_frame(tx_frame),
     .ev_record(ev_record),

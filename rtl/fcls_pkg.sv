@@ -27,8 +27,11 @@ package fcls_pkg;
   localparam int EVICT_ENTRIES = 32;
   localparam int SWEEP_AGE = 8192;
 
-  // receivers
+  // Receivers: a hit word at the pins, and in the FIFO with the low bits of its extended crossing in place
+  // of the stamp. A valid row fits 8 bits.
   localparam int HIT_W = 30;
+  localparam int RX_EXT_W = 10;
+  localparam int RX_HIT_W = 9 + 8 + 4 + RX_EXT_W;
   localparam int RX_FIFO_DEPTH = 8;
 
   // records

@@ -1,22 +1,22 @@
 // Admission: arbitration of the four receivers, coordinate and crossing mapping, labels
 //
-// Each receiver's head hit takes its crossing in the epoch of the cycle in which it shows, and keeps it.
-// A round-robin pick then moves one head into a holding register, which maps it to pixel and module
-// coordinates and to its extended crossing, drops it if its crossing is already closed, and otherwise
-// reserves the labeler's offered label and queues it for the lookup. A pending close request goes ahead
-// of any hit and never waits for a label, except that hits and tokens take turns while several tokens are
-// owed, and that a close waits for the hits of its own crossing that arrived before it was due. The output
-// queue holds two entries so that the decision does not wait on the lookup's ready in the same cycle.
+// Each receiver's head hit comes with the low bits of its extended crossing, which the receiver took when it
+// wrote the hit. A round-robin pick moves one head into a holding register, which maps it to pixel and
+// module coordinates, drops it if its crossing is already closed, and otherwise reserves the labeler's
+// offered label and queues it for the lookup. A pending close request goes ahead of any hit and never waits for a
+// label, except that hits and tokens take turns while several tokens are owed, and that a close waits for
+// the hits of its own crossing that arrived before it was due. Hits also wait while the record queue could
+// not take a record from every live label. The output queue holds two entries so that the decision does
+// not wait on the lookup's ready in the same cycle.
 module fcls_remap
   import fcls_pkg::*;
 (
   input  logic clk,
   input  logic rst_n,
   input  logic [3:0] rx_valid,
-  input  logic [HIT_W-1:0] rx_hit [4],
+  input  logic [RX_HIT_W-1:0] rx_hit [4],
   output logic [3:0] rx_pop,
   input  logic [EXT_W-1:0] crossing,
-  input  logic [EXT_W-1:0] epoch_base,
   input  logic [EXT_W-1:0] closed,
   input  logic [LATENCY_W-1:0] window_latency,
   input  logic close_req,
@@ -25,6 +25,7 @@ module fcls_remap
   input  logic [EXT_W-1:0] close_t,
   input  logic [7:0] close_b8,
   output logic close_ack,
+  input  logic hits_hold,
   input  logic free_valid,
   input  logic [LABEL_W-1:0] free_label,
   output logic reserve,
@@ -46,8 +47,7 @@ module fcls_remap
   localparam logic [8:0] LAST_ROW = 9'd191;
 
   // receiver heads
-  logic [7:0] head_e8_next [4];
-  logic [7:0] head_distance [4];
+  logic [RX_EXT_W-1:0] head_age [4];
   logic [3:0] head_valid;
   logic [3:0] head_early;
   logic [7:0] head_e8 [4];
@@ -58,8 +58,8 @@ module fcls_remap
   // holding register
   logic held_valid;
   logic [1:0] held_port;
-  logic [HIT_W-1:8] held_hit;
-  logic [7:0] held_e8;
+  logic [RX_HIT_W-1:RX_EXT_W] held_hit;
+  logic [RX_EXT_W-1:0] held_ext;
   logic held_early;
   logic [1:0] rr_next;
   logic pick_valid;
@@ -75,7 +75,7 @@ module fcls_remap
   logic [MROW_W-1:0] map_mrow;
   logic map_wide;
   logic map_tall;
-  logic [7:0] stamp_distance;
+  logic [RX_EXT_W-1:0] held_age;
   logic [EXT_W-1:0] map_ext;
   logic [EXT_W-1:0] open_span;
   logic map_late;
@@ -84,6 +84,7 @@ module fcls_remap
   // decision
   logic queue_room;
   logic held_block;
+  logic held_go;
   logic close_held;
   logic token_before;
   logic hit_turn;
@@ -104,9 +105,8 @@ module fcls_remap
   logic queue_pop;
   logic queue_tail;
 
-  // Each head's crossing in the current epoch, E[7:0] = (B[7:0] + s) mod 256, is taken in the cycle in which
-  // it shows, so that a hit that waits for the other ports keeps the epoch it arrived in. A head is early
-  // when its crossing's close was not yet due then.
+  // A head is early when its crossing's close was not yet due in the cycle in which it shows. Its low byte is
+  // registered too, which keeps the FIFO's read out of the close decision.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= '0;
@@ -120,18 +120,19 @@ module fcls_remap
           head_valid[i] <= 1'b0;
         end else if (!head_valid[i]) begin
           head_valid[i] <= 1'b1;
-          head_early[i] <= head_distance[i] < 8'(window_latency);
-          head_e8[i] <= head_e8_next[i];
+          head_early[i] <= head_age[i] < RX_EXT_W'(window_latency);
+          head_e8[i] <= rx_hit[i][7:0];
         end
       end
     end
   end
 
-  // With fewer than 32 tokens owed, T lies within 62 crossings of C, so the low byte tells T's own hits.
+  // A hit's age in crossings is below 1024: it waits in its FIFO for far fewer than the 768 crossings that
+  // would take it there. With fewer than 32 tokens owed, T lies within 62 crossings of C, so the low byte
+  // tells T's own hits.
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      head_e8_next[i] = epoch_base[7:0] + rx_hit[i][7:0];
-      head_distance[i] = crossing[7:0] - head_e8_next[i];
+      head_age[i] = crossing[RX_EXT_W-1:0] - rx_hit[i][RX_EXT_W-1:0];
       head_ready[i] = head_valid[i] & rx_valid[i];
       head_block[i] = head_ready[i] & head_early[i] & (head_e8[i] == close_t[7:0]);
     end
@@ -166,15 +167,15 @@ module fcls_remap
       held_valid <= 1'b0;
       held_port <= '0;
       held_hit <= '0;
-      held_e8 <= '0;
+      held_ext <= '0;
       held_early <= 1'b0;
       rr_next <= '0;
     end else if (held_free) begin
       held_valid <= pick_valid;
       if (pick_valid) begin
         held_port <= pick_port;
-        held_hit <= rx_hit[pick_port][HIT_W-1:8];
-        held_e8 <= head_e8[pick_port];
+        held_hit <= rx_hit[pick_port][RX_HIT_W-1:RX_EXT_W];
+        held_ext <= rx_hit[pick_port][RX_EXT_W-1:0];
         held_early <= head_early[pick_port];
         rr_next <= pick_port + 2'd1;
       end
@@ -182,8 +183,8 @@ module fcls_remap
   end
 
   // chip to pixel and module coordinates; chips 2 and 3 are turned by 180 degrees
-  assign column = held_hit[29:21];
-  assign row = held_hit[20:12];
+  assign column = held_hit[RX_HIT_W-1 -: 9];
+  assign row = {1'b0, held_hit[RX_HIT_W-10 -: 8]};
 
   always_comb begin
     map_wide = 1'b0;
@@ -222,10 +223,10 @@ module fcls_remap
 
   // extended crossing, and lateness against the newest closed crossing
   always_comb begin
-    stamp_distance = crossing[7:0] - held_e8;
-    map_ext = crossing - EXT_W'(stamp_distance);
+    held_age = crossing[RX_EXT_W-1:0] - held_ext;
+    map_ext = crossing - EXT_W'(held_age);
     open_span = crossing - closed;
-    map_late = EXT_W'(stamp_distance) >= open_span;
+    map_late = EXT_W'(held_age) >= open_span;
   end
 
   always_comb begin
@@ -235,7 +236,7 @@ module fcls_remap
     map_hit.mrow = map_mrow;
     map_hit.wide = map_wide;
     map_hit.tall = map_tall;
-    map_hit.charge = held_hit[11:8];
+    map_hit.charge = held_hit[RX_EXT_W +: 4];
     map_hit.ext = map_ext;
     map_hit.label = free_label;
   end
@@ -244,16 +245,17 @@ module fcls_remap
   // takes every other turn, so that K stepping through a lowered latency does not hold up the hits waiting
   // in the receivers. A close also waits while an early hit of its own crossing has arrived and can go, so
   // that a hit in time at the pins is not judged against its own close. A hit that waits for a label
-  // never holds a close back, and neither does one behind a backlog of 32 or more tokens, which only a
-  // stopped pipeline leaves. The tokens that pass a held hit only complete roots older than its crossing.
+  // never holds a close back, and neither does one behind a backlog of 32 or more tokens, or one held for
+  // the record queue. The tokens that pass a held hit only complete roots older than its crossing.
   assign queue_room = queue_count != 2'd2;
-  assign held_block = held_valid & held_early & (held_e8 == close_t[7:0]);
-  assign close_held = close_req & ~close_far & free_valid & (held_block | (head_block != '0));
-  assign hit_turn = close_more & token_before & held_valid & (map_late | free_valid);
+  assign held_go = free_valid & ~hits_hold;
+  assign held_block = held_valid & held_early & (held_ext[7:0] == close_t[7:0]);
+  assign close_held = close_req & ~close_far & held_go & (held_block | (head_block != '0));
+  assign hit_turn = close_more & token_before & held_valid & (map_late | held_go);
   assign token_first = close_req & ~hit_turn & ~close_held;
   assign take_token = queue_room & token_first;
   assign drop_late = queue_room & ~token_first & held_valid & map_late;
-  assign take_hit = queue_room & ~token_first & held_valid & ~map_late & free_valid;
+  assign take_hit = queue_room & ~token_first & held_valid & ~map_late & held_go;
   assign wait_label = queue_room & ~close_req & held_valid & ~map_late & ~free_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -269,7 +271,7 @@ module fcls_remap
   assign close_ack = take_token;
   assign reserve = take_hit;
   assign reserve_label = free_label;
-  assign reserve_e8 = held_e8;
+  assign reserve_e8 = held_ext[7:0];
 
   // output queue
   assign queue_push = take_token | take_hit;
@@ -320,7 +322,8 @@ module fcls_remap
       ev_label_wait <= 1'b0;
     end else begin
       ev_hit_taken <= take_hit;
-      ev_busy <= take_token | drop_late | take_hit | wait_label | (held_valid & ~queue_room);
+      ev_busy <= take_token | drop_late | take_hit | wait_label | (held_valid & ~queue_room) |
+                 (queue_room & ~close_req & held_valid & ~map_late & hits_hold);
       ev_late <= drop_late;
       ev_label_wait <= wait_label;
     end

@@ -4,7 +4,8 @@
 // (an early pulse abandons the partial frame). Idle frames (column 511) are dropped silently.
 // A frame with any other column above 399 or a row above 191, or one that finds the FIFO
 // full, is dropped and reported to the core as a toggle, which comes out as a one-cycle
-// drop_event pulse.
+// drop_event pulse. A hit is written with its extended crossing in the epoch in force on
+// the port side, so it keeps that crossing while it waits in the FIFO.
 module fcls_rx
   import fcls_pkg::*;
 (
@@ -13,10 +14,12 @@ module fcls_rx
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
+  input  logic [RX_EXT_W-1:0] port_crossing,
+  input  logic [7:0] port_in_epoch,
   input  logic rx_frame,
   input  logic [5:0] rx_data,
   output logic rx_valid,
-  output logic [HIT_W-1:0] rx_hit,
+  output logic [RX_HIT_W-1:0] rx_hit,
   input  logic rx_pop,
   output logic drop_event
 );
@@ -32,6 +35,8 @@ module fcls_rx
   logic [HIT_W-1:0] shift;
   logic frame_done;
   logic [HIT_W-1:0] frame_hit;
+  logic [7:0] stamp_distance;
+  logic [RX_EXT_W-1:0] frame_ext;
   logic frame_idle;
   logic frame_invalid;
   logic fifo_full;
@@ -89,8 +94,13 @@ module fcls_rx
   assign fifo_write = frame_done & ~frame_invalid & ~fifo_full;
   assign drop = frame_done & ~frame_idle & (frame_invalid | (fifo_full & fifo_open));
 
+  // Extended crossing: the latest crossing, not later than the count, whose number in the epoch is the
+  // stamp modulo 256. The count and the epoch stand as after the edge before the write.
+  assign stamp_distance = port_in_epoch - frame_hit[7:0];
+  assign frame_ext = port_crossing - RX_EXT_W'(stamp_distance);
+
   fcls_async_fifo #(
-    .WIDTH(HIT_W),
+    .WIDTH(RX_HIT_W),
     .DEPTH(RX_FIFO_DEPTH)
   ) u_fifo (
     .wr_clk(clk_port),
@@ -99,7 +109,7 @@ module fcls_rx
     .rd_rst_n(rst_n),
     .test_mode(test_mode),
     .wr_en(fifo_write),
-    .wr_data(frame_hit),
+    .wr_data({frame_hit[29:21], frame_hit[19:8], frame_ext}),
     .wr_full(fifo_full),
     .rd_en(rx_pop),
     .rd_data(rx_hit),
@@ -107,6 +117,28 @@ module fcls_rx
   );
 
   assign rx_valid = ~fifo_empty;
+
+  // Admission rebuilds a hit's extended crossing from its low 10 bits, which takes an age below 1024
+  // crossings: at most 255 when written and a wait in the FIFO of at most 768.
+`ifndef SYNTHESIS
+  localparam int SLOT_W = $clog2(RX_FIFO_DEPTH);
+
+  int unsigned port_edges = 0;
+  int unsigned written_at [RX_FIFO_DEPTH];
+
+  always_ff @(posedge clk_port) begin
+    port_edges <= port_edges + 1;
+    if (u_fifo.wr_take) begin
+      written_at[u_fifo.wr_bin[SLOT_W-1:0]] <= port_edges;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && rx_pop && !fifo_empty) begin
+      assert (port_edges - written_at[u_fifo.rd_bin[SLOT_W-1:0]] <= 768);
+    end
+  end
+`endif
 
   // Either reset clears both ends of the drop toggle, the other domain's through a synchronizer and
   // synchronously, so that a reset of one domain alone never shows up as a drop on the other side.

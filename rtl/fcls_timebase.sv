@@ -16,12 +16,13 @@ module fcls_timebase
   input  logic clk_port,
   input  logic chip_port_rst_n,
   input  logic bcr,
+  output logic [RX_EXT_W-1:0] port_crossing,
+  output logic [7:0] port_in_epoch,
   input  logic clk,
   input  logic chip_rst_n,
   input  logic rst_n,
   input  logic [LATENCY_W-1:0] window_latency,
   output logic [EXT_W-1:0] crossing,
-  output logic [EXT_W-1:0] epoch_base,
   output logic [EXT_W-1:0] closed,
   output logic close_req,
   output logic close_more,
@@ -41,6 +42,7 @@ module fcls_timebase
   endfunction
 
   logic [1:0] port_state;
+  logic [EXT_W-1:0] epoch_base;
   logic [1:0] state_synced;
   logic [1:0] state_seen;
   logic step_forward;
@@ -57,6 +59,7 @@ module fcls_timebase
   logic owed_any;
   logic [EXT_W-1:0] step_due;
   logic [EXT_W-1:0] step_span;
+  logic step_marks;
   logic [OWED_SLOTS-1:0] due_at_start;
   logic change_valid;
   logic [7:0] change_old_last;
@@ -71,14 +74,23 @@ module fcls_timebase
   logic [LATENCY_W-1:0] head_latency;
   logic [7:0] head_base;
 
-  // port side
+  // Port side. The receivers map their hits with a copy of the count's low bits and of the crossing's number
+  // in the epoch. It steps at the same edges as the Gray state, and rst_n releases the core side first, so
+  // the core's count follows it exactly, a few core cycles later.
   always_ff @(posedge clk_port or negedge chip_port_rst_n) begin
     if (!chip_port_rst_n) begin
       port_state <= 2'b00;
-    end else if (bcr) begin
-      port_state <= gray_previous(port_state);
+      port_crossing <= '0;
+      port_in_epoch <= '0;
     end else begin
-      port_state <= gray_next(port_state);
+      port_crossing <= port_crossing + RX_EXT_W'(1);
+      if (bcr) begin
+        port_state <= gray_previous(port_state);
+        port_in_epoch <= '0;
+      end else begin
+        port_state <= gray_next(port_state);
+        port_in_epoch <= port_in_epoch + 8'd1;
+      end
     end
   end
 
@@ -114,8 +126,8 @@ module fcls_timebase
   // flags are registered from the count, the next K and the next latency, so that a close acknowledged in
   // this cycle is not requested again in the next one, and a raised latency withdraws a request at once.
   // close_more marks a backlog of 2 to 31 tokens, as a lowered latency leaves. A longer one (close_far)
-  // only follows a stopped pipeline, and admission then keeps hits back until K is near C again, because
-  // the labeler compares last crossings with the tokens on 8 bits.
+  // needs a held close on top, and admission then keeps hits back until K is near C again, because the
+  // labeler compares last crossings with the tokens on 8 bits.
   assign latency = (window_latency == '0) ? EXT_W'(1) : EXT_W'(window_latency);
   assign latency_change = closed_valid & ~(step_forward | step_backward) &
                           (latency[LATENCY_W-1:0] != latency_used);
@@ -152,10 +164,12 @@ module fcls_timebase
   // Base of each owed close. One bit per owed crossing, indexed by its low bits, marks a close that fell
   // due at a backward step, and so at the first crossing of an epoch, C = T + L. Its base is T + L. Any
   // other close fell due in the epoch of the close before it, or, when none was owed, in the current one,
-  // and head_base holds that base. A step marks the close it makes due only while at most OWED_SLOTS are
-  // owed, because more only follow a stopped pipeline. An acknowledged close clears its bit.
+  // and head_base holds that base. An acknowledged close clears its bit. Admission holds hits back before
+  // the record queue could fill, so the pipeline never stops and far fewer than OWED_SLOTS closes are
+  // ever owed.
   assign step_due = crossing + EXT_W'(1) - EXT_W'(latency_used);
   assign step_span = step_due - closed;
+  assign step_marks = (step_span != '0) & ~step_span[EXT_W-1];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -166,7 +180,7 @@ module fcls_timebase
       if (close_req & close_ack) begin
         due_at_start[close_t[SLOT_W-1:0]] <= 1'b0;
       end
-      if ((step_forward | step_backward) & (step_span != '0) & (step_span <= EXT_W'(OWED_SLOTS))) begin
+      if ((step_forward | step_backward) & step_marks) begin
         due_at_start[step_due[SLOT_W-1:0]] <= step_backward;
       end
     end
@@ -179,6 +193,20 @@ module fcls_timebase
   // of crossings before the next close falls due, in which epochs can start, so change_base follows the
   // base until that close falls due and then passes it on at the last recorded close.
   assign due_before_new = change_new_last - (crossing[7:0] - 8'(latency_used));
+
+  // Two SPI writes lie at least 192 crossings apart, and no close waits that long.
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (rst_n && closed_valid) begin
+      if ((step_forward | step_backward) & step_marks) begin
+        assert (step_span <= EXT_W'(OWED_SLOTS));
+      end
+      if (latency_change) begin
+        assert (!change_valid);
+      end
+    end
+  end
+`endif
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

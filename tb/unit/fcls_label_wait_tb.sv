@@ -24,9 +24,9 @@ module fcls_label_wait_tb;
 
   // receivers
   logic [3:0] rx_valid = '0;
-  logic [HIT_W-1:0] rx_hit [4];
+  logic [RX_HIT_W-1:0] rx_hit [4];
   logic [3:0] rx_pop;
-  logic [HIT_W-1:0] rx_queue [4][$];
+  logic [RX_HIT_W-1:0] rx_queue [4][$];
 
   // timebase as the specification defines it, with the crossing count set by the bench
   logic [EXT_W-1:0] crossing = EXT_W'(START);
@@ -88,7 +88,6 @@ module fcls_label_wait_tb;
     .rx_hit(rx_hit),
     .rx_pop(rx_pop),
     .crossing(crossing),
-    .epoch_base('0),
     .closed(closed),
     .window_latency(LATENCY_W'(LATENCY)),
     .close_req(close_req),
@@ -97,6 +96,7 @@ module fcls_label_wait_tb;
     .close_t(closed + EXT_W'(1)),
     .close_b8(8'd0),
     .close_ack(close_ack),
+    .hits_hold(1'b0),
     .free_valid(free_valid),
     .free_label(free_label),
     .reserve(reserve),
@@ -122,6 +122,7 @@ module fcls_label_wait_tb;
     .reserve(reserve),
     .reserve_label(reserve_label),
     .reserve_e8(reserve_e8),
+    .labels_live(),
     .lk_valid(lk_valid),
     .lk_ready(lk_ready),
     .lk_token(lk_token),
@@ -293,7 +294,7 @@ module fcls_label_wait_tb;
     lk_close_t <= (close_queue.size() != 0) ? close_queue[0] : '0;
   end
 
-  // hits of chip 0 on a sparse lattice, stamped with extended crossing e (epoch base 0)
+  // hits of chip 0 on a sparse lattice, written with extended crossing e
   int next_pixel = 0;
 
   function void send(int port, int e);
@@ -302,7 +303,7 @@ module fcls_label_wait_tb;
     column = 2 + 3 * (next_pixel % 120);
     row = 2 + 3 * (next_pixel / 120);
     next_pixel++;
-    rx_queue[port].push_back({9'(column), 9'(row), 4'd1, 8'(e)});
+    rx_queue[port].push_back({9'(column), 8'(row), 4'd1, RX_EXT_W'(e)});
   endfunction
 
   function int live_count();
