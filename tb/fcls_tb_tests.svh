@@ -434,40 +434,40 @@
     endtask
 
     // Port 2 alone during the row buffer clear after a core soft reset. Its buffer holds eight hits, so of
-    // ten the ninth and tenth are lost and the first eight leave as records once the clear is done. The
-    // clear takes about 77 crossings and the ten frames 50, and the stamp is 60 crossings after the write
-    // lands, so at latency 31 the hits are neither ahead of the count nor late when admission takes them.
+    // ten the ninth and tenth are lost there. Each hit is stamped at its own frame's beat 0 (a = 4) and keeps
+    // the crossing that its receiver gave it at the write. The clear ends about 77 crossings after the write
+    // lands and the eighth frame starts about 43 after it, so at latency 16 all eight buffered hits are late.
+    // A frame after the clear shows that the buffer drained and takes hits again.
     task receiver_overflow();
       counters_t start_counts;
       counters_t end_counts;
       logic [127:0] slot;
       int first;
-      int stamp_crossing;
-      set_latency(31);
+      int first_beat;
       wait_quiet(5);
       read_counters(start_counts);
       first = records.size();
       reg_write(ADDR_CONTROL, CONTROL_CORE_RESET);
       hold_driver();
       reg_write(ADDR_CONTROL, 32'h0);
-      stamp_crossing = crossing - int'(($realtime - frame_ended + 155.0) / PORT_PERIOD) + 60;
+      first_beat = crossing + 2;
       for (int s = 0; s < 10; s++) begin
         slot = IDLE_SLOT;
-        add_isolated(slot, 2, stamp_crossing, s < 8);
+        add_isolated(slot, 2, first_beat + 5 * s, 1'b0);
         slot_queue.push_back(slot);
       end
       release_driver();
       wait_core_ready("port 2 overflow");
-      wait_records(first + 8, window_latency + 60, "port 2 overflow");
+      send_isolated(1, 4'b0100);
+      wait_records(first + 1, window_latency + 40, "port 2 overflow");
       wait_crossings(window_latency + 10);
       wait_quiet(10);
       compare_exact("port 2 overflow during the clear", first);
       read_counters(end_counts);
-      check_value("port 2 overflow: hits taken", end_counts.hits_taken - start_counts.hits_taken, 8);
-      check_value("port 2 overflow: lost hits", end_counts.lost_hits - start_counts.lost_hits, 2);
-      check_value("port 2 overflow: late hits", end_counts.late_hits - start_counts.late_hits, 0);
-      check_value("port 2 overflow: records counted", end_counts.records - start_counts.records, 8);
-      set_latency(16);
+      check_value("port 2 overflow: hits taken", end_counts.hits_taken - start_counts.hits_taken, 1);
+      check_value("port 2 overflow: lost hits", end_counts.lost_hits - start_counts.lost_hits, 10);
+      check_value("port 2 overflow: late hits", end_counts.late_hits - start_counts.late_hits, 8);
+      check_value("port 2 overflow: records counted", end_counts.records - start_counts.records, 1);
     endtask
 
     // A visit to scan mode under rst_n, as a tester makes it. Every reset then comes from rst_n directly and
@@ -540,6 +540,9 @@
       int saved_pool[4];
       int stamp_crossing;
       int epoch;
+      int count_start;
+      int first_beat;
+      int second_beat;
       realtime write_end;
       realtime reset_effective;
 
@@ -563,13 +566,21 @@
       wait_crossings(8);
       compare_subset("records before rst_n", first, at_reset);
 
-      // the chip's count restarts near 0, so these stamps land inside the window when the clear ends
-      isolated_frame_at(first_slot, 68, 0);
-      isolated_frame_at(second_slot, 70, 0);
-      slot_queue.push_back(first_slot);
-      slot_queue.push_back(second_slot);
+      // The chip counts from 0 at the second clk_port edge after rst_n rises. The first frame goes at once and
+      // waits through the row buffer clear (about 77 crossings), so its hits are dropped in reset or late. The
+      // second starts about 70 crossings into the count, shortly before the clear ends, and must be taken.
       set_rst_n(1'b1);
       window_latency = 16;
+      count_start = crossing - 2;
+      while (edge_time(count_start) <= reset_applied) count_start++;
+      count_start++;
+      first_beat = crossing + 2;
+      second_beat = first_beat + 5 * ((count_start + 70 - first_beat + 4) / 5);
+      isolated_frame_at(first_slot, first_beat - count_start, 0);
+      isolated_frame_at(second_slot, second_beat - count_start, 0);
+      slot_queue.push_back(first_slot);
+      for (int s = first_beat + 5; s < second_beat; s += 5) slot_queue.push_back(IDLE_SLOT);
+      slot_queue.push_back(second_slot);
       release_driver();
       expect_register(ADDR_ID, CHIP_ID, "ID read at once after rst_n in traffic");
       expect_register(ADDR_WINDOW_LATENCY, 32'd16, "WINDOW_LATENCY back at its reset value after rst_n");
@@ -577,13 +588,16 @@
       truncation_allowed = 1'b0;
       wait_crossings(40);
       wait_quiet(10);
-      first_frame_outcome("rst_n", first_slot, 0, at_reset, records.size(), 1'b0, taken);
-      for (int port = 0; port < 4; port++) expect_record(70, frame_record(second_slot, port, 0));
-      if (taken != 0) for (int port = 0; port < 4; port++) expect_record(68, frame_record(first_slot, port, 0));
+      for (int port = 0; port < 4; port++)
+        expect_record(second_beat - count_start, frame_record(second_slot, port, 0));
       compare_exact("frames right after rst_n", at_reset);
       read_counters(end_counts);
-      check_value("HITS_TAKEN after rst_n in traffic", end_counts.hits_taken, 4 + taken);
-      check_value("LOST_HITS after rst_n in traffic", end_counts.lost_hits, 0);
+      check_value("HITS_TAKEN after rst_n in traffic", end_counts.hits_taken, 4);
+      check(end_counts.late_hits == 0 || end_counts.late_hits == 4,
+            $sformatf("LATE_HITS after rst_n in traffic is %0d, expected 0 or the 4 hits of the first frame",
+                      end_counts.late_hits));
+      check_value("LOST_HITS after rst_n in traffic", end_counts.lost_hits, end_counts.late_hits);
+      $display("rst_n: first frame after the reset %s", (end_counts.late_hits == 4) ? "late" : "dropped in reset");
       start_epoch();
       isolated_check("after rst_n", 10, 4'b1111);
 
@@ -616,23 +630,30 @@
       read_counters(start_counts);
       reg_write(ADDR_CONTROL, 32'h0);
 
-      // the write lands 155 ns before its frame ends and the clear takes 256 core cycles, 77 crossings, after
-      // it, so a stamp 70 crossings after the landing is about 7 crossings old when admission takes it
+      // The write lands 155 ns before its frame ends and the clear takes 256 core cycles, 77 crossings, after
+      // it. The first frame goes at once, waits in the receivers through the clear and is late. The second
+      // starts 70 to 74 crossings after the landing, on the pixels of the traffic before the reset, and
+      // must be taken.
       stamp_crossing = crossing - int'(($realtime - frame_ended + 155.0) / PORT_PERIOD) + 70;
-      isolated_frame_at(first_slot, stamp_crossing - epoch_base, 0);
+      first_beat = crossing + 2;
+      second_beat = first_beat + 5 * ((stamp_crossing - first_beat + 4) / 5);
+      isolated_frame_at(second_slot, second_beat - epoch_base, 0);
+      isolated_frame_at(first_slot, first_beat - epoch_base, 0);
       slot_queue.push_back(first_slot);
+      for (int s = first_beat + 5; s < second_beat; s += 5) slot_queue.push_back(IDLE_SLOT);
+      slot_queue.push_back(second_slot);
       release_driver();
       expect_register(ADDR_STATUS, 32'h0, "STATUS read at once after the core soft reset, during the clear");
       wait_core_ready("after core soft reset in traffic");
       wait_crossings(40);
       wait_quiet(10);
-      first_frame_outcome("core soft reset", first_slot, 0, at_reset, records.size(), 1'b1, taken);
       for (int port = 0; port < 4; port++)
-        expect_record(stamp_crossing, frame_record(first_slot, port, 0));
+        expect_record(second_beat, frame_record(second_slot, port, 0));
       compare_exact("frame right after the core soft reset", at_reset);
       read_counters(end_counts);
       check_value("HITS_TAKEN after the core soft reset", end_counts.hits_taken - start_counts.hits_taken, 4);
-      check_value("LOST_HITS after the core soft reset", end_counts.lost_hits - start_counts.lost_hits, 0);
+      check_value("LATE_HITS after the core soft reset", end_counts.late_hits - start_counts.late_hits, 4);
+      check_value("LOST_HITS after the core soft reset", end_counts.lost_hits - start_counts.lost_hits, 4);
       isolated_check("after the core soft reset, no bcr", 10, 4'b1111);
 
       // port soft reset alone: crossing count, window closes and the record queue go on
@@ -879,7 +900,7 @@
       plan_start();
       at = crossing + 20;
       while (at % 3 != 0) at++;
-      plan_frame(at - 5, at, epoch_base, 1);
+      plan_frame(at, at, epoch_base, 1);
       first = records.size();
       wait_records(first + 4, window_latency + 70, "record lead");
       plan_stop();
@@ -905,7 +926,7 @@
       int epoch;
       int third;
       int fourth;
-      int stamp_after;
+      int count_start;
       int epoch_after;
       int end_edge;
       int first;
@@ -925,31 +946,36 @@
       while (anchor % 3 != 0) anchor++;
       assert_time = edge_time(anchor) - 12.0 + phase;
       epoch = epoch_base;
-      plan_frame(anchor - record_lead - 5, anchor - record_lead, epoch, 1);
-      plan_frame(anchor - 15, anchor - 10, epoch, 0);
-      plan_frame(anchor - 4, anchor + 1, epoch, 2, kind == KIND_RST_N || kind == KIND_PORT);
+      plan_frame(anchor - record_lead, anchor - record_lead, epoch, 1);
+      plan_frame(anchor - 15, anchor - 15, epoch, 0);
+      plan_frame(anchor - 4, anchor - 4, epoch, 2, kind == KIND_RST_N || kind == KIND_PORT);
       first = records.size();
       rises_first = frame_rises.size();
 
-      // rst_n: the chip counts from 0 again, so frames 3 and 4 carry stamp 70 of the chip's new count, which
-      // the row buffer clear (about 77 crossings) makes a few crossings old when admission takes them
+      // rst_n: the chip counts from 0 again at the second clk_port edge after the release, and frames 3 and 4
+      // are stamped on that count. Frame 4 starts at its crossing 70, so it waits only for the end of the row
+      // buffer clear (about 77 crossings) and is taken at latency 16.
       if (kind == KIND_RST_N) begin
         release_time = assert_time + 100.0;
         schedule_rst_n(1'b0, assert_time);
         schedule_rst_n(1'b1, release_time);
         clear_id = spi_write_at(release_time + 1.0, ADDR_WINDOW_LATENCY, 32'd31,
                                 {what, ": write in the first frame after rst_n"});
+        count_start = anchor;
+        while (edge_time(count_start) <= release_time) count_start++;
+        count_start++;
         third = anchor + 7;
-        fourth = anchor + 17;
-        stamp_after = 70;
-        epoch_after = 0;
-        end_edge = fourth + 5 + 80 + 16 + 15;
+        fourth = count_start + 70;
+        epoch_after = count_start;
+        end_edge = fourth + 5 + 16 + 25;
       end else begin
         bits = (kind == KIND_PORT) ? CONTROL_PORT_RESET :
                (kind == KIND_CORE) ? CONTROL_CORE_RESET : CONTROL_CORE_RESET | CONTROL_PORT_RESET;
         release_time = assert_time + frame_length(48);
+        // the clear follows the set back to back, its start taken from the set's so that rounding cannot
+        // place it a fraction of a picosecond too early
         set_id = spi_write_at(assert_time - 4795.0, ADDR_CONTROL, bits, {what, ": set"});
-        clear_id = spi_write_at(release_time - 4795.0, ADDR_CONTROL, 32'h0, {what, ": clear"});
+        clear_id = spi_write_at(assert_time - 4795.0 + frame_length(48), ADDR_CONTROL, 32'h0, {what, ": clear"});
         release_edge = anchor + 198;
 
         // the port soft reset holds the deserializers, so frame 3's beat 0 meets its release; the core soft
@@ -958,13 +984,13 @@
         fourth = release_edge + 13;
         epoch_after = epoch;
 
-        // after a core reset the hits wait for the row buffer clear, so their stamps are set ahead to be a few
-        // crossings old when it ends, as in the resets run
-        stamp_after = (kind == KIND_PORT) ? -1 : release_edge + 66;
-        end_edge = fourth + 5 + ((kind == KIND_PORT) ? 0 : 80) + window_latency + 15;
+        // after a core reset the hits wait for the row buffer clear, which ends about 77 crossings after the
+        // release, so frame 4 comes shortly before that
+        if (kind != KIND_PORT) fourth = release_edge + 70;
+        end_edge = fourth + 5 + window_latency + 15;
       end
-      plan_frame(third, (stamp_after < 0) ? third + 5 : stamp_after, epoch_after, 3);
-      plan_frame(fourth, (stamp_after < 0) ? fourth + 5 : stamp_after, epoch_after, 4);
+      plan_frame(third, third, epoch_after, 3);
+      plan_frame(fourth, fourth, epoch_after, 4);
 
       // a record cut by a port reset or rst_n is expected, one in the serializer at a core reset is finished
       #(assert_time - $realtime);
@@ -1030,6 +1056,7 @@
       end else begin
         check_value({what, ": records of the frame in the cluster table"}, received[0], 0);
         check_value({what, ": records of the frame in the receiver crossing"}, received[2], 0);
+        check_value({what, ": records of the frame across the release"}, received[3], 0);
       end
       $display("%s: records of frames 0 to 4: %0d %0d %0d %0d %0d", what, received[0], received[1], received[2],
                received[3], received[4]);
@@ -1062,6 +1089,8 @@
       logic [31:0] counted;
       logic [31:0] lost;
       logic [31:0] lost_before;
+      logic [31:0] late;
+      logic [31:0] late_before;
 
       phase = step * SWEEP_STEP;
       random_burst();
@@ -1070,9 +1099,11 @@
       reg_read(ADDR_HITS_TAKEN, taken);
       reg_read(ADDR_RECORDS, counted);
       reg_read(ADDR_LOST_HITS, lost);
+      reg_read(ADDR_LATE_HITS, late);
       check_value({what, ": hits taken"}, taken, received[3] + received[4]);
       check_value({what, ": records counted"}, counted, received[3] + received[4]);
-      check_value({what, ": lost hits"}, lost, 0);
+      check(late == 0 || late == 4, $sformatf("%s: late hits is %0d, expected 0 or the 4 hits of frame 3", what, late));
+      check_value({what, ": lost hits"}, lost, late);
       expect_register(ADDR_WINDOW_LATENCY, 32'd31, {what, ": WINDOW_LATENCY written in the first frame after it"});
       start_epoch();
 
@@ -1096,6 +1127,7 @@
       low_records = 0;
       high_records = 0;
       lost = '0;
+      late = '0;
       for (int kind = KIND_CORE; kind <= KIND_BOTH; kind++) begin
         if (kind == KIND_CORE) what = $sformatf("core soft reset at %0.2f ns", phase);
         else what = $sformatf("both soft resets at %0.2f ns", phase);
@@ -1105,8 +1137,12 @@
         low_records += received[1] + received[3] + received[4];
         high_records += 4 + received[3] + received[4];
         lost_before = lost;
+        late_before = late;
         reg_read(ADDR_LOST_HITS, lost);
-        check_value({what, ": lost hits"}, lost - lost_before, 0);
+        reg_read(ADDR_LATE_HITS, late);
+        check(late - late_before == 0 || late - late_before == 4,
+              $sformatf("%s: late hits is %0d, expected 0 or the 4 hits of frame 3", what, late - late_before));
+        check_value({what, ": lost hits"}, lost - lost_before, late - late_before);
       end
       reg_read(ADDR_HITS_TAKEN, taken);
       reg_read(ADDR_RECORDS, counted);
@@ -1875,17 +1911,19 @@
 
     // eviction buffer and record queue
 
-    // Backlog after a core soft reset. The frames sent during the row buffer clear wait in the receivers,
-    // eight per port, and admission then works them off faster than the ports deliver. The clear ends about
-    // 78 crossings after the write lands, and admission takes one such frame about every three crossings
-    // (measured), so the queued frames are stamped 75, 78, 81 and so on crossings after the landing. Each hit
-    // is then a few crossings old when it is taken, which keeps its entry in the window as long as possible.
-    // Stamps three crossings later, or steps of 3.5, put hits ahead of the count, where they map 256
-    // crossings back and turn late. Six idle frames let the receivers drain before the next frames, which
-    // are stamped two crossings before their last beat. Every hit is isolated, so every hit taken must
-    // leave as a record of its own whatever the eviction buffer drops.
+    // Backlog after a core soft reset. The receiver maps a hit when it writes it, so a hit that waits through
+    // the row buffer clear (about 78 crossings after the write lands) keeps its crossing and is late at
+    // latency 31 once it is about 30 crossings old. The frames therefore start 54 crossings after the
+    // landing, back to back and each stamped at its own beat 0 (a = 4). The first five wait in the receivers
+    // for the end of the clear and are then worked off faster than the ports deliver, the first of them
+    // about 22 crossings old. A start 10 crossings earlier makes hits late. Every hit is isolated, so every
+    // hit taken must leave as a record of its own.
+    //
+    // A hit taken with its crossing in the window arrived at the pins less than about 28 crossings before,
+    // so at most about 24 entries are in the eviction buffer, as at full rate, and legal stamps cannot fill
+    // it. Both kinds therefore expect no eviction drop.
     localparam int BACKLOG_SLOTS = 8;
-    localparam int BACKLOG_PAUSE = 6;
+    localparam int BACKLOG_START = 54;
 
     // evict: each port walks up one column beside the vertical gap, every hit replacing an open entry. Port 1
     // follows port 0 and port 3 follows port 2 in the next pixel column of the same half, so each of them
@@ -1931,11 +1969,10 @@
       first_frame = crossing + 2;
       index = 0;
       hits = 0;
-      for (int s = 0; s < BACKLOG_SLOTS + BACKLOG_PAUSE + fresh_slots; s++) begin
+      for (int s = 0; index < BACKLOG_SLOTS + fresh_slots; s++) begin
         slot = IDLE_SLOT;
-        if (s < BACKLOG_SLOTS) at_edge = landing + 75 + 3 * s;
-        else at_edge = first_frame + 5 * s + 2;
-        if (s < BACKLOG_SLOTS || s >= BACKLOG_SLOTS + BACKLOG_PAUSE) begin
+        at_edge = first_frame + 5 * s;
+        if (at_edge >= landing + BACKLOG_START) begin
           for (int port = 0; port < 4; port++) begin
             backlog_pixel(kind, port, index, column, row);
             charge = 1 + ((column + row + port) % 15);
@@ -1968,11 +2005,7 @@
       check_value({"backlog ", kind, ": late hits"}, delta.late_hits, 0);
       check_value({"backlog ", kind, ": records counted"}, delta.records, hits);
       check_value({"backlog ", kind, ": lost hits against eviction drops"}, delta.lost_hits, delta.evict_drops);
-      if (kind == "evict") begin
-        check(delta.evict_drops > 0, "backlog evict: the eviction buffer never filled, so the run missed its case");
-      end else begin
-        check_value({"backlog ", kind, ": eviction drops"}, delta.evict_drops, 0);
-      end
+      check_value({"backlog ", kind, ": eviction drops"}, delta.evict_drops, 0);
       set_latency(16);
     endtask
 
@@ -1980,29 +2013,36 @@
     // holds its next command for the bank, a waiting write included, which must reach the bank a cycle
     // later. Only a backlog keeps one bank busy that long, after a core soft reset as above. Two ports hit
     // bank b in their own half, at columns 2 to 98 of its band: three reads and a write each, 4 cycles of
-    // the bank per hit. With CLAIM_WAITING frames waiting in the receivers the bank is busy from the end of
-    // the clear until past the claim, and its writes come every fourth cycle. The core reset is released at
-    // the same phase of both clocks every time, so the claim falls on the same cycle of that pattern in
-    // every backlog. The four backlogs of a bank carry 0 to 3 short pairs, each of which moves the writes
-    // one cycle earlier against the claim, so one of the four has a write waiting in the claimed cycle
-    // whatever the lookup's latency. Each port sends pairs: hit A, and its neighbour B in the next column
-    // three frames (six writes) later, with A's stamp. B reads A's column from the bank, past the lookup's
-    // history of four writes, so a write of A lost in a claimed cycle splits the pair into two records.
-    // Frames 6 to 8, whose writes come around the claim, carry A hits only.
-    localparam int CLAIM_WAITING = 7;
+    // the bank per hit. The core reset is released at the same phase of both clocks every time, so the claim
+    // falls on the same cycle of that pattern in every backlog.
+    //
+    // Every frame is stamped at its own beat 0 (a = 4), and a hit that waits through the clear is late once
+    // it is about 30 crossings old. The first frame therefore begins CLAIM_LEAD crossings before the clear
+    // ends, and the six frames that wait for it keep the bank busy just past the claim. A lead of 28 leaves
+    // rounds 2 and 3 without a claim, and one of 31 makes the first frame late. The first CLAIM_LONE frames
+    // carry lone hits, because a second hit three frames after them would be late. From there each port
+    // sends pairs: hit A, and its neighbour B in the next column three frames (six writes) later, with A's
+    // stamp (a = 19). B reads A's column from the bank, past the lookup's history of four writes, so a
+    // write of A lost in a claimed cycle splits the pair into two records. The claim comes among the writes
+    // of frames 6 to 8, which carry A hits only. The four backlogs of a bank put 0 to 3 lone hits of one
+    // port, in frames 3 to 5, in the band's first column, where each takes three cycles of the bank instead
+    // of four and moves the later writes one cycle earlier against the claim, so one of the four has a
+    // write waiting in the claimed cycle whatever the lookup's latency.
+    localparam int CLAIM_LEAD = 29;
+    localparam int CLAIM_LONE = 6;
     localparam int CLAIM_FRAMES = 30;
     localparam int CLAIM_GROUP = 3;
     localparam int CLAIM_ROUNDS = 4;
     localparam int CLAIM_CLEAR = 78;
 
-    // pixel of pair j on a port that writes bank b: ports 1 and 2 for banks 0 to 3, ports 0 and 3 for 4 to 7.
-    // A short pair takes the band's first two columns in a row of its own, with B in the first, so that B
-    // reads column p - 1 in another bank and takes three cycles of bank b instead of four.
-    function void claim_pixel(int bank, int port, int j, bit second, bit short_pair, output int column,
+    // Pixel of slot j on a port that writes bank b: ports 1 and 2 for banks 0 to 3, ports 0 and 3 for 4 to 7.
+    // A pair takes columns 2 + 4 j and 3 + 4 j of row 2. A short hit takes the band's first column in a row
+    // of its own, so that it reads column p - 1 in another bank (none at p = 0).
+    function void claim_pixel(int bank, int port, int j, bit second, bit short_hit, output int column,
                               output int row);
       int offset;
-      offset = short_pair ? (second ? 0 : 1) : 2 + 4 * j + (second ? 1 : 0);
-      row = short_pair ? 5 + 3 * j : 2;
+      offset = short_hit ? 0 : 2 + 4 * j + (second ? 1 : 0);
+      row = short_hit ? 5 + 3 * j : 2;
       case (port)
         0: column = 100 * (bank - 4) + offset;
         1: column = 100 * bank + offset;
@@ -2011,7 +2051,7 @@
       endcase
     endfunction
 
-    task claim_round(int bank, int round, inout int hits);
+    task claim_round(int bank, int round, inout int hits, inout int clusters);
       logic [127:0] slot;
       logic [47:0] in_bits;
       int release_edge;
@@ -2023,9 +2063,11 @@
       int charge;
       int pair;
       int first;
-      int arrive;
-      int taken;
+      int index;
+      int due;
+      bit lone;
       bit second;
+      cluster_t cluster;
       cluster_t pairs[2][CLAIM_FRAMES];
       string what;
       what = $sformatf("claim bank %0d round %0d", bank, round);
@@ -2039,34 +2081,37 @@
       while (release_edge % 3 != 0) release_edge++;
       clear_id = spi_write_at(edge_time(release_edge) - 12.0 - 4795.0, ADDR_CONTROL, 32'h0, {what, ": release"});
 
-      // the last waiting frame ends 5 crossings before the clear does
-      start_edge = release_edge + CLAIM_CLEAR - 5 * CLAIM_WAITING - 4;
+      start_edge = release_edge + CLAIM_CLEAR - CLAIM_LEAD;
 
-      // A frame is taken as it arrives, or 2.4 crossings (8 cycles) after the one before while the bank is
-      // the limit. Each pair is stamped 8 crossings before its first hit is taken.
-      for (int f = 0; f < CLAIM_FRAMES; f++) begin
-        arrive = start_edge + 5 * f + 4;
-        taken = release_edge + CLAIM_CLEAR + (24 * f) / 10;
-        if (arrive > taken) taken = arrive;
-        at_edge[f] = ((f % (2 * CLAIM_GROUP)) < CLAIM_GROUP) ? taken - 8 : at_edge[f - CLAIM_GROUP];
-      end
+      // lone hits, then pairs in groups of three frames, A hits then B hits
+      due = 0;
       for (int f = 0; f < CLAIM_FRAMES; f++) begin
         slot = IDLE_SLOT;
-        pair = CLAIM_GROUP * (f / (2 * CLAIM_GROUP)) + (f % CLAIM_GROUP);
-        second = (f % (2 * CLAIM_GROUP)) >= CLAIM_GROUP;
+        lone = f < CLAIM_LONE;
+        index = f - CLAIM_LONE;
+        pair = lone ? f : CLAIM_LONE + CLAIM_GROUP * (index / (2 * CLAIM_GROUP)) + (index % CLAIM_GROUP);
+        second = !lone && (index % (2 * CLAIM_GROUP)) >= CLAIM_GROUP;
+        at_edge[f] = second ? at_edge[f - CLAIM_GROUP] : start_edge + 5 * f;
         for (int port = 0; port < 4; port++) begin
           if ((bank < 4) != (port == 1 || port == 2)) continue;
-          claim_pixel(bank, port, pair, second, port % 2 == 0 && pair < round, column, row);
+          claim_pixel(bank, port, pair, second, lone && port % 2 == 0 && f >= CLAIM_LONE - round, column, row);
           charge = 1 + ((column + row + port) % 15);
           slot = slot_with_hit(slot, port, hit_word(column, row, charge, stamp_of(at_edge[f])));
           hits++;
-          if (!second) pairs[port % 2][pair] = cluster_add(cluster_empty(), port, column, row, charge, at_edge[f]);
-          else expect_cluster(cluster_add(pairs[port % 2][pair], port, column, row, charge, at_edge[f]));
+          cluster = cluster_add(second ? pairs[port % 2][pair] : cluster_empty(), port, column, row, charge,
+                                at_edge[f]);
+          if (lone || second) begin
+            expect_cluster(cluster);
+            due++;
+          end else begin
+            pairs[port % 2][pair] = cluster;
+          end
         end
         frame_plan[start_edge + 5 * f] = slot;
       end
+      clusters += due;
       while (crossing < start_edge + 5 * CLAIM_FRAMES + 5) wait_edge();
-      wait_records(first + CLAIM_FRAMES, window_latency + 40 + 6 * CLAIM_FRAMES, what);
+      wait_records(first + due, window_latency + 40 + 6 * CLAIM_FRAMES, what);
       wait_quiet(12);
       plan_stop();
       spi_wait(clear_id, in_bits);
@@ -2079,12 +2124,14 @@
       counters_t start_counts;
       counters_t end_counts;
       int hits;
+      int clusters;
       set_latency(31);
       wait_quiet(5);
       read_counters(start_counts);
       hits = 0;
+      clusters = 0;
       for (int bank = 0; bank < 8; bank++) begin
-        for (int round = 0; round < CLAIM_ROUNDS; round++) claim_round(bank, round, hits);
+        for (int round = 0; round < CLAIM_ROUNDS; round++) claim_round(bank, round, hits, clusters);
       end
       read_counters(end_counts);
       $display("claim: %0d hits sent, taken %0d, lost %0d, late %0d, records %0d, evict drops %0d", hits,
@@ -2095,7 +2142,7 @@
       check_value("claim: late hits", end_counts.late_hits - start_counts.late_hits, 0);
       check_value("claim: lost hits", end_counts.lost_hits - start_counts.lost_hits, 0);
       check_value("claim: eviction drops", end_counts.evict_drops - start_counts.evict_drops, 0);
-      check_value("claim: records counted", end_counts.records - start_counts.records, hits / 2);
+      check_value("claim: records counted", end_counts.records - start_counts.records, clusters);
       set_latency(16);
     endtask
 
@@ -2113,17 +2160,18 @@
     // bcr and the port soft reset
 
     // A bcr between the close of a crossing with many complete clusters and the next close. The labeler
-    // releases the complete roots one per cycle as the completion register frees. Here the record queue is
-    // nearly full, so the completions wait for the output port and each release waits in the pass register,
-    // while the next token takes its set. Each completion carries its own token's epoch base, which the bcr
-    // changes for the next token, so every record of the burst must count its first crossing from the old
-    // epoch. BCR_FILL frames of isolated hits at full rate fill the queue as the burst's clusters complete:
-    // 108 to 112 frames make the last release wait while the next token takes its set (seen with a probe
-    // that the bench does not keep), 105 do not, and from 115 the queue fills early and hits are lost. The
-    // BURST_FRAMES frames of the burst all carry the stamp of the first one's last beat S, and the bcr comes
-    // at edge S + 2 + L + offset, where the close request of S + 2 + offset takes the new base.
-    localparam int BCR_FILL = 110;
-    localparam int BURST_FRAMES = 6;
+    // releases the complete roots one per cycle as the completion register frees, while the next token
+    // takes its set. Each completion carries its own token's epoch base, which the bcr changes for the next
+    // token, so every record of the burst must count its first crossing from the old epoch. A nearly full
+    // record queue used to hold the completions back here. Admission now holds hits back before the queue
+    // can fill, so a completion never waits for it, and BCR_FILL frames of isolated hits at full rate load
+    // the queue only as far as it goes without holding a hit. With 90 frames the queued records and the live
+    // labels reach at most 228 of the 240 at which admission holds hits, and from 95 frames it holds some
+    // (seen with a probe that the bench does not keep). The BURST_FRAMES frames of the burst all carry the
+    // stamp S of the first one's beat 0, so the last one's last beat is sampled 24 edges after S, and the bcr
+    // comes at edge S + 2 + L + offset, where the close request of S + 2 + offset takes the new base.
+    localparam int BCR_FILL = 90;
+    localparam int BURST_FRAMES = 5;
 
     task bcr_after_burst(int offset);
       logic [127:0] slot;
@@ -2148,7 +2196,7 @@
       send_isolated(BCR_FILL, 4'b1111);
       // beat 0 of the first burst frame is sampled at base
       base = frame_crossing + 5;
-      stamp_edge = base + 4;
+      stamp_edge = base;
       bcr_edge = stamp_edge + 2 + window_latency + offset;
       slots = (bcr_edge - base) / 5 + 2;
       for (int k = 0; k < slots; k++) begin
@@ -2435,6 +2483,412 @@
       check_value("bcr over owed closes: records counted", end_counts.records - start_counts.records, hits);
     endtask
 
+    // Overload at L = 27. The four ports send a frame every five edges, each with one isolated hit per port at
+    // a = 4 to 24, which asks for 0.8 records per crossing against the output port's one per three crossings.
+    // Within a few hundred edges hits wait in the receivers and are lost there or as late, and where the
+    // record queue fills, the closes can fall dozens of crossings behind the count. The bcr and the latency
+    // writes are planned as edges from the first frame. A hit whose crossing lies before a bcr and whose last
+    // beat comes less than three edges before it could take either epoch, so that port's frame stays idle.
+    typedef struct {
+      int port;
+      int column;
+      int row;
+      int charge;
+      int crossing;
+      int sampled;
+    } overload_hit_t;
+
+    // a latency write lands while the core's count stands at one of three edges, from near - 2 to near
+    typedef struct {
+      int near;
+      int value;
+    } overload_write_t;
+
+    localparam int OVERLOAD_LATENCY = 27;
+
+    overload_hit_t overload_hits[$];
+    int overload_index[logic [39:0]];
+    int overload_bcr[$];
+    overload_write_t overload_writes[$];
+    int overload_epoch = 0;
+
+    // a record without its first crossing, which depends on the epoch
+    function logic [39:0] overload_key(overload_hit_t hit);
+      logic [47:0] record;
+      record = cluster_record(cluster_add(cluster_empty(), hit.port, hit.column, hit.row, hit.charge, hit.crossing),
+                              0);
+      return record[39:0];
+    endfunction
+
+    // epoch of an edge from the planned bcr
+    function int planned_epoch(int at_edge);
+      int base;
+      base = overload_epoch;
+      foreach (overload_bcr[i]) if (overload_bcr[i] <= at_edge) base = overload_bcr[i];
+      return base;
+    endfunction
+
+    // the latency in force at the core's step to edge at_edge, with write i landing at count landed[i]
+    function int overload_latency(int at_edge, int landed[$], bit after_change);
+      int latency;
+      latency = OVERLOAD_LATENCY;
+      foreach (overload_writes[i]) begin
+        if (landed[i] < at_edge || (after_change && landed[i] == at_edge)) latency = overload_writes[i].value;
+      end
+      return latency;
+    endfunction
+
+    // The close of crossing c falls due at the first count t where t - L >= c, both before and after a
+    // latency taken at that count (Fitzroy-CLS specification, section Window close).
+    function int overload_due(int close_crossing, int landed[$]);
+      for (int t = close_crossing + 1; t <= close_crossing + 64; t++) begin
+        if (t - overload_latency(t, landed, 1'b0) >= close_crossing) return t;
+        if (t - overload_latency(t, landed, 1'b1) >= close_crossing) return t;
+      end
+      return close_crossing + 64;
+    endfunction
+
+    // every epoch base that the close of a hit's window can take, over the landings of the writes
+    function void overload_bases(int hit_crossing, output int bases[$], output int closes[$]);
+      int landed[$];
+      int due;
+      int choices;
+      int pick;
+      int base;
+      bit known;
+      bases.delete();
+      closes.delete();
+      choices = 1;
+      foreach (overload_writes[i]) choices *= 3;
+      for (int n = 0; n < choices; n++) begin
+        landed.delete();
+        pick = n;
+        foreach (overload_writes[i]) begin
+          landed.push_back(overload_writes[i].near - pick % 3);
+          pick /= 3;
+        end
+        due = overload_due(hit_crossing + 1, landed);
+        base = epoch_at(due);
+        known = 1'b0;
+        foreach (bases[j]) if (bases[j] == base) known = 1'b1;
+        if (!known) bases.push_back(base);
+        known = 1'b0;
+        foreach (closes[j]) if (closes[j] == due) known = 1'b1;
+        if (!known) closes.push_back(due);
+      end
+    endfunction
+
+    // frames of the run, planned from edge start on
+    task overload_plan(int start, int frames);
+      logic [127:0] slot;
+      overload_hit_t hit;
+      int sampled;
+      int newest;
+      int oldest;
+      for (int k = 0; k < frames; k++) begin
+        slot = IDLE_SLOT;
+        foreach (overload_bcr[i]) begin
+          if (overload_bcr[i] >= start + 5 * k && overload_bcr[i] < start + 5 * k + 5)
+            slot[120 + overload_bcr[i] - start - 5 * k] = 1'b1;
+        end
+        sampled = start + 5 * k + 4;
+        oldest = sampled - 24;
+        foreach (overload_bcr[i]) begin
+          if (overload_bcr[i] <= sampled + 2 && overload_bcr[i] > oldest) oldest = overload_bcr[i];
+        end
+        newest = sampled - 4;
+        for (int port = 0; port < 4; port++) begin
+          if (oldest > newest) continue;
+          hit.port = port;
+          hit.crossing = $urandom_range(newest, oldest);
+          hit.sampled = sampled;
+          next_pixel(port, hit.column, hit.row);
+          hit.charge = 1 + ((hit.column + hit.row + port) % 15);
+          if (overload_index.exists(overload_key(hit)))
+            fail($sformatf("overload: pixel %0d, %0d of port %0d planned twice", hit.column, hit.row, port));
+          overload_index[overload_key(hit)] = overload_hits.size();
+          overload_hits.push_back(hit);
+          slot = slot_with_hit(slot, port, hit_word(hit.column, hit.row, hit.charge,
+                                                    hit.crossing - planned_epoch(hit.crossing)));
+        end
+        frame_plan[start + 5 * k] = slot;
+      end
+    endtask
+
+    function string overload_bcr_text(int from, int to);
+      string text;
+      text = "";
+      foreach (bcr_edges[i]) begin
+        if (bcr_edges[i] >= from && bcr_edges[i] <= to) text = {text, $sformatf(" %0d", bcr_edges[i])};
+      end
+      return (text == "") ? " none" : text;
+    endfunction
+
+    // Every record that leaves must be the record of one hit sent, once, with the hit's crossing counted in
+    // the epoch in force when its window closed. Hits may be dropped, late or at a full receiver.
+    task overload_check(string what, int first, int minimum, int minimum_near, counters_t start_counts,
+                        counters_t end_counts);
+      logic [47:0] record;
+      overload_hit_t hit;
+      cluster_t cluster;
+      int bases[$];
+      int closes[$];
+      int seen[int];
+      int near_bcr;
+      int wrong;
+      int checked;
+      int index;
+      bit right;
+      bit near;
+      string detail;
+      string allowed;
+      string closing;
+      wrong = 0;
+      checked = 0;
+      near_bcr = 0;
+      detail = "";
+      for (int r = first; r < records.size(); r++) begin
+        record = records[r];
+        checked++;
+        index = -1;
+        if (overload_index.exists(record[39:0])) index = overload_index[record[39:0]];
+        if (index < 0) begin
+          if (wrong == 0) detail = $sformatf("record %0d is %s, of no hit sent", r - first, record_text(record));
+          wrong++;
+        end else if (seen.exists(index)) begin
+          if (wrong == 0) detail = $sformatf("record %0d is %s, sent before as record %0d", r - first,
+                                             record_text(record), seen[index]);
+          wrong++;
+        end else begin
+          seen[index] = r - first;
+          hit = overload_hits[index];
+          overload_bases(hit.crossing, bases, closes);
+          near = 1'b0;
+          foreach (overload_bcr[i]) begin
+            if (hit.crossing < overload_bcr[i] && hit.sampled + 24 >= overload_bcr[i]) near = 1'b1;
+          end
+          if (near) near_bcr++;
+          cluster = cluster_add(cluster_empty(), hit.port, hit.column, hit.row, hit.charge, hit.crossing);
+          right = 1'b0;
+          allowed = "";
+          foreach (bases[b]) begin
+            if (record == cluster_record(cluster, bases[b])) right = 1'b1;
+            allowed = {allowed, $sformatf(" %0d", (hit.crossing - bases[b]) & 255)};
+          end
+          closing = "";
+          foreach (closes[c]) closing = {closing, $sformatf(" %0d", closes[c])};
+          if (!right && wrong == 0) begin
+            detail = {$sformatf("record %0d is %s, the hit of port %0d at crossing %0d (stamp %0d)", r - first,
+                                record_text(record), hit.port, hit.crossing,
+                                (hit.crossing - epoch_at(hit.crossing)) & 255),
+                      $sformatf(" with its last beat at edge %0d and its window closing at edge%s", hit.sampled,
+                                closing),
+                      $sformatf(", expected first crossing%s, bcr at%s", allowed,
+                                overload_bcr_text(hit.crossing - 300, hit.crossing + 64))};
+          end
+          if (!right) wrong++;
+        end
+      end
+
+      $display("%s: %0d hits sent, %0d records checked, %0d of hits up to 24 edges before a bcr, %0d wrong", what,
+               overload_hits.size(), checked, near_bcr, wrong);
+      $display("%s: hits taken %0d, late %0d, lost %0d", what, end_counts.hits_taken - start_counts.hits_taken,
+               end_counts.late_hits - start_counts.late_hits, end_counts.lost_hits - start_counts.lost_hits);
+      if (wrong != 0) fail($sformatf("%s: %0d of %0d records wrong, the first: %s", what, wrong, checked, detail));
+      check(checked >= minimum, $sformatf("%s: %0d records checked, expected at least %0d", what, checked,
+                                          minimum));
+      check(near_bcr >= minimum_near, $sformatf("%s: %0d records of hits up to 24 edges before a bcr, expected %0d",
+                                                what, near_bcr, minimum_near));
+
+      // each hit taken leaves as one record, and each hit sent is taken or lost
+      check_value({what, ": records counted"}, end_counts.records - start_counts.records, checked);
+      check_value({what, ": hits taken"}, end_counts.hits_taken - start_counts.hits_taken, checked);
+      check_value({what, ": hits taken and lost against hits sent"},
+                  (end_counts.hits_taken - start_counts.hits_taken) + (end_counts.lost_hits - start_counts.lost_hits) -
+                  (end_counts.evict_drops - start_counts.evict_drops), overload_hits.size());
+      check(end_counts.lost_hits != start_counts.lost_hits, {what, ": no hit lost, so the chip was never overloaded"});
+    endtask
+
+    // one overload run of frames frames, with the bcr and latency writes planned as edges from its first frame
+    task overload_run(string what, int frames, int minimum, int minimum_near, int bcr_offsets[$],
+                      int write_offsets[$], int write_values[$]);
+      counters_t start_counts;
+      counters_t end_counts;
+      overload_write_t change;
+      logic [47:0] in_bits;
+      int write_ids[$];
+      int start;
+      int first;
+      set_latency(OVERLOAD_LATENCY);
+      wait_quiet(5);
+      read_counters(start_counts);
+      start_epoch();
+      first = records.size();
+      plan_start();
+      start = crossing + 30;
+      overload_epoch = epoch_base;
+      overload_hits.delete();
+      overload_index.delete();
+      overload_bcr.delete();
+      overload_writes.delete();
+      foreach (bcr_offsets[i]) overload_bcr.push_back(start + bcr_offsets[i]);
+
+      // the 48th rising spi_sclk edge 12 ns before edge near, as for the latency writes of a case
+      foreach (write_offsets[i]) begin
+        change.near = start + write_offsets[i];
+        change.value = write_values[i];
+        overload_writes.push_back(change);
+        write_ids.push_back(spi_write_at(edge_time(change.near) - 12.0 - 4795.0, ADDR_WINDOW_LATENCY,
+                                         32'(change.value), $sformatf("%s: latency write of %0d", what,
+                                                                      change.value)));
+      end
+      overload_plan(start, frames);
+
+      while (crossing < start + 5 * frames + 5) wait_edge();
+      foreach (overload_writes[i]) begin
+        if (overload_writes[i].value > window_latency) window_latency = overload_writes[i].value;
+      end
+      wait_crossings(window_latency + 10);
+      wait_quiet(40);
+      plan_stop();
+      foreach (write_ids[i]) begin
+        spi_wait(write_ids[i], in_bits);
+        if (in_bits !== 48'd0) fail($sformatf("%s: spi_miso not 0 during a latency write", what));
+      end
+      if (write_values.size() != 0) window_latency = write_values[$];
+      foreach (overload_bcr[i]) begin
+        check(epoch_at(overload_bcr[i]) == overload_bcr[i], $sformatf("%s: bcr not sampled at edge %0d", what,
+                                                                      overload_bcr[i]));
+      end
+      read_counters(end_counts);
+      overload_check(what, first, minimum, minimum_near, start_counts, end_counts);
+      set_latency(16);
+    endtask
+
+    // A bcr while closes can be owed far behind the count: one about 1,500 edges into the overload, a run of
+    // three 126 edges later and two at consecutive edges. How many closes are owed at a given edge depends on
+    // how the queue and the output port meet, so single bcr follow every 73 edges. Then two latency writes
+    // as close together as SPI frames go (198 crossings), 27 to 20 and back, with bcr before, between and
+    // after them.
+    task bcr_in_overload();
+      int bcr_offsets[$];
+      int write_offsets[$];
+      int write_values[$];
+      bcr_offsets = '{1500, 1626, 1627, 1628, 1900, 1901, 1967, 2040, 2113, 2186, 2259, 2332, 2395, 2503, 2575, 2576,
+                      2610, 2683, 2756};
+      write_offsets = '{2400, 2598};
+      write_values = '{20, OVERLOAD_LATENCY};
+      overload_run("bcr and latency writes in overload", 580, 600, 20, bcr_offsets, write_offsets,
+                   write_values);
+    endtask
+
+    // A hit that waits behind others in its receiver buffer while a bcr comes. Its last beat is sampled seven
+    // edges before the first bcr, so it belongs to the old epoch (Fitzroy-CLS interface, section Crossings
+    // and stamps), however long it then waits. Single bcr and pairs at consecutive edges come 70 to 130
+    // edges apart, which meets the three phases of clk_port against clk_core. The epochs are kept that short
+    // because a stamp read in the new epoch then names a crossing that is still open when the hit reaches
+    // admission, so a hit mapped there is taken with a wrong crossing instead of being dropped as late.
+    task bcr_behind_receiver_backlog();
+      int bcr_offsets[$];
+      int none[$];
+      int at;
+      at = 600;
+      for (int i = 0; i < 20; i++) begin
+        // the frame of beat 0 at at has its last beat at at + 4
+        bcr_offsets.push_back(at + 4 + 7);
+        if (i % 2 == 1) bcr_offsets.push_back(at + 4 + 8);
+        at += 70 + 15 * (i % 5);
+      end
+      overload_run("bcr seven edges after the last beat of a waiting hit", 140 + at / 5, 600, 40, bcr_offsets, none,
+                   none);
+    endtask
+
+    // A bcr while the last completion of a close waits behind merges. Two to four lone hits of crossing S
+    // complete at the close of S + 1. Before it, each port builds a cluster of crossing S + 1 from four
+    // pieces around a pixel, (c - 1, r - 1), (c - 1, r + 1), (c + 1, r - 1) and (c + 1, r + 1), and joins
+    // them with a hit at (c, r) whose last beat is sampled at a = L - 3, so that its three merges go ahead
+    // of the close token and hold up the cluster table. The completions of S wait behind them, and the
+    // token of S + 2, which the bcr at its edge gives the new base, can take its set while the last of them
+    // still waits in the labeler. Each completion must keep its own token's base, so the lone hits count
+    // their first crossing from the old epoch and the four clusters from the new one. With two or three
+    // lone hits the last completion waits two or more cycles after that set at all three shifts (seen with
+    // a probe that the bench does not keep), and with four it fires at once. Each shift moves the whole
+    // pattern by one crossing, which meets the clocks at another phase.
+    localparam int MERGE_SHIFTS = 3;
+
+    task bcr_after_merges(int shift, int lone, inout int hits);
+      logic [127:0] slot;
+      cluster_t clusters[4];
+      int base;
+      int bcr_edge;
+      int first;
+      int column;
+      int row;
+      int center_column[4];
+      int center_row[4];
+      int charge;
+      int slots;
+      string what;
+      what = $sformatf("bcr while a close of %0d lone hits waits behind merges, shift %0d", lone, shift);
+      first = records.size();
+      plan_start();
+
+      // frame k has beat 0 at edge base + 5 k: lone hits stamped S = base in frame 0, the pieces stamped
+      // S + 1 in frames 1 to 4, the joining hits stamped S + 1 in frame 5 (a = L - 3)
+      base = crossing + 10 + shift;
+      bcr_edge = base + 2 + window_latency;
+      slots = (bcr_edge - base) / 5 + 2;
+      for (int port = 0; port < 4; port++) begin
+        next_pixel(port, center_column[port], center_row[port]);
+        clusters[port] = cluster_empty();
+      end
+      for (int k = 0; k < slots; k++) begin
+        slot = IDLE_SLOT;
+        for (int port = 0; port < 4; port++) begin
+          if (k == 0) begin
+            if (port < lone) add_isolated(slot, port, base, 1'b1);
+          end else if (k <= 5) begin
+            column = center_column[port] + ((k == 5) ? 0 : (k <= 2) ? -1 : 1);
+            row = center_row[port] + ((k == 5) ? 0 : (k % 2 == 1) ? -1 : 1);
+            charge = 1 + ((column + row + port) % 15);
+            slot = slot_with_hit(slot, port, hit_word(column, row, charge, stamp_of(base + 1)));
+            clusters[port] = cluster_add(clusters[port], port, column, row, charge, base + 1);
+          end
+        end
+        if (k == (bcr_edge - base) / 5) slot[120 + (bcr_edge - base) % 5] = 1'b1;
+        frame_plan[base + 5 * k] = slot;
+      end
+      for (int port = 0; port < 4; port++) expect_cluster(clusters[port]);
+      while (crossing < base + 5 * slots + 5) wait_edge();
+      plan_stop();
+      wait_records(first + 4 + lone, window_latency + 40, what);
+      wait_quiet(10);
+      $display("%s: lone hits at edge %0d, bcr at edge %0d, %0d records at %0.1f ns", what, base, bcr_edge,
+               records.size() - first, $realtime);
+      check(bcr_edges.size() != 0 && bcr_edges[$] == bcr_edge, $sformatf("%s: bcr not at edge %0d", what, bcr_edge));
+      compare_exact(what, first);
+      hits += 20 + lone;
+    endtask
+
+    // two to four lone hits, each at MERGE_SHIFTS phases, then the counters over all of them
+    task bcr_after_merges_all();
+      counters_t start_counts;
+      counters_t end_counts;
+      int hits;
+      set_latency(31);
+      wait_quiet(5);
+      read_counters(start_counts);
+      hits = 0;
+      for (int lone = 2; lone <= 4; lone++) begin
+        for (int shift = 0; shift < MERGE_SHIFTS; shift++) bcr_after_merges(shift, lone, hits);
+      end
+      read_counters(end_counts);
+      check_value("bcr while a close waits behind merges: hits taken", end_counts.hits_taken - start_counts.hits_taken,
+                  hits);
+      check_value("bcr while a close waits behind merges: lost hits", end_counts.lost_hits - start_counts.lost_hits, 0);
+      set_latency(16);
+    endtask
+
     task test_bcr();
       counters_t start_counts;
       counters_t end_counts;
@@ -2461,9 +2915,12 @@
       read_counters(end_counts);
       check_value("DR-6: lost hits over the port soft reset", end_counts.lost_hits - start_counts.lost_hits, 0);
       bcr_after_burst(0);
+      bcr_after_merges_all();
       bcr_after_last_beat();
       bcr_after_close();
       bcr_over_owed_closes();
+      bcr_in_overload();
+      bcr_behind_receiver_backlog();
     endtask
 
     // labels
