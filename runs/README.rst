@@ -701,6 +701,15 @@ DRC markers, and the standard-cell area of the last database. A stage that was n
      - 0
      - 0 [#drt]_
      - 1,814,576 [#filled]_
+   * - trial-36
+     - a22f3b8, flow of 700ce63
+     - clock tree stage; global routing stopped with congestion
+     - -1.023 [#ctsown]_
+     - -9.682 [#ctsown]_
+     - +0.051 [#ctsown]_
+     - 41
+     - n/a
+     - 1,537,969 [#ctsarea]_
 
 .. [#ecoend] The repair stage's own timing of its routed result with the flow's extraction, func mode,
    slow corner for setup and fast for hold; not a sign-off run.
@@ -878,6 +887,8 @@ DRC markers, and the standard-cell area of the last database. A stage that was n
      - route-15: the RTL of 551e9c0 through the flow and the sizing stage to a whole sign-off
    * - trial-35, route-16
      - route-16: the timebase of 9ae0cc8 through the flow to a whole sign-off
+   * - trial-36
+     - trial-36: the RTL of a22f3b8 through the flow, stopped in global routing
 
 The synthesis of synth-01 is the one that trial-01 placed, and ``synth-01/cells_live_labels_128.txt``
 holds its cell counts.

@@ -10,10 +10,17 @@ chains share data pins. The chip is one flat design, `fcls_chip`, with its 68-pa
 
 ## Status
 
-Fitzroy-CLS is not signed off. Its layout is run route-16 (runs/route-16.rst): `make final` of commit
-700ce63 at the Makefile's thread counts, then `make gds views`, then `signoff run signoff/fcls_chip.toml
--j 12 --record`. Its RTL is that of commit 9ae0cc8, which carries every mend in the RTL table below. No ECO
-script or metal patch outside the flow was applied, and every stage that built the layout is in main.
+Fitzroy-CLS is not signed off. The last finished layout is run route-16 (runs/route-16.rst), of the RTL
+of commit 9ae0cc8 with records at commit 31a424c, and it lacks the mends of commit a22f3b8 in the RTL table
+below (each hit mapped in the epoch of its receiver's write, and room kept in the record queue for every live
+label). A layout of the RTL of a22f3b8, run trial-36 (runs/trial-36.rst), placed at 0.745 of the free core
+area, over the floorplan check's 0.74, and its global routing stopped with 41 gcells one track over, all in
+the lookup's channel between the upper SRAM rows. It has no routed database and no sign-off.
+
+Route-16 is `make final` of commit 700ce63 at the Makefile's thread counts, then `make gds views`, then
+`signoff run signoff/fcls_chip.toml -j 12 --record`. No ECO script or metal patch outside the flow was
+applied, and every stage that built it is in main. The rest of this section and the layout rows of the
+targets table describe route-16 and route-15, not the RTL of this commit.
 Sign-off of its final database and GDS ended SIGNOFF OPEN with 26 checks passed, among them DRC (3 of 3
 items), LVS (23 of 23), routing, antenna, IR drop, power (141.7 mW), crossings, equivalence, rtl, gate-level
 simulation, the testbench, coverage and mutants, with hold met in every mode at every corner (+0.024 ns
@@ -31,7 +38,7 @@ Each stands as a row of `signoff/pending` with its cause. The sign-off read the 
 700ce63, with the same keys and route-15's text, and the rows were then rewritten for route-16. The record
 check wrote the run's figures to runs/signoff.csv, and the excerpt of the report is runs/route-16/signoff.txt.
 
-Route-16 reads worse than route-15, the layout of the RTL of 551e9c0 without this mend (-0.147 ns on 2
+Route-16 reads worse than route-15, the layout of the RTL of 551e9c0 without the timebase mend of 9ae0cc8 (-0.147 ns on 2
 endpoints, 5 slew and 2 capacitance pins and one clock pin open). Its repair stage read -1.412 ns on the
 routed database and -1.572 ns after its repair, against an estimate of +0.015 ns, and the sizing stage then
 reached -1.307 ns on the flow's extraction. The cause of the larger loss was not traced.
@@ -65,14 +72,16 @@ given. The RTL has changed since, each time for a report or a failing test:
 | 1043d46, 25366f4 | synthesis keeps every synchronizer's flip-flops and each receiver's frame sampler apart, and leaves the serializer's beat count as written |
 | 551e9c0 | each close carries the epoch base in force when it fell due; a labeler root stays touched while a later pass on it waits in the root stage |
 | 9ae0cc8 | each close keeps the epoch base in force when it fell due over any number of `bcr` while it waits, and a new `window_latency` is taken in a cycle without a crossing step |
+| a22f3b8 | each receiver maps its hit onto the crossing count in the epoch in force when it writes the hit into its FIFO, and admission keeps room in the record queue for a record from every live label, so the pipeline never stops and the closes owed stay within the timebase's marks |
 
 Release 1.0 carries the first two. The bench's checks that fail on the RTL before each mend are listed in
 tb/README.rst.
 
 Targets against results. A row that names route-16 gives that run's figure (sign-off's report on its final
-database unless the row says otherwise), and every other layout figure is from route-15, and the testbench figures are from sign-off's bench, coverage and
-mutants checks on commit 1615701, which read the same as those of route-15's sign-off. Timing is at the slow corner (1.08 V, 125 C) with 5% OCV and 3% setup
-uncertainty, scan flip-flops and the clock gates in; hold is at the fast corner. The SRAM figures rest on
+database unless the row says otherwise), and every other layout figure is from route-15; neither layout
+has the RTL of a22f3b8. The testbench figures (throughput, losses, DR-4, coverage, mutants) are from
+sign-off's bench, coverage and mutants checks on the RTL of a22f3b8 with the bench of this commit. Timing is
+at the slow corner (1.08 V, 125 C) with 5% OCV and 3% setup uncertainty, scan flip-flops and the clock gates in; hold is at the fast corner. The SRAM figures rest on
 the kit's Liberty views of the macros.
 
 | target | specification | result |
@@ -84,7 +93,7 @@ the kit's Liberty views of the macros.
 | throughput | `cycles_per_hit_x100` at most 400 | 296 |
 | losses in the workload | `lost_hits` 0 | 0 |
 | close to first record (DR-4) | 16 core cycles to the record register | at most 225.0 ns at the pins against the 265 ns bound (window run); the simulation assertion holds in every run, with a held or stopped port side left out |
-| coverage | 90% of lines and branches | 99.6% of lines, 99.2% of branches |
+| coverage | 90% of lines and branches | 99.4% of lines, 98.8% of branches |
 | mutants | 85% of 30, 70% of 20 in control logic | 86.7% (26 of 30), 85% (17 of 20) |
 | size | about 32,000 cells, LIVE_LABELS 64 to 128 | 68,879 logic cells and 11,027 flip-flops at 64 labels |
 | utilization | 53% of the core left by the SRAMs and the keep-out | 64.1% at the floorplan (registered bank boundaries, kept register copies and synchronizers); 72.6% placed, under the floorplan check's 74%; 81.2% of the core on the final database (sign-off), clock tree, repair buffers, diodes and spare cells in |
@@ -113,35 +122,45 @@ main, one short of the bar; branch h-lookup, runs/trial-13.rst on that branch).
 
 These were found by tests, probes, reviews or reasoning and are not fixed:
 
+- The RTL of a22f3b8 has no finished layout. Its placement (trial-36) stands at 0.745 of the free core
+  area against the floorplan check's 0.74, and its global routes overflow by one track in 41 gcells of the
+  lookup's channel, so its timing, slew and clock figures are not known. The cause of route-16's larger
+  setup loss after the repair stage (an estimate of +0.015 ns against -1.572 ns routed) was not traced.
+- Admission rebuilds a hit's crossing from the 10 low bits that its receiver writes, so a hit older than
+  1,023 crossings would be mapped 1,024 crossings late. A hit is at most 255 crossings old when written and
+  waits about a hundred crossings at most (Fitzroy-CLS specification, section Extended crossing of a hit);
+  an assertion in the receiver checks a wait of at most 768 in every bench run, and no test drives a longer
+  one.
+- With legal stamps the pins can no longer fill the eviction buffer, so its full-buffer handling is not
+  tested at the chip level (tb/README.rst).
 - A record's first crossing and span are exact only for clusters whose hits lie within 128 consecutive
   crossings.
-- The timebase marks the closes that fall due at a backward step for 64 owed closes at most, and records
-  one change of `window_latency` at a time. Behind a stopped pipeline, a close that falls due at a `bcr`
-  behind 64 or more owed closes, or one that waits through two changes of `window_latency`, can carry a
-  wrong epoch base (Fitzroy-CLS specification, section Window close). No test drives either case.
-- A hit that waits at its receiver's head or in admission's holding register for more than 255 crossings
-  less its age, which only a stopped pipeline can cause, is mapped 256 crossings too late, because
-  admission keeps only the low byte of its crossing.
 - The hazard of a reset that settles within one clock period through flip-flops' asynchronous clears is
   bounded by no constraint where that reset and the registers that sample its flip-flops share a clock
   (the core soft reset into the counters, the port soft reset within the port domain). `make
   check-resets` judges only crossings between clocks.
 - The output port carries at most 13.3 M records/s, so full-rate traffic stays lossless only while clusters
-  average at least 2.4 hits; bursts of single-hit clusters are absorbed only up to the 256-entry record queue.
+  average at least 2.4 hits. Admission keeps room in the 256-entry record queue for a record from every
+  live label, so bursts of single-hit clusters are absorbed only up to 240 records less the live labels
+  (about 210 at full rate and latency 31), and the hits beyond wait in the receivers, where they are lost or
+  turn late.
 - Label exhaustion cannot be reached from the pins with `window_latency` at most 31 and 64 labels, so its
   handling is tested by the unit testbench alone (`make unit`). Seven mutants survive the chip bench (26 of
   30 and 17 of 20 caught); tb/README.rst gives the reason for each, and none of the equivalence arguments
   is proved.
-- The bench's claim check relies on the row buffer clear's length and on the bank's first 68 busy cycles
-  after it (tb/README.rst, Sweep claims), and its `bcr` check on 108 to 112 fill frames; a change of those rates can leave the checks
-  passing with nothing in them. The bench takes about 35 s of its 40 s budget (40 s seen on a loaded
-  machine).
-- The evict run fills the eviction buffer from a receiver backlog after a core soft reset. Its hit stamps are
-  set to the admission rate seen in the RTL (about one frame per three crossings, with three crossings of
-  margin), so a change of that rate makes the run fail and need new stamps. Near a full buffer the RTL can
-  drop an entry that the model would still keep, because a slot still read by the output stage is not
-  reused. The starve case of that run has little margin with the bank registers: a variant that let the
-  lookup see the end of the row buffer clear one cycle earlier made five of its hits late.
+- The bench's claim check relies on the row buffer clear's length (78 crossings from the release edge) and
+  on the first frame starting 29 crossings before the clear ends, with one crossing to spare each way (28
+  leaves two rounds without a claim, 31 makes frames late). Its check of a `bcr` at a close behind merges
+  relies on the merges holding the last completion back for two cycles, which happens with two or three
+  lone hits but not four. A change of those rates can leave the checks passing with nothing in them. The
+  bench takes 36 to 39 s of its 40 s budget.
+- The evict run's receiver backlogs after a core soft reset send legal frames back to back from 54
+  crossings after the reset's write lands, a start found by probing (from 44 its hits turned late, from 50
+  they were clean), so a change of the row buffer clear's length or of the admission rate makes the run
+  fail and need new timing. Near a full eviction buffer the RTL can drop an entry that the model would
+  still keep, because a slot still read by the output stage is not reused; no chip test now reaches a full
+  buffer. The starve case's margin with the bank registers (five hits late when the lookup saw the end of
+  the clear one cycle earlier) was measured before the backlogs were restamped and was not measured again.
 - Five branches stay uncovered and are not excluded: the cluster table's else of its second read (likely
   reachable, not reached), the saturation of the simulation-only latency monitor in `fcls_core`, the 32-bit
   saturation of `fcls_event_counter`, and two labeler branches that we believe no input reaches.
