@@ -207,6 +207,11 @@ check-floorplan-fault: $(OUT)/$(CHECK_STAGE).odb
 	grep "FAIL south_corridor" $(OUT)/fault_check.log
 	grep "FAIL signal_wiring_above_metal5" $(OUT)/fault_check.log
 	grep "FAIL pads_n.*out of order" $(OUT)/fault_check.log
+	{ cat signoff/pending; echo "floorplan/outline  a row for an item that passes"; } > $(OUT)/fault_pending
+	if FLOORPLAN_PENDING=$(OUT)/fault_pending PLACED_SUMMARY=$(CHECK_PLACED) CHECK_DB=$(OUT)/$(CHECK_STAGE).odb \
+	    $(OPENROAD) flow/check_floorplan.tcl > $(OUT)/fault_pending.log 2>&1; then \
+	  echo "check-floorplan passed with a pending row for an item that passes"; exit 1; fi
+	grep "FAIL pending_outline" $(OUT)/fault_pending.log
 
 # reset-domain crossings of the RTL in functional mode
 RESETS_OUT := build/reset_crossings

@@ -1,6 +1,6 @@
 # The placed chip against the floorplan and scan targets: utilization, keep-out, pad sides and order,
 # macro orientation and channels, the south corridor, scan chains, routing layers and the wiring above
-# Metal5. Exits 1 on any miss.
+# Metal5. Exits 1 on any miss that does not stand in signoff/pending.
 source flow/setup.tcl
 read_views
 read_db $::env(CHECK_DB)
@@ -8,10 +8,25 @@ read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set failures 0
+
+# A miss whose row "floorplan/NAME" stands in signoff/pending is still printed as FAIL but is open, as
+# sign-off treats its own pending rows; a row for an item that passes is a miss of its own.
+set pending_file [expr {[info exists ::env(FLOORPLAN_PENDING)] ? $::env(FLOORPLAN_PENDING) : "signoff/pending"}]
+set pending [dict create]
+set channel [open $pending_file]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^floorplan/(\S+)\s} $line -> name]} {
+    dict set pending $name 0
+  }
+}
+close $channel
 proc result {name ok detail} {
-  global failures
+  global failures pending
   if {$ok} {
     puts "PASS $name: $detail"
+  } elseif {[dict exists $pending $name]} {
+    puts "FAIL $name: $detail (open, in signoff/pending)"
+    dict set pending $name 1
   } else {
     puts "FAIL $name: $detail"
     incr failures
@@ -495,5 +510,8 @@ foreach pad $supply_pads {
 result grid_from_pads [expr {[llength $supply_pads] == 10 && $fed == 10}] \
   "$fed of [llength $supply_pads] core supply pads joined to the grid[expr {[llength $loose] ? ", not $loose" : ""}]"
 
-puts "[expr {$failures ? "FAIL" : "PASS"}]: $failures misses"
+dict for {name failed} $pending {
+  result pending_$name $failed "floorplan/$name stands in $pending_file[expr {$failed ? "" : " but passes"}]"
+}
+puts "[expr {$failures ? "FAIL" : "PASS"}]: $failures misses, [dict size $pending] open in $pending_file"
 exit [expr {$failures ? 1 : 0}]

@@ -124,7 +124,10 @@ These were found by tests, probes, reviews or reasoning and are not fixed:
 
 - The RTL of a22f3b8 has no finished layout. Its placement (trial-36) stands at 0.745 of the free core
   area against the floorplan check's 0.74, and its global routes overflow by one track in 41 gcells of the
-  lookup's channel, so its timing, slew and clock figures are not known. The cause of route-16's larger
+  lookup's channel, so its timing, slew and clock figures are not known. The floorplan check (`make
+  check-floorplan`, run in CI) still prints the utilization as FAIL and leaves it open because its row
+  stands in `signoff/pending`, as sign-off treats its own pending rows; a pending row for an item that
+  passes fails the check. The cause of route-16's larger
   setup loss after the repair stage (an estimate of +0.015 ns against -1.572 ns routed) was not traced.
 - Admission rebuilds a hit's crossing from the 10 low bits that its receiver writes, so a hit older than
   1,023 crossings would be mapped 1,024 crossings late. A hit is at most 255 crossings old when written and
