@@ -41,8 +41,9 @@ The flip-flops are the FIFO words' extra bit (32), the port side's count and epo
 registered live-label count (8) and the hold flag. Most of the logic is the receivers' mapping, the
 10-bit ages in admission and the live-label count. The floorplan utilization is 0.657 (route-16: 0.649).
 Placement ended at 1,425,249 um², 0.745 of the 1,913,555 um² that the macros and the keep-out leave, against
-the floorplan check's 0.74 (route-16: 1,407,289 um², 0.735). The floorplan check was not run on this
-database.
+the floorplan check's 0.74 (route-16: 1,407,289 um², 0.735). The check on this placement, in the
+clean-clone CI run of commit 3ffb07f, failed: ``FAIL utilization_placed: 0.745 after placement and repair,
+at most 0.74``. Every other item of it passed.
 
 Two placements of earlier states of the mend, before commit a22f3b8, came first. With the FIFO word holding
 the full 14-bit crossing, the floorplan utilization was 0.665 and global placement ended at 1,402,186 um²,
