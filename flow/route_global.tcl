@@ -21,9 +21,12 @@ set legal_window {600 400}
 legalize_only sram_diode_grt $legal_window
 check_placement
 
-# global routing: 0.65 on Metal2, 0.5 on Metal3 and 0.15 above had not removed route-02's overflow
-# after 25 extra iterations, where 0.3 on every layer left 38, 37 of them at the rows' east edge
-set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3}
+# Global routing keeps 0.3 of the tracks on Metal2 and Metal3, which carry the cells' pins and most of
+# the wire, and 0.2 on Metal4 and Metal5, which carry the least (route-02: 0.65, 0.5 and 0.15 above did not
+# remove its overflow at the rows' east edge). With 0.3 on every layer, trial-36's first global route kept
+# 41 gcells one track over, most of them on Metal4, in the lookup's channel between the upper bank rows,
+# while Metal4 and Metal5 carried 21% and 17% of their tracks over the whole core (runs/trial-36.rst).
+set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.2 Metal5 0.2}
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
