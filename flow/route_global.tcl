@@ -78,14 +78,22 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   foreach mode $repair_modes {
     set_timing_mode $mode $read_repair_spef
-    # The rebuffer chains are taken out in an incremental session of their own: taken out in the session
-    # that made them, a net that the repair had added inside it could not be merged (trial-18: GRT-0013).
     global_route -start_incremental
     repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
     detailed_placement -max_displacement $legal_window
     global_route -end_incremental -congestion_report_file [report_file 5_2_route_global_congestion_timing.rpt]
-    global_route -start_incremental
+    # The rebuffer chains are taken out with no incremental session open, and the chip is then routed
+    # again from the start. Taken out in the session that made them, a net that the repair had added
+    # inside it could not be merged (trial-18: GRT-0013); taken out in a session of their own, the merge
+    # stopped OpenROAD with a segmentation fault in the global router's removeNet (route-17, 102 cells).
+    set chained [llength [rebuffer_chain_cells]]
     remove_rebuffer_chains $setup_margin
+    if {$chained} {
+      detailed_placement -max_displacement $legal_window
+      global_route -congestion_iterations 100 \
+        -congestion_report_file [report_file 5_2_route_global_congestion_chains.rpt]
+    }
+    global_route -start_incremental
     repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
     detailed_placement -max_displacement $legal_window
     global_route -end_incremental -congestion_report_file [report_file 5_2_route_global_congestion_timing.rpt]
