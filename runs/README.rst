@@ -710,11 +710,20 @@ DRC markers, and the standard-cell area of the last database. A stage that was n
      - 41
      - n/a
      - 1,537,969 [#ctsarea]_
+   * - route-17
+     - a22f3b8, flow of 306bc38
+     - clock tree stage; global routing stage in its repair rounds when recorded
+     - -1.023 [#ctsown]_
+     - -9.682 [#ctsown]_
+     - +0.051 [#ctsown]_
+     - 0
+     - n/a
+     - 1,537,969 [#ctsarea]_
 
 .. [#ecoend] The repair stage's own timing of its routed result with the flow's extraction, func mode,
    slow corner for setup and fast for hold; not a sign-off run.
-.. [#ctsown] The clock tree stage's own timing at its end, since global routing stopped, propagated clocks
-   and placement estimates, func mode.
+.. [#ctsown] The clock tree stage's own timing at its end, since global routing stopped or had not ended,
+   propagated clocks and placement estimates, func mode.
 .. [#legal] The repair stage's own estimates right after its legalization of the repaired cells, func
    mode, slow corner for setup and fast for hold; the repair before it had read +0.012 ns.
 .. [#signoff] Sign-off's own timing of the routed layout at the slow corner (setup) and the fast corner
@@ -889,6 +898,8 @@ DRC markers, and the standard-cell area of the last database. A stage that was n
      - route-16: the timebase of 9ae0cc8 through the flow to a whole sign-off
    * - trial-36
      - trial-36: the RTL of a22f3b8 through the flow, stopped in global routing
+   * - route-17
+     - route-17: the RTL of a22f3b8 through global routing, with new layer adjustments
 
 The synthesis of synth-01 is the one that trial-01 placed, and ``synth-01/cells_live_labels_128.txt``
 holds its cell counts.

@@ -15,7 +15,13 @@ of commit 9ae0cc8 with records at commit 31a424c, and it lacks the mends of comm
 below (each hit mapped in the epoch of its receiver's write, and room kept in the record queue for every live
 label). A layout of the RTL of a22f3b8, run trial-36 (runs/trial-36.rst), placed at 0.745 of the free core
 area, over the floorplan check's 0.74, and its global routing stopped with 41 gcells one track over, all in
-the lookup's channel between the upper SRAM rows. It has no routed database and no sign-off.
+the lookup's channel between the upper SRAM rows. The global routing stage now keeps 0.2 of the tracks on
+Metal4 and Metal5 in place of 0.3, and takes the rebuffer chains out with no incremental session open,
+after a segmentation fault in OpenROAD's global router. With both, run route-17 (runs/route-17.rst) routed
+the same placement with no overflow and got past the point of the crash, but it read -12.718 ns after its
+first repair round, and it was still in the global routing stage when these records were written. So
+`make signoff` of this commit has not been seen to finish, and the RTL of a22f3b8 has no routed database
+and no sign-off.
 
 Route-16 is `make final` of commit 700ce63 at the Makefile's thread counts, then `make gds views`, then
 `signoff run signoff/fcls_chip.toml -j 12 --record`. No ECO script or metal patch outside the flow was
@@ -99,7 +105,7 @@ the kit's Liberty views of the macros.
 | utilization | 53% of the core left by the SRAMs and the keep-out | 64.1% at the floorplan (registered bank boundaries, kept register copies and synchronizers); 72.6% placed, under the floorplan check's 74%; 81.2% of the core on the final database (sign-off), clock tree, repair buffers, diodes and spare cells in |
 | outline | rectangular, fixed at RTL freeze | die 2150 x 2800 um, core 1300.32 x 1954.26 um |
 | pads, keep-out, macros, scan | plan's sides and order, 300 um keep-out, R0/MX, channels, six balanced chains | the floorplan check passes on the final database (outline, keep-out, pads, 138.26 um in front of the macros' pins, south corridor, no routed wiring above Metal5); six chains of 1,837 and 1,838 flip-flops with nine lockup latches, shifted through on the final netlist |
-| global routing | no overflow | route-16: 0 (7.45 m of wire) |
+| global routing | no overflow | route-16: 0 (7.45 m of wire); route-17, the RTL of a22f3b8: 0 on its first global route (7.77 m), its stage not ended when recorded |
 | static IR drop | 1.6% per rail at the workload's and at scan shift power | workload (sign-off, 139.7 mW): 1.077% on VDD, 0.897% on VSS; scan shift (own script): 0.512% on VDD, 0.441% on VSS |
 | clock slew | 150 ps at every clock pin | route-16: five pins over at the typical corner, worst 265.18 ps on `u_lookup.iss_pend[3]` behind a clock delay cell, of 11,120 pins |
 | clock skew at the ports | 0.75 ns (clk_port), 1.2 ns (scan) | 0.154 ns and 0.814 ns |
@@ -122,9 +128,14 @@ main, one short of the bar; branch h-lookup, runs/trial-13.rst on that branch).
 
 These were found by tests, probes, reviews or reasoning and are not fixed:
 
-- The RTL of a22f3b8 has no finished layout. Its placement (trial-36) stands at 0.745 of the free core
-  area against the floorplan check's 0.74, and its global routes overflow by one track in 41 gcells of the
-  lookup's channel, so its timing, slew and clock figures are not known. The floorplan check (`make
+- The RTL of a22f3b8 has no finished layout. Its placement (trial-36, route-17) stands at 0.745 of the
+  free core area against the floorplan check's 0.74. Its global routes have no overflow with 0.2 of the
+  tracks kept on Metal4 and Metal5, but route-17 read -12.718 ns after the first repair round of the global
+  routing stage, once its 102 chained rebuffer cells had been taken out and the chip routed again; the
+  cause was not traced, and its timing, slew and clock figures after routing are not known. The crash
+  that the new way of taking the chains out avoids (OpenROAD's global router, in `removeNet`, during
+  `remove_buffers` in an incremental session) was not explained: the same command on other buffers in a
+  probe did not crash. The floorplan check (`make
   check-floorplan`, run in CI) still prints the utilization as FAIL and leaves it open because its row
   stands in `signoff/pending`, as sign-off treats its own pending rows; a pending row for an item that
   passes fails the check. The cause of route-16's larger
