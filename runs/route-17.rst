@@ -77,4 +77,6 @@ The legalizations in that round moved cells far: 31,628 um in all and up to 344 
 repair, 3,174 um and up to 134 um after the chains were taken out, and 41,654 um and up to 309 um after
 the hold repair. In the scan mode's turn of round 1, hold repair added 268 buffers, and their legalization
 moved cells 123,511 um in all, up to 528 um, with 3% more half-perimeter wire. Whether these moves cause
-the loss was not checked. The stage's later rounds had not ended when these records were written.
+the loss was not checked. The incremental global route after that legalization had run for more than 40
+minutes without a report when these records were written (the whole first attempt took 38 minutes to
+reach its crash), and the stage's later rounds had not begun.
