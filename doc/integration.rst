@@ -380,7 +380,8 @@ their causes, under Known weaknesses, and sign-off's report gives every miss of 
      - None while the spare cells are unused
    * - The output port carries at most 13.3 million records per second
      - At full rate, clusters must average at least 2.4 hits. Bursts of single-hit clusters beyond the
-       256-entry record queue stop the pipeline, and hits are lost at the receivers (``LOST_HITS``)
+       256-entry record queue stop the pipeline, and hits are lost at the receivers or as late
+       (``LOST_HITS``)
    * - A record's first crossing and span are exact only for clusters within 128 consecutive crossings
      - Clusters spanning more crossings report a wrong first crossing and span
    * - Near a full eviction buffer the chip can drop an entry that the reference model would keep

@@ -198,7 +198,8 @@ crossing to the edge that samples the last beat of its frame:
 
 - A hit with ``a <= L - 3`` is never late, provided its receiver was not backed up and the chip was
   taking hits.
-- A hit with ``a >= L + 1`` is always late, unless ``window_latency`` has just been raised.
+- A hit with ``a >= L + 1`` is always late, unless ``window_latency`` has just been raised or a full
+  record queue has stopped the pipeline.
 - For ``a`` from ``L - 2`` to ``L`` the outcome depends on synchronizer phases and is not specified.
 
 A readout chip sends a hit no earlier than its crossing, so ``a`` is at least 4; other stamps are
@@ -518,9 +519,9 @@ The counters are 32 bits wide and saturate at 0xFFFFFFFF. They are cleared by ``
      - hits admitted into the pipeline
    * - ``BUSY_CYCLES``
      - core cycles in which admission holds a hit (it takes it, drops it as late, or keeps it because its
-       queue to the lookup is full, no label is free or the record queue has no room) or issues a close
-       token, and every cycle of the row buffer clear after a core reset (258 cycles). A close token that
-       waits in admission's queue while no hit is held does not count
+       queue to the lookup is full or no label is free) or issues a close token, and every cycle of the
+       row buffer clear after a core reset (258 cycles). A close token that waits in admission's queue
+       while no hit is held does not count
    * - ``LOST_HITS``
      - late hits, invalid frames, hits dropped at a full receiver buffer and entries dropped at a full
        eviction buffer
@@ -578,9 +579,10 @@ outcome.
        section Admission), which goes first, and while 2 to 31 closes are due (below)
    * - hits from several ports in the same cycle
      - taken round-robin, clusters and records do not depend on the order
-   * - record queue without room for a record from every live label
-     - admission holds hits back while close tokens go on, the receivers fill, and hits dropped at full
-       receivers or as late after waiting count in ``lost_hits``
+   * - full record queue
+     - the pipeline holds with the close tokens in it and the receivers fill. Hits dropped at full
+       receivers count in ``lost_hits``, and so do hits that the closes owed meanwhile pass once the queue
+       has room, as late hits
    * - full eviction buffer
      - the evicted entry is dropped and counted in ``evict_drops`` and ``lost_hits``, its cluster may leave
        as two records

@@ -100,8 +100,9 @@ At three hits per cluster the chip sends 10.7 million records per second. Each r
 of the 40 MHz output port, so the port is busy 80% of the time, and the 256-entry record queue absorbs the
 bursts when many small clusters complete at one close. The port carries at most 13.3 million records per
 second, so full-rate traffic stays free of loss only while clusters average at least 2.4 hits over the
-time the queue can bridge. Single-hit clusters at full rate fill the queue, stop the pipeline and are
-lost at the receivers.
+time the queue can bridge. A burst of single-hit clusters at full rate loses no hit while its records,
+queued as their windows close, fit the 256 entries. A longer one fills the queue and stops the pipeline, and
+the hits beyond are lost at the receivers or as late.
 
 
 Module geometry and banks
@@ -199,10 +200,10 @@ Admission forms the full crossing from the low bits, ``E = C - ((C - E) mod 1024
 crossing while it waits behind other hits in its FIFO or in admission's holding register, as long as its age
 ``C - E`` stays below 1024. It is at most 255 when the hit is written. A hit waits longest behind a full FIFO
 under a sustained overload, when admission takes about one hit per three crossings from the four FIFOs, so
-about a hundred crossings, or after a core reset for the row buffer clear (about 77 crossings) on top. Both
-lie far below the 768 that would reach 1024. An assertion in the receiver checks a wait of at most 768
-crossings in every testbench run. Admission hands the low byte ``E[7:0]`` to the labeler with the hit's label
-reservation.
+about a hundred crossings. A full record queue that stops the pipeline adds at most about 200 (see `Window
+close`_), and after a core reset the row buffer clear (about 77 crossings) comes on top. All lie far below
+the 768 that would reach 1024. An assertion in the receiver checks a wait of at most 768 crossings in every
+testbench run. Admission hands the low byte ``E[7:0]`` to the labeler with the hit's label reservation.
 
 Window close
 ------------
@@ -217,20 +218,22 @@ when that close fell due. Admission turns the request into a close token and ack
 ``K := T``. The request comes from a register, computed with the ``K`` that follows a close acknowledged in
 the same cycle, so a close is never requested twice and the long path from ``window_latency`` stays out of
 admission's cycle. The timebase takes a new ``window_latency`` in the first core cycle without a step of
-``C``, so that every close made due by one step falls due under one ``L``.
+``C``, so that every close made due by one step falls due under one ``L``, and once the closes that the last
+change left owed have been acknowledged (see below).
 
 ``K`` therefore only advances, one crossing per token. Raising ``L`` in traffic pauses the closes until
 ``C - L`` catches up with ``K``, so a closed crossing never reopens, and a close that was due but not yet
 acknowledged falls due again when ``C - L`` reaches it. Lowering ``L`` leaves a backlog of one token for
 each skipped crossing, which admission works off as described in `Admission`_.
 
-A close can wait after it falls due, because admission holds it for the early hits of its own crossing
-and a lowered latency leaves a backlog, and ``bcr`` can start any number of epochs in the meantime. While
-``L`` stays the same, each step of ``C`` makes one close due, the close of ``T`` at ``C = T + L``. When
-that step is backward, the close falls due at the first crossing of a new epoch and its base is ``T + L``.
-Otherwise it falls due in the epoch of the close of ``T - 1``. The timebase therefore keeps one bit for
-each of the next 64 closes, set when the close fell due at a backward step, and passes the base on from
-each token to the next. While no close is owed, the base it passes on follows ``B``.
+A close can wait after it falls due, because admission holds it for the early hits of its own crossing,
+a lowered latency leaves a backlog and a full record queue stops the pipeline, and ``bcr`` can start any
+number of epochs in the meantime. While ``L`` stays the same, each step of ``C`` makes one close due, the
+close of ``T`` at ``C = T + L``. When that step is backward, the close falls due at the first crossing of a
+new epoch and its base is ``T + L``. Otherwise it falls due in the epoch of the close of ``T - 1``. The
+timebase therefore keeps one bit for each of the next 320 closes, set when the close fell due at a backward
+step, and passes the base on from each token to the next. The bits shift down by one with each acknowledged
+close. While no close is owed, the base it passes on follows ``B``.
 
 For example, take ``L = 5`` with the closes of 98 to 102 owed at ``C = 107``, and ``bcr`` at two
 consecutive edges, so that ``C`` steps back to 108 and to 109 and each step starts an epoch. The close of
@@ -244,12 +247,15 @@ one cycle, and they carry the base of the close before them. A raised ``L`` leav
 close falls due and epochs can start, so the record keeps ``B`` as it stands when the next close falls
 due.
 
-The 64 bits and the one record are enough because the pipeline never stops: admission keeps room in the
-record queue for every live label (see `Emitter`_), so the close tokens never wait for the output. A lowered
-latency leaves at most 30 closes owed, and a held close waits at most 30 core cycles, about ten crossings, so
-about 40 closes are owed at most, and the backlog is worked off within some tens of crossings. One SPI write
-takes at least 4.8 us, or 192 crossings, so no close waits through two changes of ``L``. Assertions in the
-timebase check both in every testbench run.
+A full record queue stops the pipeline (see `Emitter`_), and the close tokens wait with it. The 320 bits
+cover the longest backlog that this allows. Admission takes no hit while 32 or more closes are owed (see
+`Admission`_), so from then on the closes owed have at most 64 records to write into the full queue, one
+for each live label, and the few on their way from the labeler. The output port frees an entry every three
+crossings, so with the 31 closes owed before and the 30 that a lowered latency adds at once, at most about
+31 + 30 + 3 x 68 = 265 closes are owed. An assertion in the timebase checks in every testbench run that no
+close falls due more than 320 crossings after ``K``. A new ``L`` is taken only once the last close that the
+previous change found owed, or made due, has been acknowledged, so one record is enough. One SPI write
+takes at least 4.8 us, or 192 crossings, so a write waits for this only behind a stopped pipeline.
 
 A hit is late when ``E <= K``, which admission computes as ``(C - E) mod 1024 >= (C - K) mod 16384``. Late
 hits are dropped and counted in ``late_hits`` and ``lost_hits``.
@@ -284,13 +290,10 @@ A backlog of tokens is the exception. While 2 to 31 tokens are owed, as after ``
 lowered, a held hit that can go (it is late, or a label is free) takes every other turn, so tokens and hits
 alternate. Without the turns, the hits waiting in the receivers would wait for the whole backlog. Such a hit
 is judged against ``K`` as it stands at that moment, and the tokens that follow it complete only roots whose
-last crossing is older than the hit's own, so the records do not change. A backlog of 32 or more tokens needs
-a lowered latency and a held close together. Then hits are held back until it is below 32, because the
-labeler compares last crossings with the tokens on 8 bits, and no close waits for an early hit.
-
-Hits are also held back, and no close waits for an early hit, while the record queue has no room for a
-record from every live label (see `Emitter`_). Tokens go on meanwhile, so a hit that waits past its close is
-dropped as late.
+last crossing is older than the hit's own, so the records do not change. A backlog of 32 or more tokens
+follows a stopped pipeline, or a lowered latency and a held close together. Then hits are held back until it
+is below 32, because the labeler compares last crossings with the tokens on 8 bits, and no close waits for an
+early hit.
 
 After any core reset the receivers offer no hit until the row buffer clear (see `Sweep and clear`_) is done,
 and the hits wait in the receiver FIFOs with the crossings they were written with, so those that wait past
@@ -421,7 +424,7 @@ Every entry in the buffer has ``E >= K``, and ``K`` trails ``C`` by at most ``L`
 traffic, so every entry and the hit that evicted it were admitted within the last ``L + 1`` crossings. At
 the ports' full rate of 0.8 hits per crossing and the largest latency, at most ``0.8 x 32 = 25.6`` entries
 are in use, below the 32 available. An overflow needs ``K`` to trail ``C`` further, as the backlog of tokens
-after a lowered latency makes it.
+after a lowered latency or a stopped pipeline makes it.
 
 Sweep and clear
 ---------------
@@ -666,13 +669,10 @@ when empty. The record leaves the queue into the core-side record register, whic
 Gray-pointer FIFO into the port domain. There the serializer sends beats 47:32, 31:16 and 15:0 on three
 consecutive ``clk_port`` cycles.
 
-Every live label can still end as one record. Admission therefore holds hits back while the records in the
-queue and the live labels together reach 240, which leaves 16 entries for the records on their way from the
-labeler and for the two cycles that the count and its register take. The queue never fills, so the cluster
-table and the close tokens behind it never wait for the output, and the window close keeps its bounds (see
-`Window close`_). Under a sustained overload the receivers fill instead, and their hits are lost there or,
-after waiting past their close, as late. An assertion in the emitter checks in every testbench run that the
-cluster table never finds the queue full.
+If the queue is full, the cluster table holds and the pipeline stops with the close tokens in it, so ``K``
+stands still and no waiting hit turns late meanwhile. The receivers fill, and the hits that find them full
+are lost. Once the queue has room, the closes owed go first (see `Admission`_), and the hits whose crossings
+they pass are dropped as late.
 
 Close-to-record latency
 -----------------------

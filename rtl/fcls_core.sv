@@ -213,24 +213,6 @@ module fcls_core
 
   assign rx_offered = rx_valid & {4{core_ready}};
 
-  // Every live label can still end as one record. Admission holds hits back while the record queue has no
-  // room for all of them and for the records on their way, so the queue never fills and the close tokens
-  // never wait for it. The margin covers those records and the two cycles of this register and the count.
-  localparam int RECORD_QUEUE = 256;
-  localparam int RECORD_MARGIN = 16;
-
-  logic [LABEL_W:0] labels_live;
-  logic [8:0]       records_queued;
-  logic             hits_hold;
-
-  always_ff @(posedge clk or negedge core_rst_n) begin
-    if (!core_rst_n) begin
-      hits_hold <= 1'b0;
-    end else begin
-      hits_hold <= 10'(records_queued) + 10'(labels_live) >= 10'(RECORD_QUEUE - RECORD_MARGIN);
-    end
-  end
-
   fcls_remap u_remap (
     .clk(clk),
     .rst_n(core_rst_n),
@@ -246,7 +228,6 @@ module fcls_core
     .close_t(close_t),
     .close_b8(close_b8),
     .close_ack(close_ack),
-    .hits_hold(hits_hold),
     .free_valid(free_valid),
     .free_label(free_label),
     .reserve(reserve),
@@ -337,7 +318,6 @@ module fcls_core
     .reserve(reserve),
     .reserve_label(reserve_label),
     .reserve_e8(reserve_e8),
-    .labels_live(labels_live),
     .lk_valid(lk_valid),
     .lk_ready(lk_ready),
     .lk_token(lk_token),
@@ -401,7 +381,6 @@ module fcls_core
     .rec_valid(rec_valid),
     .rec_ready(rec_ready),
     .rec_data(rec_data),
-    .queued(records_queued),
     .tx_data(emit_data),
     .tx_frame(tx_frame),
     .ev_record(ev_record),

@@ -16,7 +16,6 @@ module fcls_emitter
   input  logic                 rec_valid,
   output logic                 rec_ready,
   input  logic [RECORD_W-1:0]  rec_data,
-  output logic [8:0]           queued,
   output logic [15:0]          tx_data,
   output logic                 tx_frame,
   output logic                 ev_record,
@@ -49,6 +48,7 @@ module fcls_emitter
   // queue state
   logic [7:0]          write_pointer;
   logic [7:0]          read_pointer;
+  logic [8:0]          queued;
   logic                read_pending;
   logic                head_valid;
   logic [RECORD_W-1:0] head_data;
@@ -69,15 +69,6 @@ module fcls_emitter
   assign record_free = ~record_valid | record_sent;
   assign backlog = head_valid | read_pending | (queued != '0);
   assign rec_ready = queued != 9'(QUEUE_DEPTH);
-
-  // admission keeps room in the queue for every live label, so the cluster table never waits here
-`ifndef SYNTHESIS
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(rec_valid && !rec_ready));
-    end
-  end
-`endif
   assign bypass = rec_valid & ~backlog & record_free;
   assign queue_write = rec_valid & rec_ready & ~bypass;
 

@@ -18,7 +18,6 @@ module fcls_labeler
   input  logic                 reserve,
   input  logic [LABEL_W-1:0]   reserve_label,
   input  logic [7:0]           reserve_e8,
-  output logic [LABEL_W:0]     labels_live,
   input  logic                 lk_valid,
   output logic                 lk_ready,
   input  logic                 lk_token,
@@ -879,24 +878,6 @@ module fcls_labeler
     end
   end
 `endif
-
-  // live labels, counted from the registers, a cycle late
-  logic [LABEL_W:0] live_count;
-
-  always_comb begin
-    live_count = '0;
-    for (int i = 0; i < LIVE_LABELS; i++) begin
-      live_count = live_count + (LABEL_W + 1)'(live[i]);
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      labels_live <= '0;
-    end else begin
-      labels_live <= live_count;
-    end
-  end
 
   // Lowest free label offer. Both picks, with and without the label on offer now, are made from registers
   // alone, so a reservation late in the cycle only selects between them.

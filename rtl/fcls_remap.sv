@@ -5,9 +5,8 @@
 // module coordinates, drops it if its crossing is already closed, and otherwise reserves the labeler's
 // offered label and queues it for the lookup. A pending close request goes ahead of any hit and never waits for a
 // label, except that hits and tokens take turns while several tokens are owed, and that a close waits for
-// the hits of its own crossing that arrived before it was due. Hits also wait while the record queue could
-// not take a record from every live label. The output queue holds two entries so that the decision does
-// not wait on the lookup's ready in the same cycle.
+// the hits of its own crossing that arrived before it was due. The output queue holds two entries so that
+// the decision does not wait on the lookup's ready in the same cycle.
 module fcls_remap
   import fcls_pkg::*;
 (
@@ -25,7 +24,6 @@ module fcls_remap
   input  logic [EXT_W-1:0] close_t,
   input  logic [7:0] close_b8,
   output logic close_ack,
-  input  logic hits_hold,
   input  logic free_valid,
   input  logic [LABEL_W-1:0] free_label,
   output logic reserve,
@@ -84,7 +82,6 @@ module fcls_remap
   // decision
   logic queue_room;
   logic held_block;
-  logic held_go;
   logic close_held;
   logic token_before;
   logic hit_turn;
@@ -245,17 +242,16 @@ module fcls_remap
   // takes every other turn, so that K stepping through a lowered latency does not hold up the hits waiting
   // in the receivers. A close also waits while an early hit of its own crossing has arrived and can go, so
   // that a hit in time at the pins is not judged against its own close. A hit that waits for a label
-  // never holds a close back, and neither does one behind a backlog of 32 or more tokens, or one held for
-  // the record queue. The tokens that pass a held hit only complete roots older than its crossing.
+  // never holds a close back, and neither does one behind a backlog of 32 or more tokens. The tokens that
+  // pass a held hit only complete roots older than its crossing.
   assign queue_room = queue_count != 2'd2;
-  assign held_go = free_valid & ~hits_hold;
   assign held_block = held_valid & held_early & (held_ext[7:0] == close_t[7:0]);
-  assign close_held = close_req & ~close_far & held_go & (held_block | (head_block != '0));
-  assign hit_turn = close_more & token_before & held_valid & (map_late | held_go);
+  assign close_held = close_req & ~close_far & free_valid & (held_block | (head_block != '0));
+  assign hit_turn = close_more & token_before & held_valid & (map_late | free_valid);
   assign token_first = close_req & ~hit_turn & ~close_held;
   assign take_token = queue_room & token_first;
   assign drop_late = queue_room & ~token_first & held_valid & map_late;
-  assign take_hit = queue_room & ~token_first & held_valid & ~map_late & held_go;
+  assign take_hit = queue_room & ~token_first & held_valid & ~map_late & free_valid;
   assign wait_label = queue_room & ~close_req & held_valid & ~map_late & ~free_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -322,8 +318,7 @@ module fcls_remap
       ev_label_wait <= 1'b0;
     end else begin
       ev_hit_taken <= take_hit;
-      ev_busy <= take_token | drop_late | take_hit | wait_label | (held_valid & ~queue_room) |
-                 (queue_room & ~close_req & held_valid & ~map_late & hits_hold);
+      ev_busy <= take_token | drop_late | take_hit | wait_label | (held_valid & ~queue_room);
       ev_late <= drop_late;
       ev_label_wait <= wait_label;
     end

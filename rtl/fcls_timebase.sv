@@ -9,8 +9,8 @@
 module fcls_timebase
   import fcls_pkg::*;
 #(
-  parameter int OWED_SLOTS = 64,
-  localparam int SLOT_W = $clog2(OWED_SLOTS)
+  parameter int OWED_SLOTS = 320,
+  localparam int SPAN_W = $clog2(OWED_SLOTS) + 1
 )
 (
   input  logic clk_port,
@@ -60,15 +60,16 @@ module fcls_timebase
   logic [EXT_W-1:0] step_due;
   logic [EXT_W-1:0] step_span;
   logic step_marks;
+  logic [EXT_W-1:0] step_slot;
   logic [OWED_SLOTS-1:0] due_at_start;
   logic change_valid;
-  logic [7:0] change_old_last;
-  logic [7:0] change_new_last;
+  logic [SPAN_W-1:0] change_old_last;
+  logic [SPAN_W-1:0] change_new_last;
   logic [LATENCY_W-1:0] change_latency;
   logic [7:0] change_base;
-  logic [7:0] due_before_new;
-  logic [7:0] head_after_old;
-  logic [7:0] head_after_new;
+  logic [SPAN_W-1:0] due_before_new;
+  logic [SPAN_W-1:0] head_after_old;
+  logic [SPAN_W-1:0] head_after_new;
   logic head_in_batch;
   logic head_start;
   logic [LATENCY_W-1:0] head_latency;
@@ -122,14 +123,15 @@ module fcls_timebase
   end
 
   // Newest closed crossing; a latency of 0 acts as 1. A new latency is taken only in a cycle without a
-  // crossing step, so that the closes falling due at a step all fall due under one latency. The request
-  // flags are registered from the count, the next K and the next latency, so that a close acknowledged in
-  // this cycle is not requested again in the next one, and a raised latency withdraws a request at once.
-  // close_more marks a backlog of 2 to 31 tokens, as a lowered latency leaves. A longer one (close_far)
-  // needs a held close on top, and admission then keeps hits back until K is near C again, because the
-  // labeler compares last crossings with the tokens on 8 bits.
+  // crossing step, so that the closes falling due at a step all fall due under one latency, and only once
+  // the closes that the last change left owed have been acknowledged. The request flags are registered from
+  // the count, the next K and the next latency, so that a close acknowledged in this cycle is not requested
+  // again in the next one, and a raised latency withdraws a request at once. close_more marks a backlog of
+  // 2 to 31 tokens, as a lowered latency leaves. A longer one (close_far) follows a full record queue, or a
+  // held close on top of a lowered latency, and admission then keeps hits back until K is near C again,
+  // because the labeler compares last crossings with the tokens on 8 bits.
   assign latency = (window_latency == '0) ? EXT_W'(1) : EXT_W'(window_latency);
-  assign latency_change = closed_valid & ~(step_forward | step_backward) &
+  assign latency_change = closed_valid & ~(step_forward | step_backward) & ~change_valid &
                           (latency[LATENCY_W-1:0] != latency_used);
   assign latency_raised = latency[LATENCY_W-1:0] > latency_used;
   assign latency_next = latency_change ? latency[LATENCY_W-1:0] : latency_used;
@@ -161,15 +163,16 @@ module fcls_timebase
 
   assign close_t = closed + EXT_W'(1);
 
-  // Base of each owed close. One bit per owed crossing, indexed by its low bits, marks a close that fell
-  // due at a backward step, and so at the first crossing of an epoch, C = T + L. Its base is T + L. Any
-  // other close fell due in the epoch of the close before it, or, when none was owed, in the current one,
-  // and head_base holds that base. An acknowledged close clears its bit. Admission holds hits back before
-  // the record queue could fill, so the pipeline never stops and far fewer than OWED_SLOTS closes are
-  // ever owed.
+  // Base of each owed close. Bit i marks the close of K + 1 + i when it fell due at a backward step, and so
+  // at the first crossing of an epoch, C = T + L. Its base is T + L. Any other close fell due in the epoch
+  // of the close before it, or, when none was owed, in the current one, and head_base holds that base. The
+  // bits shift down by one at each acknowledged close. A full record queue stops the pipeline with up to
+  // about 270 closes owed, fewer than OWED_SLOTS.
   assign step_due = crossing + EXT_W'(1) - EXT_W'(latency_used);
   assign step_span = step_due - closed;
   assign step_marks = (step_span != '0) & ~step_span[EXT_W-1];
+
+  assign step_slot = step_span - EXT_W'(1) - EXT_W'(close_req & close_ack);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -177,11 +180,12 @@ module fcls_timebase
     end else if (!closed_valid) begin
       due_at_start <= '0;
     end else begin
-      if (close_req & close_ack) begin
-        due_at_start[close_t[SLOT_W-1:0]] <= 1'b0;
-      end
-      if ((step_forward | step_backward) & step_marks) begin
-        due_at_start[step_due[SLOT_W-1:0]] <= step_backward;
+      for (int i = 0; i < OWED_SLOTS; i++) begin
+        if ((step_forward | step_backward) & step_marks & (step_slot == EXT_W'(i))) begin
+          due_at_start[i] <= step_backward;
+        end else if (close_req & close_ack) begin
+          due_at_start[i] <= (i + 1 < OWED_SLOTS) ? due_at_start[(i + 1) % OWED_SLOTS] : 1'b0;
+        end
       end
     end
   end
@@ -192,17 +196,13 @@ module fcls_timebase
   // can leave stale bits on their crossings, so their bits are ignored. A raised latency also leaves a gap
   // of crossings before the next close falls due, in which epochs can start, so change_base follows the
   // base until that close falls due and then passes it on at the last recorded close.
-  assign due_before_new = change_new_last - (crossing[7:0] - 8'(latency_used));
+  assign due_before_new = change_new_last - (crossing[SPAN_W-1:0] - SPAN_W'(latency_used));
 
-  // Two SPI writes lie at least 192 crossings apart, and no close waits that long.
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
     if (rst_n && closed_valid) begin
       if ((step_forward | step_backward) & step_marks) begin
         assert (step_span <= EXT_W'(OWED_SLOTS));
-      end
-      if (latency_change) begin
-        assert (!change_valid);
       end
     end
   end
@@ -217,25 +217,25 @@ module fcls_timebase
       change_base <= '0;
     end else if (latency_change) begin
       change_valid <= 1'b1;
-      change_old_last <= crossing[7:0] - 8'(latency_raised ? latency[LATENCY_W-1:0] : latency_used);
-      change_new_last <= crossing[7:0] - 8'(latency[LATENCY_W-1:0]);
+      change_old_last <= crossing[SPAN_W-1:0] - SPAN_W'(latency_raised ? latency[LATENCY_W-1:0] : latency_used);
+      change_new_last <= crossing[SPAN_W-1:0] - SPAN_W'(latency[LATENCY_W-1:0]);
       change_latency <= latency_used;
       change_base <= epoch_base[7:0];
     end else begin
-      if (!owed_any | (close_req & close_ack & (close_t[7:0] == change_new_last))) begin
+      if (!owed_any | (close_req & close_ack & (close_t[SPAN_W-1:0] == change_new_last))) begin
         change_valid <= 1'b0;
       end
-      if (!due_before_new[7]) begin
+      if (!due_before_new[SPAN_W-1]) begin
         change_base <= epoch_base[7:0];
       end
     end
   end
 
-  assign head_after_old = change_old_last - close_t[7:0];
-  assign head_after_new = change_new_last - close_t[7:0];
-  assign head_in_batch = change_valid & head_after_old[7] & ~head_after_new[7];
-  assign head_start = due_at_start[close_t[SLOT_W-1:0]] & ~head_in_batch;
-  assign head_latency = (change_valid & ~head_after_old[7]) ? change_latency : latency_used;
+  assign head_after_old = change_old_last - close_t[SPAN_W-1:0];
+  assign head_after_new = change_new_last - close_t[SPAN_W-1:0];
+  assign head_in_batch = change_valid & head_after_old[SPAN_W-1] & ~head_after_new[SPAN_W-1];
+  assign head_start = due_at_start[0] & ~head_in_batch;
+  assign head_latency = (change_valid & ~head_after_old[SPAN_W-1]) ? change_latency : latency_used;
   assign close_b8 = head_start ? close_t[7:0] + 8'(head_latency) : head_base;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -243,7 +243,7 @@ module fcls_timebase
       head_base <= '0;
     end else if (!closed_valid) begin
       head_base <= epoch_base[7:0];
-    end else if (close_req & close_ack & change_valid & (close_t[7:0] == change_new_last)) begin
+    end else if (close_req & close_ack & change_valid & (close_t[SPAN_W-1:0] == change_new_last)) begin
       head_base <= change_base;
     end else if (close_req & close_ack) begin
       head_base <= close_b8;

@@ -65,7 +65,6 @@ module fcls_label_release_tb;
     .reserve(reserve),
     .reserve_label(reserve_label),
     .reserve_e8(reserve_e8),
-    .labels_live(),
     .lk_valid(lk_valid),
     .lk_ready(lk_ready),
     .lk_token(lk_token),
