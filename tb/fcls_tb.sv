@@ -932,7 +932,7 @@ module fcls_tb;
         "window": return 2000.0;
         "evict": return 2000.0;
         "bcr": return 2200.0;
-        "labels": return 700.0;
+        "labels": return 2600.0;
         default: return 100.0;
       endcase
     endfunction

@@ -2929,6 +2929,252 @@
     // them live, against at least 64. This run checks that such traffic never waits and that the chip goes on
     // afterwards. Waiting for a label, a close passing a waiting hit and the late judgement after it are
     // checked by the unit testbench of admission and the labeler (tb/unit), which holds the labels itself.
+    // The same traffic then fills the record queue, in bursts and in overloads.
+
+    // age a of a hit in a burst, 4 to L - 3, each value once in L - 6 frames
+    function int burst_age(int frame, int port, int spread, int phase, int latency);
+      return 4 + (7 * frame + spread * port + phase) % (latency - 6);
+    endfunction
+
+    // Peak number of records held by an emitter that queues every record at the edge where its window closes
+    // (X + 1 + L for a hit of crossing X) and starts one on the output every three edges. A record counts
+    // until the output starts it.
+    function int ideal_occupancy(int frames, int spread, int phase, int latency);
+      int closes[$];
+      int occupancy;
+      int peak;
+      int next_free;
+      int index;
+      for (int k = 0; k < frames; k++) begin
+        for (int port = 0; port < 4; port++) begin
+          closes.push_back(5 * k + 4 - burst_age(k, port, spread, phase, latency) + 1 + latency);
+        end
+      end
+      closes.sort();
+      occupancy = 0;
+      peak = 0;
+      index = 0;
+      next_free = closes[0];
+      for (int t = closes[0]; index < closes.size() || occupancy > 0; t++) begin
+        while (index < closes.size() && closes[index] == t) begin
+          occupancy++;
+          index++;
+        end
+        if (occupancy > 0 && t >= next_free) begin
+          occupancy--;
+          next_free = t + 3;
+        end
+        if (occupancy > peak) peak = occupancy;
+      end
+      return peak;
+    endfunction
+
+    // The chip may hold six records more than that emitter. A window's first record reaches tx_frame up to
+    // 265 ns (11 edges) after its close on a quiet window, the two or so hits ahead of each close token at
+    // this rate add about 14 core cycles (4 edges), and the output's three-edge slot adds one record.
+    localparam int QUEUE_DEPTH = 256;
+    localparam int QUEUE_MARGIN = 6;
+    localparam int BURST_SPREAD = 13;
+
+    // burst from a quiet chip, frame k with beat 0 at edge start + 5 k; counts holds the counters before it
+    task queue_burst(int frames, int phase, inout counters_t counts);
+      logic [127:0] slot;
+      counters_t start_counts;
+      counters_t end_counts;
+      int start;
+      int first;
+      int hits;
+      int occupancy;
+      string what;
+      occupancy = ideal_occupancy(frames, BURST_SPREAD, phase, window_latency);
+      what = $sformatf("burst of %0d frames at latency %0d, ages from phase %0d", frames, window_latency, phase);
+      start_counts = counts;
+      start_epoch();
+      first = records.size();
+      plan_start();
+      start = crossing + 30;
+      hits = 4 * frames;
+      for (int k = 0; k < frames; k++) begin
+        slot = IDLE_SLOT;
+        for (int port = 0; port < 4; port++) begin
+          add_isolated(slot, port, start + 5 * k + 4 - burst_age(k, port, BURST_SPREAD, phase, window_latency),
+                       1'b1);
+        end
+        frame_plan[start + 5 * k] = slot;
+      end
+
+      while (crossing < start + 5 * frames + 5) wait_edge();
+      plan_stop();
+      wait_crossings(window_latency + 10);
+      wait_quiet(20);
+      compare_exact(what, first);
+      read_counters(end_counts);
+      $display("%s: last beat at edge %0d, ideal queue %0d, limit %0d, %0d hits, %0d records, lost %0d, late %0d",
+               what, 5 * frames - 1, occupancy, QUEUE_DEPTH - QUEUE_MARGIN, hits, records.size() - first,
+               end_counts.lost_hits - start_counts.lost_hits, end_counts.late_hits - start_counts.late_hits);
+      check_value({what, ": lost hits"}, end_counts.lost_hits - start_counts.lost_hits, 0);
+      check_value({what, ": late hits"}, end_counts.late_hits - start_counts.late_hits, 0);
+      check_value({what, ": hits taken"}, end_counts.hits_taken - start_counts.hits_taken, hits);
+      check_value({what, ": records counted"}, end_counts.records - start_counts.records, hits);
+      counts = end_counts;
+    endtask
+
+    // longest burst within the limit at each phase, and one three frames shorter
+    task queue_bursts();
+      counters_t counts;
+      int phases[3];
+      int longest;
+      phases = '{0, 8, 20};
+      wait_quiet(5);
+      read_counters(counts);
+      foreach (phases[i]) begin
+        longest = 0;
+        for (int frames = 90; frames <= 130; frames++) begin
+          if (ideal_occupancy(frames, BURST_SPREAD, phases[i], window_latency) <= QUEUE_DEPTH - QUEUE_MARGIN)
+            longest = frames;
+        end
+        if (longest < 100) begin
+          fail($sformatf("bursts at phase %0d: only %0d frames fit the record queue", phases[i], longest));
+          continue;
+        end
+        queue_burst(longest, phases[i], counts);
+        queue_burst(longest - 3, phases[i], counts);
+      end
+    endtask
+
+    // Overload at full rate for edges edges, then one hit per port in every eighth frame. The first frame
+    // starts at an edge whose number modulo 3 is clock_phase, which sets clk_port against clk_core.
+    localparam int SHARE_LATENCY = 28;
+    localparam int SHARE_TAIL = 100;
+
+    bit share_stamped_late[int];
+
+    task share_run(int edges, int spread, int ages, int clock_phase);
+      logic [127:0] slot;
+      overload_hit_t hit;
+      counters_t start_counts;
+      counters_t end_counts;
+      int frames;
+      int start;
+      int first;
+      int age;
+      bit invalid;
+      string what;
+      what = $sformatf("overload of %0d edges, ports %0d ages apart from phase %0d, clock phase %0d", edges, spread,
+                       ages, clock_phase);
+      wait_quiet(5);
+      read_counters(start_counts);
+      start_epoch();
+      first = records.size();
+      plan_start();
+      start = crossing + 30;
+      while (start % 3 != clock_phase) start++;
+      overload_epoch = epoch_base;
+      overload_hits.delete();
+      overload_index.delete();
+      overload_bcr.delete();
+      overload_writes.delete();
+      share_stamped_late.delete();
+      frames = edges / 5;
+      for (int k = 0; k < frames + SHARE_TAIL; k++) begin
+        slot = IDLE_SLOT;
+        for (int port = 0; port < 4; port++) begin
+          if (k >= frames && (k + 2 * port) % 8 != 0) continue;
+          age = burst_age(k, port, spread, ages, window_latency);
+          hit.port = port;
+          next_pixel(port, hit.column, hit.row);
+
+          // an invalid hit and a late-stamped one in every hundred frames, on the ports in turn
+          invalid = k < frames && k % 100 == 37 && port == (k / 100) % 4;
+          if (invalid) hit.row = 300;
+          if (k < frames && k % 100 == 71 && port == (k / 100 + 2) % 4) begin
+            age = window_latency + 2;
+            share_stamped_late[overload_hits.size()] = 1'b1;
+          end
+
+          hit.charge = 1 + ((hit.column + hit.row + port) % 15);
+          hit.sampled = start + 5 * k + 4;
+          hit.crossing = hit.sampled - age;
+          if (!invalid) overload_index[overload_key(hit)] = overload_hits.size();
+          overload_hits.push_back(hit);
+          slot = slot_with_hit(slot, port, hit_word(hit.column, hit.row, hit.charge, hit.crossing - epoch_base));
+        end
+        frame_plan[start + 5 * k] = slot;
+      end
+
+      while (crossing < start + 5 * (frames + SHARE_TAIL) + 5) wait_edge();
+      plan_stop();
+      wait_crossings(window_latency + 10);
+      wait_quiet(40);
+      read_counters(end_counts);
+      overload_check(what, first, 600, 0, start_counts, end_counts);
+      share_count(what, first, start);
+    endtask
+
+    // A port can run ahead of another by the nine hits of its receiver and the holding register, 2% of 400
+    // records. The rest of the bound is for the turns that late hits take, which fall on the ports alike.
+    localparam int SHARE_MINIMUM = 400;
+    localparam int SHARE_LOW = 20;
+    localparam int SHARE_HIGH = 30;
+
+    // records per port of the hits between the first and the last one lost
+    task share_count(string what, int first, int start);
+      bit seen[int];
+      bit counted_hit;
+      int counted[4];
+      int lost_from;
+      int lost_to;
+      int lost;
+      int total;
+      string shares;
+      for (int r = first; r < records.size(); r++) begin
+        if (overload_index.exists(records[r][39:0])) seen[overload_index[records[r][39:0]]] = 1'b1;
+      end
+
+      // invalid and late-stamped hits aside
+      lost_from = 1 << 30;
+      lost_to = -1;
+      lost = 0;
+      foreach (overload_hits[i]) begin
+        if (!overload_index.exists(overload_key(overload_hits[i])) || share_stamped_late.exists(i) || seen.exists(i))
+          continue;
+        lost++;
+        if (overload_hits[i].sampled < lost_from) lost_from = overload_hits[i].sampled;
+        if (overload_hits[i].sampled > lost_to) lost_to = overload_hits[i].sampled;
+      end
+      if (lost == 0) begin
+        fail({what, ": no hit lost, so the record queue never filled"});
+        return;
+      end
+
+      counted = '{0, 0, 0, 0};
+      foreach (seen[i]) begin
+        counted_hit = overload_hits[i].sampled >= lost_from && overload_hits[i].sampled <= lost_to;
+        if (counted_hit && !share_stamped_late.exists(i)) counted[overload_hits[i].port]++;
+      end
+      total = counted[0] + counted[1] + counted[2] + counted[3];
+      shares = "";
+      for (int port = 0; port < 4; port++) begin
+        shares = {shares, $sformatf(" %0d (%0.1f%%)", counted[port],
+                                    (total == 0) ? 0.0 : 100.0 * counted[port] / total)};
+      end
+      $display("%s: %0d hits lost, last beats %0d to %0d edges after the first frame, records of ports 0 to 3:%s",
+               what, lost, lost_from - start, lost_to - start, shares);
+      check(total >= SHARE_MINIMUM, $sformatf("%s: %0d records while hits were lost, expected at least %0d", what,
+                                              total, SHARE_MINIMUM));
+      for (int port = 0; port < 4; port++) begin
+        check(counted[port] * 100 >= SHARE_LOW * total && counted[port] * 100 <= SHARE_HIGH * total,
+              $sformatf("%s: port %0d has %0d of %0d records, outside %0d%% to %0d%%", what, port, counted[port],
+                        total, SHARE_LOW, SHARE_HIGH));
+      end
+    endtask
+
+    task share_runs();
+      set_latency(SHARE_LATENCY);
+      share_run(2500, 0, 0, 0);
+      share_run(3600, 7, 5, 1);
+      share_run(5000, 17, 14, 2);
+    endtask
 
     task test_labels();
       counters_t counters;
@@ -2947,4 +3193,7 @@
       // at 0.8 hits per crossing and 31 crossings of latency about 27 labels are live, below any LIVE_LABELS
       check_value("label waits with isolated hits at latency 31", counters.label_waits, 0);
       isolated_check("after the full-rate run", 10, 4'b1111);
+
+      queue_bursts();
+      share_runs();
     endtask
