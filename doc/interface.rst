@@ -598,6 +598,9 @@ outcome.
    * - ``window_latency`` lowered in traffic
      - the skipped crossings close in quick succession, one close token each. While 2 to 31 are due,
        waiting hits take turns with them and are judged against the closed crossing of their turn
+   * - ``window_latency`` written again while closes owed at the last change still wait (a stopped
+       pipeline)
+     - the new value takes effect once those closes have been made
    * - ``bcr`` high at several consecutive edges
      - each edge starts a new epoch, the last is crossing 0
    * - ``bcr`` during a port soft reset
