@@ -241,11 +241,13 @@ consecutive edges, so that ``C`` steps back to 108 and to 109 and each step star
 the base in force before the first ``bcr``.
 
 A change of ``L`` breaks the pattern of one close per step, so the timebase records it while a close it
-found owed, or made due, still waits. A close owed before the change fell due under the old ``L``, and
-its base, when its bit is set, is ``T`` plus the old ``L``. A lowered ``L`` makes several closes due in
-one cycle, and they carry the base of the close before them. A raised ``L`` leaves crossings in which no
-close falls due and epochs can start, so the record keeps ``B`` as it stands when the next close falls
-due.
+found owed, or made due, still waits. Those are the closes up to ``C - L`` with the ``C`` and the new ``L``
+of the change. A close that stays owed through the change fell due under the old ``L``, and its base, when
+its bit is set, is ``T`` plus the old ``L``. A lowered ``L`` makes several closes due in one cycle, and they
+carry the base of the close before them. A raised ``L`` takes back the owed closes after ``C - L``, and each
+of them falls due again, with the base then in force, when ``C - L`` reaches it. It also leaves crossings in
+which no close falls due and epochs can start, so the record keeps ``B`` as it stands when the next close
+falls due.
 
 A full record queue stops the pipeline (see `Emitter`_), and the close tokens wait with it. The 320 bits
 cover the longest backlog that this allows. Admission takes no hit while 32 or more closes are owed (see
@@ -253,8 +255,8 @@ cover the longest backlog that this allows. Admission takes no hit while 32 or m
 for each live label, and the few on their way from the labeler. The output port frees an entry every three
 crossings, so with the 31 closes owed before and the 30 that a lowered latency adds at once, at most about
 31 + 30 + 3 x 68 = 265 closes are owed. An assertion in the timebase checks in every testbench run that no
-close falls due more than 320 crossings after ``K``. A new ``L`` is taken only once the last close that the
-previous change found owed, or made due, has been acknowledged, so one record is enough. One SPI write
+close falls due more than 320 crossings after ``K``. A new ``L`` is taken only once no close is owed or the
+last close that the previous change recorded has been acknowledged, so one record is enough. One SPI write
 takes at least 4.8 us, or 192 crossings, so a write waits for this only behind a stopped pipeline.
 
 A hit is late when ``E <= K``, which admission computes as ``(C - E) mod 1024 >= (C - K) mod 16384``. Late
