@@ -2889,6 +2889,97 @@
       set_latency(16);
     endtask
 
+    // A bcr at the edge where a close falls due. The close of X + 1 falls due at the core's step to edge
+    // X + 1 + L, and the clusters that it completes count their first crossing from the epoch in force at
+    // that step (Fitzroy-CLS specification, section Window close). A bcr at that edge or up to two edges
+    // before it gives them the new base, one or two edges after it the old one. Ports 0 to 2 send lone hits
+    // of crossing X at a = 8, and port 3 a pair at (c, r) in X - 1 and (c + 1, r + 1) in X. Every frame ends
+    // three or more edges before the bcr, so every hit is stamped in the old epoch, and that epoch is never
+    // a multiple of 256 crossings long, where a wrong base byte would read right.
+    task bcr_at_close_round(int offset, int phase, inout int hits);
+      logic [127:0] slot;
+      logic [127:0] bcr_slot;
+      cluster_t clusters[4];
+      int hit_edge;
+      int bcr_edge;
+      int base;
+      int first;
+      int column;
+      int row;
+      int charge;
+      string what;
+      what = $sformatf("bcr %0d edges from the close of lone hits at L = %0d, phase %0d", offset, window_latency,
+                       phase);
+      first = records.size();
+      plan_start();
+
+      hit_edge = crossing + 10;
+      while ((hit_edge + 1 + window_latency + offset) % 3 != phase ||
+             (hit_edge + 1 + window_latency + offset - epoch_base) % 256 == 0) hit_edge++;
+      bcr_edge = hit_edge + 1 + window_latency + offset;
+      base = (offset <= 0) ? bcr_edge : epoch_base;
+
+      // the pair's first hit at a = 4, then the lone hits and the pair's second at a = 8
+      slot = IDLE_SLOT;
+      next_pixel(3, column, row);
+      charge = 1 + ((column + row + 3) % 15);
+      slot = slot_with_hit(slot, 3, hit_word(column, row, charge, stamp_of(hit_edge - 1)));
+      clusters[3] = cluster_add(cluster_empty(), 3, column, row, charge, hit_edge - 1);
+      frame_plan[hit_edge - 1] = slot;
+      slot = IDLE_SLOT;
+      charge = 1 + ((column + row + 5) % 15);
+      slot = slot_with_hit(slot, 3, hit_word(column + 1, row + 1, charge, stamp_of(hit_edge)));
+      clusters[3] = cluster_add(clusters[3], 3, column + 1, row + 1, charge, hit_edge);
+      for (int port = 0; port < 3; port++) begin
+        next_pixel(port, column, row);
+        charge = 1 + ((column + row + port) % 15);
+        slot = slot_with_hit(slot, port, hit_word(column, row, charge, stamp_of(hit_edge)));
+        clusters[port] = cluster_add(cluster_empty(), port, column, row, charge, hit_edge);
+      end
+      frame_plan[hit_edge + 4] = slot;
+      bcr_slot = IDLE_SLOT;
+      bcr_slot[120] = 1'b1;
+      frame_plan[bcr_edge] = bcr_slot;
+      foreach (clusters[port]) expect_record(hit_edge, cluster_record(clusters[port], base));
+
+      while (crossing < bcr_edge) wait_edge();
+      check(bcr_edges.size() != 0 && bcr_edges[$] == bcr_edge, $sformatf("%s: bcr not sampled at edge %0d", what,
+                                                                         bcr_edge));
+      wait_records(first + 4, 40, what);
+      wait_quiet(6);
+      plan_stop();
+      compare_exact(what, first);
+      hits += 5;
+    endtask
+
+    // Offsets of -2 to 2 edges at latencies 12, 23 and 31, the bcr at the close itself at all three phases of
+    // clk_port against clk_core
+    task bcr_at_close();
+      counters_t start_counts;
+      counters_t end_counts;
+      int latencies[3];
+      int hits;
+      latencies = '{12, 23, 31};
+      hits = 0;
+      read_counters(start_counts);
+      foreach (latencies[i]) begin
+        set_latency(latencies[i]);
+        wait_quiet(5);
+        for (int offset = -2; offset <= 2; offset++) begin
+          if (offset == 0) begin
+            for (int phase = 0; phase < 3; phase++) bcr_at_close_round(offset, phase, hits);
+          end else begin
+            bcr_at_close_round(offset, (i + offset + 3) % 3, hits);
+          end
+        end
+      end
+      read_counters(end_counts);
+      check_value("bcr at the close: hits taken", end_counts.hits_taken - start_counts.hits_taken, hits);
+      check_value("bcr at the close: late hits", end_counts.late_hits - start_counts.late_hits, 0);
+      check_value("bcr at the close: lost hits", end_counts.lost_hits - start_counts.lost_hits, 0);
+      set_latency(16);
+    endtask
+
     task test_bcr();
       counters_t start_counts;
       counters_t end_counts;
@@ -2921,6 +3012,7 @@
       bcr_over_owed_closes();
       bcr_in_overload();
       bcr_behind_receiver_backlog();
+      bcr_at_close();
     endtask
 
     // labels

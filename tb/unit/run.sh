@@ -6,10 +6,19 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${UNIT_OUT:-$root/build/unit}
 mkdir -p "$out"
 
-for bench in fcls_label_wait_tb fcls_label_release_tb; do
+# RTL of each bench besides the package
+declare -A rtl=(
+  [fcls_label_wait_tb]="fcls_remap.sv fcls_labeler.sv"
+  [fcls_label_release_tb]="fcls_remap.sv fcls_labeler.sv"
+  [fcls_timebase_tb]="fcls_sync.sv fcls_timebase.sv"
+)
+
+for bench in fcls_label_wait_tb fcls_label_release_tb fcls_timebase_tb; do
+  sources=("$root/rtl/fcls_pkg.sv")
+  for file in ${rtl[$bench]}; do sources+=("$root/rtl/$file"); done
   verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wwarn-PINMISSING -Werror-PINMISSING --top-module "$bench" \
     --Mdir "$out/$bench" -o "$bench" \
-    "$root/rtl/fcls_pkg.sv" "$root/rtl/fcls_remap.sv" "$root/rtl/fcls_labeler.sv" \
+    "${sources[@]}" \
     "$root/tb/unit/$bench.sv" > "$out/$bench.build.log" 2>&1 || { tail -30 "$out/$bench.build.log"; exit 1; }
   "$out/$bench/$bench" > "$out/$bench.log" 2>&1 || { cat "$out/$bench.log"; exit 1; }
   cat "$out/$bench.log"
