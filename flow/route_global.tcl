@@ -65,6 +65,21 @@ set read_repair_spef {
     read_spef -corner $corner [report_file 5_2_route_global_repair_$corner.spef]
   }
 }
+# Legalization after a timing repair moves a cell at most 100 um up or down, less than the height of an
+# SRAM (118.78 um), so that no cell lands on the far side of a bank column from its nets. With the stage's
+# window of 400 um, route-17's first round in func put 42 cells of bank 6's neighbour test from the
+# channel between banks 6 and 7 to the channel below bank 5 or above bank 7, and the wires around the
+# column took func setup from -5.262 ns to -12.718 ns. The wide window stays as the fallback for a
+# legalization that finds no site in the narrow one.
+set repair_window {600 100}
+proc legalize_repair {} {
+  global repair_window legal_window
+  if {[catch {detailed_placement -max_displacement $repair_window} message]} {
+    puts "legalization within $repair_window um failed ($message), legalized within $legal_window um"
+    detailed_placement -max_displacement $legal_window
+  }
+}
+
 for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -global_routing -spef_file $repair_spef
   set met 1
@@ -80,7 +95,7 @@ for {set round 1} {$round <= 3} {incr round} {
     set_timing_mode $mode $read_repair_spef
     global_route -start_incremental
     repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
-    detailed_placement -max_displacement $legal_window
+    legalize_repair
     global_route -end_incremental -congestion_report_file [report_file 5_2_route_global_congestion_timing.rpt]
     # The rebuffer chains are taken out with no incremental session open, and the chip is then routed
     # again from the start. Taken out in the session that made them, a net that the repair had added
@@ -89,13 +104,18 @@ for {set round 1} {$round <= 3} {incr round} {
     set chained [llength [rebuffer_chain_cells]]
     remove_rebuffer_chains $setup_margin
     if {$chained} {
-      detailed_placement -max_displacement $legal_window
+      legalize_repair
       global_route -congestion_iterations 100 \
         -congestion_report_file [report_file 5_2_route_global_congestion_chains.rpt]
     }
+    # A full global route leaves every net on placement estimates, the clock nets too, so the hold repair
+    # is given the new routes' parasitics first. On placement estimates, route-17's hold repair ended at
+    # +0.050 ns and its round's report read -0.476 ns.
+    estimate_parasitics -global_routing -spef_file $repair_spef
+    set_timing_mode $mode $read_repair_spef
     global_route -start_incremental
     repair_timing -hold -hold_margin $hold_margin -allow_setup_violations
-    detailed_placement -max_displacement $legal_window
+    legalize_repair
     global_route -end_incremental -congestion_report_file [report_file 5_2_route_global_congestion_timing.rpt]
     estimate_parasitics -global_routing -spef_file $repair_spef
     report_modes "round $round, repair in $mode" $mode_report $read_repair_spef
