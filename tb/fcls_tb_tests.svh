@@ -3141,7 +3141,7 @@
 
     bit share_stamped_late[int];
 
-    task share_run(int edges, int spread, int ages, int clock_phase);
+    task share_run(int edges, int spread, int ages, int clock_phase, int stop_every = 0, real stop_length = 0.0);
       logic [127:0] slot;
       overload_hit_t hit;
       counters_t start_counts;
@@ -3154,6 +3154,8 @@
       string what;
       what = $sformatf("overload of %0d edges, ports %0d ages apart from phase %0d, clock phase %0d", edges, spread,
                        ages, clock_phase);
+      if (stop_every > 0) what = {what, $sformatf(", clk_port stopped for %0.0f ns every %0d edges", stop_length,
+                                                   stop_every)};
       wait_quiet(5);
       read_counters(start_counts);
       start_epoch();
@@ -3177,9 +3179,9 @@
           next_pixel(port, hit.column, hit.row);
 
           // an invalid hit and a late-stamped one in every hundred frames, on the ports in turn
-          invalid = k < frames && k % 100 == 37 && port == (k / 100) % 4;
+          invalid = stop_every == 0 && k < frames && k % 100 == 37 && port == (k / 100) % 4;
           if (invalid) hit.row = 300;
-          if (k < frames && k % 100 == 71 && port == (k / 100 + 2) % 4) begin
+          if (stop_every == 0 && k < frames && k % 100 == 71 && port == (k / 100 + 2) % 4) begin
             age = window_latency + 2;
             share_stamped_late[overload_hits.size()] = 1'b1;
           end
@@ -3194,13 +3196,21 @@
         frame_plan[start + 5 * k] = slot;
       end
 
-      while (crossing < start + 5 * (frames + SHARE_TAIL) + 5) wait_edge();
+      while (crossing < start + 5 * (frames + SHARE_TAIL) + 5) begin
+        wait_edge();
+        if (stop_every > 0 && crossing - start >= STOP_FROM && crossing - start < edges &&
+            (crossing - start) % stop_every == 0) begin
+          port_clock_on = 1'b0;
+          #(stop_length);
+          port_clock_on = 1'b1;
+        end
+      end
       plan_stop();
       wait_crossings(window_latency + 10);
       wait_quiet(40);
       read_counters(end_counts);
       overload_check(what, first, 600, 0, start_counts, end_counts);
-      share_count(what, first, start);
+      if (stop_every == 0) share_count(what, first, start);
     endtask
 
     // A port can run ahead of another by the nine hits of its receiver and the holding register, 2% of 400
@@ -3268,10 +3278,21 @@
       share_run(5000, 17, 14, 2);
     endtask
 
+    // Overload with clk_port stopped for 500 ns every 24 edges once the record queue is full. Each stop lets
+    // the core pack the pipeline behind a completion that waits for the cluster table, and now and then a
+    // released label is taken at once by a waiting hit whose first hit reaches the table ahead of the old
+    // cluster's completion, so the two clusters must lie on separate table pages. From a fresh reset at
+    // latency 31 this happens to label 5 at least once. The plan has no invalid or late-stamped hits.
+    localparam int STOP_FROM = 700;
+    localparam int STOP_EVERY = 24;
+    localparam real STOP_LENGTH = 500.0;
+
     task test_labels();
       counters_t counters;
       logic [31:0] config_value;
       bring_up(31, "labels");
+      clear_counters();
+      share_run(2500, 0, 0, 0, STOP_EVERY, STOP_LENGTH);
       reg_read(ADDR_CONFIG, config_value);
       clear_counters();
 
