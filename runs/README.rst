@@ -719,6 +719,15 @@ DRC markers, and the standard-cell area of the last database. A stage that was n
      - 0
      - n/a
      - 1,537,969 [#ctsarea]_
+   * - route-18
+     - b81f9b0, flow of 2f0a552
+     - clock tree stage; global routing stage in its repair rounds when recorded
+     - -2.193 [#ctsown]_
+     - -16.849 [#ctsown]_
+     - +0.050 [#ctsown]_
+     - 0
+     - n/a
+     - 1,569,445 [#ctsarea]_
 
 .. [#ecoend] The repair stage's own timing of its routed result with the flow's extraction, func mode,
    slow corner for setup and fast for hold; not a sign-off run.
@@ -900,6 +909,8 @@ DRC markers, and the standard-cell area of the last database. A stage that was n
      - trial-36: the RTL of a22f3b8 through the flow, stopped in global routing
    * - route-17
      - route-17: the RTL of a22f3b8 through global routing, with new layer adjustments
+   * - route-18
+     - route-18: the RTL of b81f9b0 through the clock tree and the first global route
 
 The synthesis of synth-01 is the one that trial-01 placed, and ``synth-01/cells_live_labels_128.txt``
 holds its cell counts.

@@ -80,3 +80,36 @@ moved cells 123,511 um in all, up to 528 um, with 3% more half-perimeter wire. W
 the loss was not checked. The incremental global route after that legalization had run for more than 40
 minutes without a report when these records were written (the whole first attempt took 38 minutes to
 reach its crash), and the stage's later rounds had not begun.
+
+The run was stopped there, at the session's end.
+
+Cause of the loss
+-----------------
+
+A replay of round 1 in func from the stage's unrepaired database, with the same commands at 8 threads,
+reproduced every figure above (-5.262 ns at the round's start, -1.165 ns after the setup repair, moves of up
+to 344.3 and 309 um, -12.718 ns and hold -0.476 ns in the round's report) and saved a database after each
+step. Timed on the global routes of each saved database, setup read -5.393 ns at the round's start,
+-7.377 ns after the setup repair's legalization and incremental route, -7.753 ns after the chains were
+taken out and the chip routed again, and -12.885 ns after the hold repair's legalization. So the figure is
+not an artefact of the parasitics being written and read back, and the chain removal cost about 0.4 ns.
+
+The legalizations did the rest. Bank 6 lies at y 1077 to 1196 um and bank 7 at 1353 to 1472 um, and the
+SRAM column ends about 5 um from the core's east edge, so wire between the two sides of a bank goes around
+its west end. With the stage's vertical window of 400 um, 25 cells of bank 6's neighbour test moved from
+the channel between banks 6 and 7 to y 900 to 940 um (below bank 5) or 1490 to 1520 um (above bank 7) after
+the setup repair, and 17 more after the hold repair. The worst path then ran from ``bank_bist_dout[47]``
+into ``g_bank[6].u_rowbuf.near`` through an ``sg13g2_inv_2`` moved from y 1228 to 941 um, now driving
+0.473 pF, and an ``sg13g2_a21oi_1`` driving 0.418 pF with a 5.357 ns slew, arriving at 22.656 ns against
+9.938 ns required. The repair never saw these wires, because legalization does not update parasitics.
+The hold repair also worked on placement estimates, since the full global route after the chains left
+every net, the clock nets too, without global-route parasitics, so it ended at +0.050 ns on its own view.
+
+Commit 2f0a552 legalizes the repairs' cells within 100 um up and down, less than an SRAM's height (118.78
+um), with the old window as the fallback, and gives the hold repair the new routes' parasitics. A probe of
+round 1 in func with both, from the database after the slew repair routed afresh (round start -3.941 ns),
+read -3.889 ns setup and +0.050 ns fast hold after the round, and moved cells at most 137 um after the
+chains and 141 um after the hold repair (up to 390 um along the channel after the setup repair). Its
+control with the old window did not finish its incremental route within 50 minutes, so the two figures
+are not like for like. Route-18 (runs/route-18.rst) is the first run with this stage.
+

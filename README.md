@@ -11,17 +11,19 @@ chains share data pins. The chip is one flat design, `fcls_chip`, with its 68-pa
 ## Status
 
 Fitzroy-CLS is not signed off. The last finished layout is run route-16 (runs/route-16.rst), of the RTL
-of commit 9ae0cc8 with records at commit 31a424c, and it lacks the mends of commit a22f3b8 in the RTL table
-below (each hit mapped in the epoch of its receiver's write, and room kept in the record queue for every live
-label). A layout of the RTL of a22f3b8, run trial-36 (runs/trial-36.rst), placed at 0.745 of the free core
-area, over the floorplan check's 0.74, and its global routing stopped with 41 gcells one track over, all in
-the lookup's channel between the upper SRAM rows. The global routing stage now keeps 0.2 of the tracks on
-Metal4 and Metal5 in place of 0.3, and takes the rebuffer chains out with no incremental session open,
-after a segmentation fault in OpenROAD's global router. With both, run route-17 (runs/route-17.rst) routed
-the same placement with no overflow and got past the point of the crash, but it read -12.718 ns after its
-first repair round, and it was still in the global routing stage when these records were written. So
-`make signoff` of this commit has not been seen to finish, and the RTL of a22f3b8 has no routed database
-and no sign-off.
+of commit 9ae0cc8 with records at commit 31a424c. It lacks the mends of commits a22f3b8 and b81f9b0 in the
+RTL table below: each hit mapped in the epoch of its receiver's write, a full record queue that stops the
+pipeline with the close tokens in it, and a mark in the timebase for each of 320 owed closes. The RTL of
+b81f9b0 has no finished layout. Run route-18 (runs/route-18.rst) took it through placement at 0.758 of the
+free core area, over the floorplan check's 0.74, and through the clock tree stage at -2.193 ns, and its
+first global route has no overflow (8.36 m of wire). On those routes, before any repair, it read
+-10.852 ns and hold -1.852 ns, and its global routing stage was still in its repair rounds when these
+records were written. So `make signoff` of this commit has not been seen to finish, and the RTL of this
+commit has no routed database and no sign-off. The global routing stage of this commit keeps 0.2 of the
+tracks on Metal4 and Metal5, takes the rebuffer chains out with no incremental session open, legalizes the
+repairs' cells within 100 um up and down, and gives the hold repair the parasitics of the chip's new
+routes, after runs trial-36 and route-17 of the RTL of a22f3b8 (runs/trial-36.rst, runs/route-17.rst)
+stopped in that stage with overflow, a crash in the global router and a loss to -12.718 ns.
 
 Route-16 is `make final` of commit 700ce63 at the Makefile's thread counts, then `make gds views`, then
 `signoff run signoff/fcls_chip.toml -j 12 --record`. No ECO script or metal patch outside the flow was
@@ -79,14 +81,16 @@ given. The RTL has changed since, each time for a report or a failing test:
 | 551e9c0 | each close carries the epoch base in force when it fell due; a labeler root stays touched while a later pass on it waits in the root stage |
 | 9ae0cc8 | each close keeps the epoch base in force when it fell due over any number of `bcr` while it waits, and a new `window_latency` is taken in a cycle without a crossing step |
 | a22f3b8 | each receiver maps its hit onto the crossing count in the epoch in force when it writes the hit into its FIFO, and admission keeps room in the record queue for a record from every live label, so the pipeline never stops and the closes owed stay within the timebase's marks |
+| b81f9b0 | admission no longer holds hits for the record queue: a full queue stops the pipeline with the close tokens in it, the timebase keeps a mark for each of 320 owed closes, and a new `window_latency` waits for the closes that the last change left owed |
 
 Release 1.0 carries the first two. The bench's checks that fail on the RTL before each mend are listed in
 tb/README.rst.
 
 Targets against results. A row that names route-16 gives that run's figure (sign-off's report on its final
 database unless the row says otherwise), and every other layout figure is from route-15; neither layout
-has the RTL of a22f3b8. The testbench figures (throughput, losses, DR-4, coverage, mutants) are from
-sign-off's bench, coverage and mutants checks on the RTL of a22f3b8 with the bench of this commit. Timing is
+has the RTL of a22f3b8 or b81f9b0. The testbench figures (throughput, losses, DR-4, mutants) are from
+sign-off's bench and mutants checks on the RTL of b81f9b0 with the bench of this commit, and coverage from
+its coverage check on the same RTL with the bench of commit 2d9b554. Timing is
 at the slow corner (1.08 V, 125 C) with 5% OCV and 3% setup uncertainty, scan flip-flops and the clock gates in; hold is at the fast corner. The SRAM figures rest on
 the kit's Liberty views of the macros.
 
@@ -99,13 +103,13 @@ the kit's Liberty views of the macros.
 | throughput | `cycles_per_hit_x100` at most 400 | 296 |
 | losses in the workload | `lost_hits` 0 | 0 |
 | close to first record (DR-4) | 16 core cycles to the record register | at most 225.0 ns at the pins against the 265 ns bound (window run); the simulation assertion holds in every run, with a held or stopped port side left out |
-| coverage | 90% of lines and branches | 99.4% of lines, 98.8% of branches |
+| coverage | 90% of lines and branches | 99.5% of lines, 99.1% of branches |
 | mutants | 85% of 30, 70% of 20 in control logic | 86.7% (26 of 30), 85% (17 of 20) |
 | size | about 32,000 cells, LIVE_LABELS 64 to 128 | 68,879 logic cells and 11,027 flip-flops at 64 labels |
 | utilization | 53% of the core left by the SRAMs and the keep-out | 64.1% at the floorplan (registered bank boundaries, kept register copies and synchronizers); 72.6% placed, under the floorplan check's 74%; 81.2% of the core on the final database (sign-off), clock tree, repair buffers, diodes and spare cells in |
 | outline | rectangular, fixed at RTL freeze | die 2150 x 2800 um, core 1300.32 x 1954.26 um |
 | pads, keep-out, macros, scan | plan's sides and order, 300 um keep-out, R0/MX, channels, six balanced chains | the floorplan check passes on the final database (outline, keep-out, pads, 138.26 um in front of the macros' pins, south corridor, no routed wiring above Metal5); six chains of 1,837 and 1,838 flip-flops with nine lockup latches, shifted through on the final netlist |
-| global routing | no overflow | route-16: 0 (7.45 m of wire); route-17, the RTL of a22f3b8: 0 on its first global route (7.77 m), its stage not ended when recorded |
+| global routing | no overflow | route-16: 0 (7.45 m of wire); route-18, the RTL of b81f9b0: 0 on its first global route (8.36 m), its stage not ended when recorded |
 | static IR drop | 1.6% per rail at the workload's and at scan shift power | workload (sign-off, 139.7 mW): 1.077% on VDD, 0.897% on VSS; scan shift (own script): 0.512% on VDD, 0.441% on VSS |
 | clock slew | 150 ps at every clock pin | route-16: five pins over at the typical corner, worst 265.18 ps on `u_lookup.iss_pend[3]` behind a clock delay cell, of 11,120 pins |
 | clock skew at the ports | 0.75 ns (clk_port), 1.2 ns (scan) | 0.154 ns and 0.814 ns |
@@ -128,25 +132,29 @@ main, one short of the bar; branch h-lookup, runs/trial-13.rst on that branch).
 
 These were found by tests, probes, reviews or reasoning and are not fixed:
 
-- The RTL of a22f3b8 has no finished layout. Its placement (trial-36, route-17) stands at 0.745 of the
-  free core area against the floorplan check's 0.74. Its global routes have no overflow with 0.2 of the
-  tracks kept on Metal4 and Metal5, but route-17 read -12.718 ns after the first repair round of the global
-  routing stage, once its 102 chained rebuffer cells had been taken out and the chip routed again; the
-  cause was not traced, and its timing, slew and clock figures after routing are not known. The crash
-  that the new way of taking the chains out avoids (OpenROAD's global router, in `removeNet`, during
-  `remove_buffers` in an incremental session) was not explained: the same command on other buffers in a
-  probe did not crash. The floorplan check (`make
-  check-floorplan`, run in CI) still prints the utilization as FAIL and leaves it open because its row
-  stands in `signoff/pending`, as sign-off treats its own pending rows; a pending row for an item that
-  passes fails the check. The cause of route-16's larger
-  setup loss after the repair stage (an estimate of +0.015 ns against -1.572 ns routed) was not traced.
+- The RTL of b81f9b0 has no finished layout. It places at 0.758 of the free core area against the
+  floorplan check's 0.74, and route-18 read -10.852 ns and hold -1.852 ns on its first global routes,
+  before repair, against -3.966 ns for the RTL of a22f3b8 placed at 0.745 (route-17). Its bank nets routed
+  1.13 to 1.59 times their placement estimate. The timebase's marks for owed closes add 242 endpoints
+  near the limit after the clock tree stage (-0.102 ns, 43 logic levels from `closed` through the slot
+  compare), and the cluster table's `complete_held` fanout leads at -2.193 ns. Whether the repair rounds
+  recover this was not known when these records were written. The floorplan check (`make
+  check-floorplan`, run in CI) prints the utilization as FAIL and leaves it open because its row stands in
+  `signoff/pending`, as sign-off treats its own pending rows; a pending row for an item that passes fails
+  the check. The cause of route-16's larger setup loss after the repair stage (an estimate of +0.015 ns
+  against -1.572 ns routed) was not traced, and neither was the crash in OpenROAD's global router (in
+  `removeNet`, during `remove_buffers` in an incremental session) that the stage now avoids.
 - Admission rebuilds a hit's crossing from the 10 low bits that its receiver writes, so a hit older than
   1,023 crossings would be mapped 1,024 crossings late. A hit is at most 255 crossings old when written and
-  waits about a hundred crossings at most (Fitzroy-CLS specification, section Extended crossing of a hit);
-  an assertion in the receiver checks a wait of at most 768 in every bench run, and no test drives a longer
-  one.
-- With legal stamps the pins can no longer fill the eviction buffer, so its full-buffer handling is not
-  tested at the chip level (tb/README.rst).
+  waits about 300 crossings at most behind a stopped pipeline (Fitzroy-CLS specification, section Extended
+  crossing of a hit); an assertion in the receiver checks a wait of at most 768 in every bench run, and no
+  test drives a longer one.
+- The timebase's 320 marks for owed closes rest on a bound of about 265 closes owed behind a full record
+  queue (Fitzroy-CLS specification, section Window close). A probe that counted the closes owed in the
+  bench's `bcr`, `evict`, `window` and `labels` runs on b81f9b0 found at most 73, and the assertion that no
+  close falls due more than 320 after the newest closed one is the only check of the bound.
+- No bench run fills the eviction buffer with legal stamps, so its full-buffer handling is not tested at
+  the chip level (tb/README.rst).
 - A record's first crossing and span are exact only for clusters whose hits lie within 128 consecutive
   crossings.
 - The hazard of a reset that settles within one clock period through flip-flops' asynchronous clears is
@@ -154,14 +162,19 @@ These were found by tests, probes, reviews or reasoning and are not fixed:
   (the core soft reset into the counters, the port soft reset within the port domain). `make
   check-resets` judges only crossings between clocks.
 - The output port carries at most 13.3 M records/s, so full-rate traffic stays lossless only while clusters
-  average at least 2.4 hits. Admission keeps room in the 256-entry record queue for a record from every
-  live label, so bursts of single-hit clusters are absorbed only up to 240 records less the live labels
-  (about 210 at full rate and latency 31), and the hits beyond wait in the receivers, where they are lost or
-  turn late.
+  average at least 2.4 hits. Bursts of single-hit clusters are absorbed only up to the 256-entry record
+  queue. Beyond it the pipeline stops, and hits are lost at the receivers or, once the closes owed meanwhile
+  pass them, as late. The bench checks bursts whose records, queued as their windows close, would fill at
+  most 250 entries.
 - Label exhaustion cannot be reached from the pins with `window_latency` at most 31 and 64 labels, so its
   handling is tested by the unit testbench alone (`make unit`). Seven mutants survive the chip bench (26 of
   30 and 17 of 20 caught); tb/README.rst gives the reason for each, and none of the equivalence arguments
-  is proved.
+  is proved. The catch of mutant 21 (label 5's page bit) rests on one overload at the start of the
+  `labels` run, with `clk_port` stopped for 500 ns every 24 edges, in which label 5 happens to be taken
+  again while its last completion waits; a change of the bench's timing before it can move that reuse to
+  another label and lose the catch, though the record check itself holds for any label.
+- No chip bench run writes `window_latency` while the closes owed at the last change still wait, so the
+  timebase's wait for them is checked by its unit testbench alone (`make unit`).
 - The bench's claim check relies on the row buffer clear's length (78 crossings from the release edge) and
   on the first frame starting 29 crossings before the clear ends, with one crossing to spare each way (28
   leaves two rounds without a claim, 31 makes frames late). Its check of a `bcr` at a close behind merges
