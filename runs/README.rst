@@ -721,11 +721,11 @@ DRC markers, and the standard-cell area of the last database. A stage that was n
      - 1,537,969 [#ctsarea]_
    * - route-18
      - b81f9b0, flow of 2f0a552
-     - clock tree stage; global routing stage in its repair rounds when recorded
+     - clock tree stage; global routing stopped with congestion in the slew repair
      - -2.193 [#ctsown]_
      - -16.849 [#ctsown]_
      - +0.050 [#ctsown]_
-     - 0
+     - 3
      - n/a
      - 1,569,445 [#ctsarea]_
 
@@ -910,7 +910,7 @@ DRC markers, and the standard-cell area of the last database. A stage that was n
    * - route-17
      - route-17: the RTL of a22f3b8 through global routing, with new layer adjustments
    * - route-18
-     - route-18: the RTL of b81f9b0 through the clock tree and the first global route
+     - route-18: the RTL of b81f9b0 through the clock tree, stopped in global routing
 
 The synthesis of synth-01 is the one that trial-01 placed, and ``synth-01/cells_live_labels_128.txt``
 holds its cell counts.

@@ -1,12 +1,12 @@
-Route-18: the RTL of b81f9b0 through the clock tree and the first global route
+Route-18: the RTL of b81f9b0 through the clock tree, stopped in global routing
 ==============================================================================
 
 Route-18 is ``make route_global`` at the Makefile's thread count (8) in a checkout of main, on the RTL of
 commit b81f9b0 with the flow of commit 2f0a552: the stages of route-17 (runs/route-17.rst), with the global
 routing stage's repairs legalized within 100 um up and down and the hold repair given the new routes'
-parasitics. Every stage ran from synthesis on. When these records were written the global routing stage
-was in its first repair round, so the run has no global routing database, no detailed routes and no
-sign-off, and route-16 stays the last finished layout.
+parasitics. Every stage ran from synthesis on. The global routing stage stopped in its slew and
+capacitance repair with routing congestion, so the run has no global routing database, no detailed routes
+and no sign-off, and route-16 stays the last finished layout.
 
 Synthesis, placement and clock tree
 -----------------------------------
@@ -68,8 +68,28 @@ any repair, the stage read setup -10.852 ns (TNS -2,697.8 ns), the labeler's wor
 ns, and hold -1.852 ns, against -3.966 ns, -1,903.8 ns and -0.181 ns for route-17. The worst paths at this
 point were not read.
 
+Slew and capacitance repair
+---------------------------
+
+The slew and capacitance repair, which reroutes its changed nets incrementally, ran for 1 h 31 min and
+stopped OpenROAD with:
+
+::
+
+  [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+  Error: route_global.tcl, 49 GRT-0232
+
+Its congestion report lists three gcells one track over on horizontal layers (capacity 23, usage 24), all
+at x 511.2 to 518.4 um and y 1216.8 to 1324.8 um. Their nets are the labeler's ``last`` and ``done_last8``
+bits, bank BIST outputs (``bank_bist_dout[167]`` to ``[175]``), three clock nets of ``clk_core`` and repair
+buffers. The repair's own progress lines were not printed before the stop, so how many cells it had
+changed is not known. The stage's stamp and the unrepaired database are kept in the build folder; the
+run was not started again in this session.
+
 Not done
 --------
 
-The repair rounds, antenna repair, detailed routing, the later stages and sign-off did not run to their
-end in this session, and whether the repair recovers the loss on the first global routes is not known.
+The repair rounds, antenna repair, detailed routing, the later stages and sign-off did not run. The
+worst paths on the first global routes, the cause of the -10.852 ns and the congestion's cause were not
+read. The placed utilization of 0.758, higher than route-17's 0.745, is the first suspect for both, and
+it was not tested.

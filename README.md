@@ -17,9 +17,10 @@ pipeline with the close tokens in it, and a mark in the timebase for each of 320
 b81f9b0 has no finished layout. Run route-18 (runs/route-18.rst) took it through placement at 0.758 of the
 free core area, over the floorplan check's 0.74, and through the clock tree stage at -2.193 ns, and its
 first global route has no overflow (8.36 m of wire). On those routes, before any repair, it read
--10.852 ns and hold -1.852 ns, and its global routing stage was still in its repair rounds when these
-records were written. So `make signoff` of this commit has not been seen to finish, and the RTL of this
-commit has no routed database and no sign-off. The global routing stage of this commit keeps 0.2 of the
+-10.852 ns and hold -1.852 ns, and its global routing stage then stopped in the slew and capacitance
+repair with GRT-0232 (routing congestion too high, three gcells one track over among the labeler's nets).
+So `make signoff` of this commit has not been seen to finish, and the RTL of this commit has no routed
+database and no sign-off. The global routing stage of this commit keeps 0.2 of the
 tracks on Metal4 and Metal5, takes the rebuffer chains out with no incremental session open, legalizes the
 repairs' cells within 100 um up and down, and gives the hold repair the parasitics of the chip's new
 routes, after runs trial-36 and route-17 of the RTL of a22f3b8 (runs/trial-36.rst, runs/route-17.rst)
@@ -88,9 +89,9 @@ tb/README.rst.
 
 Targets against results. A row that names route-16 gives that run's figure (sign-off's report on its final
 database unless the row says otherwise), and every other layout figure is from route-15; neither layout
-has the RTL of a22f3b8 or b81f9b0. The testbench figures (throughput, losses, DR-4, mutants) are from
-sign-off's bench and mutants checks on the RTL of b81f9b0 with the bench of this commit, and coverage from
-its coverage check on the same RTL with the bench of commit 2d9b554. Timing is
+has the RTL of a22f3b8 or b81f9b0. The testbench figures (throughput, losses, DR-4, coverage, mutants) are
+from sign-off's bench, coverage and mutants checks on the RTL of b81f9b0 with the bench of commit 8e87057.
+Timing is
 at the slow corner (1.08 V, 125 C) with 5% OCV and 3% setup uncertainty, scan flip-flops and the clock gates in; hold is at the fast corner. The SRAM figures rest on
 the kit's Liberty views of the macros.
 
@@ -109,7 +110,7 @@ the kit's Liberty views of the macros.
 | utilization | 53% of the core left by the SRAMs and the keep-out | 64.1% at the floorplan (registered bank boundaries, kept register copies and synchronizers); 72.6% placed, under the floorplan check's 74%; 81.2% of the core on the final database (sign-off), clock tree, repair buffers, diodes and spare cells in |
 | outline | rectangular, fixed at RTL freeze | die 2150 x 2800 um, core 1300.32 x 1954.26 um |
 | pads, keep-out, macros, scan | plan's sides and order, 300 um keep-out, R0/MX, channels, six balanced chains | the floorplan check passes on the final database (outline, keep-out, pads, 138.26 um in front of the macros' pins, south corridor, no routed wiring above Metal5); six chains of 1,837 and 1,838 flip-flops with nine lockup latches, shifted through on the final netlist |
-| global routing | no overflow | route-16: 0 (7.45 m of wire); route-18, the RTL of b81f9b0: 0 on its first global route (8.36 m), its stage not ended when recorded |
+| global routing | no overflow | route-16: 0 (7.45 m of wire); route-18, the RTL of b81f9b0: 0 on its first global route (8.36 m), then 3 gcells over in the slew repair's incremental route, which stopped the stage (GRT-0232) |
 | static IR drop | 1.6% per rail at the workload's and at scan shift power | workload (sign-off, 139.7 mW): 1.077% on VDD, 0.897% on VSS; scan shift (own script): 0.512% on VDD, 0.441% on VSS |
 | clock slew | 150 ps at every clock pin | route-16: five pins over at the typical corner, worst 265.18 ps on `u_lookup.iss_pend[3]` behind a clock delay cell, of 11,120 pins |
 | clock skew at the ports | 0.75 ns (clk_port), 1.2 ns (scan) | 0.154 ns and 0.814 ns |
@@ -137,8 +138,9 @@ These were found by tests, probes, reviews or reasoning and are not fixed:
   before repair, against -3.966 ns for the RTL of a22f3b8 placed at 0.745 (route-17). Its bank nets routed
   1.13 to 1.59 times their placement estimate. The timebase's marks for owed closes add 242 endpoints
   near the limit after the clock tree stage (-0.102 ns, 43 logic levels from `closed` through the slot
-  compare), and the cluster table's `complete_held` fanout leads at -2.193 ns. Whether the repair rounds
-  recover this was not known when these records were written. The floorplan check (`make
+  compare), and the cluster table's `complete_held` fanout leads at -2.193 ns. Route-18's slew and
+  capacitance repair then stopped with GRT-0232 on three gcells one track over, so whether the repair
+  rounds recover the timing is not known. The floorplan check (`make
   check-floorplan`, run in CI) prints the utilization as FAIL and leaves it open because its row stands in
   `signoff/pending`, as sign-off treats its own pending rows; a pending row for an item that passes fails
   the check. The cause of route-16's larger setup loss after the repair stage (an estimate of +0.015 ns
